@@ -1,0 +1,556 @@
+Canopus-ATS specification
+=========================
+
+Canopus-ATS sits in front of one attention array of the accelerator, and the
+accelerator carries 16 of them. The tile takes work items from the batch
+manager, cuts them into tiles of 16 query rows and dispatches the tiles to the
+array's 8 slots by credit, to the least-loaded slot first. The array returns
+unnormalized output rows with their running maximum and sum. The tile merges
+the partial rows of split sequences by log-sum-exp, normalizes each final row
+and sends it out. A register ring on its own clock configures the tile and
+starts the memory test.
+
+The tile is hardened flat as one level, ``canopus_ats``, in ASAP7 at 900 MHz.
+What you can see at its pins is given in :doc:`interface`, and the merge
+arithmetic to the bit in :doc:`arithmetic`. This page covers how the tile is
+built and laid out. Where it and those two pages differ, those pages hold.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Planned instances
+   * - Work queue
+     - ``work_queue``
+     - takes 128-bit items into two 256x64 SRAMs, with one-tile and long
+       items in two regions
+     - 1,500
+   * - Tile splitter and balancer
+     - ``tile_balancer``
+     - cuts items into tiles, queues them in the tile queue and picks the slot
+     - 3,500
+   * - Causal offset generator
+     - ``causal_gen``
+     - computes the causal limit of each row and packs the 192-bit descriptor
+     - 1,500
+   * - Partial-state store
+     - ``partial_store``
+     - eight 256x128 SRAMs for rows and one 128x64 SRAM for the slot state
+     - 4,000
+   * - Merge datapath
+     - ``merge_lane`` (LANES of them), ``merge_scalar``
+     - FP32 merge lanes and the shared exponent and reciprocal unit
+     - 38,000
+   * - Ring, configuration, BIST
+     - ``cfg_ring``, ``mem_bist``
+     - register ring on ``ring_clk``, BIST of the 12 SRAMs on ``core_clk``
+     - 3,000
+   * - Wrappers
+     - ``sram_*``, ``clock_gate``, ``sync_cell``, ``reset_sync``
+     - keep the kit's cells out of the RTL
+     - 500
+
+The total is 52,000 instances, macros included, counted on the synthesized
+netlist. The lanes are about three quarters of it, so ``LANES`` is the
+parameter that sizes the tile. It is planned at 4, and 2 is accepted. Trial
+synthesis sets it to whichever value lands nearer 52,000 instances. A lane
+count of 3 does not divide the 4-element SRAM word and is not allowed.
+
+Each lane holds one multiplier and one adder for ``O_hi + g * O_lo`` and a
+second multiplier for the scale by ``r``, and merges one element per cycle.
+Lane i takes elements i, i + LANES, i + 2 * LANES and so on, so each returned
+beat feeds all lanes and a row takes 128 / LANES cycles (32 at LANES = 4).
+``merge_scalar`` computes one exponent per row and one reciprocal per final
+row, so one unit serves all lanes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Size (um)
+     - Organization
+   * - Work queue
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - one item per address across both macros (bits 63 to 0 in the low
+       macro, 127 to 64 in the high one), one-tile and long items in two
+       circular regions of 128
+   * - Tile queue
+     - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.0
+     - 32 tile records of two words each, 16 for each class in two circular
+       regions
+   * - Partial rows
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - lane i owns macros i * (8 / LANES) to (i + 1) * (8 / LANES) - 1, and a
+       word is 4 elements of one lane's slice
+   * - Slot state
+     - ``fakeram7_128x64``
+     - 1
+     - 16.72 x 21.6
+     - two words per slot s, max and sum at 2s, sequence, row position, parts
+       and arrivals at 2s + 1
+
+A tile record needs 79 bits before its causal fields, more than one 64-bit word
+of the tile queue. A record therefore takes two words, and reading it takes
+two cycles, which matches the two-cycle dispatch loop.
+
+The partial rows hold 64 slots of 128 FP32 elements, which is 262,144 bits,
+the capacity of the eight macros. Each macro holds 4 words of each slot at
+either lane count, 256 words in all.
+
+Every macro is single-ported except the tile queue, which has one read and one
+write port on ``core_clk``. A read of an address in the cycle it is written
+returns the old word. Read data is valid in the cycle after the read, and the
+units capture it then. Macro clock pins are not gated, so each macro is
+clocked on each core edge.
+
+The kit's simulation models OR each write into the stored word, and some do
+not match the LEF. The project therefore models the four macro types itself,
+with a plain write, the LEF's pin names and read data held until the
+next read.
+
+Data flow
+---------
+
+A work item enters ``work_queue`` through the ``wi_`` port register and is
+written into its class region. ``tile_balancer`` reads items in order, cuts
+them into tiles and writes tile records into the tile queue. Every second cycle
+it picks one tile and one slot against the credits and loads of the 8 array
+slots. ``causal_gen`` adds the row limits and the descriptor leaves through a
+two-entry skid buffer on ``td_``. Credit pulses on ``td_credit`` return to the
+balancer.
+
+A returned row enters through the ``pr_`` port register, where its header is
+decoded. The slot state is read, and ``merge_scalar`` computes ``g`` and, for
+a final row, ``r``. The data beats go straight into the lanes and wait there for
+the scalars. A row that is not final is written back to the partial rows and
+the slot state, and skips the scale. A final row is scaled by ``r`` and leaves
+through a two-entry skid buffer on ``mo_``.
+
+Gaps on ``pr_valid`` move reads but not the write-backs already scheduled, so a
+read and a write could meet in one single-port macro. Each partial-row macro
+has a one-word write buffer that yields to a read and drains on the next free
+cycle. A macro is busy for at most 2 cycles per 8 / LANES words, so one
+entry is enough. The same word is not read again within a row time, so no
+forwarding is needed.
+
+Merge pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Done at cycle
+   * - Return port register with header decode
+     - 1
+     - 1
+   * - Slot-state read
+     - 2
+     - 3
+   * - Max compare and difference
+     - 2
+     - 5
+   * - Exponent, ``g``
+     - 5
+     - 10
+   * - Denominator ``l_hi + g * l_lo``
+     - 4
+     - 14
+   * - Reciprocal, ``r``
+     - 4
+     - 18
+   * - Lane scale by ``r`` and output skid register
+     - 3
+     - 21
+
+The scalar chain takes 21 cycles from the header. A data beat arrives at least
+one cycle after its header and passes the lane pipeline in a fixed 20 cycles,
+so ``g`` and ``r`` reach the lanes in time. A data beat carries 8 elements, which the lanes take over
+8 / LANES cycles. The beat's last values therefore leave 20 + 8 / LANES - 1
+cycles after it was accepted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Last values of a beat (cycles)
+     - Limit (cycles)
+   * - 4
+     - 20 + 2 - 1 = 21
+     - 24
+   * - 2
+     - 20 + 4 - 1 = 23
+     - 24
+
+At LANES = 2 the merged beat of 4 values collects two cycles of values from
+each lane.
+
+The return port is rate-matched to the lanes. A data beat is accepted only when
+the lanes can take it, and the next header takes the spare cycle while the
+lanes finish the last data beat, so rows follow back to back at 128 / LANES
+cycles. Two rows for one slot are therefore at least a row time apart, which is
+longer than the write-back of the first, so the second reads merged state.
+
+Scheduling
+----------
+
+One-tile items (decodes among them) and long items live in separate regions of
+the work queue and the tile queue. A one-tile tile goes ahead of a waiting long
+tile, and ``LONG_SHARE`` bounds how many can pass it, so long items are not
+starved. The first ``RESERVED_SLOTS`` slots take only one-tile tiles, and a
+one-tile tile goes only to a slot with no long tile outstanding, so a decode
+does not wait behind a prefill. The open slot with the least load wins. A slot's
+load is rows times KV blocks of its outstanding tiles, added at dispatch and
+removed at the credit. At most one tile leaves in two cycles. The exact
+rules are under Tiles and dispatch in :doc:`interface`.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``core_clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps in both modes. Setup is
+signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with
+5% OCV. The ``shift`` constraints hold ``test_mode`` and ``scan_en`` high.
+
+The ring and core domains exchange only these signals:
+
+* apply and BIST start cross from ring to core as toggles through ``sync_cell``,
+* the staged configuration crosses as held data, taken by the core on the
+  synchronized apply,
+* BIST done, pass, refused and busy, ``BIST_FAIL`` and the error flags cross
+  back as levels held until the next start or reset, because the 100 MHz ring
+  clock would miss a one-cycle core strobe.
+
+Resets
+------
+
+Each domain has a ``reset_sync`` that asserts its reset asynchronously and
+releases it after 2 cycles of the domain's clock. ``test_mode`` bypasses both.
+Every other flop resets synchronously, because ASAP7's scan flops have no
+asynchronous reset. So that no port takes a transfer while the logic behind it
+is in reset, each ready and valid output is the AND of its register with the
+synchronized reset, and falls in the same instant as the reset pin. The clock
+gates open while their domain's reset is low, so the synchronous reset reaches
+gated flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Domain
+     - Cleared by
+   * - queues, tiles in flight, credits, loads, slot table, error flags
+     - core
+     - core reset, and a BIST run
+   * - ``STATUS`` BIST bits, ``BIST_FAIL``
+     - core
+     - core reset
+   * - staged registers, ring framing
+     - ring
+     - ring reset
+   * - applied configuration
+     - core
+     - both resets low together
+
+The functional reset of the dispatch and merge paths is the core reset or BIST
+busy. The applied configuration lives in core-domain registers that are cleared
+only when both resets are low together, as at power-up, so a core reset alone
+keeps it and nothing has to be replayed. The array is reset with the core. The
+outcome of each reset alone and of both together, as seen at the pins, is under
+Resets in :doc:`interface`.
+
+Test
+----
+
+Full scan covers every flop except the first stages of the synchronizers and
+reset synchronizers. There are 17 chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Contents
+   * - 0 to 15
+     - ``core_clk``
+     - the core-domain flops, the 16 chains balanced within 5% of each other
+   * - 16
+     - ``ring_clk``
+     - the ring-domain flops
+
+The ring domain holds far fewer flops than the core, so chain 16 is shorter
+than the others and sets no balance. The chains are stitched by location after
+the first global placement.
+
+Every pipeline group with an enable, 32 bits wide or more, is clocked through
+``clock_gate``, which wraps ``ICGx2_ASAP7_75t_L``. Its test enable holds the
+gate open during shift. Narrower groups use a plain enable.
+
+``mem_bist`` runs March C- on all 12 SRAMs in parallel at the core clock,
+through BIST ports of the wrappers. March C- takes 10 operations per word, so
+the 256-word macros set the run at about 2,600 cycles. The ring starts the run
+and reads a pass or fail bit per macro. BIST is refused if any work item was
+transferred since the last core reset, because the array keeps its state
+across a run. BIST must pass in simulation on the final netlist.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6:1 whose area puts standard cells and
+macros at 53% of the core. The first estimate comes from the planned count and
+the macro sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Standard cells
+     - 51,988 cells x 0.16 um\ :sup:`2` = 8,318 um\ :sup:`2`
+   * - Macros
+     - 1,404 + 234 + 11,236 + 361 = 13,236 um\ :sup:`2`
+   * - Cells and macros
+     - 21,554 um\ :sup:`2`
+   * - Core at 53%
+     - 21,554 / 0.53 = 40,668 um\ :sup:`2`
+   * - Width at 1.6:1
+     - sqrt(40,668 x 1.6) = 255.1 um
+   * - Height
+     - 255.1 / 1.6 = 159.4 um
+   * - First estimate
+     - 255 x 160 um, 40,800 um\ :sup:`2`, 52.8%
+
+The average cell of 0.16 um\ :sup:`2` assumes a scan flop (``SDFHx1``,
+0.36 um\ :sup:`2`) in about one cell of six and 0.12 um\ :sup:`2` for the
+rest. Hold buffers (about 1.2 points), taps and clock-tree repair would put the
+placed design at 56 to 59% of an outline taken from synthesized area. The
+outline is therefore fixed at RTL freeze from the area of the first routed run,
+with its clock tree, hold buffers and taps. Utilization is kept at 53% rather
+than packed tighter because the lanes sit under the tracks of the return and
+merged buses, and dense clusters exhaust local tracks (see Wirelength,
+Congestion and Timing).
+
+The eight partial-row macros stand in a row along the south edge, in mirrored
+pairs whose pin edges face a shared channel. The row is 8 x 16.72 = 134 um of
+macro, 166 um with 2 um halos, plus the four pin channels. This leaves about
+255 - 166 = 89 um, less the channels, for the control path in the west. The
+macros reach y = 86 um with their halo, so the lane band above them is
+160 - 86 = 74 um high. The lanes and the store's logic, about
+(38,000 + 4,000) x 0.16 = 6,720 um\ :sup:`2`, fill about 55% of that band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - South, east two thirds
+     - partial-row macros in four mirrored pairs
+   * - Lane band, above the macros
+     - lane i directly above its macros, under the ``pr_`` and ``mo_``
+       pins
+   * - Boundary of the two halves
+     - ``merge_scalar`` and the slot-state macro, because the scalars fan out
+       to all lanes
+   * - West third, south
+     - work-queue macros and tile queue
+   * - West third, north
+     - balancer and causal generator, under the ``wi_`` and ``td_`` pins
+   * - West edge
+     - ring, BIST control, test and clock pins
+
+Because lane i takes elements i and i + 4 of each data beat, it takes two
+32-bit fields of ``pr_data`` (bits 32i to 32i + 31 and 32i + 128 to
+32i + 159 at LANES = 4). Half of the return bus therefore crosses over to its
+lane in the band below the pins. The ``mo_data`` field of lane i is contiguous.
+
+Port registers are placed within 20 um of their pins. Macros keep 2 um halos.
+Their pin channels carry soft blockages, so logic does not crowd them, and
+keep room for about five hold buffers on each SRAM input.
+
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the west edge. A placed feeder of buffers
+with no taps runs on M5 to M7, at double width and spacing, to the centroid of
+the core's sinks. The centroid lies in the lane band above the partial-row
+macros, at about y = 120 um. The tree builder then balances all sinks from
+that one root. SRAM clock pins hang on the register tree. Separate trees from
+several taps would not be balanced against each other, and a trunk on the
+centre line would cross the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Checked by
+   * - Insertion delay at SS
+     - 300 ps
+     - the project's clock script
+   * - Skew at SS
+     - 40 ps
+     - the project's clock script
+   * - Port registers from the mean arrival
+     - 5% of the period, 56 ps
+     - sign-off
+
+``ring_clk`` gets a small separate tree in the west.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use
+   * - M1, M2
+     - standard-cell rails
+   * - M5, M6
+     - narrow straps at a wide pitch, stitching the rails to the upper grid and
+       reaching the SRAMs' M4 power pins
+   * - M7
+     - no strap, kept for signals
+   * - M8, M9
+     - power mesh, densest over the lanes and partial-row macros
+   * - bumps
+     - one array at a 50 um pitch, VDD and VSS alternating
+
+A 50 um array puts 5 columns by 3 rows of bumps over 255 x 160 um, 15 in all,
+so each rail has 7 or 8. A feed point is wherever an M9 strap crosses a bump's
+16 um landing pad. The hot spot lies over the lanes and the partial-row
+macros, so M8 and M9 are densest there. M5 and M6 are not thickened, because
+the buses need their tracks.
+
+The static drop limit of the specification is 3% per rail at 1.25 times the
+power of the power-virus run. Static drop scales with power, so the run's own
+power is held to 3% / 1.25 = 2.4%, at the typical corner (16.8 mV of 0.70 V).
+In a hierarchy this limit would be shared out between the levels, because
+their drops add. This tile is flat and is the only level, so the whole 2.4%
+applies to it.
+
+The SRAM power in the analysis is taken from the views, and nothing is added
+(DR-08 in :doc:`design_review`). The figures rest on typical-only views and
+are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - From the views
+     - Specification's estimate
+   * - single-port (11)
+     - 1.345 pJ x 2 edges x 900 MHz + 0.13 mW = 2.55 mW each
+     - 2.5 mW (256x128), 1.2 mW (smaller)
+   * - register file (1), two clocks
+     - 5.0 mW
+     - 1.2 mW
+   * - all 12
+     - 33.1 mW
+     - 24.8 mW
+
+The virus run sets the idle-read bit, so each SRAM is accessed on each
+cycle. It first fills all 64 partial slots with all parts but the last of
+each sequence. It then measures power only in a window while the last parts
+merge and leave on ``mo_`` back to back at full rate, 64 rows of 128 / LANES
+cycles, with the other ports busy at the rate their handshake allows. The
+testbench prints the window as ``FIGURE`` lines, so sign-off's power window
+can name them. Its data has random signs and mantissas, maxima of one slot
+within 40 of each other, sums from 1 to 4,096 and 2 to 4 parts, so that all
+multipliers and adders switch.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS budget (ps)
+   * - Period
+     - 1,111
+   * - Setup uncertainty
+     - 33
+   * - Scan flop clock-to-Q and setup
+     - 117
+   * - OCV on the data path and uncommon clock, with skew
+     - 100
+   * - Left for logic and wire
+     - 1,111 - 33 - 117 - 100 = 861
+   * - Budget for logic and wire in one stage
+     - 850, leaving 11 ps
+   * - Budget into a clock-gate enable
+     - 850 - 100 = 750
+   * - SRAM clock-to-output, 218 ps with the 10% typical-view derate
+     - 240 (estimate)
+
+The 100 ps holds the 40 ps skew target and the 5% derates on the data path
+(about 43 ps on 850 ps) and on the clock branches that the two flops do not
+share. A clock gate is clocked ahead of the flops it feeds, by the buffers
+between them, so its enable gets 100 ps less. SRAM read data arrives 240 ps
+into the cycle, so you register it or use it only through shallow logic. A
+full FP32 multiplier takes two stages and an adder two or three.
+
+Port budgets count from the mean clock arrival at the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside, before the flop's setup or clock-to-Q
+   * - ``td_``, ``pr_``, ``mo_``
+     - 444 ps
+     - 1,111 - 444 - 33 = 634 ps
+   * - ``wi_``
+     - 555 ps
+     - 1,111 - 555 - 33 = 523 ps
+   * - ``ring_in_``, ``ring_out_``
+     - 4 ns
+     - 10,000 - 4,000 - 33 = 5,967 ps
+
+Every data input therefore lands in a flop with no logic ahead of it, and
+every output leaves a flop through at most the reset gate. A registered ready
+would halve the rate of a sending port, so ``td_ready`` and ``mo_ready`` drive
+the load enable of a two-entry output skid buffer. The receiving ports keep a
+two-entry skid behind their registered ready.
+
+The flow uses LVT cells. SLVT is allowed on at most 28% of cells and comes in
+only through repair of critical paths. Placed timing with scan, clock gates,
+OCV and uncertainty should come within 5% of the period before RTL freeze.
+
+Status
+------
+
+RTL freeze has not been declared yet. Until then ``LANES``, the outline and the
+floorplan figures above are planning figures, and the outline is set at freeze
+from the first routed run.
