@@ -150,7 +150,8 @@ A work item is one chunk of one sequence's queries against a range of its keys.
      - reserved
      - ignored
 
-An item of at most 16 rows is a one-tile item; a decode is always one. A longer
+An item of at most 16 rows is a one-tile item; a decode is always one. Row
+positions wrap modulo 65,536. A longer
 item is a long item. ``KV start`` plus ``KV length`` must not exceed 65,536.
 
 An item is bad, and is dropped at the port without a tile, when its chunk length
@@ -249,9 +250,11 @@ Choice of tile and slot:
 #. A slot is open to a one-tile tile if it has a free credit and no long tile
    outstanding. A slot is open to a long tile if it has a free credit and its
    index is at least ``RESERVED_SLOTS``.
-#. The oldest one-tile tile goes first, unless the oldest long tile has an open
-   slot and ``LONG_SHARE`` one-tile tiles have gone since the last long tile
-   while a long tile waited with an open slot. The long tile goes then.
+#. The oldest one-tile tile goes first if it has an open slot, unless the
+   oldest long tile has an open slot and ``LONG_SHARE`` one-tile tiles have gone
+   since the last long tile while a long tile waited with an open slot. The
+   long tile goes then. A long tile with an open slot also goes when no
+   one-tile tile waits or none has an open slot.
 #. The tile goes to the open slot with the least load, the lowest index on a
    tie.
 
@@ -313,7 +316,7 @@ An unsplit row is normalized at once: it leaves on ``mo_`` as
      - Outcome
    * - nothing
      - the row is stored with its max, sum, sequence, row position and parts,
-       and one arrival
+       and one arrival. The parts field of later rows is ignored
    * - the same sequence and row position
      - the row is merged into the slot and the arrivals go up by one; when they
        reach the stored parts, the merged row is normalized, leaves on ``mo_``
