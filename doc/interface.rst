@@ -368,8 +368,8 @@ Configuration ring
 
 The ring carries 16-bit words at 100 MHz through the 16 tiles of the
 accelerator in a chain. A frame is two words in consecutive valid cycles: a
-command word and a data word. A lone word followed by an idle cycle is
-dropped, so framing starts again after every idle cycle.
+command word and a data word. A lone word followed by an idle cycle never
+acts, so framing starts again after every idle cycle.
 
 .. list-table::
    :header-rows: 1
@@ -386,9 +386,11 @@ dropped, so framing starts again after every idle cycle.
 A tile that receives a frame with a hop count other than 0 forwards it with the
 hop count less one. A frame with hop count 0 is for this tile, which executes
 it and sends a response frame in its place, with operation 8, hop count 0, the
-same address and the data below. A response frame is forwarded unchanged.
-Every frame leaves on ``ring_out_`` exactly 2 ring cycles after it arrived,
-word for word.
+same address and the data below. A response frame is forwarded unchanged,
+whatever its hop count. Every word leaves on ``ring_out_`` exactly 2 ring
+cycles after it arrived. The command word leaves before the tile has seen
+whether a data word follows, so a lone command word is forwarded as a command
+word with its hop count changed, and the next tile does not act on it either.
 
 .. list-table::
    :header-rows: 1
@@ -472,8 +474,8 @@ Registers
 
 Writes to read-only or unused addresses change nothing; reads of unused
 addresses return 0. The staged registers 0x00 to 0x03 read back their staged
-values. They act on the tile only after an apply frame, within 8 core cycles
-of its arrival. Send no write between an apply and its response.
+values. They act on the tile only after an apply frame, within 20 core cycles
+of the ring edge that samples the frame's data word. Send no write between an apply and its response.
 
 Memory test
 -----------
@@ -485,7 +487,9 @@ stay low, and they come out of it empty. ``STATUS`` shows busy, then done with
 pass or fail, and the bits stay until the next start or core reset.
 
 A BIST frame is refused, and ``STATUS`` shows refused and not busy, if any work
-item has been transferred on ``wi_`` since the last core reset. The tile then
+item has been transferred on ``wi_`` since the last core reset and before the
+start request reaches the core clock domain. Every BIST frame first clears
+done, pass and ``BIST_FAIL``, whether it is refused or not. The tile then
 goes on as before. Start BIST only after a core reset, before traffic, because
 the array keeps its state across a BIST run and the tile would lose track of
 its credits and row framing.
@@ -529,9 +533,9 @@ stay low while it is low. ``ring_out_valid`` does likewise with
        counts after it
    * - ring reset alone
      - staged registers return to their reset values and a frame in progress is
-       lost. The applied configuration and the core are unchanged. Frames that
-       arrive while ``ring_rst_n`` is low, or within 3 ring cycles after it
-       rises, are dropped
+       lost. The applied configuration and the core are unchanged. Frames whose
+       command word arrives while ``ring_rst_n`` is low, or within 3 ring
+       cycles after it rises, are dropped
    * - both resets low together
      - as both of the above, and the applied configuration returns to the reset
        values of the registers table

@@ -1,0 +1,19 @@
+// Two-flop synchronizer
+module sync_cell (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // The first stage may go metastable, so scan leaves it out.
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    second_stage <= first_stage;
+  end
+
+  assign q = second_stage;
+
+endmodule

@@ -1,0 +1,60 @@
+// Dispatch path stand-in for the infrastructure tests
+module dispatch_path (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+  input  logic [2:0]   reserved_slots,
+  input  logic [3:0]   long_share,
+  input  logic [2:0]   slot_credits,
+  input  logic         wi_valid,
+  output logic         wi_ready,
+  output logic         wi_long_ready,
+  input  logic [127:0] wi_data,
+  output logic         td_valid,
+  input  logic         td_ready,
+  output logic [191:0] td_data,
+  input  logic [7:0]   td_credit,
+  output logic         queue_ce,
+  output logic         queue_we,
+  output logic [7:0]   queue_addr,
+  output logic [127:0] queue_wdata,
+  input  logic [127:0] queue_rdata,
+  output logic         tile_re,
+  output logic [5:0]   tile_raddr,
+  input  logic [63:0]  tile_rdata,
+  output logic         tile_we,
+  output logic [5:0]   tile_waddr,
+  output logic [63:0]  tile_wdata,
+  output logic         item_error
+);
+
+  logic ready_q;
+  logic valid_q;
+
+  // ready and valid after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      valid_q <= 1'b0;
+    end else begin
+      ready_q <= 1'b1;
+      valid_q <= 1'b1;
+    end
+  end
+
+  assign wi_ready = ready_q & rst_n;
+  assign wi_long_ready = ready_q & rst_n;
+  assign td_valid = valid_q & rst_n;
+  assign td_data = 192'd0;
+  assign queue_ce = 1'b0;
+  assign queue_we = 1'b0;
+  assign queue_addr = 8'd0;
+  assign queue_wdata = 128'd0;
+  assign tile_re = 1'b0;
+  assign tile_raddr = 6'd0;
+  assign tile_we = 1'b0;
+  assign tile_waddr = 6'd0;
+  assign tile_wdata = 64'd0;
+  assign item_error = 1'b0;
+
+endmodule
