@@ -1,0 +1,45 @@
+# Merge unit benches
+
+RTL   := ../../../rtl
+BUILD ?= /var/cache/canopus-build/unit_merge
+SEED  ?= 1
+ROWS  ?= 2000
+COUNT ?= 400000
+
+VERILATOR_FLAGS := --binary --timing --assert -O2 -j 8 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC
+
+FP_SOURCES   := merge_reference.sv tb_fp.sv $(RTL)/fp_mul.sv $(RTL)/fp_add.sv $(RTL)/fp_exp2.sv $(RTL)/fp_recip.sv \
+                host_float.cpp
+PATH_SOURCES := merge_reference.sv clock_gate.sv $(wildcard $(RTL)/fp_*.sv) $(RTL)/merge_lane.sv \
+                $(RTL)/merge_scalar.sv $(RTL)/partial_store.sv $(RTL)/merge_path.sv tb_merge_path.sv
+
+.PHONY: all fp path4 path2 vectors4 vectors2 lint clean
+
+all: fp path4 path2 vectors4 vectors2 lint
+
+fp:
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/fp --top-module tb_fp $(abspath $(FP_SOURCES))
+	$(BUILD)/fp/Vtb_fp +count=$(COUNT)
+
+path4 path2: path%:
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$@ -GLANES=$* --top-module tb_merge_path $(abspath $(PATH_SOURCES))
+	$(BUILD)/$@/Vtb_merge_path +seed=$(SEED) +rows=$(ROWS)
+
+LINT_SOURCES := $(abspath clock_gate.sv $(wildcard $(RTL)/fp_*.sv) $(RTL)/merge_lane.sv $(RTL)/merge_scalar.sv \
+                $(RTL)/partial_store.sv $(RTL)/merge_path.sv)
+
+VECTOR_SOURCES := clock_gate.sv $(wildcard $(RTL)/fp_*.sv) $(RTL)/merge_lane.sv $(RTL)/merge_scalar.sv \
+                  $(RTL)/partial_store.sv $(RTL)/merge_path.sv tb_vectors.sv
+
+vectors4 vectors2: vectors%:
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$@ -GLANES=$* -GCASES='"$(abspath ../../cases)"' \
+	  --top-module tb_vectors $(abspath $(VECTOR_SOURCES))
+	$(BUILD)/$@/Vtb_vectors
+
+lint:
+	verilator --lint-only -Wall -GLANES=4 --top-module merge_path $(LINT_SOURCES)
+	verilator --lint-only -Wall -GLANES=2 --top-module merge_path $(LINT_SOURCES)
+	yosys -q -p 'read_slang $(LINT_SOURCES); hierarchy -top merge_path; proc; check -assert'
+
+clean:
+	rm -rf $(BUILD)
