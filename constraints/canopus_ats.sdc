@@ -1,0 +1,141 @@
+# Canopus-ATS timing constraints
+
+# select mode
+if {![info exists SIGNOFF_MODE]} {
+    if {[info exists ::env(SIGNOFF_MODE)]} {
+        set SIGNOFF_MODE $::env(SIGNOFF_MODE)
+    } else {
+        set SIGNOFF_MODE func
+    }
+}
+if {$SIGNOFF_MODE ni {func shift}} {
+    error "canopus_ats.sdc: unknown mode $SIGNOFF_MODE"
+}
+
+# core clock (ps, as the cell library)
+if {$SIGNOFF_MODE eq "shift"} {
+    set core_period 10000
+} else {
+    set core_period 1111
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+# ring clock
+set ring_period 10000
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+# uncertainty
+set_clock_uncertainty -setup 33 [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
+
+# propagate once the tree exists
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks {core_clk ring_clk}]
+}
+
+# select test level
+if {$SIGNOFF_MODE eq "shift"} {
+    set test_level 1
+} else {
+    set test_level 0
+}
+
+# Scan enable is low in functional mode, where the flops take their functional data, and high in shift mode.
+set_case_analysis $test_level [get_ports scan_en]
+
+# Test mode is low in functional mode. It is high in shift mode, where it bypasses the reset synchronizers and, with
+# scan enable, holds every clock gate open.
+set_case_analysis $test_level [get_ports test_mode]
+
+# drivers and loads (fF)
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they carry 10% in place of 5%.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_128x64 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# work items
+set_input_delay {*}$core_outside -max 555 [get_ports {wi_valid wi_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {wi_valid wi_data[*]}]
+set_output_delay {*}$core_outside -max 555 [get_ports {wi_ready wi_long_ready}]
+set_output_delay {*}$core_outside -min 0 [get_ports {wi_ready wi_long_ready}]
+
+# tile descriptors and credits
+set_input_delay {*}$core_outside -max 444 [get_ports {td_ready td_credit[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {td_ready td_credit[*]}]
+set_output_delay {*}$core_outside -max 444 [get_ports {td_valid td_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {td_valid td_data[*]}]
+
+# returned rows
+set_input_delay {*}$core_outside -max 444 [get_ports {pr_valid pr_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {pr_valid pr_data[*]}]
+set_output_delay {*}$core_outside -max 444 [get_ports pr_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports pr_ready]
+
+# merged rows
+set_input_delay {*}$core_outside -max 444 [get_ports mo_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports mo_ready]
+set_output_delay {*}$core_outside -max 444 [get_ports {mo_valid mo_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {mo_valid mo_data[*]}]
+
+# configuration ring
+set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# Scan ports take a fifth of the period. Chains 0 to 15 shift on the core clock and chain 16 on the ring clock.
+set core_test [expr {$core_period / 5}]
+set ring_test [expr {$ring_period / 5}]
+set_input_delay {*}$core_outside -max $core_test [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max $core_test [get_ports {scan_in[*]} -filter "name !~ *16*"]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]} -filter "name !~ *16*"]
+set_output_delay {*}$core_outside -max $core_test [get_ports {scan_out[*]} -filter "name !~ *16*"]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]} -filter "name !~ *16*"]
+set_input_delay {*}$ring_outside -max $ring_test [get_ports {scan_in[16]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$ring_outside -max $ring_test [get_ports {scan_out[16]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
+
+# The core reset is asserted asynchronously, so it is bounded to one core period in place of a port budget. That covers
+# the clear of the reset synchronizer, the reset gates on the ready and valid outputs and the bypass in test mode.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+
+# The core reset's assertion has no hold check, since it is asynchronous to both clocks.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# The ring reset is asserted asynchronously, so it is bounded to one ring period in place of a port budget.
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+
+# The ring reset's assertion has no hold check, since it is asynchronous to both clocks.
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Every path from the ring clock to the core clock enters a synchronizer (apply and BIST toggles, ring reset) or is a
+# staged configuration word, held still until the synchronized apply strobe loads it. Each is bounded to one core period
+# without the tree's latency.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Paths from the ring clock to the core clock are asynchronous crossings, so they have no hold check.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Every path from the core clock to the ring clock is a status or BIST-fail level into a synchronizer, held until the
+# next start or core reset. Each is bounded to one core period without the tree's latency.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Paths from the core clock to the ring clock are asynchronous crossings, so they have no hold check.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

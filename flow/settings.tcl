@@ -1,0 +1,68 @@
+# Canopus-ATS layout settings
+
+# paths
+set top canopus_ats
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+if {[info exists ::env(FLOW_BUILD)]} {
+    set build_dir $::env(FLOW_BUILD)
+} else {
+    set build_dir build/flow
+}
+set sdc_file constraints/canopus_ats.sdc
+set netlist $build_dir/synth/$top.v
+set threads 8
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
+set lib_dir $platform_dir/lib/NLDM
+set lvt_libs [list \
+    $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz]
+set slvt_libs [list \
+    $lib_dir/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz]
+set sram_libs [lmap master $sram_masters { string cat $lib_dir/$master.lib }]
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHLx* DLLx* SDF* ICG* *_ASAP7_75t_SL}
+
+# floorplan
+set die_area {0 0 256 160}
+set core_margin 1.08
+set site asap7sc7p5t
+set macro_halo 2.0
+set pin_channel 12.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# pins
+set pin_order_file flow/pin_order.txt
+set north_pin_layer M5
+set west_pin_layer M4
+set north_split 0.34
+
+# placement
+set place_density 0.60
+set utilization_limit 0.65
+
+# scan
+set scan_swap {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set core_chains 16
+set ring_chains 1
+set chain_balance 0.05
+set scan_out_gate AND2x2_ASAP7_75t_L
+
+# repair
+set slvt_share 0.28

@@ -1,0 +1,59 @@
+# Canopus-ATS sign-off configuration
+include = "signoff/canopus_ats.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/canopus_ats.v"
+def = "build/flow/final/canopus_ats.def"
+gds = "build/flow/final/canopus_ats.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/canopus_ats.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/canopus_ats.sdc"]
+
+# scan ports take a fifth of the core period in functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.222]
+output_ns = [0.0, 0.222]
+
+# shift mode keeps the functional budgets at the 10 ns shift clock
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+# SRAM models with a plain write; the kit's OR each write into the stored word
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
