@@ -1,0 +1,69 @@
+# Canopus-ATS synthesis and layout up to placement
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 8
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+export FLOW_HOME FLOW_BUILD
+
+FLOW_RTL := rtl/canopus_pkg.sv $(filter-out rtl/canopus_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC := constraints/canopus_ats.sdc
+FLOW_SETTINGS := flow/settings.tcl
+FLOW_NETLIST := $(FLOW_BUILD)/synth/canopus_ats.v
+FLOW_PLACED := $(FLOW_BUILD)/7_repair.def
+FLOW_LOGS := $(FLOW_BUILD)/logs
+
+# Run a command into a log, show its tail, and keep its exit status.
+flow_logged = mkdir -p $(FLOW_LOGS); { $(2); } > $(FLOW_LOGS)/$(1).log 2>&1; status=$$?; \
+	tail -n 12 $(FLOW_LOGS)/$(1).log; exit $$status
+
+.PHONY: synth floorplan place place-check place-early place-image
+
+synth: $(FLOW_NETLIST)
+
+floorplan: $(FLOW_BUILD)/3_pdn.odb
+
+place: $(FLOW_PLACED)
+
+# synthesis
+$(FLOW_NETLIST): tools/synth.tcl $(FLOW_SDC) $(FLOW_RTL)
+	$(call flow_logged,synth,SYNTH_THREADS=$(FLOW_THREADS) $(GATESYN) tools/synth.tcl $(FLOW_BUILD)/synth $(FLOW_SDC) $(FLOW_RTL))
+
+# pin order
+flow/pin_order.txt: scripts/make_pin_order.py
+	python3 scripts/make_pin_order.py $@
+
+# layout stages, each reading the database of the one before
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS)
+	$(call flow_logged,1_floorplan,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/floorplan.tcl)
+
+$(FLOW_BUILD)/2_pins.odb: $(FLOW_BUILD)/1_floorplan.odb flow/pins.tcl flow/pin_order.txt
+	$(call flow_logged,2_pins,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/pins.tcl)
+
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_pins.odb flow/pdn.tcl
+	$(call flow_logged,3_pdn,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/pdn.tcl)
+
+$(FLOW_BUILD)/4_scan_replace.odb: $(FLOW_BUILD)/3_pdn.odb flow/scan_replace.tcl
+	$(call flow_logged,4_scan_replace,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scan_replace.tcl)
+
+$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_scan_replace.odb flow/place.tcl $(FLOW_SDC)
+	$(call flow_logged,5_place,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/place.tcl)
+
+$(FLOW_BUILD)/6_scan_stitch.odb: $(FLOW_BUILD)/5_place.odb flow/scan_stitch.tcl
+	$(call flow_logged,6_scan_stitch,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scan_stitch.tcl)
+
+$(FLOW_PLACED): $(FLOW_BUILD)/6_scan_stitch.odb flow/repair.tcl
+	$(call flow_logged,7_repair,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/repair.tcl)
+
+# checks and picture of the placement
+place-check: $(FLOW_PLACED)
+	python3 scripts/check_floorplan.py $(FLOW_PLACED) --chains $(FLOW_BUILD)/scan_chains.txt
+
+place-early: $(FLOW_PLACED)
+	signoff run signoff/canopus_ats.toml --early $(FLOW_PLACED)
+
+place-image: $(FLOW_PLACED)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(FLOW_THREADS) -no_init -exit flow/placement_image.tcl

@@ -1,0 +1,56 @@
+# Canopus-ATS synthesis
+
+lassign $argv out_dir sdc_file
+set sources [lrange $argv 2 end]
+set top canopus_ats
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+if {[info exists ::env(SYNTH_THREADS)]} {
+    set_thread_count $::env(SYNTH_THREADS)
+} else {
+    set_thread_count 8
+}
+file mkdir $out_dir
+
+# read LVT cells at SS, then the SRAM views
+# The first file sets the units (ps, fF); the SRAM views are in ns and pF.
+foreach name {
+    SEQ_LVT_SS_nldm_220123.lib
+    INVBUF_LVT_SS_nldm_220122.lib.gz
+    SIMPLE_LVT_SS_nldm_211120.lib.gz
+    AO_LVT_SS_nldm_211120.lib.gz
+    OA_LVT_SS_nldm_211120.lib.gz
+} {
+    read_liberty $lib_dir/asap7sc7p5t_$name
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# bar cells
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN, which layout swaps for SDFH.
+# Scan flops come only from layout.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHLx* DLLx* SDF*}
+
+# keep register names and polarity
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# read RTL
+read_rtl -top $top {*}$sources
+link_design $top
+
+# read constraints
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# synthesize
+synthesize
+
+# write netlist and reports
+write_netlist $out_dir/$top.v
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells.txt
+report_design_area > $out_dir/area.txt
+report_checks -path_count 20 > $out_dir/paths.txt
+report_estimate -path_count 20 > $out_dir/estimate.txt
+report_memories > $out_dir/memories.txt
