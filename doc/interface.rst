@@ -223,7 +223,10 @@ Every tile descriptor is 192 bits:
    * - ``[176]``
      - last
      - the last tile of its item
-   * - ``[191:177]``
+   * - ``[179:177]``
+     - array slot
+     - the slot that takes the tile, 0 to 7
+   * - ``[191:180]``
      - reserved
      - 0
 
@@ -260,7 +263,8 @@ Choice of tile and slot:
 
 The credit-compare and next-slot select loop takes two cycles, so at most one
 tile is dispatched every two cycles. A choice sees every dispatch before it and
-every credit pulse at least 3 cycles before it. Tiles of one class leave in the
+every credit pulse at least 3 cycles before it, and the tile leaves on
+``td_`` at least 4 cycles after the choice. Tiles of one class leave in the
 order of their items and rows; between the classes the order is free. Once
 ``td_valid`` is high it stays high, with the same data, until the transfer or a
 core reset.
