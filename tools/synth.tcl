@@ -43,8 +43,8 @@ link_design $top
 # read constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# synthesize
-synthesize
+# synthesize, keeping the inner stages for the equivalence check
+synthesize -stages $out_dir/stages
 
 # write netlist and reports
 write_netlist $out_dir/$top.v
