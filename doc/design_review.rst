@@ -155,7 +155,7 @@ First review
      - A ring frame that arrives just after a ring reset ends has no stated
        outcome.
      - minor
-     - Frames within 3 ring cycles of release are dropped, and the
+     - Frames within 4 ring cycles of release are dropped, and the
        specification states it.
      - ``ring_reset`` (planned)
    * - DR-22

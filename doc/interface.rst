@@ -516,7 +516,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released in its own clock domain
-after 2 cycles of that clock. Both clocks must run while a reset is low,
+after 3 cycles of that clock. The logic behind a port enters reset at the next
+clock edge, but its ready and valid outputs are gated by the reset pin itself. Both clocks must run while a reset is low,
 because every other flip-flop resets synchronously, and a reset must stay low
 for at least 4 cycles of its clock. For the applied configuration to clear, the
 two resets must be low together for at least 4 ring cycles. ``wi_ready``, ``wi_long_ready``, ``pr_ready``,
@@ -538,7 +539,7 @@ stay low while it is low. ``ring_out_valid`` does likewise with
    * - ring reset alone
      - staged registers return to their reset values and a frame in progress is
        lost. The applied configuration and the core are unchanged. Frames whose
-       command word arrives while ``ring_rst_n`` is low, or within 3 ring
+       command word arrives while ``ring_rst_n`` is low, or within 4 ring
        cycles after it rises, are dropped
    * - both resets low together
      - as both of the above, and the applied configuration returns to the reset

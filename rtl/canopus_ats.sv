@@ -36,6 +36,7 @@ module canopus_ats
   logic               core_sync_rst_n;
   logic               ring_sync_rst_n;
   logic               functional_rst_n;
+  logic               port_rst_n;
   logic               test_enable;
 
   logic               idle_read;
@@ -103,6 +104,10 @@ module canopus_ats
   // hold the units in reset during BIST
   assign functional_rst_n = core_sync_rst_n & ~bist_busy;
 
+  // Ready and valid outputs fall with the reset pin itself, not at the next
+  // clock edge, and rise only once the logic behind them is out of reset.
+  assign port_rst_n = core_rst_n & functional_rst_n;
+
   // open every clock gate in scan shift
   assign test_enable = scan_en & test_mode;
 
@@ -110,6 +115,7 @@ module canopus_ats
   cfg_ring u_ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_sync_rst_n),
+    .ring_port_rst_n(ring_rst_n),
     .core_clk(core_clk),
     .core_rst_n(core_sync_rst_n),
     .ring_in_valid(ring_in_valid),
@@ -169,6 +175,7 @@ module canopus_ats
   dispatch_path u_dispatch (
     .clk(core_clk),
     .rst_n(functional_rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(test_enable),
     .reserved_slots(reserved_slots),
     .long_share(long_share),
@@ -201,6 +208,7 @@ module canopus_ats
   ) u_merge (
     .clk(core_clk),
     .rst_n(functional_rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(test_enable),
     .pr_valid(pr_valid),
     .pr_ready(pr_ready),

@@ -2,6 +2,7 @@
 module causal_gen (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         test_enable,
   input  logic         tile_capture,
   input  logic [63:0]  tile_word,
@@ -184,7 +185,7 @@ module causal_gen (
     back_reach <= input_reach;
   end
 
-  assign td_valid = front_valid & rst_n;
+  assign td_valid = front_valid & port_rst_n;
   assign td_data = {12'd0, front_slot, front_data};
 
   // transfers seen one cycle late

@@ -4,6 +4,7 @@ module cfg_ring
 (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        ring_port_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        ring_in_valid,
@@ -208,7 +209,7 @@ module cfg_ring
     end
   end
 
-  assign ring_out_valid = out_valid & ring_rst_n;
+  assign ring_out_valid = out_valid & ring_port_rst_n & ring_rst_n;
 
   // status into the ring domain
   assign status_core = {row_error_q, item_error_q, bist_busy, bist_refused, bist_pass, bist_done};

@@ -2,6 +2,7 @@
 module dispatch_path (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         test_enable,
   input  logic [2:0]   reserved_slots,
   input  logic [3:0]   long_share,
@@ -44,6 +45,7 @@ module dispatch_path (
   work_queue u_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(test_enable),
     .wi_valid(wi_valid),
     .wi_ready(wi_ready),
@@ -93,6 +95,7 @@ module dispatch_path (
   causal_gen u_causal (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(test_enable),
     .tile_capture(tile_capture),
     .tile_word(tile_rdata),

@@ -4,6 +4,7 @@ module merge_path #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              test_enable,
   input  logic              pr_valid,
   output logic              pr_ready,
@@ -51,7 +52,7 @@ module merge_path #(
       ready_taken <= ready_q;
   end
 
-  assign pr_ready = ready_q && rst_n;
+  assign pr_ready = ready_q && port_rst_n;
   assign accepted = port_valid && ready_taken;
 
   // count accepted beats, 0 for the header and 1 to 16 for data
@@ -596,7 +597,7 @@ module merge_path #(
     if (load_spare)
       out_data[1] <= push_data;
 
-  assign mo_valid = out_valid[0] && rst_n;
+  assign mo_valid = out_valid[0] && port_rst_n;
   assign mo_data  = out_data[0];
 
   // check that no beat lands on a full skid entry

@@ -8,8 +8,9 @@ module reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic third_stage;
 
-  // assert at once, release after two edges
+  // clear at once, release after two edges
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_stage <= 1'b0;
@@ -20,7 +21,13 @@ module reset_sync (
     end
   end
 
+  // The last stage has no clear, so the reset reaches the synchronous resets
+  // of the design only at clock edges. The ports are gated by the pin itself.
+  always_ff @(posedge clk) begin
+    third_stage <= second_stage;
+  end
+
   // bypass in test mode
-  assign sync_rst_n = test_mode ? rst_n : second_stage;
+  assign sync_rst_n = test_mode ? rst_n : third_stage;
 
 endmodule

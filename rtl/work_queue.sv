@@ -2,6 +2,7 @@
 module work_queue (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         test_enable,
   input  logic         wi_valid,
   output logic         wi_ready,
@@ -268,8 +269,8 @@ module work_queue (
     end
   end
 
-  assign wi_ready = ready_register & rst_n;
-  assign wi_long_ready = long_ready_register & rst_n;
+  assign wi_ready = ready_register & port_rst_n;
+  assign wi_long_ready = long_ready_register & port_rst_n;
 
   // sticky item error
   always_ff @(posedge clk) begin

@@ -36,6 +36,7 @@ module dispatch_tb;
   dispatch_path dut (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(rst_n),
     .test_enable(1'b0),
     .reserved_slots(reserved_slots),
     .long_share(long_share),

@@ -111,19 +111,21 @@ module gate_tb;
     edges(1);
     check(synced == 1'b1, "synchronizer slower than two edges");
 
-    // reset synchronizer: assert at once, release after two edges
+    // reset synchronizer: assert at the next edge, release after three edges
     edges(3);
     check(sync_rst_n == 1'b0, "reset synchronizer released with the pin low");
     #2;
     reset_pin = 1'b1;
+    edges(2);
+    check(sync_rst_n == 1'b0, "reset synchronizer released after two edges");
     edges(1);
-    check(sync_rst_n == 1'b0, "reset synchronizer released after one edge");
-    edges(1);
-    check(sync_rst_n == 1'b1, "reset synchronizer held after two edges");
+    check(sync_rst_n == 1'b1, "reset synchronizer held after three edges");
     #2;
     reset_pin = 1'b0;
     #0.001;
-    check(sync_rst_n == 1'b0, "reset synchronizer did not assert at once");
+    check(sync_rst_n == 1'b1, "reset synchronizer asserted between edges");
+    edges(1);
+    check(sync_rst_n == 1'b0, "reset synchronizer did not assert at the next edge");
     test_mode = 1'b1;
     #1;
     reset_pin = 1'b1;

@@ -452,7 +452,7 @@ module infra_tb;
 
     // drop window, for both phases of the release against the clock
     for (int phase = 0; phase < 2; phase++) begin
-      for (int edge_index = 0; edge_index < 5; edge_index++) begin
+      for (int edge_index = 0; edge_index < 6; edge_index++) begin
         @(posedge ring_clk);
         #1;
         ring_rst_n = 1'b0;
@@ -473,9 +473,9 @@ module infra_tb;
         #1;
         ring_in_valid = 1'b0;
         ring_edges(8);
-        // A frame that starts at edge 2 leaves its data word behind as a lone word.
-        if (edge_index < 3) begin
-          check(outputs_between(arrival, arrival + 8) == (edge_index == 2 ? 1 : 0), $sformatf("frame at edge %0d after release not dropped (phase %0d)", edge_index, phase));
+        // A frame that starts at edge 3 leaves its data word behind as a lone word.
+        if (edge_index < 4) begin
+          check(outputs_between(arrival, arrival + 8) == (edge_index == 3 ? 1 : 0), $sformatf("frame at edge %0d after release not dropped (phase %0d)", edge_index, phase));
           expect_register(ADDR_LONG_SHARE, 16'h0004);
         end else begin
           check(outputs_between(arrival, arrival + 8) == 2, $sformatf("frame at edge %0d after release lost (phase %0d)", edge_index, phase));

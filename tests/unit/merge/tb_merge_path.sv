@@ -29,6 +29,7 @@ module tb_merge_path;
   merge_path #(.LANES(LANES)) dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .port_rst_n  (rst_n),
     .test_enable (1'b0),
     .pr_valid    (pr_valid),
     .pr_ready    (pr_ready),
