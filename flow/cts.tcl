@@ -1,0 +1,355 @@
+# Canopus-ATS clock tree
+
+set stage_input 7_repair.odb
+source flow/load_stage.tcl
+
+# buffer ports that meet logic directly
+# Sign-off wants a buffer at every port that switches, and timing repair removes buffers that it
+# finds idle, so these are kept by dont_touch. Clock ports are left to the feeder and the trees.
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in {core_clk ring_clk}} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+        if {$cell eq "" || ![get_property $cell is_buffer]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    lappend port_buffers [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+}
+if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+}
+detailed_placement
+puts "cts: [llength $port_buffers] ports buffered"
+
+# estimate clock wires on M5
+set_wire_rc -clock -layer M5
+
+# detach macro clock pins
+# The tree builder would put the SRAMs on a tree of their own, clocked well ahead of the registers,
+# so their clock pins come off here and are hung on the register tree once it stands.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "" || ![get_property $pin is_clock]} continue
+        lappend macro_clock_pins [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins detached"
+
+# find the centroid of the core clock sinks
+set sum_x 0.0
+set sum_y 0.0
+set sinks 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr sinks
+}
+set centroid_x [expr {$sum_x / $sinks / $dbu}]
+set centroid_y [expr {$sum_y / $sinks / $dbu}]
+set port_box [[$block findBTerm core_clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+puts [format "cts: %d core clock sinks, centroid at %.1f %.1f, port at %.1f %.1f" \
+    $sinks $centroid_x $centroid_y $port_x $port_y]
+
+# plan the feeder
+# It rises along the west edge to the centroid's height and then runs east, so its long leg lies in
+# the lane band above the partial-row macros.
+set feeder_step 80.0
+set feeder_inset 2.0
+set start_x [expr {[$core xMin] / double($dbu) + $feeder_inset}]
+set rise [expr {abs($centroid_y - $port_y)}]
+set length [expr {$rise + $centroid_x - $start_x}]
+set stages [expr {max(1, int(ceil($length / $feeder_step)))}]
+
+# Return the point at a distance along the feeder.
+proc feeder_point {distance} {
+    global start_x port_y centroid_y rise
+    if {$distance <= $rise} {
+        set sign [expr {$centroid_y >= $port_y ? 1 : -1}]
+        return [list $start_x [expr {$port_y + $sign * $distance}]]
+    }
+    return [list [expr {$start_x + $distance - $rise}] $centroid_y]
+}
+
+# Move a point the shortest way out of every macro and its halo.
+proc clear_of_macros {x y} {
+    global block dbu
+    set halo 3.0
+    for {set round 0} {$round < 4} {incr round} {
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            set x0 [expr {[$box xMin] / double($dbu) - $halo}]
+            set y0 [expr {[$box yMin] / double($dbu) - $halo}]
+            set x1 [expr {[$box xMax] / double($dbu) + $halo}]
+            set y1 [expr {[$box yMax] / double($dbu) + $halo}]
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+            set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] \
+                [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
+            set ranked [lsort -real -index 0 [lmap move $moves {
+                list [expr {abs([lindex $move 0]) + abs([lindex $move 1])}] {*}$move
+            }]]
+            lassign [lindex $ranked 0] cost dx dy
+            set x [expr {$x + $dx}]
+            set y [expr {$y + $dy}]
+            set moved 1
+        }
+        if {!$moved} break
+    }
+    return [list $x $y]
+}
+
+# place the feeder buffers
+# Each buffer goes in behind the one before, so the last drives every sink and is the tree's root.
+set clock_buffer BUFx12f_ASAP7_75t_L
+set feeder_cells {}
+set root_net [[[$block findBTerm core_clk] getNet] getName]
+for {set stage 0} {$stage <= $stages} {incr stage} {
+    lassign [clear_of_macros {*}[feeder_point [expr {$length * $stage / $stages}]]] x y
+    set buffer [get_full_name [insert_buffer -net $root_net -buffer_cell $clock_buffer \
+        -location [list $x $y] -buffer_name clk_feeder -net_name clk_feeder]]
+    lappend feeder_cells $buffer
+    set root_net [get_full_name [get_nets -of_objects [get_pins $buffer/Y]]]
+    puts [format "cts: feeder buffer %s at %.1f %.1f" $buffer $x $y]
+}
+set feeder_nets [lmap name $feeder_cells { get_full_name [get_nets -of_objects [get_pins $name/A]] }]
+detailed_placement
+
+# keep the feeder
+# The trees are built from its last net, and the feeder itself must not be buffered again.
+foreach name $feeder_cells {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+set_dont_touch [get_cells $feeder_cells]
+set_dont_touch [get_nets $feeder_nets]
+
+# build the trees
+# Options of the tree builder's own come from the make include.
+set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $clock_buffer -apply_ndr none {*}$tree_options
+
+# Return the nets reached from a net through buffers and inverters, each with its polarity.
+proc tree_nets {root} {
+    global block
+    set found [dict create $root 0]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue name]
+        set polarity [dict get $found $name]
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+            if {$cell eq ""} continue
+            set inverter [get_property $cell is_inverter]
+            if {![get_property $cell is_buffer] && !$inverter} continue
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                set next [[$output getNet] getName]
+                if {[dict exists $found $next]} continue
+                dict set found $next [expr {$polarity ^ $inverter}]
+                lappend queue $next
+            }
+        }
+    }
+    return $found
+}
+
+# Tell whether a net clocks a flop, or with macros set, a flop or a macro.
+proc drives_registers {net {macros 1}} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "" || ![get_property $pin is_register_clock]} continue
+        if {[[$inst getMaster] isBlock]} {
+            if {$macros} {
+                return 1
+            }
+            continue
+        }
+        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        if {$cell ne "" && ![get_property $cell is_clock_gate]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# hang macro clock pins on the register tree
+# Each pin gets a buffer of its own on a net above its nearest register leaf, so it does not load a leaf
+# with its 25 fF. Only the ungated tree with the clock's own polarity qualifies, since every macro sees
+# every core edge.
+set macro_buffers {}
+foreach entry $macro_clock_pins {
+    lassign $entry iterm original
+    set inst [$iterm getInst]
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+        set box [$inst getBBox]
+        set pin_x [$box xMin]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set nets [tree_nets $original]
+    set leaf ""
+    set leaf_distance inf
+    dict for {name polarity} $nets {
+        set net [$block findNet $name]
+        if {$polarity || ![drives_registers $net 0]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_box [[$driver getInst] getBBox]
+        set distance [expr {abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)}]
+        if {$distance < $leaf_distance} {
+            set leaf $net
+            set leaf_distance $distance
+        }
+    }
+    if {$leaf eq ""} {
+        error "cts: no register leaf of $original for $pin_name"
+    }
+
+    # collect up to three buffered levels above the leaf, short of the feeder
+    set levels {}
+    set net $leaf
+    while {[llength $levels] < 3} {
+        set driver [[$net getFirstOutput] getInst]
+        set cell [lindex [get_lib_cells */[[$driver getMaster] getName]] 0]
+        if {![get_property $cell is_buffer]} break
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch] || ![dict exists $nets [$net getName]]} break
+        lappend levels [$net getName]
+    }
+    if {![llength $levels]} {
+        $iterm connect $leaf
+        puts "cts: $pin_name on leaf [$leaf getName]"
+        continue
+    }
+    $iterm connect [$block findNet [lindex $levels 0]]
+    set location [clear_of_macros [expr {$pin_x / double($dbu) - 2.0}] [expr {$pin_y / double($dbu)}]]
+    set buffer [get_full_name [insert_buffer -load_pins [list $pin_name] -buffer_cell $clock_buffer \
+        -location $location -buffer_name clk_macro -net_name clk_macro]]
+    lappend macro_buffers [list $buffer $pin_name [$leaf getName] $levels]
+}
+
+# set each macro's arrival
+# The SRAM inputs need 50 ps of hold, while paths into and out of the SRAMs have over 200 ps of setup
+# to spare, so each macro is clocked a little ahead of its leaf's registers. Its buffer takes the level
+# and size that come nearest to that.
+set macro_lead 30.0
+set_propagated_clock [all_clocks]
+foreach entry $macro_buffers {
+    lassign $entry buffer pin_name leaf levels
+    estimate_parasitics -placement
+    set leaf_pins [get_pins -of_objects [get_nets $leaf] -filter "is_register_clock"]
+    set arrivals [lmap pin $leaf_pins { get_property $pin arrival_max_rise }]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_lead}]
+    set input [[$block findInst $buffer] findITerm A]
+    set best {}
+    set best_gap inf
+    foreach level $levels {
+        $input disconnect
+        $input connect [$block findNet $level]
+        estimate_parasitics -placement
+        foreach cell $tree_buffers {
+            replace_cell $buffer $cell
+            set gap [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $target)}]
+            if {$gap < $best_gap} {
+                set best [list $level $cell]
+                set best_gap $gap
+            }
+        }
+    }
+    lassign $best level cell
+    $input disconnect
+    $input connect [$block findNet $level]
+    replace_cell $buffer $cell
+    puts [format "cts: %s by %s (%s) on %s, %.1f ps from its aim of %.1f ps" \
+        $pin_name $buffer $cell $level $best_gap $target]
+}
+estimate_parasitics -placement
+detailed_placement
+
+# give clock trunks double spacing, and the feeder wide wires too
+# The kit's width tables have no double width, and the router draws such wires at the least width. The
+# first legal step is five times the least width (0.12 um on M5, 0.16 um on M6 and M7). On the tree's
+# trunks that step put 15 ps of skew back that the tree builder had balanced away, so only the feeder,
+# which all sinks share, takes it.
+create_ndr -name clock_feeder -width {M5 0.12 M6:M7 0.16} -spacing *2
+create_ndr -name clock_trunk -spacing *2
+foreach name $feeder_nets {
+    assign_ndr -ndr clock_feeder -net $name
+}
+set trunk_nets 0
+foreach clock_port {core_clk ring_clk} {
+    dict for {name polarity} [tree_nets [[[$block findBTerm $clock_port] getNet] getName]] {
+        if {$name in $feeder_nets || [drives_registers [$block findNet $name]]} continue
+        assign_ndr -ndr clock_trunk -net $name
+        incr trunk_nets
+    }
+}
+puts "cts: [llength $feeder_nets] feeder nets on wide wires, $trunk_nets trunk nets at double spacing"
+
+# time with the tree
+# Port budgets count from the mean clock arrival, so the constraints are read again now that it exists.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+slack_summary "cts: tree built"
+
+# repair timing
+# Setup repair may take SLVT cells. Hold repair keeps to LVT, since faster buffers would only add count, and
+# takes the delay cells that placement bars for their pin access. The make include tells the repair to leave
+# ends that meet the margin alone, since its own padding against crosstalk took thousands of buffers.
+set hold_margin 2
+set hold_options [expr {[info exists ::env(REPAIR_HOLD_ARGS)] ? $::env(REPAIR_HOLD_ARGS) : {}}]
+set cells_before [llength [$block getInsts]]
+repair_design
+repair_timing -setup -hold_margin $hold_margin {*}$hold_options
+set cells_setup [llength [$block getInsts]]
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set cells_hold [llength [$block getInsts]]
+puts "cts: setup repair changed the cell count by [expr {$cells_setup - $cells_before}], hold repair added [expr {$cells_hold - $cells_setup}]"
+detailed_placement
+check_placement -verbose
+
+# report the stage
+estimate_parasitics -placement
+report_clock_skew
+slack_summary "cts: repaired"
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report_dir/8_cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $report_dir/8_cts_hold.txt
+report_design_area
+
+write_db $build_dir/8_cts.odb
+write_def $build_dir/8_cts.def

@@ -1,0 +1,114 @@
+# Canopus-ATS timing ECO
+
+set ::clock_tree_built 1
+set stage_input 9_route.odb
+source flow/load_stage.tcl
+
+# time the routed layout
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/10_eco_before.spef
+read_spef $build_dir/10_eco_before.spef
+slack_summary "eco: routed"
+with_output_to_variable electrical_report {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set electrical [regexp -all {VIOLATED} $electrical_report]
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, load and fanout violations" $setup $hold $electrical]
+
+# stop if nothing needs mending
+# Hold is mended below a small margin, since sign-off's extraction reads some paths a few ps worse.
+set hold_margin 5
+if {$setup >= 0 && $hold >= $hold_margin && $electrical == 0} {
+    puts "eco: nothing to mend"
+    write_db $build_dir/10_eco.odb
+    exit 0
+}
+
+# open the edit
+# Fill comes out so that new cells find room, and goes back before routing.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# repair slew, setup and hold
+# Hold repair keeps to LVT cells and takes the delay cells, as in the clock tree stage.
+set hold_options [expr {[info exists ::env(REPAIR_HOLD_ARGS)] ? $::env(REPAIR_HOLD_ARGS) : {}}]
+repair_design
+repair_timing -setup -hold_margin $hold_margin {*}$hold_options
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+
+# legalize new and resized cells only
+# Cells that kept their master are locked, so routed neighbours stay where they are.
+set locked {}
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend touched $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+        lappend touched $inst
+    }
+}
+puts "eco: [llength $touched] cells new, resized or moved"
+
+# reroute the nets of touched cells
+set rerouted [dict create]
+foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+        dict set rerouted [$net getName] 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+puts "eco: [dict size $rerouted] nets to route again"
+
+# fill the rows again
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${name}_ASAP7_75t_$flavour
+    }
+}
+filler_placement -prefix FILLER_ $fill_cells
+global_connect
+
+# route the edit
+global_route -end_incremental -congestion_report_file $report_dir/10_eco_congestion.rpt
+detailed_route -output_drc $report_dir/10_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set antennas [check_antennas -report_file $report_dir/10_eco_antenna.rpt]
+puts "eco: $antennas antenna violations"
+
+write_db $build_dir/10_eco.odb
+
+# report extracted timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/10_eco.spef
+read_spef $build_dir/10_eco.spef
+slack_summary "eco: mended"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
