@@ -1,0 +1,109 @@
+# Canopus-ATS clock tree, routing, finishing and hand-off
+#
+# Included by the top Makefile after tools/flow.mk and run from the repository root.
+
+POPPY ?= poppy
+KLAYOUT ?= klayout
+BACKEND_BUILD ?= build/backend
+BACKEND_SIM := $(BACKEND_BUILD)/sim
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FINAL_DIR := $(FLOW_BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/canopus_ats.def
+FINAL_GDS := $(FINAL_DIR)/canopus_ats.gds
+FINAL_NETLIST := $(FINAL_DIR)/canopus_ats.v
+VIEW_DIR := $(FLOW_BUILD)/views
+SRAM_LEFS := $(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(master).lef)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+
+# laypnr's tree builder trades skew for slack unless bounded, so its own -max_skew comes in
+# beside the OpenROAD options of flow/cts.tcl.
+CTS_ARGS ?= -max_skew 30
+export CTS_ARGS
+
+# laypnr's hold repair pads ends that meet hold narrowly against crosstalk, which no limit asks for
+# and which took over 2,000 buffers, so it keeps to the ends under the margin.
+REPAIR_HOLD_ARGS ?= -hold_missed_only
+export REPAIR_HOLD_ARGS
+
+.PHONY: cts route eco final layout-image views backend-checks clock-report utilization vt-check \
+	scan-shift reset-x ir-map
+
+cts: $(FLOW_BUILD)/8_cts.odb
+
+route: $(FLOW_BUILD)/9_route.odb
+
+eco: $(FLOW_BUILD)/10_eco.odb
+
+final: $(FINAL_GDS)
+
+# layout stages, each reading the database of the one before
+$(FLOW_BUILD)/8_cts.odb: $(FLOW_PLACED) flow/cts.tcl flow/load_stage.tcl $(FLOW_SDC)
+	$(call flow_logged,8_cts,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/cts.tcl)
+
+$(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/8_cts.odb flow/route.tcl
+	$(call flow_logged,9_route,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/route.tcl)
+
+$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/9_route.odb flow/eco.tcl
+	$(call flow_logged,10_eco,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco.tcl)
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FLOW_BUILD)/10_eco.odb flow/finish.tcl
+	$(call flow_logged,11_finish,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/finish.tcl)
+
+# GDS merged by KLayout from the DEF, with the SRAMs as black boxes
+$(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
+	$(call flow_logged,11_gds,$(KLAYOUT) -zz -rd def_file=$(FINAL_DEF) -rd out_file=$@ -rd top=canopus_ats \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS)" \
+		-rd gds_files="$(CELL_GDS)" -rd allow_empty='fake.*' -r flow/stream_gds.py)
+
+layout-image: $(FINAL_DEF)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(FLOW_THREADS) -no_init -exit flow/layout_image.tcl
+
+# hand-off views, one session for each corner and one for the shift constraints
+$(VIEW_DIR)/nodrive.sdc: $(FLOW_SDC)
+	mkdir -p $(VIEW_DIR)
+	sed '/set_driving_cell/d' $< > $@
+
+views: $(FLOW_BUILD)/10_eco.odb $(FINAL_DEF) $(VIEW_DIR)/nodrive.sdc flow/views.tcl
+	$(call flow_logged,12_views_ss,VIEW_CORNER=SS VIEW_MODE=func VIEW_SDC=$(VIEW_DIR)/nodrive.sdc \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl)
+	$(call flow_logged,12_views_tt,VIEW_CORNER=TT VIEW_MODE=func VIEW_SDC=$(VIEW_DIR)/nodrive.sdc \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl)
+	$(call flow_logged,12_views_ff,VIEW_CORNER=FF VIEW_MODE=func VIEW_SDC=$(VIEW_DIR)/nodrive.sdc \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl)
+	$(call flow_logged,12_views_shift,VIEW_CORNER=SS VIEW_MODE=shift VIEW_SDC=$(VIEW_DIR)/nodrive.sdc \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl)
+
+# checks of the layout that sign-off leaves to the project
+backend-checks: clock-report utilization vt-check scan-shift reset-x
+
+clock-report: $(FINAL_DEF)
+	$(call flow_logged,clock_ss,CLOCK_CORNER=SS CLOCK_REPORT_DIR=$(BACKEND_BUILD) $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
+	$(call flow_logged,clock_tt,CLOCK_CORNER=TT CLOCK_REPORT_DIR=$(BACKEND_BUILD) $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
+	$(call flow_logged,clock_ff,CLOCK_CORNER=FF CLOCK_REPORT_DIR=$(BACKEND_BUILD) $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
+
+utilization: $(FINAL_DEF)
+	python3 scripts/check_utilization.py $(FINAL_DEF) --lef $(CELL_LEFS) $(SRAM_LEFS) \
+		--output $(BACKEND_BUILD)/utilization.txt
+
+vt-check: $(FINAL_DEF)
+	python3 scripts/check_vt.py $(FINAL_DEF) --lef $(CELL_LEFS) $(SRAM_LEFS) --output $(BACKEND_BUILD)/vt.txt
+
+# gate-level runs of the final netlist; the scripts write the benches and judge the logs
+scan-shift: $(FINAL_NETLIST)
+	python3 scripts/scan_shift.py generate --netlist $(FINAL_NETLIST) --chains $(FLOW_BUILD)/scan_chains.txt \
+		--kit-models $(KIT_MODELS) --out-dir $(BACKEND_SIM)
+	-$(POPPY) sim -f $(BACKEND_SIM)/scan_shift.f --top scan_shift_tb -nospecify > $(BACKEND_SIM)/scan_shift.log 2>&1
+	python3 scripts/scan_shift.py judge $(BACKEND_SIM)/scan_shift.log --output $(BACKEND_BUILD)/scan_shift.txt
+
+reset-x: $(FINAL_NETLIST)
+	python3 scripts/reset_x.py generate --netlist $(FINAL_NETLIST) --kit-models $(KIT_MODELS) --out-dir $(BACKEND_SIM)
+	-$(POPPY) sim -f $(BACKEND_SIM)/reset_x.f --top reset_x_tb -nospecify > $(BACKEND_SIM)/reset_x.log 2>&1
+	python3 scripts/reset_x.py judge $(BACKEND_SIM)/reset_x.log --output $(BACKEND_BUILD)/reset_x.txt
+
+# maps of sign-off's static drop; run after a sign-off run that reached the drop check
+ir-map:
+	python3 scripts/ir_map.py --ir-dir build/signoff/canopus_ats/ir --output $(BACKEND_BUILD)/ir_drop.txt
