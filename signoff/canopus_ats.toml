@@ -57,3 +57,31 @@ reason = "scan chains are stitched by location after global placement; the RTL t
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_core_reset.third_stage"]
+reason = "the core reset pin is asserted asynchronously and released through its own three-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.first_stage", "u_ring_reset.second_stage", "u_ring_reset.third_stage"]
+reason = "the ring reset pin is asserted asynchronously and released through its own three-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.apply_toggle", "u_ring.bist_toggle", "u_ring_reset.third_stage"]
+reason = "apply and BIST start cross from the ring as toggles held until the next request; the ring reset crosses as a level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.busy", "u_bist.done", "u_bist.fail", "u_bist.pass", "u_bist.refused", "u_ring.item_error_q", "u_ring.row_error_q"]
+reason = "BIST and error status cross to the ring as levels held until the next BIST start or core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.control_staged", "u_ring.reserved_slots_staged", "u_ring.long_share_staged", "u_ring.slot_credits_staged"]
+reason = "staged configuration is held in the ring domain and loaded into the core by the synchronized apply toggle"
