@@ -24,7 +24,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Cut pitches keep V6 and V8 apart by the deck's spacing, which pdngen's own via arrays break.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The stack from M5 to M8 leaves an M6 pad as tall as the via array, and the deck allows 0.64 um, so the array keeps to four rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grid

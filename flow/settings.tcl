@@ -35,7 +35,7 @@ set sram_libs [lmap master $sram_masters { string cat $lib_dir/$master.lib }]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHLx* DLLx* SDF* ICG* *_ASAP7_75t_SL}
 
 # floorplan
-set die_area {0 0 256 160}
+set die_area {0 0 262.4 164.7}
 set core_margin 1.08
 set site asap7sc7p5t
 set macro_halo 2.0
