@@ -39,20 +39,35 @@ eco: $(FLOW_BUILD)/10_eco.odb
 final: $(FINAL_GDS)
 
 # layout stages, each reading the database of the one before
-$(FLOW_BUILD)/8_cts.odb: $(FLOW_PLACED) flow/cts.tcl flow/load_stage.tcl $(FLOW_SDC)
+$(call stage_signature,8_cts): $(FLOW_PLACED) flow/cts.tcl flow/load_stage.tcl $(FLOW_SDC) FORCE
+	$(write_signature)
+
+$(FLOW_BUILD)/8_cts.odb: $(call stage_signature,8_cts)
 	$(call flow_logged,8_cts,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/cts.tcl)
 
-$(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/8_cts.odb flow/route.tcl
+$(call stage_signature,9_route): $(FLOW_BUILD)/8_cts.odb flow/route.tcl FORCE
+	$(write_signature)
+
+$(FLOW_BUILD)/9_route.odb: $(call stage_signature,9_route)
 	$(call flow_logged,9_route,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/route.tcl)
 
-$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/9_route.odb flow/eco.tcl
+$(call stage_signature,10_eco): $(FLOW_BUILD)/9_route.odb flow/eco.tcl FORCE
+	$(write_signature)
+
+$(FLOW_BUILD)/10_eco.odb: $(call stage_signature,10_eco)
 	$(call flow_logged,10_eco,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco.tcl)
 
-$(FINAL_DEF) $(FINAL_NETLIST): $(FLOW_BUILD)/10_eco.odb flow/finish.tcl
+$(call stage_signature,11_finish): $(FLOW_BUILD)/10_eco.odb flow/finish.tcl FORCE
+	$(write_signature)
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(call stage_signature,11_finish)
 	$(call flow_logged,11_finish,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/finish.tcl)
 
 # GDS merged by KLayout from the DEF, with the SRAMs as black boxes
-$(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
+$(call stage_signature,11_gds): $(FINAL_DEF) flow/stream_gds.py FORCE
+	$(write_signature)
+
+$(FINAL_GDS): $(call stage_signature,11_gds)
 	$(call flow_logged,11_gds,$(KLAYOUT) -zz -rd def_file=$(FINAL_DEF) -rd out_file=$@ -rd top=canopus_ats \
 		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS)" \

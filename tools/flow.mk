@@ -15,6 +15,18 @@ FLOW_NETLIST := $(FLOW_BUILD)/synth/canopus_ats.v
 FLOW_PLACED := $(FLOW_BUILD)/7_repair.def
 FLOW_LOGS := $(FLOW_BUILD)/logs
 
+# A stage reruns when the content of its inputs changes, not their dates. Each stage depends on a
+# signature file of its inputs' checksums, which is rewritten only when a checksum changes.
+FLOW_SIGNATURES := $(FLOW_BUILD)/signatures
+stage_signature = $(FLOW_SIGNATURES)/$(1).sig
+define write_signature
+	@mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.new; \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "signature: $(@F) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # Run a command into a log, show its tail, and keep its exit status.
 flow_logged = mkdir -p $(FLOW_LOGS); { $(2); } > $(FLOW_LOGS)/$(1).log 2>&1; status=$$?; \
 	tail -n 12 $(FLOW_LOGS)/$(1).log; exit $$status
@@ -28,7 +40,10 @@ floorplan: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_PLACED)
 
 # synthesis
-$(FLOW_NETLIST): tools/synth.tcl $(FLOW_SDC) $(FLOW_RTL)
+$(call stage_signature,synth): tools/synth.tcl $(FLOW_SDC) $(FLOW_RTL) FORCE
+	$(write_signature)
+
+$(FLOW_NETLIST): $(call stage_signature,synth)
 	$(call flow_logged,synth,SYNTH_THREADS=$(FLOW_THREADS) $(GATESYN) tools/synth.tcl $(FLOW_BUILD)/synth $(FLOW_SDC) $(FLOW_RTL))
 
 # pin order
@@ -36,25 +51,46 @@ flow/pin_order.txt: scripts/make_pin_order.py
 	python3 scripts/make_pin_order.py $@
 
 # layout stages, each reading the database of the one before
-$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS)
+$(call stage_signature,1_floorplan): $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS) FORCE
+	$(write_signature)
+
+$(FLOW_BUILD)/1_floorplan.odb: $(call stage_signature,1_floorplan)
 	$(call flow_logged,1_floorplan,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/floorplan.tcl)
 
-$(FLOW_BUILD)/2_pins.odb: $(FLOW_BUILD)/1_floorplan.odb flow/pins.tcl flow/pin_order.txt
+$(call stage_signature,2_pins): $(FLOW_BUILD)/1_floorplan.odb flow/pins.tcl flow/pin_order.txt FORCE
+	$(write_signature)
+
+$(FLOW_BUILD)/2_pins.odb: $(call stage_signature,2_pins)
 	$(call flow_logged,2_pins,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/pins.tcl)
 
-$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_pins.odb flow/pdn.tcl
+$(call stage_signature,3_pdn): $(FLOW_BUILD)/2_pins.odb flow/pdn.tcl FORCE
+	$(write_signature)
+
+$(FLOW_BUILD)/3_pdn.odb: $(call stage_signature,3_pdn)
 	$(call flow_logged,3_pdn,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/pdn.tcl)
 
-$(FLOW_BUILD)/4_scan_replace.odb: $(FLOW_BUILD)/3_pdn.odb flow/scan_replace.tcl
+$(call stage_signature,4_scan_replace): $(FLOW_BUILD)/3_pdn.odb flow/scan_replace.tcl FORCE
+	$(write_signature)
+
+$(FLOW_BUILD)/4_scan_replace.odb: $(call stage_signature,4_scan_replace)
 	$(call flow_logged,4_scan_replace,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scan_replace.tcl)
 
-$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_scan_replace.odb flow/place.tcl $(FLOW_SDC)
+$(call stage_signature,5_place): $(FLOW_BUILD)/4_scan_replace.odb flow/place.tcl $(FLOW_SDC) FORCE
+	$(write_signature)
+
+$(FLOW_BUILD)/5_place.odb: $(call stage_signature,5_place)
 	$(call flow_logged,5_place,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/place.tcl)
 
-$(FLOW_BUILD)/6_scan_stitch.odb: $(FLOW_BUILD)/5_place.odb flow/scan_stitch.tcl
+$(call stage_signature,6_scan_stitch): $(FLOW_BUILD)/5_place.odb flow/scan_stitch.tcl FORCE
+	$(write_signature)
+
+$(FLOW_BUILD)/6_scan_stitch.odb: $(call stage_signature,6_scan_stitch)
 	$(call flow_logged,6_scan_stitch,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scan_stitch.tcl)
 
-$(FLOW_PLACED): $(FLOW_BUILD)/6_scan_stitch.odb flow/repair.tcl
+$(call stage_signature,7_repair): $(FLOW_BUILD)/6_scan_stitch.odb flow/repair.tcl FORCE
+	$(write_signature)
+
+$(FLOW_PLACED): $(call stage_signature,7_repair)
 	$(call flow_logged,7_repair,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/repair.tcl)
 
 # checks and picture of the placement
