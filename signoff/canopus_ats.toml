@@ -57,6 +57,10 @@ reason = "scan chains are stitched by location after global placement; the RTL t
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+# one 50 um bump array, VDD and VSS alternating; feed points where M9 straps cross a 16 um pad,
+# written by scripts/bump_sources.py from the final DEF
+sources.VDD = [["M9", 31.880, 24.350], ["M9", 31.880, 28.350], ["M9", 31.880, 32.350], ["M9", 31.880, 36.350], ["M9", 31.880, 40.350], ["M9", 134.280, 24.350], ["M9", 134.280, 28.350], ["M9", 134.280, 32.350], ["M9", 134.280, 36.350], ["M9", 134.280, 40.350], ["M9", 236.680, 24.350], ["M9", 236.680, 28.350], ["M9", 236.680, 32.350], ["M9", 236.680, 36.350], ["M9", 236.680, 40.350], ["M9", 223.880, 24.350], ["M9", 223.880, 28.350], ["M9", 223.880, 32.350], ["M9", 223.880, 36.350], ["M9", 223.880, 40.350], ["M9", 83.080, 74.350], ["M9", 83.080, 78.350], ["M9", 83.080, 82.350], ["M9", 83.080, 86.350], ["M9", 83.080, 90.350], ["M9", 185.480, 74.350], ["M9", 185.480, 78.350], ["M9", 185.480, 82.350], ["M9", 185.480, 86.350], ["M9", 185.480, 90.350], ["M9", 31.880, 124.350], ["M9", 31.880, 128.350], ["M9", 31.880, 132.350], ["M9", 31.880, 136.350], ["M9", 31.880, 140.350], ["M9", 134.280, 124.350], ["M9", 134.280, 128.350], ["M9", 134.280, 132.350], ["M9", 134.280, 136.350], ["M9", 134.280, 140.350], ["M9", 236.680, 124.350], ["M9", 236.680, 128.350], ["M9", 236.680, 132.350], ["M9", 236.680, 136.350], ["M9", 236.680, 140.350], ["M9", 223.880, 124.350], ["M9", 223.880, 128.350], ["M9", 223.880, 132.350], ["M9", 223.880, 136.350], ["M9", 223.880, 140.350]]
+sources.VSS = [["M9", 79.880, 24.350], ["M9", 79.880, 28.350], ["M9", 79.880, 32.350], ["M9", 79.880, 36.350], ["M9", 79.880, 40.350], ["M9", 182.280, 24.350], ["M9", 182.280, 28.350], ["M9", 182.280, 32.350], ["M9", 182.280, 36.350], ["M9", 182.280, 40.350], ["M9", 28.680, 74.350], ["M9", 28.680, 78.350], ["M9", 28.680, 82.350], ["M9", 28.680, 86.350], ["M9", 28.680, 90.350], ["M9", 131.080, 74.350], ["M9", 131.080, 78.350], ["M9", 131.080, 82.350], ["M9", 131.080, 86.350], ["M9", 131.080, 90.350], ["M9", 233.480, 74.350], ["M9", 233.480, 78.350], ["M9", 233.480, 82.350], ["M9", 233.480, 86.350], ["M9", 233.480, 90.350], ["M9", 79.880, 124.350], ["M9", 79.880, 128.350], ["M9", 79.880, 132.350], ["M9", 79.880, 136.350], ["M9", 79.880, 140.350], ["M9", 182.280, 124.350], ["M9", 182.280, 128.350], ["M9", 182.280, 132.350], ["M9", 182.280, 136.350], ["M9", 182.280, 140.350]]
 
 # clock-domain crossings
 [[crossing]]

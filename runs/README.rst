@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is in ps at the
+corner named, area is the standard-cell area with taps (macros add
+13,236 um2), and DRC counts the router's markers unless the row says
+otherwise. The records below the table give the paths, the diagnosis and the
+fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (SS)
+     - TNS (SS)
+     - Hold WNS (FF)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01 trial placement
+     - placement repair, ideal clocks
+     - +62.8
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 8,764
+   * - 02 first route
+     - GDS, 256 x 160 um die
+     - +64.8 (sign-off)
+     - 0
+     - +1.7 (sign-off)
+     - 0
+     - 0, but 88 deck markers on the power grid
+     - 9,257
+   * - 03 reset and outline
+     - GDS, 262.4 x 164.7 um die
+     - +71.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,149
+
+Records:
+
+.. toctree::
+   :maxdepth: 1
+
+   01-trial-placement
+   02-first-route
+   03-reset-and-outline
