@@ -97,7 +97,7 @@ without a transfer, and data may change while valid is high and ready is low.
      - in
      - 1 each
      -
-     - scan shift enable; test mode (reset synchronizers bypassed)
+     - scan shift enable; test mode (clock gates open while shifting)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 17 each
@@ -546,8 +546,9 @@ stay low while it is low. ``ring_out_valid`` does likewise with
        values of the registers table
 
 The core takes a transfer in the first cycle that its ready is high after
-reset. ``test_mode`` high bypasses the reset synchronizers and holds every
-clock gate open while ``scan_en`` is high.
+reset. ``test_mode`` and ``scan_en`` high together hold every clock gate open.
+The last stage of each reset synchronizer is on a scan chain, so scan controls
+the internal resets in test mode without a bypass of the synchronizers.
 
 Where requests meet
 -------------------

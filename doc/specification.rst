@@ -253,12 +253,16 @@ The ring and core domains exchange only these signals:
 Resets
 ------
 
-Each domain has a ``reset_sync`` that asserts its reset asynchronously and
-releases it after 2 cycles of the domain's clock. ``test_mode`` bypasses both.
-Every other flop resets synchronously, because ASAP7's scan flops have no
-asynchronous reset. So that no port takes a transfer while the logic behind it
-is in reset, each ready and valid output is the AND of its register with the
-synchronized reset, and falls in the same instant as the reset pin. The clock
+Each domain has a ``reset_sync`` of three stages. The first two are cleared
+by the pin at once, and the third, which has no clear, drives the synchronous
+resets, so the raw reset reaches the rest of the design only at clock edges and
+the crossing check sees it enter the synchronizer alone. Release takes 3 cycles
+of the domain's clock. Every other flop resets synchronously, because ASAP7's
+scan flops have no asynchronous reset. Each ready and valid output is the AND
+of its register with the reset pin and with the synchronized reset, so it
+falls in the same instant as the pin and rises only once the logic behind it is
+out of reset. The third stage is a scan flop, so scan controls the reset in test
+mode and no bypass is needed. The clock
 gates open while their domain's reset is low, so the synchronous reset reaches
 gated flops.
 

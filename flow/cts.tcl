@@ -12,14 +12,9 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
     if {[$bterm getName] in {core_clk ring_clk}} continue
-    set bare 0
-    foreach iterm [$net getITerms] {
-        set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
-        if {$cell eq "" || ![get_property $cell is_buffer]} {
-            set bare 1
-        }
-    }
-    if {!$bare} continue
+    # Only a kept port buffer counts, because repair may remove any other buffer later.
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match port_buffer* [[[lindex $iterms 0] getInst] getName]]} continue
     set box [$bterm getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]

@@ -37,6 +37,7 @@ module canopus_ats
   logic               ring_sync_rst_n;
   logic               functional_rst_n;
   logic               port_rst_n;
+  logic               item_arrived;
   logic               test_enable;
 
   logic               idle_read;
@@ -56,8 +57,6 @@ module canopus_ats
   logic               bist_we;
   logic [7:0]         bist_addr;
   logic               bist_data;
-  logic               wi_valid_q;
-  logic               wi_ready_q;
   logic               traffic;
 
   logic               queue_ce;
@@ -90,14 +89,12 @@ module canopus_ats
   reset_sync u_core_reset (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .test_mode(test_mode),
     .sync_rst_n(core_sync_rst_n)
   );
 
   reset_sync u_ring_reset (
     .clk(ring_clk),
     .rst_n(ring_rst_n),
-    .test_mode(test_mode),
     .sync_rst_n(ring_sync_rst_n)
   );
 
@@ -136,18 +133,8 @@ module canopus_ats
     .row_error(row_error)
   );
 
-  // Work items are seen a cycle late, because wi_valid must land in a flop first.
-  always_ff @(posedge core_clk) begin
-    if (!core_sync_rst_n) begin
-      wi_valid_q <= 1'b0;
-      wi_ready_q <= 1'b0;
-    end else begin
-      wi_valid_q <= wi_valid;
-      wi_ready_q <= wi_ready;
-    end
-  end
-
-  assign traffic = wi_valid_q & wi_ready_q;
+  // Work items are seen a cycle late, in the queue's port register.
+  assign traffic = item_arrived;
 
   // memory test
   mem_bist u_bist (
@@ -199,7 +186,8 @@ module canopus_ats
     .tile_we(tile_we),
     .tile_waddr(tile_waddr),
     .tile_wdata(tile_wdata),
-    .item_error(item_error)
+    .item_error(item_error),
+    .item_arrived(item_arrived)
   );
 
   // merge side

@@ -26,7 +26,8 @@ module dispatch_path (
   output logic         tile_we,
   output logic [5:0]   tile_waddr,
   output logic [63:0]  tile_wdata,
-  output logic         item_error
+  output logic         item_error,
+  output logic         item_arrived
 );
 
   logic        take_short;
@@ -59,7 +60,8 @@ module dispatch_path (
     .take_long(take_long),
     .item_return(item_return),
     .item_return_long(item_return_long),
-    .item_error(item_error)
+    .item_error(item_error),
+    .item_arrived(item_arrived)
   );
 
   // splitter and slot choice

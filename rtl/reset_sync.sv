@@ -2,7 +2,6 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
   output logic sync_rst_n
 );
 
@@ -23,11 +22,11 @@ module reset_sync (
 
   // The last stage has no clear, so the reset reaches the synchronous resets
   // of the design only at clock edges. The ports are gated by the pin itself.
+  // It is a scan flop, so scan controls the reset in test mode without a bypass.
   always_ff @(posedge clk) begin
     third_stage <= second_stage;
   end
 
-  // bypass in test mode
-  assign sync_rst_n = test_mode ? rst_n : third_stage;
+  assign sync_rst_n = third_stage;
 
 endmodule

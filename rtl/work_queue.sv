@@ -16,7 +16,8 @@ module work_queue (
   input  logic         take_long,
   output logic         item_return,
   output logic         item_return_long,
-  output logic         item_error
+  output logic         item_error,
+  output logic         item_arrived
 );
 
   localparam int ItemBits = 90;
@@ -102,6 +103,7 @@ module work_queue (
   assign arrival_split = arrival_item[86];
   assign arrival_parts = arrival_item[89:87];
   assign arrival_transfer = arrival_valid & ready_seen;
+  assign item_arrived = arrival_transfer;
   assign arrival_long = (|arrival_chunk[15:5]) | (arrival_chunk[4] & (|arrival_chunk[3:0]));
   assign arrival_bad = (arrival_chunk == 16'd0)
                      | (arrival_kv_length == 16'd0)

@@ -2,10 +2,13 @@
 include = "signoff/canopus_ats.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/canopus_ats.v"
-def = "build/flow/final/canopus_ats.def"
-gds = "build/flow/final/canopus_ats.gds"
+synth = "$flow/synth/canopus_ats.v"
+def = "$flow/final/canopus_ats.def"
+gds = "$flow/final/canopus_ats.gds"
 
 [[mode]]
 name = "func"
@@ -62,18 +65,29 @@ to_ns = "window_end_ns"
 sources.VDD = [["M9", 31.880, 24.350], ["M9", 31.880, 28.350], ["M9", 31.880, 32.350], ["M9", 31.880, 36.350], ["M9", 31.880, 40.350], ["M9", 134.280, 24.350], ["M9", 134.280, 28.350], ["M9", 134.280, 32.350], ["M9", 134.280, 36.350], ["M9", 134.280, 40.350], ["M9", 236.680, 24.350], ["M9", 236.680, 28.350], ["M9", 236.680, 32.350], ["M9", 236.680, 36.350], ["M9", 236.680, 40.350], ["M9", 223.880, 24.350], ["M9", 223.880, 28.350], ["M9", 223.880, 32.350], ["M9", 223.880, 36.350], ["M9", 223.880, 40.350], ["M9", 83.080, 74.350], ["M9", 83.080, 78.350], ["M9", 83.080, 82.350], ["M9", 83.080, 86.350], ["M9", 83.080, 90.350], ["M9", 185.480, 74.350], ["M9", 185.480, 78.350], ["M9", 185.480, 82.350], ["M9", 185.480, 86.350], ["M9", 185.480, 90.350], ["M9", 31.880, 124.350], ["M9", 31.880, 128.350], ["M9", 31.880, 132.350], ["M9", 31.880, 136.350], ["M9", 31.880, 140.350], ["M9", 134.280, 124.350], ["M9", 134.280, 128.350], ["M9", 134.280, 132.350], ["M9", 134.280, 136.350], ["M9", 134.280, 140.350], ["M9", 236.680, 124.350], ["M9", 236.680, 128.350], ["M9", 236.680, 132.350], ["M9", 236.680, 136.350], ["M9", 236.680, 140.350], ["M9", 223.880, 124.350], ["M9", 223.880, 128.350], ["M9", 223.880, 132.350], ["M9", 223.880, 136.350], ["M9", 223.880, 140.350]]
 sources.VSS = [["M9", 79.880, 24.350], ["M9", 79.880, 28.350], ["M9", 79.880, 32.350], ["M9", 79.880, 36.350], ["M9", 79.880, 40.350], ["M9", 182.280, 24.350], ["M9", 182.280, 28.350], ["M9", 182.280, 32.350], ["M9", 182.280, 36.350], ["M9", 182.280, 40.350], ["M9", 28.680, 74.350], ["M9", 28.680, 78.350], ["M9", 28.680, 82.350], ["M9", 28.680, 86.350], ["M9", 28.680, 90.350], ["M9", 131.080, 74.350], ["M9", 131.080, 78.350], ["M9", 131.080, 82.350], ["M9", 131.080, 86.350], ["M9", 131.080, 90.350], ["M9", 233.480, 74.350], ["M9", 233.480, 78.350], ["M9", 233.480, 82.350], ["M9", 233.480, 86.350], ["M9", 233.480, 90.350], ["M9", 79.880, 124.350], ["M9", 79.880, 128.350], ["M9", 79.880, 132.350], ["M9", 79.880, 136.350], ["M9", 79.880, 140.350], ["M9", 182.280, 124.350], ["M9", 182.280, 128.350], ["M9", 182.280, 132.350], ["M9", 182.280, 136.350], ["M9", 182.280, 140.350]]
 
+# reserved fields of the port formats
+[[allow]]
+what = "constant_output"
+names = ["td_data[180]", "td_data[181]", "td_data[182]", "td_data[183]", "td_data[184]", "td_data[185]", "td_data[186]", "td_data[187]", "td_data[188]", "td_data[189]", "td_data[190]", "td_data[191]"]
+reason = "tile descriptor bits 191 to 180 are reserved and driven 0"
+
+[[allow]]
+what = "unread_input"
+names = ["wi_data[90]", "wi_data[91]", "wi_data[92]", "wi_data[93]", "wi_data[94]", "wi_data[95]", "wi_data[96]", "wi_data[97]", "wi_data[98]", "wi_data[99]", "wi_data[100]", "wi_data[101]", "wi_data[102]", "wi_data[103]", "wi_data[104]", "wi_data[105]", "wi_data[106]", "wi_data[107]", "wi_data[108]", "wi_data[109]", "wi_data[110]", "wi_data[111]", "wi_data[112]", "wi_data[113]", "wi_data[114]", "wi_data[115]", "wi_data[116]", "wi_data[117]", "wi_data[118]", "wi_data[119]", "wi_data[120]", "wi_data[121]", "wi_data[122]", "wi_data[123]", "wi_data[124]", "wi_data[125]", "wi_data[126]", "wi_data[127]"]
+reason = "work item bits 127 to 90 are reserved and ignored"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_core_reset.third_stage"]
-reason = "the core reset pin is asserted asynchronously and released through its own three-stage synchronizer"
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+reason = "the core reset pin is asserted asynchronously and released through its own synchronizer, whose third stage has no clear"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.first_stage", "u_ring_reset.second_stage", "u_ring_reset.third_stage"]
-reason = "the ring reset pin is asserted asynchronously and released through its own three-stage synchronizer"
+to = ["u_ring_reset.first_stage", "u_ring_reset.second_stage"]
+reason = "the ring reset pin is asserted asynchronously and released through its own synchronizer, whose third stage has no clear"
 
 [[crossing]]
 scheme = "synchroniser"

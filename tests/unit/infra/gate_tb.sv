@@ -7,7 +7,6 @@ module gate_tb;
   logic       rst_n = 1'b0;
   logic       enable = 1'b0;
   logic       test_enable = 1'b0;
-  logic       test_mode = 1'b0;
   logic       gclk;
   logic [7:0] source = 8'd0;
   logic [7:0] gated;
@@ -36,7 +35,6 @@ module gate_tb;
   reset_sync u_reset (
     .clk(clk),
     .rst_n(reset_pin),
-    .test_mode(test_mode),
     .sync_rst_n(sync_rst_n)
   );
 
@@ -126,11 +124,6 @@ module gate_tb;
     check(sync_rst_n == 1'b1, "reset synchronizer asserted between edges");
     edges(1);
     check(sync_rst_n == 1'b0, "reset synchronizer did not assert at the next edge");
-    test_mode = 1'b1;
-    #1;
-    reset_pin = 1'b1;
-    #0.001;
-    check(sync_rst_n == 1'b1, "test mode does not bypass the reset synchronizer");
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -529,18 +529,6 @@ module infra_tb;
     expect_applied(1'b0, 3'd1, 4'd4, 3'd2);
     expect_register(ADDR_RESERVED_SLOTS, 16'h0001);
 
-    // test mode bypasses the synchronizers
-    test_mode = 1'b1;
-    @(posedge core_clk);
-    #0.2;
-    core_rst_n = 1'b0;
-    #0.001;
-    check(dut.core_sync_rst_n === 1'b0, "test mode reset assert");
-    #0.2;
-    core_rst_n = 1'b1;
-    #0.001;
-    check(dut.core_sync_rst_n === 1'b1, "test mode reset release");
-    test_mode = 1'b0;
     core_rst_n = 1'b0;
     core_edges(4);
     core_rst_n = 1'b1;
