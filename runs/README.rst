@@ -42,6 +42,14 @@ fix.
      - 0
      - 0
      - 9,149
+   * - 04 power grid
+     - GDS, IR on the virus window
+     - +47.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,183
 
 Records:
 
@@ -51,3 +59,4 @@ Records:
    01-trial-placement
    02-first-route
    03-reset-and-outline
+   04-power-grid
