@@ -34,7 +34,7 @@ handoff: gds views
 
 # continuous integration stages
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-flow: place place-gate
 
