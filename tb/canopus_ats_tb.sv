@@ -1912,7 +1912,7 @@ module canopus_ats_tb;
       split_traffic(12, 30, 0, 0, 8);
     join
 
-    // Test mode: shift with the clock gates open, then both resets through the bypassed synchronizers.
+    // Test mode: shift with the clock gates open, then both resets while test_mode stays high.
     // Shifting scrambles every register, the applied configuration included, so both resets follow.
     wait_drained(5000, "core_reset before test mode");
     @(posedge core_clk);
@@ -1940,7 +1940,7 @@ module canopus_ats_tb;
     core_rst_n = 1'b1;
     reset_release_cycle = cycle + 1;
     repeat (6) @(posedge ring_clk);
-    note("test mode: scan shift, then both resets with the synchronizers bypassed");
+    note("test mode: scan shift, then both resets with test_mode high");
     ring_expect_register(REG_RESERVED_SLOTS, 16'd1, "RESERVED_SLOTS after test-mode resets");
     fork
       split_traffic(8, 30, 0, 0, 8);
