@@ -265,8 +265,8 @@ The credit-compare and next-slot select loop takes two cycles, so at most one
 tile is chosen every two cycles. After ``td_ready`` has been low, the output
 buffer can hand over two waiting tiles in consecutive cycles. A choice sees every dispatch before it and
 every credit pulse at least 3 cycles before it, and the tile leaves on
-``td_`` at least 4 cycles after the choice and at most 6 tiles or 24 cycles
-after it. Tiles of one class leave in the
+``td_`` at least 4 cycles after the choice, with at most 5 other tiles
+leaving between the choice and its own transfer. Tiles of one class leave in the
 order of their items and rows; between the classes the order is free. Once
 ``td_valid`` is high it stays high, with the same data, until the transfer or a
 core reset.
