@@ -9,7 +9,8 @@ found SR-1 to SR-5, and DR-25 was settled with them. Every fix below is now
 part of :doc:`specification` or :doc:`interface`.
 
 The last column names the testbench run (``+test=NAME``) or the layout run
-that covers each case. Planned means it has not run yet.
+that covers each case, and its outcome in the sign-off run recorded in
+``runs/signoff.csv``.
 
 First review
 ------------
@@ -30,7 +31,7 @@ First review
      - serious
      - ``td_ready`` and ``mo_ready`` drive the load enable of a two-entry
        output skid buffer.
-     - ``workload``, ``stalls`` (planned)
+     - ``workload``, ``stalls``: pass
    * - DR-02
      - The kit's SRAM models OR a write into the stored word, so March C- and
        a second merge into a slot read corrupted data, and idle reads give
@@ -38,21 +39,22 @@ First review
      - serious
      - Project models for the four macro types, with a plain write
        and read data held until the next read.
-     - ``bist``, ``bist_fault``, ``mixed``, on RTL and the final netlist
-       (planned)
+     - ``bist``, ``bist_fault``, ``mixed`` on the RTL and both netlists:
+       pass (gate-level runs in sign-off)
    * - DR-03
      - Once long tiles hold every credit, a decode waits for a long tile to
        finish and then queues behind the next one in the same slot.
      - serious
      - Reserved slots (1 at reset) take only one-tile tiles, and a one-tile
        tile goes only to a slot with no long tile outstanding.
-     - ``dispatch`` (planned)
+     - ``mixed`` (decode wait at most 93 cycles with every long credit
+       taken): pass
    * - DR-04
      - A gap on ``pr_valid`` moves a read onto a write-back already scheduled
        in the same single-port partial-row macro.
      - serious
      - A one-word write buffer per partial-row macro that yields to reads.
-     - ``stalls`` (planned)
+     - ``stalls``, two seeds: pass
    * - DR-05
      - In normal traffic a partial-row macro is accessed 2 cycles in 8 and the
        queues about 2 in 32, so the virus run cannot reach every SRAM each
@@ -60,120 +62,121 @@ First review
      - serious
      - The idle-read bit makes every SRAM read on each idle cycle, and macro
        clocks are not gated.
-     - ``workload``, with a per-macro access assertion (planned)
+     - ``workload`` with the wrappers' access assertion: pass
    * - DR-06
      - A clock trunk on the centre line crosses the partial-row macros, and
        taps fed from one end leave the east port registers 120 to 180 ps late.
      - serious
      - An untapped feeder to the sinks' centroid in the lane band, and one
        tree balanced from that root.
-     - clock tree run (planned)
+     - clock tree run: port registers within 32.7 ps of their mean at SS,
+       insertion 308.7 ps and skew 42.3 ps; sign-off clocks pass
    * - DR-07
      - The stage budget summed to 1,113 ps against 1,111, and the scan flop
        needs 117 ps and OCV with skew 100 ps.
      - serious
      - 850 ps of logic per stage and 750 ps into a clock-gate enable.
-     - placement run (planned)
+     - run 01: placed WNS +62.8 ps at SS
    * - DR-08
      - The IR analysis added the SRAM estimates on top of the power the views
        already charge, 57.8 mW against 24.8.
      - serious
      - The power in the views is used and nothing is added.
-     - power and IR run (planned)
+     - power and IR run: 33.4 mW of SRAM power from the views alone
    * - DR-09
      - A ready output asserted after a clock edge stays high until the next
        edge after a reset, so the sender counts an item that the reset drops.
      - serious
      - Every ready and valid output is gated by its domain's asynchronously
        asserted reset.
-     - ``core_reset``, ``ring_reset``, on RTL and the final netlist (planned)
+     - ``core_reset``, ``ring_reset`` on the RTL and both netlists: pass
    * - DR-10
      - A clock gate held off by back-pressure blocks the synchronous reset,
        so ``mo_valid`` stays high through a core reset.
      - serious
      - The clock-gate wrapper opens while its domain's reset is low.
-     - ``core_reset``, in four-state simulation (planned)
+     - ``core_reset``; four-state reset run on the final netlist, 0 unknown
    * - DR-11
      - A long item refused at the in-order work-item port stops the decodes
        behind it.
      - serious
      - A separate ``wi_long_ready`` output, changed by SR-1.
-     - ``mixed`` (planned)
+     - ``mixed``: pass
    * - DR-12
      - Uniform random maxima make ``g`` underflow in most merges, so the lanes
        hardly switch and IR is judged on too little power.
      - serious
      - Random signs and mantissas, maxima of one slot within 40, sums 1 to
        4,096, 2 to 4 parts.
-     - ``workload``, toggle figures and power breakdown (planned)
+     - ``workload`` and power run: 58.3 mW, lanes merging in every cycle
    * - DR-13
      - Two bump grids offset by 25 um put VDD and VSS bumps 35 um apart.
      - serious
      - One 50 um array with VDD and VSS alternating.
-     - power and IR run (planned)
+     - power and IR run: 8 VDD and 7 VSS bumps, 0.93% and 1.15%
    * - DR-14
      - The cell limit of 104,000 lets synthesis reach far above the planned
        size.
      - minor
      - None. The limit is a ceiling against runaway synthesis, and size is held
        by ``LANES`` and the area at RTL freeze.
-     - utilization script (planned)
+     - sign-off size: 54,255 cells synthesized
    * - DR-15
      - At LANES = 2 a beat's last values leave 3 cycles after its first.
      - minor
      - Header decode in the port register cycle, so the worst case is 23.
-     - ``latency`` (planned)
+     - ``latency`` at LANES = 4 (21 cycles); merge unit bench at LANES = 2
    * - DR-16
      - An outline from synthesized area ends at 56 to 59% once hold buffers,
        taps and tree repair are placed.
      - minor
      - The outline is set from the first routed run.
-     - utilization script (planned)
+     - utilization script: 53.0% on the final outline
    * - DR-17
      - A one-cycle BIST strobe is seen by the ring clock about 11% of the time.
      - minor
      - Done and pass cross as held levels.
-     - ``bist``, ``bist_fault`` (planned)
+     - ``bist``, ``bist_fault``: pass
    * - DR-18
      - BIST rewrites the work-queue macros while the queue pointers still
        count items.
      - minor
      - BIST holds the functional units in reset, changed by SR-3.
-     - ``bist`` (planned)
+     - ``bist`` (refused under traffic): pass
    * - DR-19
      - A core reset alone loses the applied configuration.
      - minor
      - The configuration replay first planned is replaced by SR-5.
-     - ``core_reset`` (planned)
+     - ``core_reset``: pass
    * - DR-20
      - Two empty partials give ``g`` as NaN and ``r`` as 1/0.
      - minor
      - An empty partial contributes nothing, and a final row with zero sum
        leaves as zeros.
-     - ``vectors`` (planned)
+     - ``vectors``, ``stalls``: pass
    * - DR-21
      - A ring frame that arrives just after a ring reset ends has no stated
        outcome.
      - minor
      - Frames within 4 ring cycles of release are dropped, and the
        specification states it.
-     - ``ring_reset`` (planned)
+     - ``ring_reset``: pass
    * - DR-22
      - The work-queue organization was stated two ways.
      - minor
      - One item per address across both macros.
-     - ``mixed`` (planned)
+     - ``mixed``: pass
    * - DR-23
      - At LANES = 2 the lanes give two values per cycle, half a merged beat.
      - minor
      - Two cycles of lane values make one beat.
-     - ``latency``, ``mixed``, at LANES = 2 (planned)
+     - merge unit bench at LANES = 2 only; the top-level bench runs at 4
    * - DR-24
      - Rows return in the order the array's slots finish them, not in
        dispatch order.
      - minor
      - Order is kept at dispatch only, and the specification says so.
-     - ``mixed`` (planned)
+     - ``mixed``, ``stalls``: pass
 
 Second review
 -------------
@@ -195,21 +198,21 @@ Second review
      - ``wi_long_ready`` high in cycle c promises room for long items in
        cycles c and c+1, and a long item may be presented in c+1 only if it
        was high in c.
-     - ``mixed`` (planned)
+     - ``mixed``: pass, no long item dropped
    * - SR-2
      - The return header carries only the slot and flags, so two query rows of
        one sequence cannot be told apart in a slot or at ``mo_``.
      - serious
      - The header carries sequence and row position, the merged tag is both,
        and a split item must have chunk length 1 or it is dropped.
-     - ``mixed``, ``vectors`` (planned)
+     - ``mixed``, ``vectors``: pass
    * - SR-3
      - BIST in mid-traffic resets the tile but not the array, whose credits
        and row beats then arrive out of frame.
      - serious
      - BIST is refused, with the refused bit in ``STATUS``, once any item was
        transferred since the last core reset.
-     - ``bist`` (planned)
+     - ``bist``: pass
    * - SR-4
      - A first part is only stored and an unsplit row is not merged, so no
        steady stream keeps every lane merging and ``mo_`` at full rate.
@@ -217,14 +220,14 @@ Second review
      - The virus run fills all 64 slots first and measures only while the last
        parts merge and leave back to back, with the window printed as
        ``FIGURE`` lines.
-     - ``workload``, power and IR run (planned)
+     - ``workload`` window and power and IR run: pass
    * - SR-5
      - The replay after a core reset can load staged words that were never
        applied, or reset values after a ring reset.
      - serious
      - The applied configuration lives in core-domain registers cleared only
        when both resets are low together, and there is no replay.
-     - ``core_reset``, ``ring_reset`` (planned)
+     - ``core_reset``, ``ring_reset``: pass
 
 Tile record
 -----------
@@ -244,4 +247,4 @@ Tile record
      - serious
      - A record takes two words, 32 records and 16 per class. The two-cycle
        read matches the two-cycle dispatch loop.
-     - ``dispatch`` (planned)
+     - ``dispatch``, ``workload``: pass

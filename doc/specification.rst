@@ -363,6 +363,29 @@ than packed tighter because the lanes sit under the tracks of the return and
 merged buses, and dense clusters exhaust local tracks (see Wirelength,
 Congestion and Timing).
 
+The outline was fixed at RTL freeze from the first routed run on the trial
+outline, whose cells, clock tree, hold buffers and taps took 9,149 um\ :sup:`2`
+(fill and decap excluded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Cells with taps, and macros
+     - 9,149 + 13,236 = 22,385 um\ :sup:`2`
+   * - Core at 53%
+     - 22,385 / 0.53 = 42,236 um\ :sup:`2`
+   * - Core at 1.6:1
+     - 260.0 x 162.5 um
+   * - Core on the site and row grid
+     - 4,819 sites of 0.054 um by 602 rows of 0.27 um, 260.2 x 162.5 um,
+       42,297 um\ :sup:`2`
+   * - Die, with a 1.08 um margin
+     - 262.4 x 164.7 um, 43,217 um\ :sup:`2`
+   * - Utilization of the final layout
+     - 53.0%
+
 The eight partial-row macros stand in a row along the south edge, in mirrored
 pairs whose pin edges face a shared channel. The row is 8 x 16.72 = 134 um of
 macro, 166 um with 2 um halos, plus the four pin channels. This leaves about
@@ -449,11 +472,17 @@ Power grid
    * - bumps
      - one array at a 50 um pitch, VDD and VSS alternating
 
-A 50 um array puts 5 columns by 3 rows of bumps over 255 x 160 um, 15 in all,
-so each rail has 7 or 8. A feed point is wherever an M9 strap crosses a bump's
-16 um landing pad. The hot spot lies over the lanes and the partial-row
-macros, so M8 and M9 are densest there. M5 and M6 are not thickened, because
-the buses need their tracks.
+A 50 um array, centred on the die, puts 5 columns by 3 rows of bumps over
+262.4 x 164.7 um, 15 in all: 8 VDD and 7 VSS. A feed point is wherever an M9
+strap crosses a bump's 16 um landing pad, and ``scripts/bump_sources.py``
+lists them from the final DEF. The first grid, with one 1.6 um strap per net
+every 12.8 um on M8 and M9 and 0.12 um M5 straps every 10.8 um, dropped 10.7%.
+The grid now has 2.0 um M8 and M9 straps every 6.4 um per net, 0.216 um M5
+straps every 5.4 um and 0.576 um M6 straps every 10.8 um, all within the
+deck's width limits, and the SRAM grid's M5 straps reach M8 by stacked vias.
+The mesh is uniform, because the SRAMs on the west edge, not the lanes, set
+the worst drop. The wider M5 straps cost about 24 ps of setup slack through
+the tracks they take.
 
 The static drop limit of the specification is 3% per rail at 1.25 times the
 power of the power-virus run. Static drop scales with power, so the run's own
@@ -555,6 +584,6 @@ OCV and uncertainty should come within 5% of the period before RTL freeze.
 Status
 ------
 
-RTL freeze has not been declared yet. Until then ``LANES``, the outline and the
-floorplan figures above are planning figures, and the outline is set at freeze
-from the first routed run.
+RTL freeze is declared. ``LANES`` is 4, set from the first synthesis count
+(55,677 cells against 41,722 at ``LANES`` = 2), and the outline above is fixed.
+A later RTL change needs a reason from a report, a review or a failing test.
