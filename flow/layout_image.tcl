@@ -17,4 +17,4 @@ set options {}
 foreach {control visible} {Nets/Power false Nets/Ground false Instances/Physical/* false} {
     lappend options -display_option [list $control $visible]
 }
-save_image -resolution 0.1 {*}$options doc/images/layout.png
+save_image -resolution 0.25 {*}$options doc/images/layout.png

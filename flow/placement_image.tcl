@@ -17,4 +17,4 @@ set options {}
 foreach {control visible} {Nets/* false Layers/* false Instances/Physical/* false Blockages/* true} {
     lappend options -display_option [list $control $visible]
 }
-save_image -resolution 0.1 {*}$options doc/images/placement.png
+save_image -resolution 0.25 {*}$options doc/images/placement.png
