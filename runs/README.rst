@@ -50,6 +50,14 @@ fix.
      - 0
      - 0
      - 9,183
+   * - 05 first whole sign-off
+     - SIGNOFF FAIL, gate-level core_reset only
+     - +61.9 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 0
+     - 0
+     - 9,000
 
 Records:
 
@@ -60,3 +68,4 @@ Records:
    02-first-route
    03-reset-and-outline
    04-power-grid
+   05-first-signoff
