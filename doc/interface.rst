@@ -246,7 +246,8 @@ slots may pulse in one cycle.
 
 Each slot also carries a load, the sum over its outstanding tiles of
 ``rows * ceil(KV length / 64)``. A tile's load is added at its dispatch and
-removed with the credit that ends it.
+removed with the credit that ends it. A core reset clears every slot's credits and
+load and restarts the ``LONG_SHARE`` count.
 
 Choice of tile and slot:
 

@@ -5,10 +5,13 @@ import os
 import random
 
 from dispatch import TILE_ROWS, WorkItem, cut_tile
-from fp32 import NAN, NEG_INF, POS_INF, exp2, from_float, recip
+from fp32 import (LOG2E, NAN, NEG_INF, POS_INF, exp2, exponent_of, fraction_of, from_float, mul, recip,
+                  round_pack, sign_of, sub)
 from merge import ROW_ELEMENTS, Partial, merge_parts
 
 PART_SLOTS = 4
+LANES = 4
+MAX_LEADING = 24
 MERGE_STRIDE = 1 + PART_SLOTS * (2 + ROW_ELEMENTS) + ROW_ELEMENTS
 SEED = 20240613
 
@@ -42,6 +45,128 @@ def realistic_parts(generator, count):
     for _ in range(count):
         maximum = fp(base + generator.uniform(0.0, 40.0))
         parts.append(Partial(maximum, random_sum(generator), random_elements(generator)))
+    return parts
+
+
+# adder corners, element i going to merge lane i mod LANES
+
+def lane_parts(generator, arriving_high):
+    """Two realistic parts whose maxima tie, or whose arriving part is the higher"""
+    parts = realistic_parts(generator, 2)
+    parts[1].maximum = parts[0].maximum
+    if arriving_high:
+        parts[0].maximum = sub(parts[1].maximum, fp(generator.uniform(0.5, 4.0)))
+    return parts
+
+
+def lower_scale(parts):
+    """Gain of the lower part, as the merge computes it"""
+    return exp2(mul(sub(parts[0].maximum, parts[1].maximum), LOG2E))
+
+
+def cancelling(generator, partner, leading):
+    """Word of opposite sign whose sum with partner leaves leading zeros in the adder
+
+    Both words share an exponent, so the significands differ by a value whose top bit lies
+    leading places below the hidden bit.
+    """
+    fraction = fraction_of(partner)
+    while True:
+        difference = generator.randrange(1 << (23 - leading), 1 << (24 - leading))
+        options = [value for value in (fraction + difference, fraction - difference)
+                   if 0 <= value < 1 << 23]
+        if options:
+            break
+    chosen = generator.choice(options)
+    return (sign_of(partner) ^ 1) << 31 | exponent_of(partner) << 23 | chosen
+
+
+def widest_cancellation(generator):
+    """Power of two against the largest significand one binade down, leaving one unit"""
+    biased = generator.randint(124, 140)
+    sign = generator.getrandbits(1)
+    power = sign << 31 | biased << 23
+    below = (sign ^ 1) << 31 | (biased - 1) << 23 | 0x7FFFFF
+    return (power, below) if generator.getrandbits(1) else (below, power)
+
+
+def cancellation_case(generator, arriving_high):
+    """Leading-zero counts 0 to 24 after cancellation, in every lane"""
+    parts = lane_parts(generator, arriving_high)
+    scale = lower_scale(parts)
+    for index in range(ROW_ELEMENTS):
+        leading = (index // LANES) % (MAX_LEADING + 1)
+        stored = random_word(generator, 122, 140)
+        partner = mul(scale, stored) if arriving_high else stored
+        if leading == 0:
+            arriving = random_word(generator, exponent_of(partner) - 20, exponent_of(partner) - 2)
+            arriving = arriving & 0x7FFFFFFF | (sign_of(partner) ^ 1) << 31
+        elif leading < MAX_LEADING:
+            arriving = cancelling(generator, partner, leading)
+        elif arriving_high:
+            arriving = cancelling(generator, partner, MAX_LEADING - 1)
+        else:
+            stored, arriving = widest_cancellation(generator)
+        parts[0].elements[index] = stored
+        parts[1].elements[index] = arriving
+    return parts
+
+
+def carry_pair(generator, kind):
+    """Two words whose rounded sum carries into the exponent"""
+    biased = generator.randint(124, 140)
+    sign = generator.getrandbits(1)
+    if kind == 0:
+        # a tie that rounds an odd significand of all ones up
+        units = generator.randrange(1 << generator.randint(0, 22))
+        first = round_pack(sign, (1 << 24) - 1 - units, biased - 150)
+        second = round_pack(sign, 2 * units + 1, biased - 151)
+    elif kind == 1:
+        # just above the half unit
+        units = generator.randrange(1 << generator.randint(0, 21))
+        first = round_pack(sign, (1 << 24) - 1 - units, biased - 150)
+        second = round_pack(sign, 4 * units + 3, biased - 152)
+    else:
+        # a power of two less a word below its half unit, which rounds back up
+        first = sign << 31 | biased << 23
+        drop = 25 + (0 if kind == 3 else generator.randint(0, 20))
+        fraction = 0 if kind == 3 else generator.getrandbits(23)
+        second = (sign ^ 1) << 31 | (biased - drop) << 23 | fraction
+    return (first, second) if generator.getrandbits(1) else (second, first)
+
+
+def carry_case(generator):
+    """Rounding carries into the exponent, in every lane"""
+    parts = lane_parts(generator, False)
+    for index in range(ROW_ELEMENTS):
+        parts[0].elements[index], parts[1].elements[index] = carry_pair(generator, (index // LANES) % 4)
+    return parts
+
+
+def infinity_case(generator, arriving_high):
+    """Infinite elements on either side of the adder, in every lane"""
+    parts = lane_parts(generator, arriving_high)
+    high, low = (1, 0) if arriving_high else (0, 1)
+    for index in range(ROW_ELEMENTS):
+        pattern = (index // LANES) % 12
+        sign = generator.getrandbits(1) << 31
+        infinity = POS_INF | sign
+        finite = random_word(generator, 100, 160)
+        pairs = [
+            (infinity, finite),
+            (infinity, random_word(generator, 230, 254)),
+            (infinity, infinity),
+            (infinity, infinity ^ 0x80000000),
+            (finite, infinity),
+            (infinity, sign),
+            (infinity, generator.getrandbits(23) | sign),
+            (infinity, NAN),
+            (NAN, infinity),
+            (infinity, finite),
+            (infinity, 0x7F7FFFFF | sign),
+            (finite, finite),
+        ]
+        parts[high].elements[index], parts[low].elements[index] = pairs[pattern]
     return parts
 
 
@@ -213,6 +338,14 @@ def merge_cases(generator):
     for item in parts:
         item.elements = [random_word(generator, 250, 254) for _ in range(ROW_ELEMENTS)]
     add(parts)
+
+    # adder corners in every lane
+    for arriving_high in (False, True):
+        add(infinity_case(generator, arriving_high))
+    for arriving_high in (False, False, True):
+        add(cancellation_case(generator, arriving_high))
+    for _ in range(2):
+        add(carry_case(generator))
     return cases
 
 

@@ -10,9 +10,10 @@ import unittest
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
-from fp32 import NEG_INF, exp2, recip
-from gen_vectors import MERGE_STRIDE, PART_SLOTS
-from merge import ROW_ELEMENTS, Partial, merge_parts
+from fp32 import (LOG2E, NEG_INF, add, exp2, exponent_of, greater, is_inf, is_nan, is_zero, mul, recip,
+                  sub, unpack)
+from gen_vectors import LANES, MAX_LEADING, MERGE_STRIDE, PART_SLOTS
+from merge import ROW_ELEMENTS, Partial, merge, merge_parts
 
 CASES = os.path.join(HERE, "..", "tests", "cases")
 NAMES = ["merge_cases.hex", "exp2_cases.hex", "recip_cases.hex",
@@ -100,6 +101,75 @@ def descriptor_faults(words):
     return faults
 
 
+def merge_parts_of(words):
+    """Parts of every merge case, as lists of partials"""
+    cases = []
+    for case in range(len(words) // MERGE_STRIDE):
+        record = words[case * MERGE_STRIDE:(case + 1) * MERGE_STRIDE]
+        parts = []
+        for index in range(record[0]):
+            base = 1 + index * (2 + ROW_ELEMENTS)
+            parts.append(Partial(record[base], record[base + 1],
+                                 list(record[base + 2:base + 2 + ROW_ELEMENTS])))
+        cases.append(parts)
+    return cases
+
+
+def binade(magnitude, power):
+    return magnitude.bit_length() - 1 + power
+
+
+def adder_corners(high, low):
+    """Corners that one element addition of a merge reaches, high being the higher part's word"""
+    corners = set()
+    if is_inf(high) and not (is_inf(low) or is_nan(low)):
+        corners.add("infinite high")
+    if is_zero(high) or is_zero(low) or exponent_of(high) == 0xFF or exponent_of(low) == 0xFF:
+        return corners
+
+    # exact sum against the larger operand and the rounded result
+    sign_high, mant_high, pow_high = unpack(high)
+    sign_low, mant_low, pow_low = unpack(low)
+    bottom = min(pow_high, pow_low)
+    total = ((-1) ** sign_high * (mant_high << (pow_high - bottom))
+             + (-1) ** sign_low * (mant_low << (pow_low - bottom)))
+    if total == 0:
+        return corners
+    exact = binade(abs(total), bottom)
+    larger = max(binade(mant_high, pow_high), binade(mant_low, pow_low))
+    if sign_high != sign_low and larger > exact:
+        corners.add(("leading", larger - exact))
+    result = add(high, low)
+    if 0 < exponent_of(result) < 0xFF and exponent_of(result) - 127 > exact:
+        corners.add("carry")
+    return corners
+
+
+def lane_corners(words):
+    """Adder corners reached in each merge lane, element i going to lane i mod LANES"""
+    lanes = [set() for _ in range(LANES)]
+    for parts in merge_parts_of(words):
+        stored = parts[0]
+        for arriving in parts[1:]:
+            if not (stored.empty() or arriving.empty()):
+                if greater(arriving.maximum, stored.maximum):
+                    high, low = arriving, stored
+                else:
+                    high, low = stored, arriving
+                scale = exp2(mul(sub(low.maximum, high.maximum), LOG2E))
+                for index in range(ROW_ELEMENTS):
+                    lanes[index % LANES] |= adder_corners(high.elements[index],
+                                                          mul(scale, low.elements[index]))
+            stored = merge(stored, arriving)
+    return lanes
+
+
+def missing_corners(words):
+    wanted = {"infinite high", "carry"} | {("leading", count) for count in range(1, MAX_LEADING + 1)}
+    return ["lane %d: %s" % (lane, sorted(wanted - reached, key=str))
+            for lane, reached in enumerate(lane_corners(words)) if wanted - reached]
+
+
 class Files(unittest.TestCase):
 
     def test_files_present(self):
@@ -116,6 +186,12 @@ class Files(unittest.TestCase):
         self.assertEqual(counts, {1, 2, 3, 4})
         empties = sum(words[case * MERGE_STRIDE + 1] == NEG_INF for case in range(cases))
         self.assertGreater(empties, 3)
+
+    def test_merge_lane_corners(self):
+        words = read_hex(os.path.join(CASES, "merge_cases.hex"))
+        self.assertEqual(missing_corners(words), [])
+        print("  every lane: infinite high operand, carry, leading zeros 1 to %d" % MAX_LEADING,
+              flush=True)
 
     def test_exp2_recip(self):
         for name, function in (("exp2_cases.hex", exp2), ("recip_cases.hex", recip)):

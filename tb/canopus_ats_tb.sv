@@ -1950,6 +1950,68 @@ module canopus_ats_tb;
     @(posedge core_clk);
     test_mode <= 1'b0;
     wait_cycles(4);
+
+    // check that the long-share count restarts with the core
+    share_after_reset(12);
+  endtask
+
+  // Fill every credit with held one-tile tiles, queue long and one-tile tiles behind them, then release the
+  // array. No slot is reserved, so every freed slot is open to both classes and exactly the share of one-tile
+  // tiles must go ahead of the first long tile.
+  task automatic share_after_reset(input int share);
+    int short_before;
+    int long_before;
+    int waited;
+
+    ring_configure(0, 0, share, 2);
+    wait_drained(5000, "long share after a reset, before the reset");
+    pulse_core_reset(6, random_unsplit(1, 1'b1), 0);
+    traffic_stop = 1'b0;
+    tile_delay_min = 0;
+    tile_delay_max = 1;
+    rowless_cycles = 1;
+    credit_delay_min = 0;
+    credit_delay_max = 1;
+    wait_cycles(8);
+
+    // hold a one-tile tile in every credit
+    array_hold = 1'b1;
+    short_before = tiles_dispatched_short;
+    for (int i = 0; i < SLOTS * 2; i++)
+      send_item(random_unsplit($urandom_range(16, 1), 1'b1));
+    waited = 0;
+    while (tiles_dispatched_short - short_before < SLOTS * 2 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (tiles_dispatched_short - short_before != SLOTS * 2)
+      fail($sformatf("core_reset: %0d one-tile tiles dispatched into an empty held array, expected %0d",
+                     tiles_dispatched_short - short_before, SLOTS * 2));
+
+    // queue both classes behind the full array
+    for (int i = 0; i < 2; i++)
+      send_item(random_unsplit($urandom_range(48, 17), 1'b1));
+    for (int i = 0; i < share + 8; i++)
+      send_item(random_unsplit($urandom_range(16, 1), 1'b1));
+    wait_cycles(150);
+
+    // release and count the one-tile tiles ahead of the first long tile
+    short_before = tiles_dispatched_short;
+    long_before = tiles_dispatched_long;
+    array_hold = 1'b0;
+    waited = 0;
+    while (tiles_dispatched_long == long_before && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    note($sformatf("long share %0d after a core reset: %0d one-tile tiles went ahead of the first long tile", share,
+                   tiles_dispatched_short - short_before));
+    if (tiles_dispatched_long == long_before)
+      fail("core_reset: no long tile dispatched after the held array was released");
+    else if (tiles_dispatched_short - short_before != share)
+      fail($sformatf("core_reset: %0d one-tile tiles went ahead of the first long tile after a core reset (share %0d)",
+                     tiles_dispatched_short - short_before, share));
+    wait_drained(5000, "long share after a reset");
   endtask
 
   // ---------------------------------------------------------------------------
