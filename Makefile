@@ -22,12 +22,12 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # full rebuild to GDS, sign-off and the project's own checks
-signoff: gds views
+signoff: final views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) backend-checks ir-map
 
 # hand-off views
-handoff: gds views
+handoff: final views
 	mkdir -p build/handoff
 	cp $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) build/handoff/
 	cp $(VIEW_DIR)/* build/handoff/
