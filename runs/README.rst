@@ -58,6 +58,14 @@ fix.
      - 0
      - 0
      - 9,000
+   * - 06 clean sign-off
+     - SIGNOFF PASS, ``make signoff`` from a clean clone
+     - +61.9 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 0
+     - 0
+     - 9,000
 
 Records:
 
@@ -69,3 +77,4 @@ Records:
    03-reset-and-outline
    04-power-grid
    05-first-signoff
+   06-clean-signoff
