@@ -126,8 +126,10 @@ clock tree. In scan shift both clocks run at 10 ns.
 
 Each reset is asserted asynchronously and released inside the tile. Keep each
 clock running while its reset is low, because the logic behind the ports
-clears on clock edges. A core reset alone keeps the applied configuration. To
-return it to its reset values, as at power-up, hold both resets low together.
+clears on clock edges, and hold each reset low for at least 4 cycles of its
+clock. Release takes 3 cycles of the domain's clock. A core reset alone keeps
+the applied configuration. To return it to its reset values, as at power-up,
+hold both resets low together for at least 4 ring cycles.
 
 Power
 -----
