@@ -39,6 +39,7 @@ eco: $(FLOW_BUILD)/10_eco.odb
 final: $(FINAL_GDS)
 
 # layout stages, each reading the database of the one before
+$(call stage_signature,8_cts): SIGNATURE_SETTINGS = CTS_ARGS=$(CTS_ARGS) REPAIR_HOLD_ARGS=$(REPAIR_HOLD_ARGS)
 $(call stage_signature,8_cts): $(FLOW_PLACED) flow/cts.tcl flow/load_stage.tcl $(FLOW_SDC) FORCE
 	$(write_signature)
 

@@ -16,11 +16,11 @@ FLOW_PLACED := $(FLOW_BUILD)/7_repair.def
 FLOW_LOGS := $(FLOW_BUILD)/logs
 
 # A stage reruns when the content of its inputs changes, not their dates. Each stage depends on a
-# signature file of its inputs' checksums, which is rewritten only when a checksum changes.
+# signature file of its inputs' checksums and settings, which is rewritten only when one changes.
 FLOW_SIGNATURES := $(FLOW_BUILD)/signatures
 stage_signature = $(FLOW_SIGNATURES)/$(1).sig
 define write_signature
-	@mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.new; \
+	@mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo "$(SIGNATURE_SETTINGS)"; } > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "signature: $(@F) changed"; fi
 endef
 
