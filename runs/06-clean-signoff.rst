@@ -37,4 +37,35 @@ passes in the project's own checkout (run 05).
 
 The plan's clock-tree targets of 300 ps and 40 ps at SS are missed by 8.7 ps
 and 2.3 ps and stand in ``signoff/pending``; no limit of the specification
-rests on them.
+rests on them. About a third of the insertion is the feeder from the clock pin
+at the middle of the west edge to the sinks' centroid, 158 um away in the lane
+band. Three settings of the tree builder's skew bound were tried on the same
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``-max_skew``
+     - Insertion at SS
+     - Skew at SS
+     - Port registers from their mean
+   * - 30 (kept)
+     - 308.7 ps
+     - 42.3 ps
+     - 32.7 ps
+   * - 20
+     - 307.5 ps
+     - 59.4 ps
+     - 43.3 ps
+   * - 12
+     - 338.2 ps
+     - 60.7 ps
+     - 14.6 ps
+   * - 45
+     - 308.7 ps
+     - 42.3 ps
+     - 32.7 ps
+
+A tighter bound buys balance before routing that routing then takes back (the
+builder predicts 22 ps), and a looser one gives the same tree. The settings
+stay at 30.
