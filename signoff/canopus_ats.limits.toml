@@ -78,3 +78,9 @@ max = 24
 [[goal]]
 figure = "bench_issue_cycles"
 max = 2
+
+# outline fixed at RTL freeze: 262.4 x 164.7 um (about 1.6:1), cells, taps and macros at 53% of the core
+[[goal]]
+figure = "die_area_um2"
+min = 43175
+max = 43260
