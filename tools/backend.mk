@@ -27,7 +27,7 @@ export CTS_ARGS
 REPAIR_HOLD_ARGS ?= -hold_missed_only
 export REPAIR_HOLD_ARGS
 
-.PHONY: cts route eco final layout-image views backend-checks clock-report utilization vt-check \
+.PHONY: cts route eco final layout-image views backend-checks clock-report clock-report-global utilization vt-check \
 	scan-shift reset-x ir-map
 
 cts: $(FLOW_BUILD)/8_cts.odb
@@ -39,7 +39,7 @@ eco: $(FLOW_BUILD)/10_eco.odb
 final: $(FINAL_GDS)
 
 # layout stages, each reading the database of the one before
-$(call stage_signature,8_cts): SIGNATURE_SETTINGS = CTS_ARGS=$(CTS_ARGS) REPAIR_HOLD_ARGS=$(REPAIR_HOLD_ARGS)
+$(call stage_signature,8_cts): private SIGNATURE_SETTINGS = CTS_ARGS=$(CTS_ARGS) REPAIR_HOLD_ARGS=$(REPAIR_HOLD_ARGS)
 $(call stage_signature,8_cts): $(FLOW_PLACED) flow/cts.tcl flow/load_stage.tcl $(FLOW_SDC) FORCE
 	$(write_signature)
 
@@ -95,6 +95,15 @@ views: $(FLOW_BUILD)/10_eco.odb $(FINAL_DEF) $(VIEW_DIR)/nodrive.sdc flow/views.
 
 # checks of the layout that sign-off leaves to the project
 backend-checks: clock-report utilization vt-check scan-shift reset-x
+
+# the clock tree on global routes, ahead of detailed routing
+clock-report-global: $(FLOW_BUILD)/9_route.odb
+	$(call flow_logged,clock_global_ss,CLOCK_CORNER=SS CLOCK_LAYOUT=$(FLOW_BUILD)/9_1_global.odb CLOCK_SPEF=global \
+		CLOCK_REPORT_DIR=$(BACKEND_BUILD)/global $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
+	$(call flow_logged,clock_global_tt,CLOCK_CORNER=TT CLOCK_LAYOUT=$(FLOW_BUILD)/9_1_global.odb CLOCK_SPEF=global \
+		CLOCK_REPORT_DIR=$(BACKEND_BUILD)/global $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
+	$(call flow_logged,clock_global_ff,CLOCK_CORNER=FF CLOCK_LAYOUT=$(FLOW_BUILD)/9_1_global.odb CLOCK_SPEF=global \
+		CLOCK_REPORT_DIR=$(BACKEND_BUILD)/global $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
 
 clock-report: $(FINAL_DEF)
 	$(call flow_logged,clock_ss,CLOCK_CORNER=SS CLOCK_REPORT_DIR=$(BACKEND_BUILD) $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
