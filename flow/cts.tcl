@@ -146,8 +146,9 @@ set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $clock_buffer -apply_ndr none {*}$tree_options
 
-# Return the nets reached from a net through buffers and inverters, each with its polarity.
-proc tree_nets {root} {
+# Return the nets reached from a net through buffers and inverters, each with its polarity. With
+# gates set, the walk goes on through clock gates.
+proc tree_nets {root {gates 0}} {
     global block
     set found [dict create $root 0]
     set queue [list $root]
@@ -160,7 +161,8 @@ proc tree_nets {root} {
             set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
             if {$cell eq ""} continue
             set inverter [get_property $cell is_inverter]
-            if {![get_property $cell is_buffer] && !$inverter} continue
+            set gate [expr {$gates && [get_property $cell is_clock_gate]}]
+            if {![get_property $cell is_buffer] && !$inverter && !$gate} continue
             foreach output [$inst getITerms] {
                 if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
                 set next [[$output getNet] getName]
@@ -192,6 +194,14 @@ proc drives_registers {net {macros 1}} {
         }
     }
     return 0
+}
+
+# note each register's arrival on the balanced tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set balanced_arrivals [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    dict set balanced_arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
 }
 
 # hang macro clock pins on the register tree
@@ -286,7 +296,53 @@ foreach entry $macro_buffers {
     puts [format "cts: %s by %s (%s) on %s, %.1f ps from its aim of %.1f ps" \
         $pin_name $buffer $cell $level $best_gap $target]
 }
+
+# restore the branches that carry macros
+# A macro's buffer and its long wire load the tree net that it hangs on, which left every register
+# below that net up to 30 ps late. The net's driver takes the size that brings those registers nearest
+# to the arrivals that the tree builder gave them.
+set tap_nets [lsort -unique [lmap entry $macro_buffers {
+    get_full_name [get_nets -of_objects [get_pins [lindex $entry 0]/A]]
+}]]
+foreach name $tap_nets {
+    set pins {}
+    dict for {below polarity} [tree_nets $name 1] {
+        foreach pin [get_pins -quiet -of_objects [get_nets $below] -filter "is_register_clock"] {
+            if {[dict exists $balanced_arrivals [get_full_name $pin]]} {
+                lappend pins $pin
+            }
+        }
+    }
+    if {![llength $pins]} continue
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    set driver_name [$driver getName]
+    set original [[$driver getMaster] getName]
+    set best $original
+    set best_shift inf
+    foreach cell $tree_buffers {
+        replace_cell $driver_name $cell
+        estimate_parasitics -placement
+        set shifts [lmap pin $pins {
+            expr {[get_property $pin arrival_max_rise] - [dict get $balanced_arrivals [get_full_name $pin]]}
+        }]
+        set shift [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]
+        if {$cell eq $original} {
+            set original_shift $shift
+        }
+        if {abs($shift) < abs($best_shift)} {
+            set best $cell
+            set best_shift $shift
+        }
+    }
+    replace_cell $driver_name $best
+    puts [format "cts: %d registers below %s moved %+.1f ps, %+.1f ps with %s as %s" [llength $pins] \
+        $name $original_shift $best_shift $driver_name $best]
+}
 estimate_parasitics -placement
+foreach entry $macro_buffers {
+    set pin_name [lindex $entry 1]
+    puts [format "cts: %s at %.1f ps" $pin_name [get_property [get_pins $pin_name] arrival_max_rise]]
+}
 detailed_placement
 
 # give clock trunks double spacing, and the feeder wide wires too

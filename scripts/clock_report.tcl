@@ -1,7 +1,8 @@
 # Clock tree report
 
 # read the settings
-# CLOCK_SPEF=none times a layout without extraction on placement estimates.
+# CLOCK_SPEF=none times a layout without extraction on placement estimates, and CLOCK_SPEF=global on
+# the global routes that the database holds.
 source flow/settings.tcl
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "SS"}]
 set layout [expr {[info exists ::env(CLOCK_LAYOUT)] ? $::env(CLOCK_LAYOUT) : "$build_dir/11_final.odb"}]
@@ -20,7 +21,7 @@ if {$corner ni {SS TT FF}} {
     fail "unknown corner $corner"
 }
 foreach path [list $layout $parasitics] {
-    if {$path ne "none" && ![file exists $path]} {
+    if {$path ni {none global} && ![file exists $path]} {
         fail "missing $path"
     }
 }
@@ -41,6 +42,9 @@ read_sdc $sdc_file
 if {$parasitics eq "none"} {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement
+} elseif {$parasitics eq "global"} {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -global_routing
 } else {
     read_spef $parasitics
 }
