@@ -1,12 +1,12 @@
 Design review
 =============
 
-The architecture was reviewed before any design work by engineers who had no
-part in it and saw only the requirements and the plan. They worked concrete
-cases through it (ordinary operation, limits and mode changes, budgets) and
-reported only faults they could show. A second review, of the plan as changed,
-found SR-1 to SR-5, and DR-25 was settled with them. Every fix below is now
-part of :doc:`specification` or :doc:`interface`.
+The plan was reviewed before any design work, from the requirements and the
+plan alone. The review worked concrete cases through it (ordinary operation,
+limits and mode changes, budgets) and kept only faults that a failing case
+shows, DR-01 to DR-24. The plan as changed by those fixes was reviewed again in
+the same way, which found SR-1 to SR-5 and settled DR-25. Every fix below is
+now part of :doc:`specification` or :doc:`interface`.
 
 The last column names the testbench run (``+test=NAME``) or the layout run
 that covers each case, and its outcome in the sign-off run recorded in
@@ -248,3 +248,52 @@ Tile record
      - A record takes two words, 32 records and 16 per class. The two-cycle
        read matches the two-cycle dispatch loop.
      - ``dispatch``, ``workload``: pass
+
+Clock pin and SRAM clocks
+-------------------------
+
+The move of ``core_clk`` to the height of the lane band, and the sizing of
+tree drivers that carry SRAM clock buffers (run 07), were reviewed in the same
+way, from the requirements and the changed plan, pin order and clock-tree
+stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-6
+     - Each SRAM's 30 ps lead was aimed at its leaf registers after the SRAM
+       buffers had made them late, the driver sizing then moved the leaf
+       again, and nothing measured the result. A macro with no buffered level
+       above its leaf went onto the leaf with no lead at all.
+     - serious
+     - The clock-tree stage measures each macro's lead over its leaf's
+       registers once every macro and driver stands, and stops outside 10 to
+       50 ps. A macro without a buffered level stops the stage, and drivers
+       are sized from the root down.
+     - run 07: leads 11.6 to 27.8 ps at the clock-tree stage
+   * - SR-7
+     - Counted over SRAM clock pins too, a 40 ps skew target leaves only
+       10 ps for the flops once the SRAMs lead by 30 ps.
+     - minor
+     - The skew target counts flops only, as the project's clock report
+       measures it, and the SRAM lead is a target of its own.
+     - ``make clock-report``, run 07
+   * - SR-8
+     - The specification and the integration notes still placed ``core_clk``
+       at the middle of the west edge, 38 um from its pin.
+     - minor
+     - Both give y = 120.3 um, and the integration notes list the west edge
+       in order.
+     - pin-order file and LEF abstract
+   * - SR-9
+     - The integration notes put ``wi_long_ready`` after ``wi_data[127]``,
+       while the pin-order file puts it third.
+     - minor
+     - The notes follow the pin-order file.
+     - pin-order file and LEF abstract

@@ -426,13 +426,23 @@ keep room for about five hold buffers on each SRAM input.
 Clock tree
 ----------
 
-``core_clk`` enters at the middle of the west edge. A placed feeder of buffers
-with no taps runs on M5 to M7, at double width and spacing, to the centroid of
-the core's sinks. The centroid lies in the lane band above the partial-row
-macros, at about y = 120 um. The tree builder then balances all sinks from
-that one root. SRAM clock pins hang on the register tree. Separate trees from
-several taps would not be balanced against each other, and a trunk on the
-centre line would cross the macros.
+``core_clk`` enters the west edge at y = 120 um, the height of the centroid of
+the core's sinks, which lies in the lane band above the partial-row macros. A
+placed feeder of three buffers with no taps runs straight east from the pin on
+M5 to M7, at double width and spacing, to that centroid. The tree builder then
+balances all sinks from that one root. Separate trees from several taps would
+not be balanced against each other, and a trunk on the centre line would cross
+the macros. The pin first stood at the middle of the edge (y = 83 um), where
+the feeder had to rise 38 um and took a fourth buffer.
+
+SRAM clock pins hang on the register tree, each through a buffer of its own
+near the macro, on a net up to three levels above the nearest register leaf.
+The buffer's level and size aim to put the macro 30 ps ahead of its leaf's
+registers, which helps the SRAM inputs to their 50 ps of hold, and the stage
+stops if any macro ends outside 10 to 50 ps. The buffer and its
+wire load the tree net that it hangs on, so that net's driver is sized again
+until the registers below it come back to the arrival that the tree builder
+gave them. Without that, about 500 registers on three nets came 30 ps late.
 
 .. list-table::
    :header-rows: 1
@@ -443,9 +453,12 @@ centre line would cross the macros.
    * - Insertion delay at SS
      - 300 ps
      - the project's clock script
-   * - Skew at SS
+   * - Skew at SS, over flops
      - 40 ps
      - the project's clock script
+   * - SRAM clock ahead of its leaf's registers
+     - 10 to 50 ps, aim 30 ps
+     - the clock-tree stage
    * - Port registers from the mean arrival
      - 5% of the period, 56 ps
      - sign-off

@@ -68,8 +68,8 @@ puts [format "cts: %d core clock sinks, centroid at %.1f %.1f, port at %.1f %.1f
     $sinks $centroid_x $centroid_y $port_x $port_y]
 
 # plan the feeder
-# It rises along the west edge to the centroid's height and then runs east, so its long leg lies in
-# the lane band above the partial-row macros.
+# It runs along the west edge from the pin to the centroid's height, where the pin lies off it, and then
+# east in the lane band above the partial-row macros.
 set feeder_step 80.0
 set feeder_inset 2.0
 set start_x [expr {[$core xMin] / double($dbu) + $feeder_inset}]
@@ -250,9 +250,7 @@ foreach entry $macro_clock_pins {
         lappend levels [$net getName]
     }
     if {![llength $levels]} {
-        $iterm connect $leaf
-        puts "cts: $pin_name on leaf [$leaf getName]"
-        continue
+        error "cts: no buffered level above leaf [$leaf getName] for $pin_name"
     }
     $iterm connect [$block findNet [lindex $levels 0]]
     set location [clear_of_macros [expr {$pin_x / double($dbu) - 2.0}] [expr {$pin_y / double($dbu)}]]
@@ -300,11 +298,17 @@ foreach entry $macro_buffers {
 # restore the branches that carry macros
 # A macro's buffer and its long wire load the tree net that it hangs on, which left every register
 # below that net up to 30 ps late. The net's driver takes the size that brings those registers nearest
-# to the arrivals that the tree builder gave them.
-set tap_nets [lsort -unique [lmap entry $macro_buffers {
-    get_full_name [get_nets -of_objects [get_pins [lindex $entry 0]/A]]
-}]]
-foreach name $tap_nets {
+# to the arrivals that the tree builder gave them. Nets nearer the root go first, since a new size also
+# loads the net above.
+estimate_parasitics -placement
+set tap_nets {}
+foreach entry $macro_buffers {
+    set name [get_full_name [get_nets -of_objects [get_pins [lindex $entry 0]/A]]]
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    lappend tap_nets [list $name [get_property [get_pins [$driver getName]/A] arrival_max_rise]]
+}
+foreach tap [lsort -unique -real -index 1 $tap_nets] {
+    set name [lindex $tap 0]
     set pins {}
     dict for {below polarity} [tree_nets $name 1] {
         foreach pin [get_pins -quiet -of_objects [get_nets $below] -filter "is_register_clock"] {
@@ -339,9 +343,30 @@ foreach name $tap_nets {
         $name $original_shift $best_shift $driver_name $best]
 }
 estimate_parasitics -placement
+
+# Return the mean of the arrivals at pins.
+proc mean_arrival {pins} {
+    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+# check the leads
+# Every lead is measured once all macros and restored drivers stand, since each moves the others a little.
+# Up to six macros share a net, and some leads settle nearer 10 ps than 30, which still keeps each macro
+# ahead of its registers.
+set lead_range {10.0 50.0}
+set lead_misses 0
 foreach entry $macro_buffers {
-    set pin_name [lindex $entry 1]
-    puts [format "cts: %s at %.1f ps" $pin_name [get_property [get_pins $pin_name] arrival_max_rise]]
+    lassign $entry buffer pin_name leaf levels
+    set leaf_pins [get_pins -of_objects [get_nets $leaf] -filter "is_register_clock"]
+    set lead [expr {[mean_arrival $leaf_pins] - [get_property [get_pins $pin_name] arrival_max_rise]}]
+    puts [format "cts: %s leads its leaf's registers by %.1f ps" $pin_name $lead]
+    if {$lead < [lindex $lead_range 0] || $lead > [lindex $lead_range 1]} {
+        incr lead_misses
+    }
+}
+if {$lead_misses} {
+    error "cts: $lead_misses macros lead their leaf's registers by less than [lindex $lead_range 0] or more than [lindex $lead_range 1] ps"
 }
 detailed_placement
 

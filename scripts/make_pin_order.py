@@ -12,11 +12,13 @@ NORTH = [
     ("mo_valid", 1), ("mo_ready", 1), ("mo_data", 160),
 ]
 
-# west edge, south to north, with core_clk near the middle
+# west edge, south to north
+# The pins are spread evenly, so 54 pins below core_clk put it at y = 120 um, the height of the lane band
+# where the core clock's sinks have their centroid. The clock feeder then runs straight east.
 WEST = [
     ("scan_in", 17), ("scan_out", 17), ("scan_en", 1), ("test_mode", 1),
-    ("core_rst_n", 1), ("core_clk", 1), ("ring_clk", 1), ("ring_rst_n", 1),
     ("ring_in_valid", 1), ("ring_in_data", 16),
+    ("core_rst_n", 1), ("core_clk", 1), ("ring_clk", 1), ("ring_rst_n", 1),
     ("ring_out_valid", 1), ("ring_out_data", 16),
 ]
 
