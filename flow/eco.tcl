@@ -18,8 +18,10 @@ set hold [sta::worst_slack -min]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, load and fanout violations" $setup $hold $electrical]
 
 # stop if nothing needs mending
-# Hold is mended below a small margin, since sign-off's extraction reads some paths a few ps worse.
-set hold_margin 5
+# Hold is mended below a margin, since sign-off's extraction reads some paths a few ps worse. On the SRAM
+# inputs the gap reached 4.4 ps (gen_row[5] wd_in[46] at FF: 6.3 ps here, 1.9 ps at sign-off), so the
+# margin is 9 ps.
+set hold_margin 9
 if {$setup >= 0 && $hold >= $hold_margin && $electrical == 0} {
     puts "eco: nothing to mend"
     write_db $build_dir/10_eco.odb
