@@ -26,11 +26,23 @@ signoff: final views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) backend-checks ir-map
 
-# hand-off views
+# hand-off package
+# The IR maps need sign-off's power and drop analysis of this layout, so the package runs those two checks
+# in a folder of their own.
+HANDOFF := build/handoff
 handoff: final views
-	mkdir -p build/handoff
-	cp $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) build/handoff/
-	cp $(VIEW_DIR)/* build/handoff/
+	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/handoff
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(FINAL_GDS) $(FINAL_DEF) $(HANDOFF)/
+	cp $(FLOW_BUILD)/11_final.odb $(HANDOFF)/canopus_ats.odb
+	cp $(VIEW_DIR)/canopus_ats.v $(VIEW_DIR)/canopus_ats.lef $(HANDOFF)/
+	cp $(VIEW_DIR)/canopus_ats_{ss,tt,ff}.lib $(VIEW_DIR)/canopus_ats_{ss,tt,ff}.spef $(HANDOFF)/
+	cp $(VIEW_DIR)/canopus_ats_{func,shift}.sdc $(HANDOFF)/
+	cp constraints/canopus_ats.sdc $(HANDOFF)/canopus_ats.sdc
+	cp flow/pin_order.txt $(HANDOFF)/canopus_ats_pin_order.txt
+	python3 scripts/ir_map.py --ir-dir build/signoff/handoff/ir --images $(HANDOFF) --output $(HANDOFF)/ir_drop.txt
+	HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -threads $(FLOW_THREADS) -exit scripts/read_handoff.tcl
 
 # continuous integration stages
 ci-function:

@@ -21,8 +21,8 @@ order, west to east, each bus in ascending bit order:
      - Pins, west to east
      - Count
    * - ``wi_``
-     - ``wi_valid``, ``wi_ready``, ``wi_data[0]`` to ``[127]``,
-       ``wi_long_ready``
+     - ``wi_valid``, ``wi_ready``, ``wi_long_ready``, ``wi_data[0]`` to
+       ``[127]``
      - 131
    * - ``td_``
      - ``td_valid``, ``td_ready``, ``td_data[0]`` to ``[191]``,
@@ -35,10 +35,34 @@ order, west to east, each bus in ascending bit order:
      - ``mo_valid``, ``mo_ready``, ``mo_data[0]`` to ``[159]``
      - 162
 
-The pin-order file that the floorplan reads holds the exact positions, and the
-LEF abstract shows them. The west edge holds the ring ports, ``core_clk`` (at
-the middle of the edge), ``ring_clk``, both resets and the test pins, 74 pins
-in all.
+The west edge holds the test pins, the ring ports, both clocks and both
+resets, 74 pins in all, spread evenly from y = 3.1 um to y = 161.6 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins, south to north
+     - Count
+   * - test
+     - ``scan_in[0]`` to ``[16]``, ``scan_out[0]`` to ``[16]``, ``scan_en``,
+       ``test_mode``
+     - 36
+   * - ring input
+     - ``ring_in_valid``, ``ring_in_data[0]`` to ``[15]``
+     - 17
+   * - clocks and resets
+     - ``core_rst_n``, ``core_clk`` (y = 120.3 um), ``ring_clk``,
+       ``ring_rst_n``
+     - 4
+   * - ring output
+     - ``ring_out_valid``, ``ring_out_data[0]`` to ``[15]``
+     - 17
+
+``core_clk`` sits at the height of the lane band, where the tile's clock tree
+starts, so bring the chip's clock to that point. The pin-order file
+(``flow/pin_order.txt``) that the floorplan reads holds the exact order, and
+the LEF abstract shows the positions.
 
 The tile routes signals on M1 to M7 and power on M8 and M9, so you can route
 nothing of the chip over it.
@@ -144,29 +168,89 @@ The tile holds its static drop to 2.4% per rail at the power-virus run's own
 power. That limit is the tile's alone, measured from the bump pads. Any drop
 in the package or above the pads adds to it.
 
-Views
------
+Hand-off package
+----------------
+
+``make handoff`` builds the package from a clean checkout into
+``build/handoff``. It runs the flow to GDS, writes the views, runs sign-off's
+power and IR checks on the result, and draws the IR maps.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the routed tile
-   * - LEF
+     - Made by
+   * - ``canopus_ats.gds``
+     - the routed tile, with the SRAMs as black boxes of their LEF size
+     - GDS stage (``flow/stream_gds.py``)
+   * - ``canopus_ats.odb``
+     - the routed database, after ECO, fill and taps
+     - finish stage (``flow/finish.tcl``)
+   * - ``canopus_ats.def``
+     - the routed design in DEF
+     - finish stage
+   * - ``canopus_ats.v``
+     - the netlist, scan chains stitched, without fill, decap and taps
+     - views stage (``flow/views.tcl``)
+   * - ``canopus_ats_ss.spef``, ``_tt``, ``_ff``
+     - parasitics extracted from the routed tile, one file per corner
+     - views stage
+   * - ``canopus_ats_ss.lib``, ``_tt``, ``_ff``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), each written in a session of its own
+     - views stage
+   * - ``canopus_ats.lef``
      - abstract with the pins, routing obstructions and the M9 power straps
-   * - Liberty
-     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
-   * - Netlist
-     - Verilog with the scan chains stitched
-   * - SPEF
-     - extracted parasitics of the routed tile
-   * - SDC
-     - one per mode, ``func`` and ``shift``
+     - views stage
+   * - ``canopus_ats_func.sdc``, ``_shift.sdc``
+     - the constraints of each mode as the tool writes them out, with every
+       port budget expanded
+     - views stage
+   * - ``canopus_ats.sdc``
+     - the source constraints, which select the mode by the Tcl variable
+       ``SIGNOFF_MODE`` (``func`` or ``shift``)
+     - ``constraints/canopus_ats.sdc``
+   * - ``canopus_ats_pin_order.txt``
+     - the pin order of both edges
+     - ``scripts/make_pin_order.py``
+   * - ``ir_drop_vdd.png``, ``ir_drop_vss.png``
+     - static IR drop maps of the power-virus window, in mV, with the worst
+       point marked
+     - sign-off's power and IR checks, drawn by ``scripts/ir_map.py``
+   * - ``ir_drop.txt``
+     - worst and mean drop of each rail, with its place
+     - ``scripts/ir_map.py``
 
 The kit's SRAM macros come with abstracts and typical timing only, so the
-tile's SRAM timing and power figures are estimates.
+tile's SRAM timing and power figures, and the IR maps, are estimates.
+
+Reading the package
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` ends by reading the package as you would, with
+``scripts/read_handoff.tcl`` in fresh timing sessions. It reads the abstract
+and each Liberty model under a one-instance wrapper, and the netlist with the
+SPEF and the written SDC of the ``func`` mode at each corner, and fails on a
+missing file, a read or link error, a loaded net without parasitics, or a
+port that differs between the abstract, the model and the netlist. It does
+not read the GDS, the database or the ``shift`` SDC, and it does not judge
+slack. Note the following when you use the views:
+
+* Read each corner in a session of its own. With the three models loaded as
+  corners of one session, every corner but the first gave wrong slack (SS
+  setup 124.0 ps against 232.0 ps alone), and the netlist behaved the same way.
+* The Liberty models leave out the 5% OCV derates. At SS they were 20 to 41 ps
+  more optimistic than the netlist with its SPEF on the same port paths (setup
+  from ``wi_data[0]`` 407.4 ps against 367.8 ps, hold 75.9 ps against
+  35.3 ps), so keep that margin at the chip level or time the tile flat.
+* Timed with the written SDC, the netlist showed hold of +0.4 ps at TT and
+  -2.5 ps at FF on ``pr_data`` inputs, where sign-off, which reads the source
+  constraints at each corner, passes every port. The cause was not traced. The
+  written SDC ties each port budget to a fixed reference register, which is
+  the likely one. Use the source constraints for hold at the fast corners.
+
+These figures come from ``make handoff`` on the layout of run 08.
 
 What you must not do
 --------------------

@@ -1,0 +1,239 @@
+# Canopus-ATS hand-off check
+
+source flow/settings.tcl
+set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
+set part [expr {[info exists ::env(HANDOFF_PART)] ? $::env(HANDOFF_PART) : "all"}]
+set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : "ss"}]
+
+proc fail {message} {
+    puts "read_handoff: FAIL: $message"
+    exit 1
+}
+
+# Run a read or link command and fail on its error.
+proc run {args} {
+    if {[catch {uplevel 1 $args} message]} {
+        fail "[lindex $args 0] [lindex $args end]: $message"
+    }
+}
+
+# Return the signal pins of the abstract with their directions.
+proc abstract_ports {} {
+    set ports {}
+    foreach mterm [[[ord::get_db] findMaster $::top] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            dict set ports [$mterm getName] [string tolower [$mterm getIoType]]
+        }
+    }
+    return $ports
+}
+
+# Fail unless the abstract and a view have the same ports in the same directions.
+proc compare_ports {view ports} {
+    set abstract [abstract_ports]
+    set mismatches {}
+    foreach name [lsort -unique [concat [dict keys $abstract] [dict keys $ports]]] {
+        set expected [expr {[dict exists $abstract $name] ? [dict get $abstract $name] : "missing"}]
+        set found [expr {[dict exists $ports $name] ? [dict get $ports $name] : "missing"}]
+        if {$expected ne $found} {
+            lappend mismatches "$name ($expected in the abstract, $found in the $view)"
+        }
+    }
+    if {[llength $mismatches]} {
+        fail "[llength $mismatches] ports differ, [join [lrange $mismatches 0 4] {, }]"
+    }
+    puts "read_handoff: [dict size $abstract] abstract pins match the $view"
+}
+
+# Print the worst path with its slack.
+proc report_worst {delay args} {
+    set check [dict get {max setup min hold} $delay]
+    set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack {*}$args] 0]
+    if {$path eq ""} {
+        fail "no $check path $args"
+    }
+    puts [format "read_handoff: %s %s %.1f ps, %s to %s" $::corner $check [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# check the files
+set view_names [list $top.lef $top.v ${top}_func.sdc ${top}_shift.sdc]
+foreach name {ss tt ff} {
+    lappend view_names ${top}_$name.lib ${top}_$name.spef
+}
+foreach name $view_names {
+    if {![file readable $handoff_dir/$name]} {
+        fail "missing $handoff_dir/$name"
+    }
+}
+
+# run each part and corner in a session of its own
+# A session with several corners times the model wrongly at every corner but the first read, so each corner is
+# read alone.
+if {$part eq "all"} {
+    puts "read_handoff: $handoff_dir"
+    foreach {part corner} {model ss model tt model ff netlist ss netlist tt netlist ff} {
+        set ::env(HANDOFF_PART) $part
+        set ::env(HANDOFF_CORNER) $corner
+        if {[catch {exec openroad -threads [ord::thread_count] -exit [info script] >@ stdout 2>@ stderr}]} {
+            fail "$part at $corner"
+        }
+    }
+    puts "read_handoff: PASS"
+    exit
+}
+if {$part ni {model netlist} || $corner ni {ss tt ff}} {
+    fail "unknown part $part or corner $corner"
+}
+puts "read_handoff: $part at $corner"
+
+if {$part eq "model"} {
+    # read the abstract and the timing model
+    run read_lef $tech_lef
+    foreach lef $cell_lefs {
+        run read_lef $lef
+    }
+    run read_lef $handoff_dir/$top.lef
+    run read_liberty $handoff_dir/${top}_$corner.lib
+    puts "read_handoff: read the tech and cell LEFs, $top.lef and ${top}_$corner.lib"
+
+    # count pins and arcs
+    set cell [get_lib_cells ${top}_$corner/$top]
+    set ports {}
+    foreach port [get_lib_pins -of_objects $cell] {
+        if {![$port is_bus]} {
+            dict set ports [get_name $port] [get_property $port direction]
+        }
+    }
+    set roles {}
+    set arc_count 0
+    foreach arc_set [$cell timing_arc_sets] {
+        dict incr roles [$arc_set role]
+        incr arc_count [llength [$arc_set timing_arcs]]
+    }
+    puts "read_handoff: model has [dict size $ports] pins, [llength [$cell timing_arc_sets]] arc sets,\
+        $arc_count arcs ([join [lmap {role count} $roles { string cat "$count $role" }] {, }])"
+    compare_ports model $ports
+
+    # wrap the block in a top of its own
+    set scalars {}
+    set buses {}
+    dict for {name direction} [abstract_ports] {
+        if {[regexp {^(.+)\[(\d+)\]$} $name -> base index]} {
+            dict lappend buses $base $index
+            dict set bus_directions $base $direction
+        } else {
+            dict set scalars $name $direction
+        }
+    }
+    set names [concat [dict keys $scalars] [dict keys $buses]]
+    set channel [file tempfile wrapper_path handoff_top.v]
+    puts $channel "module handoff_top ([join $names {, }]);"
+    dict for {name direction} $scalars {
+        puts $channel "    $direction $name;"
+    }
+    dict for {name indices} $buses {
+        set range "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\]"
+        puts $channel "    [dict get $bus_directions $name] $range $name;"
+    }
+    puts $channel "    $top u_block ([join [lmap name $names { string cat .$name ( $name ) }] {, }]);"
+    puts $channel "endmodule"
+    close $channel
+    run read_verilog $wrapper_path
+    file delete $wrapper_path
+    run link_design handoff_top
+    puts "read_handoff: linked handoff_top with one $top"
+
+    # clocks and port budgets
+    # Uncertainty and port load are those of the block's own constraints, so the two views compare.
+    create_clock -name core_clk -period 1111 [get_ports core_clk]
+    create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+    set_clock_uncertainty -setup 33 [all_clocks]
+    set_clock_uncertainty -hold 8 [all_clocks]
+    foreach {patterns clock budget} {wi_* core_clk 555 {td_* pr_* mo_*} core_clk 444 {ring_in_* ring_out_*} ring_clk 4000} {
+        set inputs [get_ports -filter "direction == input" $patterns]
+        set outputs [get_ports -filter "direction == output" $patterns]
+        set_input_delay -clock $clock -max $budget $inputs
+        set_input_delay -clock $clock -min 0 $inputs
+        set_output_delay -clock $clock -max $budget $outputs
+        set_output_delay -clock $clock -min 0 $outputs
+    }
+    set_load 10 [all_outputs]
+}
+
+if {$part eq "netlist"} {
+    # read the cells of the corner
+    run read_lef $tech_lef
+    foreach lef $cell_lefs {
+        run read_lef $lef
+    }
+    foreach master $sram_masters {
+        run read_lef $platform_dir/lef/$master.lef
+    }
+    set libs [lmap lib [concat $lvt_libs $slvt_libs] { string map [list _SS_ _[string toupper $corner]_] $lib }]
+    foreach lib [concat $libs $sram_libs] {
+        run read_liberty $lib
+    }
+    puts "read_handoff: read the tech, cell and SRAM LEFs, [llength $libs] cell libraries and\
+        [llength $sram_libs] typical SRAM libraries"
+
+    # read the netlist
+    run read_verilog $handoff_dir/$top.v
+    run link_design $top
+    puts "read_handoff: linked $top.v, [llength [get_cells *]] instances, [llength [get_nets *]] nets"
+    run read_lef $handoff_dir/$top.lef
+    set ports {}
+    foreach port [get_ports *] {
+        dict set ports [get_full_name $port] [get_property $port direction]
+    }
+    compare_ports netlist $ports
+
+    # read the constraints and parasitics
+    run read_sdc $handoff_dir/${top}_func.sdc
+    foreach clock [all_clocks] {
+        if {![get_property $clock is_propagated]} {
+            puts "read_handoff: [get_name $clock] is ideal in the written constraints, propagating it"
+            set_propagated_clock $clock
+        }
+    }
+    run read_spef $handoff_dir/${top}_$corner.spef
+    puts "read_handoff: read ${top}_func.sdc and ${top}_$corner.spef"
+
+    # check the annotation
+    # A driver without loads has no wire to extract, so only drivers with a load count as missing.
+    set driver_count [expr {[llength [get_pins -hierarchical -filter "direction == output" *]] \
+        + [llength [all_inputs]]}]
+    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found \d+ unannotated} $text]} {
+        fail "no annotation report"
+    }
+    set missing {}
+    set unloaded 0
+    set partial 0
+    foreach line [split $text \n] {
+        if {[regexp {Found (\d+) partially} $line -> partial]} break
+        if {![regexp {^\s+(\S+)$} $line -> name]} continue
+        set net [[get_pins $name] net]
+        if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+                + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+            lappend missing $name
+        } else {
+            incr unloaded
+        }
+    }
+    set annotated [expr {$driver_count - [llength $missing] - $unloaded - $partial}]
+    puts "read_handoff: parasitics on $annotated of $driver_count drivers,\
+        none on [llength $missing] loaded and $unloaded unloaded ones, $partial partly"
+    if {[llength $missing] || $partial} {
+        fail "no parasitics on [llength $missing] loaded drivers ([join [lrange $missing 0 4] {, }]),\
+            $partial partly"
+    }
+}
+
+# report the timing
+foreach delay {max min} {
+    report_worst $delay
+    report_worst $delay -from {wi_data[0]}
+    report_worst $delay -to {mo_data[0]}
+}
+puts "read_handoff: $part at $corner PASS"
