@@ -534,6 +534,35 @@ can name them. Its data has random signs and mantissas, maxima of one slot
 within 40 of each other, sums from 1 to 4,096 and 2 to 4 parts, so that all
 multipliers and adders switch.
 
+Sign-off run 08 found the following static drop at the virus window's power
+of 58.2 mW (4,915 to 7,118 ns of the workload run), at TT, with the bumps of
+the plan as sources. The figures rest on the typical-only SRAM views and are
+estimates. ``make ir-map`` draws each rail's map from sign-off's voltage file,
+with its scale in mV and the worst point marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Place of the worst drop
+     - Mean drop over the cell pins
+     - Limit
+   * - VDD
+     - 6.48 mV, 0.93%
+     - x = 15.6 um, y = 63.0 um, at the tile queue's register file
+     - 2.14 mV
+     - 16.8 mV, 2.4%
+   * - VSS
+     - 8.03 mV, 1.15%
+     - x = 15.6 um, y = 63.0 um, at the tile queue's register file
+     - 2.30 mV
+     - 16.8 mV, 2.4%
+
+.. image:: images/ir_drop_vss.png
+   :width: 600
+   :alt: static IR drop on VSS
+
 Timing budgets
 --------------
 

@@ -67,6 +67,16 @@ fix.
      - 0
      - 9,000
 
+   * - 07 clock tree
+     - GDS, clock pin at the lane band, SRAM branches resized, ECO hold
+       margin 9 ps
+     - +95.4 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0
+     - 9,009
+
 Records:
 
 .. toctree::
@@ -78,3 +88,4 @@ Records:
    04-power-grid
    05-first-signoff
    06-clean-signoff
+   07-clock-tree
