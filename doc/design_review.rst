@@ -69,8 +69,8 @@ First review
      - serious
      - An untapped feeder to the sinks' centroid in the lane band, and one
        tree balanced from that root.
-     - clock tree run: port registers within 32.7 ps of their mean at SS,
-       insertion 308.7 ps and skew 42.3 ps; sign-off clocks pass
+     - runs 07 and 08: port registers within 11.4 ps of their mean at SS,
+       insertion 289.4 ps and skew 25.4 ps; sign-off clocks pass
    * - DR-07
      - The stage budget summed to 1,113 ps against 1,111, and the scan flop
        needs 117 ps and OCV with skew 100 ps.

@@ -77,6 +77,15 @@ fix.
      - 0
      - 9,009
 
+   * - 08 release
+     - SIGNOFF PASS, ``make signoff`` from a clean clone, and the release run
+     - +95.4 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0
+     - 9,009
+
 Records:
 
 .. toctree::
@@ -89,3 +98,4 @@ Records:
    05-first-signoff
    06-clean-signoff
    07-clock-tree
+   08-release
