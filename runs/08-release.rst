@@ -101,9 +101,10 @@ are this run's.
      - worst 6.48 mV (0.93%) on VDD and 8.03 mV (1.15%) on VSS, both at the
        tile queue's register file (15.6, 63.0 um)
 
-``make handoff`` on the same layout built the package in 12 minutes and read
-it back in fresh sessions with no failure (see the integration notes for
-what it read and found). CI (``.ci/run``) passed on commit ``ccf1981`` in a
+``make handoff`` in the same fresh clone, after ``make signoff``, built the 18
+files of the package in 15 minutes, sign-off's power and IR checks included,
+and read it back in fresh sessions with no failure (see the integration notes
+for what it read and found). CI (``.ci/run``) passed on commit ``ccf1981`` in a
 fresh clone with an empty home folder in 9 minutes.
 
 Not checked or still open: the SRAM views are typical only, so SRAM paths,
