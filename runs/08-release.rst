@@ -104,7 +104,13 @@ are this run's.
 ``make handoff`` in the same fresh clone, after ``make signoff``, built the 18
 files of the package in 15 minutes, sign-off's power and IR checks included,
 and read it back in fresh sessions with no failure (see the integration notes
-for what it read and found). CI (``.ci/run``) passed on commit ``ccf1981`` in a
+for what it read and found). Both new checks were first seen to fail on bad
+input: ``scripts/read_handoff.tcl`` on a package without
+``canopus_ats_ss.lib``, with a truncated Liberty file, with a pin renamed in
+the abstract and with one net taken out of the SPEF; ``scripts/ir_map.py`` on
+a voltage file without its voltage column, a missing rail, a short line, a
+missing DEF and the old die size of 256 x 160 um, which put 9,028 points off
+the die. CI (``.ci/run``) passed on commit ``ccf1981`` in a
 fresh clone with an empty home folder in 9 minutes.
 
 Not checked or still open: the SRAM views are typical only, so SRAM paths,
