@@ -27,7 +27,7 @@ export CTS_ARGS
 REPAIR_HOLD_ARGS ?= -hold_missed_only
 export REPAIR_HOLD_ARGS
 
-.PHONY: cts route eco final layout-image views backend-checks clock-report clock-report-global utilization vt-check \
+.PHONY: cts route eco final layout-image views views-bad-inputs backend-checks clock-report clock-report-global utilization vt-check \
 	scan-shift reset-x ir-map
 
 cts: $(FLOW_BUILD)/8_cts.odb
@@ -78,20 +78,62 @@ layout-image: $(FINAL_DEF)
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(FLOW_THREADS) -no_init -exit flow/layout_image.tcl
 
-# hand-off views, one session for each corner and one for the shift constraints
+# hand-off views, one session for each corner and kind
+# The model's session extracts the corner's parasitics, which the later sessions read. The
+# constraints are written by the sign-off timer, whose choice of reference register they name;
+# the router's own choice lay behind a clock gate that the timer leaves unclocked in shift mode.
 $(VIEW_DIR)/nodrive.sdc: $(FLOW_SDC)
 	mkdir -p $(VIEW_DIR)
 	sed '/set_driving_cell/d' $< > $@
 
-views: $(FLOW_BUILD)/10_eco.odb $(FINAL_DEF) $(VIEW_DIR)/nodrive.sdc flow/views.tcl
-	$(call flow_logged,12_views_ss,VIEW_CORNER=SS VIEW_MODE=func VIEW_SDC=$(VIEW_DIR)/nodrive.sdc \
-		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl)
-	$(call flow_logged,12_views_tt,VIEW_CORNER=TT VIEW_MODE=func VIEW_SDC=$(VIEW_DIR)/nodrive.sdc \
-		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl)
-	$(call flow_logged,12_views_ff,VIEW_CORNER=FF VIEW_MODE=func VIEW_SDC=$(VIEW_DIR)/nodrive.sdc \
-		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl)
-	$(call flow_logged,12_views_shift,VIEW_CORNER=SS VIEW_MODE=shift VIEW_SDC=$(VIEW_DIR)/nodrive.sdc \
-		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl)
+STA ?= sta
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+
+define view_session
+$(call flow_logged,12_views_$(2)_$(1),VIEW_CORNER=$(1) VIEW_KIND=$(2) VIEW_SDC=$(VIEW_DIR)/nodrive.sdc \
+	$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl)
+
+endef
+
+views: $(FLOW_BUILD)/10_eco.odb $(FINAL_DEF) $(VIEW_DIR)/nodrive.sdc flow/views.tcl flow/views_sdc.tcl
+	$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(corner),model))
+	$(call view_session,SS,netlist)
+	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+		VIEW_STEP=constraints VIEW_CORNER=$$corner VIEW_MODE=$$mode $(STA) -threads 2 -exit flow/views_sdc.tcl \
+			> $(FLOW_LOGS)/12_views_sdc_$${mode}_$$corner.log 2>&1 & \
+	done; done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h "^views:" $(FLOW_LOGS)/12_views_sdc_*.log; test $$status = 0
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner VIEW_MODE=func $(STA) -threads 2 -exit flow/views_sdc.tcl \
+			> $(FLOW_LOGS)/12_views_model_sdc_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h "^views:" $(FLOW_LOGS)/12_views_model_sdc_*.log; exit $$status
+
+# hand-off comparison seen to fail on bad input: a model written without the derates at SS, and
+# the constraints written at SS read at FF
+BAD_VIEWS := build/views-bad
+
+views-bad-inputs: views
+	rm -rf $(BAD_VIEWS)
+	mkdir -p $(BAD_VIEWS)/underated $(BAD_VIEWS)/ss-at-ff
+	sed '/set_timing_derate/d' $(VIEW_DIR)/nodrive.sdc > $(BAD_VIEWS)/underated.sdc
+	VIEW_CORNER=SS VIEW_KIND=model VIEW_SDC=$(BAD_VIEWS)/underated.sdc VIEW_MODEL_DIR=$(BAD_VIEWS)/underated \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(BAD_VIEWS)/underated_model.log 2>&1
+	for folder in underated ss-at-ff; do for view in $(VIEW_DIR)/canopus_ats*; do \
+		test -e $(BAD_VIEWS)/$$folder/$$(basename $$view) || ln -s $(abspath $(VIEW_DIR))/$$(basename $$view) $(BAD_VIEWS)/$$folder/; \
+	done; done
+	for mode in func shift; do \
+		rm $(BAD_VIEWS)/ss-at-ff/canopus_ats_$${mode}_ff.sdc; \
+		cp $(VIEW_DIR)/canopus_ats_$${mode}_ss.sdc $(BAD_VIEWS)/ss-at-ff/canopus_ats_$${mode}_ff.sdc; \
+	done
+	! python3 scripts/compare_views.py --corners ss --views $(BAD_VIEWS)/underated --source-sdc $(FLOW_SDC) \
+		--out $(BAD_VIEWS)/underated/compare > $(BAD_VIEWS)/underated.txt 2>&1
+	! python3 scripts/compare_views.py --corners ff --views $(BAD_VIEWS)/ss-at-ff --source-sdc $(FLOW_SDC) \
+		--out $(BAD_VIEWS)/ss-at-ff/compare > $(BAD_VIEWS)/ss-at-ff.txt 2>&1
+	grep -h "compare_views: \(model\|written\)\|FAIL" $(BAD_VIEWS)/underated.txt $(BAD_VIEWS)/ss-at-ff.txt
 
 # checks of the layout that sign-off leaves to the project
 backend-checks: clock-report utilization vt-check scan-shift reset-x

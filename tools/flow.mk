@@ -5,6 +5,9 @@ FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
+
+# commands that the build needs, checked before it starts
+PREREQUISITE_TOOLS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD) $(STA) $(KLAYOUT) signoff yosys verilator
 OPENROAD ?= openroad
 export FLOW_HOME FLOW_BUILD
 
