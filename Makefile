@@ -8,7 +8,11 @@ include tools/flow.mk
 include tools/backend.mk
 include tools/checks.mk
 
-.PHONY: model-test vectors bench signoff signoff-layout handoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean
+.PHONY: prerequisites model-test vectors bench signoff signoff-layout handoff handoff-together ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean
+
+# Python packages and tools, checked before a long build starts
+prerequisites:
+	python3 scripts/check_prerequisites.py --requirements requirements.txt --tools $(PREREQUISITE_TOOLS)
 
 # reference model
 model-test:
@@ -22,14 +26,17 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # full rebuild to GDS, sign-off and the project's own checks
+signoff: | prerequisites
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) backend-checks ir-map
 
 # hand-off package
 # The IR maps need sign-off's power and drop analysis of this layout, so the package runs those two checks
-# in a folder of their own.
+# in a folder of their own. The package is then read back, and each view's port slack compared with the
+# source constraints at every corner.
 HANDOFF := build/handoff
+handoff: | prerequisites
 handoff: final views
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/handoff
 	rm -rf $(HANDOFF)
@@ -38,11 +45,21 @@ handoff: final views
 	cp $(FLOW_BUILD)/11_final.odb $(HANDOFF)/canopus_ats.odb
 	cp $(VIEW_DIR)/canopus_ats.v $(VIEW_DIR)/canopus_ats.lef $(HANDOFF)/
 	cp $(VIEW_DIR)/canopus_ats_{ss,tt,ff}.lib $(VIEW_DIR)/canopus_ats_{ss,tt,ff}.spef $(HANDOFF)/
-	cp $(VIEW_DIR)/canopus_ats_{func,shift}.sdc $(HANDOFF)/
+	cp $(VIEW_DIR)/canopus_ats_{func,shift,model}_{ss,tt,ff}.sdc $(HANDOFF)/
 	cp constraints/canopus_ats.sdc $(HANDOFF)/canopus_ats.sdc
 	cp flow/pin_order.txt $(HANDOFF)/canopus_ats_pin_order.txt
 	python3 scripts/ir_map.py --ir-dir build/signoff/handoff/ir --images $(HANDOFF) --output $(HANDOFF)/ir_drop.txt
 	HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -threads $(FLOW_THREADS) -exit scripts/read_handoff.tcl
+	mkdir -p build/compare
+	python3 scripts/compare_views.py --views $(HANDOFF) --source-sdc $(HANDOFF)/canopus_ats.sdc \
+		--out build/compare --jobs 5 --threads 3 > build/compare/summary.txt; status=$$?; \
+		grep -v " ports$$" build/compare/summary.txt; exit $$status
+
+# The three corners of one session, kept as a listed miss: five handshake outputs read up to 35 ps
+# more setup slack there than at SS alone.
+handoff-together:
+	python3 scripts/compare_views.py --together --views $(HANDOFF) --source-sdc $(HANDOFF)/canopus_ats.sdc \
+		--out build/compare-together --jobs 4 --threads 3
 
 # continuous integration stages
 ci-function:

@@ -3,9 +3,12 @@
 source flow/settings.tcl
 set_thread_count $threads
 set corner $::env(VIEW_CORNER)
-set mode $::env(VIEW_MODE)
+set kind $::env(VIEW_KIND)
+set corner_name [string tolower $corner]
 set view_dir $build_dir/views
-file mkdir $view_dir
+set spef $view_dir/${top}_$corner_name.spef
+set model_dir [expr {[info exists ::env(VIEW_MODEL_DIR)] ? $::env(VIEW_MODEL_DIR) : $view_dir}]
+file mkdir $view_dir $model_dir
 
 # read one corner
 # Each corner has a session of its own, since with several loaded the fast view takes the slow
@@ -18,32 +21,29 @@ foreach lib $sram_libs {
 }
 read_db $build_dir/11_final.odb
 
-# extract parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set corner_name [string tolower $corner]
-write_spef $view_dir/${top}_$corner_name.spef
-read_spef $view_dir/${top}_$corner_name.spef
-
-# read the constraints of one mode
-# The copy has no set_driving_cell, which would count the clock port's driver into every arc of the
-# model. The parasitics are read again after it, since loads that it sets are timed wrongly until then.
+# extract parasitics once a corner, in the model's session, which runs first
+if {$kind eq "model" && $model_dir eq $view_dir} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+}
+read_spef $spef
 set ::clock_tree_built 1
-set SIGNOFF_MODE $mode
-read_sdc $::env(VIEW_SDC)
-read_spef $view_dir/${top}_$corner_name.spef
 
-# write timing views of the functional mode
-if {$mode eq "func"} {
-    write_timing_model -library_name ${top}_$corner_name $view_dir/${top}_$corner_name.lib
+# write the timing model
+# Its constraints have no set_driving_cell, which would count the clock port's driver into every
+# arc. The parasitics are read again after them, since loads that they set are timed wrongly until
+# then.
+if {$kind eq "model"} {
+    set SIGNOFF_MODE func
+    read_sdc $::env(VIEW_SDC)
+    read_spef $spef
+    write_timing_model -library_name ${top}_$corner_name $model_dir/${top}_$corner_name.lib
     puts "views: $corner timing model written"
+    exit
 }
 
-# write the SDC, abstract and netlist once
-if {$corner eq "SS"} {
-    write_sdc $view_dir/${top}_$mode.sdc
-    puts "views: $mode constraints written"
-}
-if {$corner eq "SS" && $mode eq "func"} {
+# write the abstract and netlist
+if {$kind eq "netlist"} {
     set physical_cells {}
     foreach flavour {L SL} {
         foreach name {TAPCELL DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

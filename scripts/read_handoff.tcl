@@ -57,9 +57,10 @@ proc report_worst {delay args} {
 }
 
 # check the files
-set view_names [list $top.lef $top.v ${top}_func.sdc ${top}_shift.sdc]
+set view_names [list $top.lef $top.v]
 foreach name {ss tt ff} {
-    lappend view_names ${top}_$name.lib ${top}_$name.spef
+    lappend view_names ${top}_$name.lib ${top}_$name.spef ${top}_func_$name.sdc ${top}_shift_$name.sdc \
+        ${top}_model_$name.sdc
 }
 foreach name $view_names {
     if {![file readable $handoff_dir/$name]} {
@@ -94,6 +95,9 @@ if {$part eq "model"} {
         run read_lef $lef
     }
     run read_lef $handoff_dir/$top.lef
+    foreach lib $lvt_libs {
+        run read_liberty [string map [list _SS_ _[string toupper $corner]_] $lib]
+    }
     run read_liberty $handoff_dir/${top}_$corner.lib
     puts "read_handoff: read the tech and cell LEFs, $top.lef and ${top}_$corner.lib"
 
@@ -144,21 +148,9 @@ if {$part eq "model"} {
     run link_design handoff_top
     puts "read_handoff: linked handoff_top with one $top"
 
-    # clocks and port budgets
-    # Uncertainty and port load are those of the block's own constraints, so the two views compare.
-    create_clock -name core_clk -period 1111 [get_ports core_clk]
-    create_clock -name ring_clk -period 10000 [get_ports ring_clk]
-    set_clock_uncertainty -setup 33 [all_clocks]
-    set_clock_uncertainty -hold 8 [all_clocks]
-    foreach {patterns clock budget} {wi_* core_clk 555 {td_* pr_* mo_*} core_clk 444 {ring_in_* ring_out_*} ring_clk 4000} {
-        set inputs [get_ports -filter "direction == input" $patterns]
-        set outputs [get_ports -filter "direction == output" $patterns]
-        set_input_delay -clock $clock -max $budget $inputs
-        set_input_delay -clock $clock -min 0 $inputs
-        set_output_delay -clock $clock -max $budget $outputs
-        set_output_delay -clock $clock -min 0 $outputs
-    }
-    set_load 10 [all_outputs]
+    # the model's own constraints
+    run read_sdc $handoff_dir/${top}_model_$corner.sdc
+    puts "read_handoff: read ${top}_model_$corner.sdc"
 }
 
 if {$part eq "netlist"} {
@@ -189,7 +181,7 @@ if {$part eq "netlist"} {
     compare_ports netlist $ports
 
     # read the constraints and parasitics
-    run read_sdc $handoff_dir/${top}_func.sdc
+    run read_sdc $handoff_dir/${top}_func_$corner.sdc
     foreach clock [all_clocks] {
         if {![get_property $clock is_propagated]} {
             puts "read_handoff: [get_name $clock] is ideal in the written constraints, propagating it"
@@ -197,7 +189,7 @@ if {$part eq "netlist"} {
         }
     }
     run read_spef $handoff_dir/${top}_$corner.spef
-    puts "read_handoff: read ${top}_func.sdc and ${top}_$corner.spef"
+    puts "read_handoff: read ${top}_func_$corner.sdc and ${top}_$corner.spef"
 
     # check the annotation
     # A driver without loads has no wire to extract, so only drivers with a load count as missing.

@@ -1,0 +1,98 @@
+# Canopus-ATS hand-off constraints
+
+# read the settings
+# These sessions run in the sign-off timer, whose own choice of reference register the written
+# port budgets then name.
+source flow/settings.tcl
+set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+set corner_name [string tolower $corner]
+set view_dir $build_dir/views
+set output_dir [expr {[info exists ::env(VIEW_OUTPUT_DIR)] ? $::env(VIEW_OUTPUT_DIR) : $view_dir}]
+
+# read one corner
+foreach lib [concat $lvt_libs $slvt_libs] {
+    read_liberty [string map [list _SS_ _${corner}_] $lib]
+}
+foreach lib $sram_libs {
+    read_liberty $lib
+}
+read_verilog $view_dir/$top.v
+link_design $top
+set written_sdc $view_dir/${top}_${mode}_$corner_name.sdc
+
+# write the constraints of one mode at this corner
+# The port budgets count from the register nearest the mean clock arrival at this corner. One file
+# for the three corners, with the register nearest the mean at all of them, was 2.4 ps off at TT in
+# func mode and 11.4 ps off at FF in shift mode.
+if {[info exists ::env(VIEW_STEP)] && $::env(VIEW_STEP) eq "constraints"} {
+    set ::clock_tree_built 1
+    set SIGNOFF_MODE $mode
+    read_sdc $sdc_file
+    read_spef $view_dir/${top}_$corner_name.spef
+    file mkdir $output_dir
+    write_sdc -digits 4 $output_dir/[file tail $written_sdc]
+    puts "views: $mode constraints at $corner written"
+    exit
+}
+
+# read them back for the model's constraints
+read_sdc $written_sdc
+read_spef $view_dir/${top}_$corner_name.spef
+
+# time the corner in full first
+# Reading a reference pin's arrival ahead of a full update crashed the timer.
+report_worst_slack -max -digits 3
+
+# write the model's constraints
+# The model has no register to refer a budget to, so each port delay that names a reference pin
+# takes that pin's arrival (late for -max, early for -min), and each bound from a reset port ends at
+# the outputs a reference arrival sooner. Commands on cells and pins inside the tile are left out.
+if {$mode eq "func"} {
+    set source_channel [open $written_sdc]
+    set text [string map [list "\\\n" ""] [read $source_channel]]
+    close $source_channel
+    set lines {}
+    set references {}
+    set reset_bounds {}
+    foreach line [split $text \n] {
+        if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+                $line -> command direction value options pin port]} {
+            set side [expr {[regexp -- {-max} $options] ? "max" : "min"}]
+            regexp {get_clocks \{([^\}]+)\}} $options -> clock
+            set arrival [get_property [get_pins $pin] arrival_${side}_rise]
+            dict set references $clock $side $arrival
+            if {$direction eq "output"} {
+                dict set outputs $clock $port 1
+            }
+            set shift [expr {$direction eq "input" ? $arrival : -$arrival}]
+            lappend lines [format "%s %.4f %s \[get_ports {%s}\]" $command [expr {$value + $shift}] $options $port]
+        } elseif {[regexp {reference_pin|get_pins|get_cells|get_lib_cells|get_nets} $line]} {
+            continue
+        } elseif {[regexp {^set_max_delay -ignore_clock_latency\s+-from (\[get_ports \{[^\}]+\}\]) (\S+)$} \
+                $line -> port value]} {
+            lappend reset_bounds $port $value
+            lappend lines $line
+        } else {
+            lappend lines $line
+        }
+    }
+    foreach {port value} $reset_bounds {
+        dict for {clock sides} $references {
+            lappend lines [format "set_max_delay -ignore_clock_latency -from %s -to \[get_ports {%s}\] %.4f" \
+                $port [join [dict keys [dict get $outputs $clock]]] [expr {$value - [dict get $sides max]}]]
+        }
+    }
+    set model_sdc $output_dir/${top}_model_$corner_name.sdc
+    set channel [open $model_sdc w]
+    puts $channel "# Constraints of the $top timing model at $corner, for a top that holds one instance"
+    puts $channel "# Written by flow/views_sdc.tcl from ${top}_func_$corner_name.sdc."
+    dict for {clock sides} $references {
+        puts $channel [format "# reference arrival of %s: early %.3f ps, late %.3f ps" $clock \
+            [dict get $sides min] [dict get $sides max]]
+    }
+    puts $channel [join $lines \n]
+    close $channel
+    puts "views: model constraints at $corner written"
+}
+

@@ -1,0 +1,193 @@
+# Port slack of one hand-off view
+
+# read the settings
+# VIEW_PART is model (the Liberty model under a one-instance wrapper), written (the netlist with its SPEF
+# and the written constraints) or source (the netlist with its SPEF and the source constraints).
+# VIEW_CORNER is ss, tt, ff or all, which loads the netlist at the three corners into one session
+# under the mode's constraints written at SS. VIEW_OUTPUT names the table, with CORNER in place of
+# the corner.
+set top canopus_ats
+set part $::env(VIEW_PART)
+set corner [string tolower $::env(VIEW_CORNER)]
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set view_dir $::env(VIEW_DIR)
+set output $::env(VIEW_OUTPUT)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
+
+proc fail {message} {
+    puts "port_slack: FAIL: $message"
+    exit 1
+}
+
+# Run a read or link command and fail on its error.
+proc run {args} {
+    if {[catch {uplevel 1 $args} message]} {
+        fail "[lindex $args 0] [lindex $args end]: $message"
+    }
+}
+
+if {$part ni {model written source} || $corner ni {ss tt ff all} || $mode ni {func shift}} {
+    fail "unknown part $part, corner $corner or mode $mode"
+}
+if {$part eq "model" && $mode ne "func"} {
+    fail "the timing model is written for the func mode only"
+}
+if {$part ne "written" && $corner eq "all"} {
+    fail "only the written constraints serve three corners at once"
+}
+if {[string first CORNER $output] < 0} {
+    fail "$output has no CORNER"
+}
+set corners [expr {$corner eq "all" ? {ss tt ff} : [list $corner]}]
+puts "port_slack: $part view, $mode mode, corners [string toupper $corners]"
+
+# Read the cell libraries of a corner. The SRAMs have a typical view only, which every corner reads.
+proc read_cells {corner} {
+    global lib_dir sram_masters corner_option
+    set corner_name [string toupper $corner]
+    foreach flavour {LVT SLVT} {
+        foreach pattern [list SEQ_${flavour}_${corner_name}_nldm_220123.lib INVBUF_${flavour}_${corner_name}_nldm_220122.lib.gz \
+                SIMPLE_${flavour}_${corner_name}_nldm_211120.lib.gz AO_${flavour}_${corner_name}_nldm_211120.lib.gz \
+                OA_${flavour}_${corner_name}_nldm_211120.lib.gz] {
+            run read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_$pattern
+        }
+    }
+    foreach master $sram_masters {
+        run read_liberty {*}$corner_option $lib_dir/$master.lib
+    }
+    puts "port_slack: read 10 cell libraries and [llength $sram_masters] typical SRAM libraries at $corner"
+}
+
+# read the libraries of each corner
+if {[llength $corners] > 1} {
+    run define_corners {*}$corners
+}
+foreach name $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+    read_cells $name
+    if {$part eq "model"} {
+        run read_liberty $view_dir/${top}_$name.lib
+    }
+}
+
+if {$part eq "model"} {
+    # wrap the model in a top of its own
+    set cell [get_lib_cells ${top}_[lindex $corners 0]/$top]
+    set scalars {}
+    set buses {}
+    foreach port [get_lib_pins -of_objects $cell] {
+        set name [get_name $port]
+        set direction [get_property $port direction]
+        if {[regexp {^(.+)\[(\d+)\]$} $name -> base index]} {
+            dict lappend buses $base $index
+            dict set bus_directions $base $direction
+        } elseif {![$port is_bus]} {
+            dict set scalars $name $direction
+        }
+    }
+    set names [concat [dict keys $scalars] [dict keys $buses]]
+    set channel [file tempfile wrapper_path view_top.v]
+    puts $channel "module view_top ([join $names {, }]);"
+    dict for {name direction} $scalars {
+        puts $channel "    $direction $name;"
+    }
+    dict for {name indices} $buses {
+        set range "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\]"
+        puts $channel "    [dict get $bus_directions $name] $range $name;"
+    }
+    puts $channel "    $top u_tile ([join [lmap name $names { string cat .$name ( $name ) }] {, }]);"
+    puts $channel "endmodule"
+    close $channel
+    run read_verilog $wrapper_path
+    file delete $wrapper_path
+    run link_design view_top
+    puts "port_slack: linked view_top with one $top model"
+} else {
+    run read_verilog $view_dir/$top.v
+    run link_design $top
+    puts "port_slack: linked $top.v, [llength [get_cells *]] instances"
+}
+
+# read the constraints and parasitics
+if {$part eq "model"} {
+    set sdc_file $view_dir/${top}_model_$corner.sdc
+} elseif {$part eq "written"} {
+    set sdc_file $view_dir/${top}_${mode}_[expr {$corner eq "all" ? "ss" : $corner}].sdc
+} else {
+    set sdc_file $::env(VIEW_SOURCE_SDC)
+    set ::clock_tree_built 1
+    set SIGNOFF_MODE $mode
+}
+run read_sdc $sdc_file
+if {$part ne "model"} {
+    foreach name $corners {
+        if {[llength $corners] > 1} {
+            run read_spef -corner $name $view_dir/${top}_$name.spef
+        } else {
+            run read_spef $view_dir/${top}_$name.spef
+        }
+    }
+}
+puts "port_slack: read [file tail $sdc_file]"
+
+# Return the setup and hold slack at a port in one scene, none where no path is timed.
+proc scene_slack {port scene} {
+    with_output_to_variable text [list report_slack -scene $scene $port]
+    set setup {}
+    set hold {}
+    foreach line [split [string trim $text] \n] {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^(?:\(\S+ [v^]\) )?r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> rise_min rise_max fall_min fall_max]} {
+            fail "unparsed slack of [get_full_name $port] in scene $scene: $line"
+        }
+        foreach value [list $rise_max $fall_max] {
+            if {$value ne "---"} {
+                lappend setup $value
+            }
+        }
+        foreach value [list $rise_min $fall_min] {
+            if {$value ne "---"} {
+                lappend hold $value
+            }
+        }
+    }
+    return [lmap values [list $setup $hold] {
+        expr {[llength $values] ? [format %.2f [tcl::mathfunc::min {*}$values]] : "none"}
+    }]
+}
+
+# slack at each port
+# A port's slack is the worst of every path that starts or ends there. Clock sources have none, and a
+# port that the mode holds constant is marked held.
+set unconstrained 1e20
+set ports [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]]
+foreach name $corners {
+    set path [string map [list CORNER $name] $output]
+    set channel [open $path w]
+    puts $channel "port,setup,hold"
+    set count 0
+    foreach port $ports {
+        if {[sta::is_clock_src [sta::get_port_pin [get_ports $port]]]} continue
+        incr count
+        if {[sta::pin_sim_logic_value [sta::get_port_pin [get_ports $port]]] in {0 1}} {
+            puts $channel "$port,held,held"
+            continue
+        }
+        if {[llength $corners] > 1} {
+            puts $channel "$port,[join [scene_slack [get_ports $port] $name] ,]"
+            continue
+        }
+        set slacks {}
+        foreach property {slack_max slack_min} {
+            set slack [get_property [get_ports $port] $property]
+            if {![string is double -strict $slack]} {
+                fail "no $property at $port ($slack)"
+            }
+            lappend slacks [expr {abs($slack) >= $unconstrained ? "none" : [format %.2f $slack]}]
+        }
+        puts $channel "$port,[join $slacks ,]"
+    }
+    close $channel
+    puts "port_slack: $count ports at $name written to $path"
+}
