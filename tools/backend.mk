@@ -27,7 +27,7 @@ export CTS_ARGS
 REPAIR_HOLD_ARGS ?= -hold_missed_only
 export REPAIR_HOLD_ARGS
 
-.PHONY: cts route eco final layout-image views views-bad-inputs backend-checks clock-report clock-report-global utilization vt-check \
+.PHONY: cts route eco final layout-image views views-bad-inputs views-cases backend-checks clock-report clock-report-global utilization vt-check \
 	scan-shift reset-x ir-map
 
 cts: $(FLOW_BUILD)/8_cts.odb
@@ -134,6 +134,17 @@ views-bad-inputs: views
 	! python3 scripts/compare_views.py --corners ff --views $(BAD_VIEWS)/ss-at-ff --source-sdc $(FLOW_SDC) \
 		--out $(BAD_VIEWS)/ss-at-ff/compare > $(BAD_VIEWS)/ss-at-ff.txt 2>&1
 	grep -h "compare_views: \(model\|written\)\|FAIL" $(BAD_VIEWS)/underated.txt $(BAD_VIEWS)/ss-at-ff.txt
+
+# smallest cases behind the views: the model writer's derates, and two modes in one session
+views-cases:
+	mkdir -p build/views-cases
+	CASE_OUT=build/views-cases $(LAYPNR) -exit tests/cases/views/model_derates.tcl 2>&1 | grep "^model_derates"
+	for derated in 0 1; do CASE_OUT=build/views-cases CASE_DERATED=$$derated \
+		$(STA) -no_splash -exit tests/cases/views/model_wrap.tcl 2>&1 | grep "^model_derates"; done
+	for mode in light heavy; do CASE_OUT=build/views-cases CASE_HOW=alone CASE_MODE=$$mode \
+		$(STA) -no_splash -exit tests/cases/views/scene_loads.tcl 2>&1 | grep "^scene_loads"; done
+	for how in scenes interleaved; do CASE_OUT=build/views-cases CASE_HOW=$$how \
+		$(STA) -no_splash -exit tests/cases/views/scene_loads.tcl 2>&1 | grep "^scene_loads"; done
 
 # checks of the layout that sign-off leaves to the project
 backend-checks: clock-report utilization vt-check scan-shift reset-x
