@@ -8,7 +8,7 @@ include tools/flow.mk
 include tools/backend.mk
 include tools/checks.mk
 
-.PHONY: prerequisites model-test vectors bench signoff signoff-layout handoff handoff-together ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean
+.PHONY: prerequisites model-test vectors bench signoff signoff-layout handoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean
 
 # Python packages and tools, checked before a long build starts
 prerequisites:
@@ -33,8 +33,8 @@ signoff: final views
 
 # hand-off package
 # The IR maps need sign-off's power and drop analysis of this layout, so the package runs those two checks
-# in a folder of their own. The package is then read back, and each view's port slack compared with the
-# source constraints at every corner.
+# in a folder of their own. The package is then read back, each view's port slack compared with the
+# source constraints at every corner, and the views loaded as three corners of one session.
 HANDOFF := build/handoff
 handoff: | prerequisites
 handoff: final views
@@ -54,12 +54,10 @@ handoff: final views
 	python3 scripts/compare_views.py --views $(HANDOFF) --source-sdc $(HANDOFF)/canopus_ats.sdc \
 		--out build/compare --jobs 5 --threads 3 > build/compare/summary.txt; status=$$?; \
 		grep -v " ports$$" build/compare/summary.txt; exit $$status
-
-# The three corners of one session, kept as a listed miss: five handshake outputs read up to 35 ps
-# more setup slack there than at SS alone.
-handoff-together:
+	mkdir -p build/compare-together
 	python3 scripts/compare_views.py --together --views $(HANDOFF) --source-sdc $(HANDOFF)/canopus_ats.sdc \
-		--out build/compare-together --jobs 4 --threads 3
+		--out build/compare-together --jobs 4 --threads 3 > build/compare-together/summary.txt; status=$$?; \
+		grep -v " ports$$" build/compare-together/summary.txt; exit $$status
 
 # continuous integration stages
 ci-function:

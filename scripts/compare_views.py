@@ -17,6 +17,7 @@ CHECKS = ("setup", "hold")
 MODEL_OPTIMISM = 2.0
 MODEL_PESSIMISM = 15.0
 WRITTEN_TOLERANCE = 2.0
+TOGETHER_TOLERANCE = 0.05
 
 # The func model holds no scan arc, since scan enable is low in that mode. The shift constraints
 # cover these ports on the netlist.
@@ -37,6 +38,8 @@ def run_session(task, args):
     environment = dict(os.environ, VIEW_PART=part, VIEW_MODE=mode, VIEW_CORNER=corner,
                        VIEW_DIR=str(args.views), VIEW_OUTPUT=str(pattern),
                        VIEW_SOURCE_SDC=str(args.source_sdc))
+    if args.together:
+        environment.update(VIEW_SDC_CORNER="ss", VIEW_SLACK="report")
     for output in outputs.values():
         if output.exists():
             output.unlink()
@@ -111,7 +114,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--together", action="store_true",
-                        help="time the netlist at the three corners of one session against SS alone")
+                        help="time the netlist at the three corners of one session against each alone")
     args = parser.parse_args()
 
     # check the inputs
@@ -129,10 +132,12 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     # time every port in each view
-    # Each corner is timed in a session of its own. With --together, the netlist is timed instead at
-    # the three corners of one session under the constraints written at SS, against SS alone.
+    # Each corner is timed in a session of its own. With --together, the netlist is timed instead
+    # and each model under the constraints written at SS, at the three corners of one session and at
+    # each alone.
     if args.together:
-        tasks = [("written", mode, corner) for mode in ("func", "shift") for corner in ("all", "ss")]
+        tasks = [("written", mode, corner) for mode in ("func", "shift") for corner in ("all", *args.corners)]
+        tasks += [("model", "func", corner) for corner in ("all", *args.corners)]
     else:
         tasks = []
         for corner in args.corners:
@@ -147,7 +152,7 @@ def main():
             for name, output in outputs.items():
                 if status != 0 or not output.is_file():
                     fail(f"{' '.join(task)} session ended with status {status}, see {log}")
-                key = (part if corner != "all" else "together", mode, name)
+                key = (part if corner != "all" else f"together {part}", mode, name)
                 tables[key] = read_slacks(output)
                 print(f"compare_views: {key[0]} {mode} at {name.upper()}, {len(tables[key])} ports")
 
@@ -156,9 +161,10 @@ def main():
     rows = []
     comparisons = []
     if args.together:
-        for mode in ("func", "shift"):
-            comparisons.append(("ss", f"together {mode}", tables[("together", mode, "ss")],
-                                tables[("written", mode, "ss")], WRITTEN_TOLERANCE, WRITTEN_TOLERANCE, ()))
+        for corner in args.corners:
+            for part, mode in (("model", "func"), ("written", "func"), ("written", "shift")):
+                comparisons.append((corner, f"{part} {mode} x3", tables[(f"together {part}", mode, corner)],
+                                    tables[(part, mode, corner)], TOGETHER_TOLERANCE, TOGETHER_TOLERANCE, ()))
     else:
         for corner in args.corners:
             comparisons.append((corner, "model func", tables[("model", "func", corner)],

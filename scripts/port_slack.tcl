@@ -3,9 +3,11 @@
 # read the settings
 # VIEW_PART is model (the Liberty model under a one-instance wrapper), written (the netlist with its SPEF
 # and the written constraints) or source (the netlist with its SPEF and the source constraints).
-# VIEW_CORNER is ss, tt, ff or all, which loads the netlist at the three corners into one session
-# under the mode's constraints written at SS. VIEW_OUTPUT names the table, with CORNER in place of
-# the corner.
+# VIEW_CORNER is ss, tt, ff or all, which loads the view at the three corners into one session.
+# The written and model constraints are those of VIEW_SDC_CORNER, by default the corner timed, and SS for all
+# three. VIEW_OUTPUT names the table, with CORNER in place of the corner. VIEW_SLACK=report takes the
+# slack from report_slack, which the three corners of one session need, in place of the pin's
+# property.
 set top canopus_ats
 set part $::env(VIEW_PART)
 set corner [string tolower $::env(VIEW_CORNER)]
@@ -33,13 +35,16 @@ if {$part ni {model written source} || $corner ni {ss tt ff all} || $mode ni {fu
 if {$part eq "model" && $mode ne "func"} {
     fail "the timing model is written for the func mode only"
 }
-if {$part ne "written" && $corner eq "all"} {
-    fail "only the written constraints serve three corners at once"
+if {$part eq "source" && $corner eq "all"} {
+    fail "the source constraints choose their reference at one corner a session"
 }
 if {[string first CORNER $output] < 0} {
     fail "$output has no CORNER"
 }
 set corners [expr {$corner eq "all" ? {ss tt ff} : [list $corner]}]
+set sdc_corner [expr {[info exists ::env(VIEW_SDC_CORNER)] ? $::env(VIEW_SDC_CORNER) : [lindex $corners 0]}]
+set slack_source [expr {$corner eq "all" || ([info exists ::env(VIEW_SLACK)] && $::env(VIEW_SLACK) eq "report") \
+    ? "report" : "property"}]
 puts "port_slack: $part view, $mode mode, corners [string toupper $corners]"
 
 # Read the cell libraries of a corner. The SRAMs have a typical view only, which every corner reads.
@@ -67,7 +72,7 @@ foreach name $corners {
     set corner_option [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
     read_cells $name
     if {$part eq "model"} {
-        run read_liberty $view_dir/${top}_$name.lib
+        run read_liberty {*}$corner_option $view_dir/${top}_$name.lib
     }
 }
 
@@ -111,9 +116,9 @@ if {$part eq "model"} {
 
 # read the constraints and parasitics
 if {$part eq "model"} {
-    set sdc_file $view_dir/${top}_model_$corner.sdc
+    set sdc_file $view_dir/${top}_model_$sdc_corner.sdc
 } elseif {$part eq "written"} {
-    set sdc_file $view_dir/${top}_${mode}_[expr {$corner eq "all" ? "ss" : $corner}].sdc
+    set sdc_file $view_dir/${top}_${mode}_$sdc_corner.sdc
 } else {
     set sdc_file $::env(VIEW_SOURCE_SDC)
     set ::clock_tree_built 1
@@ -133,7 +138,8 @@ puts "port_slack: read [file tail $sdc_file]"
 
 # Return the setup and hold slack at a port in one scene, none where no path is timed.
 proc scene_slack {port scene} {
-    with_output_to_variable text [list report_slack -scene $scene $port]
+    set options [expr {[llength $::corners] > 1 ? [list -scene $scene] : {}}]
+    with_output_to_variable text [list report_slack {*}$options $port]
     set setup {}
     set hold {}
     foreach line [split [string trim $text] \n] {
@@ -174,7 +180,7 @@ foreach name $corners {
             puts $channel "$port,held,held"
             continue
         }
-        if {[llength $corners] > 1} {
+        if {$slack_source eq "report"} {
             puts $channel "$port,[join [scene_slack [get_ports $port] $name] ,]"
             continue
         }
