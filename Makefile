@@ -10,7 +10,8 @@ include tools/checks.mk
 
 .PHONY: prerequisites model-test vectors bench signoff signoff-layout handoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean
 
-# Python packages and tools, checked before a long build starts
+# Python packages and tools, checked before a long build starts; it comes first among the
+# prerequisites of signoff and handoff, which make builds in order
 prerequisites:
 	python3 scripts/check_prerequisites.py --requirements requirements.txt --tools $(PREREQUISITE_TOOLS)
 
@@ -26,8 +27,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # full rebuild to GDS, sign-off and the project's own checks
-signoff: | prerequisites
-signoff: final views
+signoff: prerequisites final views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) backend-checks ir-map
 
@@ -36,8 +36,7 @@ signoff: final views
 # in a folder of their own. The package is then read back, each view's port slack compared with the
 # source constraints at every corner, and the views loaded as three corners of one session.
 HANDOFF := build/handoff
-handoff: | prerequisites
-handoff: final views
+handoff: prerequisites final views
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/handoff
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
