@@ -200,13 +200,18 @@ power and IR checks on the result, and draws the IR maps.
      - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
        (0.77 V, 0 C), each written in a session of its own
      - views stage
+   * - ``canopus_ats_model_ss.sdc``, ``_tt``, ``_ff``
+     - the tile's port budgets restated for the model of the same corner,
+       for a top that holds one instance
+     - views stage (``flow/views_sdc.tcl``)
    * - ``canopus_ats.lef``
      - abstract with the pins, routing obstructions and the M9 power straps
      - views stage
-   * - ``canopus_ats_func.sdc``, ``_shift.sdc``
-     - the constraints of each mode as the tool writes them out, with every
-       port budget expanded
-     - views stage
+   * - ``canopus_ats_func_ss.sdc``, ``_tt``, ``_ff``, and the same for
+       ``shift``
+     - the constraints of each mode at each corner as the timer writes them
+       out, with every port budget expanded
+     - views stage (``flow/views_sdc.tcl``)
    * - ``canopus_ats.sdc``
      - the source constraints, which select the mode by the Tcl variable
        ``SIGNOFF_MODE`` (``func`` or ``shift``)
@@ -225,32 +230,141 @@ power and IR checks on the result, and draws the IR maps.
 The kit's SRAM macros come with abstracts and typical timing only, so the
 tile's SRAM timing and power figures, and the IR maps, are estimates.
 
-Reading the package
-~~~~~~~~~~~~~~~~~~~
+Timing the tile from the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` ends by reading the package as you would, with
-``scripts/read_handoff.tcl`` in fresh timing sessions. It reads the abstract
-and each Liberty model under a one-instance wrapper, and the netlist with the
-SPEF and the written SDC of the ``func`` mode at each corner, and fails on a
-missing file, a read or link error, a loaded net without parasitics, or a
-port that differs between the abstract, the model and the netlist. It does
-not read the GDS, the database or the ``shift`` SDC, and it does not judge
-slack. Note the following when you use the views:
+The port budgets of the source constraints count from the clock's arrival
+at a reference register, the one nearest the mean arrival of the tile's
+registers at that corner. Each written SDC names the register that the
+source constraints choose at its corner, so you must read the file of the
+corner that you time. One file for all three corners, with the register
+nearest the mean at every corner, was 2.4 ps off at TT in ``func`` mode and
+11.4 ps off at FF in ``shift`` mode.
 
-* Read each corner in a session of its own. With the three models loaded as
-  corners of one session, every corner but the first gave wrong slack (SS
-  setup 124.0 ps against 232.0 ps alone), and the netlist behaved the same way.
-* The Liberty models leave out the 5% OCV derates. At SS they were 20 to 41 ps
-  more optimistic than the netlist with its SPEF on the same port paths (setup
-  from ``wi_data[0]`` 407.4 ps against 367.8 ps, hold 75.9 ps against
-  35.3 ps), so keep that margin at the chip level or time the tile flat.
-* Timed with the written SDC, the netlist showed hold of +0.4 ps at TT and
-  -2.5 ps at FF on ``pr_data`` inputs, where sign-off, which reads the source
-  constraints at each corner, passes every port. The cause was not traced. The
-  written SDC ties each port budget to a fixed reference register, which is
-  the likely one. Use the source constraints for hold at the fast corners.
+The Liberty model of a corner carries the tile's internal delays with the 5%
+OCV derates and the SRAMs' 10% on its setup and hold checks. Its
+clock-to-output arcs carry no derate, since the model writer leaves the
+derates out of them. When you time the model you must therefore apply:
 
-These figures come from ``make handoff`` on the layout of run 08.
+* a cell-delay derate of 0.95 early and 1.05 late to the tile's instance,
+  which a design-wide ``set_timing_derate`` gives;
+* clock uncertainty of 33 ps for setup and 8 ps for hold, which no model
+  holds;
+* the port budgets counted from the reference arrival below, which is the
+  clock's arrival at the reference register after the ``core_clk`` or
+  ``ring_clk`` pin, early for hold and late for setup.
+
+.. list-table:: Reference arrival after the clock pin (ps), run 09
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` early
+     - ``core_clk`` late
+     - ``ring_clk`` early
+     - ``ring_clk`` late
+   * - SS
+     - 267.9
+     - 311.6
+     - 76.0
+     - 89.1
+   * - TT
+     - 197.8
+     - 227.5
+     - 54.7
+     - 64.1
+   * - FF
+     - 158.5
+     - 183.0
+     - 42.8
+     - 49.9
+
+``canopus_ats_model_CORNER.sdc`` holds all of this for a top that holds one
+instance with the tile's port names. It also holds the source constraints'
+driving cell (``BUFx4_ASAP7_75t_L``) and 10 fF on every port. The reset
+bounds to the outputs are a reference arrival shorter there, because the
+output delays already hold it.
+
+You can load the models, or the netlist with its SPEF, as three corners of
+one session: define the corners, and read every library and SPEF with
+``-corner`` for its own corner. The session then gives each corner exactly
+the slack of a session of that corner alone under the same constraints. It
+holds one set of constraints only, though, and the budgets of the other
+corners are off by the difference in reference arrival (the SS constraints
+read at FF were 3.2 ps off in ``func`` mode and 11.4 ps in ``shift`` mode).
+Check the tile's budgets one corner a session. Do not load the corners as
+scenes of their own modes. The timer then dropped every mode's port loads,
+and a scene defined before the next mode's constraints were read took that
+mode's constraints (``tests/cases/views/scene_loads.tcl``).
+
+Take port slack from ``report_checks`` or a pin's slack property. On five
+handshake outputs (``wi_ready``, ``wi_long_ready``, ``td_valid``,
+``pr_ready``, ``mo_valid``), ``report_slack`` read 17 to 35 ps more setup
+slack than the worst path at every corner. The cause was not traced.
+
+Checking the package
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` ends by reading the package as you would. First
+``scripts/read_handoff.tcl`` reads the abstract, each model under a
+one-instance wrapper and the netlist with its SPEF, and fails on a missing
+file, a read or link error, a loaded net without parasitics, or a port that
+differs between the abstract, the model and the netlist. Then
+``scripts/compare_views.py`` times every port at SS, TT and FF, each corner in
+sessions of its own, in three ways: the model under its wrapper and its
+constraints, the netlist under the written constraints, and the netlist under
+the source constraints. It compares the worst setup and hold slack at each
+port with the source constraints and fails outside these tolerances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - More slack than the source constraints
+     - Less slack than the source constraints
+   * - model, ``func`` mode
+     - 2 ps
+     - 15 ps
+   * - written constraints, ``func`` and ``shift``
+     - 2 ps
+     - 2 ps
+
+The model holds no arc from a scan port, because scan enable is low in
+``func`` mode, so the 34 scan ports are compared in ``shift`` mode on the
+netlist only. A port that a mode holds constant counts as one without a path.
+
+.. list-table:: Worst difference from the source constraints (ps), run 09
+   :header-rows: 1
+
+   * - Corner
+     - Model setup
+     - Model hold
+     - Written setup
+     - Written hold
+   * - SS
+     - -0.56 to +0.23
+     - -0.45 to +0.01
+     - 0.00
+     - 0.00
+   * - TT
+     - -0.76 to +0.10
+     - -0.38 to +0.04
+     - 0.00
+     - 0.00
+   * - FF
+     - -0.61 to +0.17
+     - -0.34 to +0.09
+     - 0.00
+     - 0.00
+
+It then loads the models and the netlist under the SS constraints as three
+corners of one session, and fails where a corner differs by more than
+0.05 ps from that corner alone under the same constraints. In run 09 every
+port agreed exactly.
+
+``make views-bad-inputs`` shows the comparison failing on a model written
+without the derates (up to 29.3 ps optimistic at SS) and on the SS
+constraints read at FF (up to 3.2 ps off in ``func`` mode and 11.4 ps in
+``shift`` mode).
 
 What you must not do
 --------------------

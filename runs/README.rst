@@ -86,6 +86,16 @@ fix.
      - 0
      - 9,009
 
+   * - 09 views
+     - SIGNOFF PASS, ``make signoff`` and ``make handoff`` from a clean clone,
+       views within tolerance at every port
+     - +95.4 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0
+     - 9,009
+
 Records:
 
 .. toctree::
@@ -99,3 +109,4 @@ Records:
    06-clean-signoff
    07-clock-tree
    08-release
+   09-views
