@@ -8,7 +8,8 @@ include tools/flow.mk
 include tools/backend.mk
 include tools/checks.mk
 
-.PHONY: prerequisites model-test vectors bench signoff signoff-layout handoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean
+.PHONY: prerequisites model-test vectors bench signoff signoff-layout handoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean \
+	clocked-registers clocked-registers-bad-input clock-gate-case
 
 # Python packages and tools, checked before a long build starts; it comes first among the
 # prerequisites of signoff and handoff, which make builds in order
@@ -29,7 +30,7 @@ bench:
 # full rebuild to GDS, sign-off and the project's own checks
 signoff: prerequisites final views
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) backend-checks ir-map
+	$(MAKE) backend-checks clocked-registers ir-map
 
 # hand-off package
 # The IR maps need sign-off's power and drop analysis of this layout, so the package runs those two checks
@@ -57,6 +58,38 @@ handoff: prerequisites final views
 	python3 scripts/compare_views.py --together --views $(HANDOFF) --source-sdc $(HANDOFF)/canopus_ats.sdc \
 		--out build/compare-together --jobs 4 --threads 3 > build/compare-together/summary.txt; status=$$?; \
 		grep -v " ports$$" build/compare-together/summary.txt; exit $$status
+
+# every register clocked and every scan input timed, in each mode at each corner
+# Sign-off's timer clocks registers through a gate whose enable it holds, while the router and a stock timer
+# do not, so the constraints are held to what the stock timer sees. One session a mode and corner.
+CLOCKED_DIR := $(BACKEND_BUILD)/clocked
+CLOCKED_SDC ?= $(FLOW_SDC)
+
+define clocked_session
+CLOCKED_MODE=$(1) CLOCKED_CORNER=$(2) CLOCKED_NETLIST=$(VIEW_DIR)/canopus_ats.v \
+	CLOCKED_SPEF=$(VIEW_DIR)/canopus_ats_$(shell echo $(2) | tr A-Z a-z).spef CLOCKED_SDC=$(CLOCKED_SDC) \
+	CLOCKED_CHAINS=$(FLOW_BUILD)/scan_chains.txt CLOCKED_OUTPUT=$(CLOCKED_DIR)/$(1)_$(2).csv \
+	CLOCKED_PATHS=$(CLOCKED_DIR)/$(1)_$(2)_paths.txt \
+	$(STA) -no_splash -threads 1 -exit scripts/clocked_registers.tcl > $(CLOCKED_DIR)/$(1)_$(2).log 2>&1 &
+endef
+
+clocked-registers:
+	test -f $(VIEW_DIR)/canopus_ats.v || { echo "clocked-registers: no netlist in $(VIEW_DIR); make views first"; exit 1; }
+	rm -rf $(CLOCKED_DIR)
+	mkdir -p $(CLOCKED_DIR)
+	$(foreach mode,func shift,$(foreach corner,SS TT FF,$(call clocked_session,$(mode),$(corner)))) \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h "^clocked_registers: \(PASS\|FAIL\)" $(CLOCKED_DIR)/*.log; \
+	test $$(grep -l "^clocked_registers: PASS" $(CLOCKED_DIR)/*.log | wc -l) = 6 && test $$status = 0
+
+# the same check seen to fail on the constraints of release 1.0.1, which held scan enable at the port
+clocked-registers-bad-input:
+	! $(MAKE) clocked-registers CLOCKED_SDC=tests/cases/clock_gate/port_held.sdc CLOCKED_DIR=build/clocked-bad
+	grep -h "^clocked_registers: FAIL" build/clocked-bad/*.log
+
+# the timer's handling of a gate whose enable is held, on two cells
+clock-gate-case:
+	$(STA) -no_splash -exit tests/cases/clock_gate/held_enable.tcl
 
 # continuous integration stages
 ci-function:

@@ -8,7 +8,7 @@ if {![info exists SIGNOFF_MODE]} {
         set SIGNOFF_MODE func
     }
 }
-if {$SIGNOFF_MODE ni {func shift}} {
+if {$SIGNOFF_MODE ni {func shift both}} {
     error "canopus_ats.sdc: unknown mode $SIGNOFF_MODE"
 }
 
@@ -33,19 +33,27 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks {core_clk ring_clk}]
 }
 
-# select test level
-if {$SIGNOFF_MODE eq "shift"} {
-    set test_level 1
-} else {
-    set test_level 0
+# hold the test pins
+# The layout's repair from the clock tree on uses the mode both, which holds neither, so that functional paths, scan
+# paths and every gated register are timed together at the functional clocks.
+if {$SIGNOFF_MODE eq "func"} {
+    # Scan enable and test mode are low in functional mode, where the flops take their functional data and the clock
+    # gates follow their enables.
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
+if {$SIGNOFF_MODE eq "shift"} {
+    # Test mode is high in shift mode. Its only load is the clock gates' test enable, through an AND with scan enable.
+    set_case_analysis 1 [get_ports test_mode]
 
-# Scan enable is low in functional mode, where the flops take their functional data, and high in shift mode.
-set_case_analysis $test_level [get_ports scan_en]
-
-# Test mode is low in functional mode. It is high in shift mode, where it bypasses the reset synchronizers and, with
-# scan enable, holds every clock gate open.
-set_case_analysis $test_level [get_ports test_mode]
+    set scan_cells [get_cells -quiet * -filter "ref_name =~ SDFH*"]
+    if {[llength $scan_cells]} {
+        # Scan enable is high in shift mode. It is held at the scan flops' SE pins and not at the port, since there it
+        # would also hold the clock gates' test enable high, and the timer passes no clock edge through a gate whose
+        # test enable or enable is held high. Every register behind a gate would go untimed. Before scan insertion
+        # there is no scan flop to hold.
+        set_case_analysis 1 [get_pins -of_objects $scan_cells -filter "lib_pin_name == SE"]
+    }
+}
 
 # drivers and loads (fF)
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
