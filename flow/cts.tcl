@@ -259,112 +259,125 @@ foreach entry $macro_clock_pins {
     lappend macro_buffers [list $buffer $pin_name [$leaf getName] $levels]
 }
 
-# set each macro's arrival
-# The SRAM inputs need 50 ps of hold, while paths into and out of the SRAMs have over 200 ps of setup
-# to spare, so each macro is clocked a little ahead of its leaf's registers. Its buffer takes the level
-# and size that come nearest to that.
-set macro_lead 30.0
-set_propagated_clock [all_clocks]
-foreach entry $macro_buffers {
-    lassign $entry buffer pin_name leaf levels
-    estimate_parasitics -placement
-    set leaf_pins [get_pins -of_objects [get_nets $leaf] -filter "is_register_clock"]
-    set arrivals [lmap pin $leaf_pins { get_property $pin arrival_max_rise }]
-    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_lead}]
-    set input [[$block findInst $buffer] findITerm A]
-    set best {}
-    set best_gap inf
-    foreach level $levels {
-        $input disconnect
-        $input connect [$block findNet $level]
-        estimate_parasitics -placement
-        foreach cell $tree_buffers {
-            replace_cell $buffer $cell
-            set gap [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $target)}]
-            if {$gap < $best_gap} {
-                set best [list $level $cell]
-                set best_gap $gap
-            }
-        }
-    }
-    lassign $best level cell
-    $input disconnect
-    $input connect [$block findNet $level]
-    replace_cell $buffer $cell
-    puts [format "cts: %s by %s (%s) on %s, %.1f ps from its aim of %.1f ps" \
-        $pin_name $buffer $cell $level $best_gap $target]
-}
-
-# restore the branches that carry macros
-# A macro's buffer and its long wire load the tree net that it hangs on, which left every register
-# below that net up to 30 ps late. The net's driver takes the size that brings those registers nearest
-# to the arrivals that the tree builder gave them. Nets nearer the root go first, since a new size also
-# loads the net above.
-estimate_parasitics -placement
-set tap_nets {}
-foreach entry $macro_buffers {
-    set name [get_full_name [get_nets -of_objects [get_pins [lindex $entry 0]/A]]]
-    set driver [[[$block findNet $name] getFirstOutput] getInst]
-    lappend tap_nets [list $name [get_property [get_pins [$driver getName]/A] arrival_max_rise]]
-}
-foreach tap [lsort -unique -real -index 1 $tap_nets] {
-    set name [lindex $tap 0]
-    set pins {}
-    dict for {below polarity} [tree_nets $name 1] {
-        foreach pin [get_pins -quiet -of_objects [get_nets $below] -filter "is_register_clock"] {
-            if {[dict exists $balanced_arrivals [get_full_name $pin]]} {
-                lappend pins $pin
-            }
-        }
-    }
-    if {![llength $pins]} continue
-    set driver [[[$block findNet $name] getFirstOutput] getInst]
-    set driver_name [$driver getName]
-    set original [[$driver getMaster] getName]
-    set best $original
-    set best_shift inf
-    foreach cell $tree_buffers {
-        replace_cell $driver_name $cell
-        estimate_parasitics -placement
-        set shifts [lmap pin $pins {
-            expr {[get_property $pin arrival_max_rise] - [dict get $balanced_arrivals [get_full_name $pin]]}
-        }]
-        set shift [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]
-        if {$cell eq $original} {
-            set original_shift $shift
-        }
-        if {abs($shift) < abs($best_shift)} {
-            set best $cell
-            set best_shift $shift
-        }
-    }
-    replace_cell $driver_name $best
-    puts [format "cts: %d registers below %s moved %+.1f ps, %+.1f ps with %s as %s" [llength $pins] \
-        $name $original_shift $best_shift $driver_name $best]
-}
-estimate_parasitics -placement
-
 # Return the mean of the arrivals at pins.
 proc mean_arrival {pins} {
     set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
     return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
-# check the leads
+# Print each macro's lead over its leaf's registers, and return how many fall outside the range.
 # Every lead is measured once all macros and restored drivers stand, since each moves the others a little.
 # Up to six macros share a net, and some leads settle nearer 10 ps than 30, which still keeps each macro
 # ahead of its registers.
 set lead_range {10.0 50.0}
-set lead_misses 0
-foreach entry $macro_buffers {
-    lassign $entry buffer pin_name leaf levels
-    set leaf_pins [get_pins -of_objects [get_nets $leaf] -filter "is_register_clock"]
-    set lead [expr {[mean_arrival $leaf_pins] - [get_property [get_pins $pin_name] arrival_max_rise]}]
-    puts [format "cts: %s leads its leaf's registers by %.1f ps" $pin_name $lead]
-    if {$lead < [lindex $lead_range 0] || $lead > [lindex $lead_range 1]} {
-        incr lead_misses
+proc lead_misses {} {
+    global macro_buffers lead_range
+    set misses 0
+    foreach entry $macro_buffers {
+        lassign $entry buffer pin_name leaf levels
+        set leaf_pins [get_pins -of_objects [get_nets $leaf] -filter "is_register_clock"]
+        set lead [expr {[mean_arrival $leaf_pins] - [get_property [get_pins $pin_name] arrival_max_rise]}]
+        puts [format "cts: %s leads its leaf's registers by %.1f ps" $pin_name $lead]
+        if {$lead < [lindex $lead_range 0] || $lead > [lindex $lead_range 1]} {
+            incr misses
+        }
+    }
+    return $misses
+}
+
+# set each macro's arrival
+# The SRAM inputs need 50 ps of hold, while paths into and out of the SRAMs have over 200 ps of setup
+# to spare, so each macro is clocked a little ahead of its leaf's registers. Its buffer takes the level
+# and size that come nearest to that.
+set macro_lead 30.0
+# The restored drivers move the macros in turn, so both steps run again against the tree that the round
+# before left, up to three rounds. With six macros on one net, one round left four of them under 10 ps ahead.
+foreach round {1 2 3} {
+    set_propagated_clock [all_clocks]
+    foreach entry $macro_buffers {
+        lassign $entry buffer pin_name leaf levels
+        estimate_parasitics -placement
+        set leaf_pins [get_pins -of_objects [get_nets $leaf] -filter "is_register_clock"]
+        set arrivals [lmap pin $leaf_pins { get_property $pin arrival_max_rise }]
+        set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_lead}]
+        set input [[$block findInst $buffer] findITerm A]
+        set best {}
+        set best_gap inf
+        foreach level $levels {
+            $input disconnect
+            $input connect [$block findNet $level]
+            estimate_parasitics -placement
+            foreach cell $tree_buffers {
+                replace_cell $buffer $cell
+                set gap [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $target)}]
+                if {$gap < $best_gap} {
+                    set best [list $level $cell]
+                    set best_gap $gap
+                }
+            }
+        }
+        lassign $best level cell
+        $input disconnect
+        $input connect [$block findNet $level]
+        replace_cell $buffer $cell
+        puts [format "cts: %s by %s (%s) on %s, %.1f ps from its aim of %.1f ps" \
+            $pin_name $buffer $cell $level $best_gap $target]
+    }
+
+    # restore the branches that carry macros
+    # A macro's buffer and its long wire load the tree net that it hangs on, which left every register
+    # below that net up to 30 ps late. The net's driver takes the size that brings those registers nearest
+    # to the arrivals that the tree builder gave them. Nets nearer the root go first, since a new size also
+    # loads the net above.
+    estimate_parasitics -placement
+    set tap_nets {}
+    foreach entry $macro_buffers {
+        set name [get_full_name [get_nets -of_objects [get_pins [lindex $entry 0]/A]]]
+        set driver [[[$block findNet $name] getFirstOutput] getInst]
+        lappend tap_nets [list $name [get_property [get_pins [$driver getName]/A] arrival_max_rise]]
+    }
+    foreach tap [lsort -unique -real -index 1 $tap_nets] {
+        set name [lindex $tap 0]
+        set pins {}
+        dict for {below polarity} [tree_nets $name 1] {
+            foreach pin [get_pins -quiet -of_objects [get_nets $below] -filter "is_register_clock"] {
+                if {[dict exists $balanced_arrivals [get_full_name $pin]]} {
+                    lappend pins $pin
+                }
+            }
+        }
+        if {![llength $pins]} continue
+        set driver [[[$block findNet $name] getFirstOutput] getInst]
+        set driver_name [$driver getName]
+        set original [[$driver getMaster] getName]
+        set best $original
+        set best_shift inf
+        foreach cell $tree_buffers {
+            replace_cell $driver_name $cell
+            estimate_parasitics -placement
+            set shifts [lmap pin $pins {
+                expr {[get_property $pin arrival_max_rise] - [dict get $balanced_arrivals [get_full_name $pin]]}
+            }]
+            set shift [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]
+            if {$cell eq $original} {
+                set original_shift $shift
+            }
+            if {abs($shift) < abs($best_shift)} {
+                set best $cell
+                set best_shift $shift
+            }
+        }
+        replace_cell $driver_name $best
+        puts [format "cts: %d registers below %s moved %+.1f ps, %+.1f ps with %s as %s" [llength $pins] \
+            $name $original_shift $best_shift $driver_name $best]
+    }
+    estimate_parasitics -placement
+    set lead_misses [lead_misses]
+    if {!$lead_misses} {
+        break
     }
 }
+
 if {$lead_misses} {
     error "cts: $lead_misses macros lead their leaf's registers by less than [lindex $lead_range 0] or more than [lindex $lead_range 1] ps"
 }
@@ -400,24 +413,10 @@ report_clock_latency
 slack_summary "cts: tree built"
 
 # repair timing
-# Setup repair may take SLVT cells. Hold repair keeps to LVT, since faster buffers would only add count, and
-# takes the delay cells that placement bars for their pin access. The make include tells the repair to leave
-# ends that meet the margin alone, since its own padding against crosstalk took thousands of buffers.
 set hold_margin 2
-set hold_options [expr {[info exists ::env(REPAIR_HOLD_ARGS)] ? $::env(REPAIR_HOLD_ARGS) : {}}]
-set cells_before [llength [$block getInsts]]
 repair_design
-repair_timing -setup -hold_margin $hold_margin {*}$hold_options
-set cells_setup [llength [$block getInsts]]
-set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
-set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-set cells_hold [llength [$block getInsts]]
-puts "cts: setup repair changed the cell count by [expr {$cells_setup - $cells_before}], hold repair added [expr {$cells_hold - $cells_setup}]"
+repair_setup_and_hold cts $hold_margin
 detailed_placement
-check_placement -verbose
 
 # report the stage
 estimate_parasitics -placement
@@ -426,6 +425,25 @@ slack_summary "cts: repaired"
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report_dir/8_cts_setup.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $report_dir/8_cts_hold.txt
 report_design_area
+
+# repair shift mode
+# The functional constraints time every register and scan input already, so this pass adds what shift mode
+# alone times: scan enable into the clock gates, and the chains' ends at scan_out.
+switch_mode shift {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+slack_summary "cts: shift mode"
+repair_setup_and_hold "cts: shift mode" $hold_margin 1
+detailed_placement
+check_placement -verbose
+
+# report the stage in shift mode
+estimate_parasitics -placement
+report_clock_skew
+slack_summary "cts: shift mode repaired"
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report_dir/8_cts_shift_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $report_dir/8_cts_shift_hold.txt
 
 write_db $build_dir/8_cts.odb
 write_def $build_dir/8_cts.def

@@ -8,6 +8,12 @@ source flow/load_stage.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/10_eco_before.spef
 read_spef $build_dir/10_eco_before.spef
+
+# read the constraints again
+# The port budgets count from a register that the constraints pick by its clock arrival, which the stage's
+# first reading took without parasitics. The loads want the parasitics read again after them.
+read_sdc $sdc_file
+read_spef $build_dir/10_eco_before.spef
 slack_summary "eco: routed"
 with_output_to_variable electrical_report {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -22,9 +28,26 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, load and fanout violati
 # inputs the gap reached 4.4 ps (gen_row[5] wd_in[46] at FF: 6.3 ps here, 1.9 ps at sign-off), so the
 # margin is 9 ps.
 set hold_margin 9
-if {$setup >= 0 && $hold >= $hold_margin && $electrical == 0} {
+
+# Time shift mode on the layout's parasitics, and stop on a miss.
+# The clock tree and routing stages repaired shift mode, while this stage mends the functional mode alone, so a
+# shift path under the margin stops the flow here.
+proc check_shift {spef} {
+    global hold_margin report_dir build_dir
+    switch_mode shift [list read_spef $spef]
+    slack_summary "eco: shift mode"
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report_dir/10_eco_shift_setup.txt
+    report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $report_dir/10_eco_shift_hold.txt
+    if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
+        file delete $build_dir/10_eco.odb
+        error "eco: shift mode misses setup or the hold margin of $hold_margin ps"
+    }
+}
+
+if {$setup >= $setup_margin && $hold >= $hold_margin && $electrical == 0} {
     puts "eco: nothing to mend"
     write_db $build_dir/10_eco.odb
+    check_shift $build_dir/10_eco_before.spef
     exit 0
 }
 
@@ -38,15 +61,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # repair slew, setup and hold
-# Hold repair keeps to LVT cells and takes the delay cells, as in the clock tree stage.
-set hold_options [expr {[info exists ::env(REPAIR_HOLD_ARGS)] ? $::env(REPAIR_HOLD_ARGS) : {}}]
 repair_design
-repair_timing -setup -hold_margin $hold_margin {*}$hold_options
-set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
-set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_setup_and_hold eco $hold_margin
 
 # legalize new and resized cells only
 # Cells that kept their master are locked, so routed neighbours stay where they are.
@@ -114,3 +130,4 @@ write_spef $build_dir/10_eco.spef
 read_spef $build_dir/10_eco.spef
 slack_summary "eco: mended"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_shift $build_dir/10_eco.spef

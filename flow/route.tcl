@@ -25,21 +25,9 @@ detailed_placement
 global_route -end_incremental
 
 # repair timing on global routes
-# Hold repair keeps to LVT cells and takes the delay cells, as in the clock tree stage.
 set hold_margin 2
-set hold_options [expr {[info exists ::env(REPAIR_HOLD_ARGS)] ? $::env(REPAIR_HOLD_ARGS) : {}}]
 estimate_parasitics -global_routing
-set cells_before [llength [$block getInsts]]
-repair_timing -setup -hold_margin $hold_margin {*}$hold_options
-set cells_setup [llength [$block getInsts]]
-set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
-set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-set cells_hold [llength [$block getInsts]]
-puts "route: setup repair changed the cell count by [expr {$cells_setup - $cells_before}],\
-    hold repair added [expr {$cells_hold - $cells_setup}]"
+repair_setup_and_hold route $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/9_congestion_repaired.rpt
@@ -51,13 +39,30 @@ report_clock_skew
 slack_summary "route: repaired on global routes"
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report_dir/9_global_setup.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $report_dir/9_global_hold.txt
+set func_setup [sta::worst_slack -max]
+set func_hold [sta::worst_slack -min]
+
+# repair shift mode on global routes
+switch_mode shift {estimate_parasitics -global_routing}
+slack_summary "route: shift mode on global routes"
+repair_setup_and_hold "route: shift mode" $hold_margin 1
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/9_congestion_shift.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+slack_summary "route: shift mode repaired on global routes"
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report_dir/9_global_shift_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $report_dir/9_global_shift_hold.txt
 write_db $build_dir/9_1_global.odb
 
 # stop short of a far miss
 # Detailed routing takes most of the run and repairs little, so it starts only within reach of the period.
 set setup_floor -40
 set hold_floor -10
-if {[sta::worst_slack -max] < $setup_floor || [sta::worst_slack -min] < $hold_floor} {
+set setup [expr {min($func_setup, [sta::worst_slack -max])}]
+set hold [expr {min($func_hold, [sta::worst_slack -min])}]
+if {$setup < $setup_floor || $hold < $hold_floor} {
     error "route: slack on global routes is below $setup_floor ps setup or $hold_floor ps hold, so detailed routing is left out"
 }
 
@@ -93,6 +98,6 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/9_route.spef
 read_spef $build_dir/9_route.spef
 report_clock_skew
-slack_summary "route: detailed route, extracted"
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report_dir/9_route_setup.txt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $report_dir/9_route_hold.txt
+slack_summary "route: detailed route, extracted, shift mode"
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report_dir/9_route_shift_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $report_dir/9_route_shift_hold.txt

@@ -67,6 +67,29 @@ proc band_order {items band_height} {
     return [lmap item $order { lindex $item 2 }]
 }
 
+# Order one region's flops branch by branch of the clock, each branch in bands, and the branches in bands of their
+# centres. A hop between the branches of two clock gates shares little of the clock's path, so the derates leave
+# it short of hold at FF. Stitched by location alone, such hops took 1,634 of the 1,684 hold buffers between
+# chained flops.
+proc branch_order {items band_height} {
+    set branches [dict create]
+    foreach item $items {
+        set net [[[lindex $item 2] findITerm CLK] getNet]
+        dict lappend branches [$net getName] $item
+    }
+    set centres {}
+    dict for {name members} $branches {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+        lappend centres [list $x $y $name]
+    }
+    set order {}
+    foreach name [band_order $centres $band_height] {
+        lappend order {*}[band_order [dict get $branches $name] $band_height]
+    }
+    return $order
+}
+
 proc locations {insts} {
     lmap inst $insts {
         lassign [$inst getLocation] x y
@@ -81,10 +104,10 @@ set rows [expr {$core_chains / $columns}]
 set chains {}
 foreach column [split_even [locations [dict get $scan_flops core_clk]] 0 $columns] {
     foreach region [split_even $column 1 $rows] {
-        lappend chains [band_order $region 5.0]
+        lappend chains [branch_order $region 5.0]
     }
 }
-lappend chains [band_order [locations [dict get $scan_flops ring_clk]] 5.0]
+lappend chains [branch_order [locations [dict get $scan_flops ring_clk]] 5.0]
 
 # Return the net on an output pin, made if the pin drives nothing yet.
 proc output_net {inst pin} {

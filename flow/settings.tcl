@@ -65,4 +65,7 @@ set chain_balance 0.05
 set scan_out_gate AND2x2_ASAP7_75t_L
 
 # repair
+# Setup is repaired towards 100 ps at SS. Sign-off must read at least 90 ps, and the router's own slack has
+# read up to 12 ps apart from it.
 set slvt_share 0.28
+set setup_margin 100
