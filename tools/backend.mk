@@ -40,19 +40,19 @@ final: $(FINAL_GDS)
 
 # layout stages, each reading the database of the one before
 $(call stage_signature,8_cts): private SIGNATURE_SETTINGS = CTS_ARGS=$(CTS_ARGS) REPAIR_HOLD_ARGS=$(REPAIR_HOLD_ARGS)
-$(call stage_signature,8_cts): $(FLOW_PLACED) flow/cts.tcl flow/load_stage.tcl $(FLOW_SDC) FORCE
+$(call stage_signature,8_cts): $(FLOW_PLACED) flow/cts.tcl flow/load_stage.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
 	$(write_signature)
 
 $(FLOW_BUILD)/8_cts.odb: $(call stage_signature,8_cts)
 	$(call flow_logged,8_cts,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/cts.tcl)
 
-$(call stage_signature,9_route): $(FLOW_BUILD)/8_cts.odb flow/route.tcl FORCE
+$(call stage_signature,9_route): $(FLOW_BUILD)/8_cts.odb flow/route.tcl flow/load_stage.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
 	$(write_signature)
 
 $(FLOW_BUILD)/9_route.odb: $(call stage_signature,9_route)
 	$(call flow_logged,9_route,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/route.tcl)
 
-$(call stage_signature,10_eco): $(FLOW_BUILD)/9_route.odb flow/eco.tcl FORCE
+$(call stage_signature,10_eco): $(FLOW_BUILD)/9_route.odb flow/eco.tcl flow/load_stage.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
 	$(write_signature)
 
 $(FLOW_BUILD)/10_eco.odb: $(call stage_signature,10_eco)
