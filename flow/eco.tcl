@@ -25,9 +25,9 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, load and fanout violati
 
 # stop if nothing needs mending
 # Hold is mended below a margin, since sign-off's extraction reads some paths a few ps worse. On the SRAM
-# inputs the gap reached 4.4 ps (gen_row[5] wd_in[46] at FF: 6.3 ps here, 1.9 ps at sign-off), so the
-# margin is 9 ps.
-set hold_margin 9
+# inputs the gap reached 4.4 ps (gen_row[5] wd_in[46] at FF: 6.3 ps here, 1.9 ps at sign-off), and sign-off
+# must read at least 6 ps, so the margin is 11 ps. With 9 ps, sign-off read 5.95 ps on gen_row[2] wd_in[26].
+set hold_margin 11
 
 # Time shift mode on the layout's parasitics, and stop on a miss.
 # The clock tree and routing stages repaired shift mode, while this stage mends the functional mode alone, so a
