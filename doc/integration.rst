@@ -296,10 +296,17 @@ scenes of their own modes. The timer then dropped every mode's port loads,
 and a scene defined before the next mode's constraints were read took that
 mode's constraints (``tests/cases/views/scene_loads.tcl``).
 
-Take port slack from ``report_checks`` or a pin's slack property. On five
-handshake outputs (``wi_ready``, ``wi_long_ready``, ``td_valid``,
-``pr_ready``, ``mo_valid``), ``report_slack`` read 17 to 35 ps more setup
-slack than the worst path at every corner. The cause was not traced.
+Take port slack from the worst path, as ``report_checks`` finds it to an
+output or from an input, and not from ``report_slack``. With CRPR on, a port
+that two launch registers on different clock leaves reach keeps an arrival
+for each, and ``report_slack`` gives the larger setup slack of the two. On the
+reset-gated handshake outputs (``wi_ready``, ``wi_long_ready``, ``td_valid``,
+``pr_ready``, ``mo_valid``) it read 17 to 35 ps more setup slack than the
+worst path in run 09 (``wi_ready`` at SS: 238.85 ps against 203.59 ps from
+``u_bist.busy``). ``make views-cases`` shows the same on seven cells, where
+``report_slack`` reads 20.82 ps more than the worst path until CRPR or the
+derates are taken away. A pin's ``slack_max`` property agreed with the worst
+path.
 
 Checking the package
 ~~~~~~~~~~~~~~~~~~~~
@@ -313,7 +320,8 @@ differs between the abstract, the model and the netlist. Then
 sessions of its own, in three ways: the model under its wrapper and its
 constraints, the netlist under the written constraints, and the netlist under
 the source constraints. It compares the worst setup and hold slack at each
-port with the source constraints and fails outside these tolerances:
+port, each from its worst path, with the source constraints and fails
+outside these tolerances:
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +338,8 @@ port with the source constraints and fails outside these tolerances:
 
 The model holds no arc from a scan port, because scan enable is low in
 ``func`` mode, so the 34 scan ports are compared in ``shift`` mode on the
-netlist only. A port that a mode holds constant counts as one without a path.
+netlist only. A port that a mode holds constant counts as one without a path,
+and a slack that can't be read fails the comparison.
 
 .. list-table:: Worst difference from the source constraints (ps), run 09
    :header-rows: 1

@@ -39,7 +39,7 @@ def run_session(task, args):
                        VIEW_DIR=str(args.views), VIEW_OUTPUT=str(pattern),
                        VIEW_SOURCE_SDC=str(args.source_sdc))
     if args.together:
-        environment.update(VIEW_SDC_CORNER="ss", VIEW_SLACK="report")
+        environment.update(VIEW_SDC_CORNER="ss")
     for output in outputs.values():
         if output.exists():
             output.unlink()

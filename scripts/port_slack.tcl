@@ -5,9 +5,7 @@
 # and the written constraints) or source (the netlist with its SPEF and the source constraints).
 # VIEW_CORNER is ss, tt, ff or all, which loads the view at the three corners into one session.
 # The written and model constraints are those of VIEW_SDC_CORNER, by default the corner timed, and SS for all
-# three. VIEW_OUTPUT names the table, with CORNER in place of the corner. VIEW_SLACK=report takes the
-# slack from report_slack, which the three corners of one session need, in place of the pin's
-# property.
+# three. VIEW_OUTPUT names the table, with CORNER in place of the corner.
 set top canopus_ats
 set part $::env(VIEW_PART)
 set corner [string tolower $::env(VIEW_CORNER)]
@@ -43,8 +41,6 @@ if {[string first CORNER $output] < 0} {
 }
 set corners [expr {$corner eq "all" ? {ss tt ff} : [list $corner]}]
 set sdc_corner [expr {[info exists ::env(VIEW_SDC_CORNER)] ? $::env(VIEW_SDC_CORNER) : [lindex $corners 0]}]
-set slack_source [expr {$corner eq "all" || ([info exists ::env(VIEW_SLACK)] && $::env(VIEW_SLACK) eq "report") \
-    ? "report" : "property"}]
 puts "port_slack: $part view, $mode mode, corners [string toupper $corners]"
 
 # Read the cell libraries of a corner. The SRAMs have a typical view only, which every corner reads.
@@ -136,43 +132,67 @@ if {$part ne "model"} {
 }
 puts "port_slack: read [file tail $sdc_file]"
 
-# Return the setup and hold slack at a port in one scene, none where no path is timed.
-proc scene_slack {port scene} {
-    set options [expr {[llength $::corners] > 1 ? [list -scene $scene] : {}}]
-    with_output_to_variable text [list report_slack {*}$options $port]
-    set setup {}
-    set hold {}
-    foreach line [split [string trim $text] \n] {
-        if {[string trim $line] eq ""} continue
-        if {![regexp {^(?:\(\S+ [v^]\) )?r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> rise_min rise_max fall_min fall_max]} {
-            fail "unparsed slack of [get_full_name $port] in scene $scene: $line"
+# Return the worst slack of the paths that find_timing_paths finds, none where it finds none.
+# Each path's slack is read before the next search, which frees the path.
+proc worst_slack {port args} {
+    if {[catch {find_timing_paths {*}$args} paths]} {
+        fail "find_timing_paths [join $args]: $paths"
+    }
+    set worst {}
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack] || abs($slack) >= 1e20} {
+            fail "slack '$slack' on a path of $port ([join $args])"
         }
-        foreach value [list $rise_max $fall_max] {
-            if {$value ne "---"} {
-                lappend setup $value
-            }
-        }
-        foreach value [list $rise_min $fall_min] {
-            if {$value ne "---"} {
-                lappend hold $value
-            }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
         }
     }
-    return [lmap values [list $setup $hold] {
-        expr {[llength $values] ? [format %.2f [tcl::mathfunc::min {*}$values]] : "none"}
-    }]
+    expr {$worst eq "" ? "none" : [format %.2f $worst]}
+}
+
+# Return the setup and hold slack of the worst paths to an output or from an input, in one scene.
+# Don't use report_slack here. With CRPR on, a port that two launch clock pins reach keeps an
+# arrival for each, and report_slack gives the larger setup slack of the two, so it can read more
+# than the worst path. The port's slack property covers every scene of the session.
+proc port_slack {port scene} {
+    set direction [get_property [get_ports $port] direction]
+    set ends {}
+    if {$direction in {output inout}} {
+        lappend ends -to
+    }
+    if {$direction in {input inout}} {
+        lappend ends -from
+    }
+    if {![llength $ends]} {
+        fail "$port has direction '$direction'"
+    }
+    set options [expr {[llength $::corners] > 1 ? [list -scenes $scene] : {}}]
+    set slacks {}
+    foreach delay {max min} {
+        set worst none
+        foreach end $ends {
+            set slack [worst_slack $port {*}$options $end [get_ports $port] -path_delay $delay \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {$slack ne "none" && ($worst eq "none" || $slack < $worst)} {
+                set worst $slack
+            }
+        }
+        lappend slacks $worst
+    }
+    return $slacks
 }
 
 # slack at each port
-# A port's slack is the worst of every path that starts or ends there. Clock sources have none, and a
-# port that the mode holds constant is marked held.
-set unconstrained 1e20
+# A port's slack is that of its worst path. Clock sources have none, and a port that the mode
+# holds constant is marked held.
 set ports [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]]
 foreach name $corners {
     set path [string map [list CORNER $name] $output]
     set channel [open $path w]
     puts $channel "port,setup,hold"
     set count 0
+    set timed 0
     foreach port $ports {
         if {[sta::is_clock_src [sta::get_port_pin [get_ports $port]]]} continue
         incr count
@@ -180,20 +200,12 @@ foreach name $corners {
             puts $channel "$port,held,held"
             continue
         }
-        if {$slack_source eq "report"} {
-            puts $channel "$port,[join [scene_slack [get_ports $port] $name] ,]"
-            continue
-        }
-        set slacks {}
-        foreach property {slack_max slack_min} {
-            set slack [get_property [get_ports $port] $property]
-            if {![string is double -strict $slack]} {
-                fail "no $property at $port ($slack)"
-            }
-            lappend slacks [expr {abs($slack) >= $unconstrained ? "none" : [format %.2f $slack]}]
+        set slacks [port_slack $port $name]
+        if {$slacks ne {none none}} {
+            incr timed
         }
         puts $channel "$port,[join $slacks ,]"
     }
     close $channel
-    puts "port_slack: $count ports at $name written to $path"
+    puts "port_slack: $count ports at $name, $timed with a timed path, written to $path"
 }
