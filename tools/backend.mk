@@ -135,7 +135,8 @@ views-bad-inputs: views
 		--out $(BAD_VIEWS)/ss-at-ff/compare > $(BAD_VIEWS)/ss-at-ff.txt 2>&1
 	grep -h "compare_views: \(model\|written\)\|FAIL" $(BAD_VIEWS)/underated.txt $(BAD_VIEWS)/ss-at-ff.txt
 
-# smallest cases behind the views: the model writer's derates, and two modes in one session
+# smallest cases behind the views: the model writer's derates, two modes in one session, and the arrivals
+# that CRPR keeps apart at a port
 views-cases:
 	mkdir -p build/views-cases
 	CASE_OUT=build/views-cases $(LAYPNR) -exit tests/cases/views/model_derates.tcl 2>&1 | grep "^model_derates"
@@ -145,6 +146,8 @@ views-cases:
 		$(STA) -no_splash -exit tests/cases/views/scene_loads.tcl 2>&1 | grep "^scene_loads"; done
 	for how in scenes interleaved; do CASE_OUT=build/views-cases CASE_HOW=$$how \
 		$(STA) -no_splash -exit tests/cases/views/scene_loads.tcl 2>&1 | grep "^scene_loads"; done
+	for without in nothing crpr derates reference max_delay false_path; do CASE_WITHOUT=$$without \
+		$(STA) -no_splash -exit tests/cases/views/crpr_tags.tcl 2>&1 | grep "^crpr_tags"; done
 
 # checks of the layout that sign-off leaves to the project
 backend-checks: clock-report utilization vt-check scan-shift reset-x
