@@ -297,3 +297,50 @@ stage.
      - minor
      - The notes follow the pin-order file.
      - pin-order file and LEF abstract
+
+Shift-mode timing
+-----------------
+
+Release 1.0.1 was measured in ``shift`` mode with a stock timer, one corner a
+session, on its routed layout (run 10). These faults were found, and are
+fixed in release 1.0.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-10
+     - The ``shift`` constraints held ``scan_en`` and ``test_mode`` at 1 at
+       the ports. Their AND is every clock gate's test enable, and the timer
+       passes no clock edge through a gate whose SE or ENA is held at 1, so
+       the router and the hand-off's ``shift`` constraints left the 8,851
+       registers behind the 30 gates untimed (1,397 of 10,248 clocked, 1,004
+       of 10,211 scan inputs timed). Sign-off's own session clocked all of
+       them and did not flag the constraints.
+     - serious
+     - ``test_mode`` is held at its port and scan enable at every scan flop's
+       SE pin. The gates' test enable stays free. ``func`` is unchanged.
+     - ``make clocked-registers`` in ``make signoff``, seen to fail on the old
+       constraints (``make clocked-registers-bad-input``);
+       ``make clock-gate-case``; run 10
+   * - SR-11
+     - The layout repaired only ``func`` mode, so nothing repaired or timed
+       what ``shift`` alone times: scan enable into the gates, and the chains'
+       ends at ``scan_out``.
+     - minor
+     - The clock-tree and routing stages repair ``shift`` after ``func``, and
+       the ECO stage times it and stops under its hold margin.
+     - run 10: no hold buffer needed by ``shift`` alone; sign-off hold
+       +8.37 ps at FF in both modes
+   * - SR-12
+     - Chains stitched by location alone hopped between the branches of two
+       clock gates, which share little clock path. At FF those hops took
+       1,634 of the 1,684 hold buffers between chained flops.
+     - minor
+     - Each chain region is stitched branch by branch of the clock.
+     - run 10: 127 buffers on scan paths alone, against 1,705

@@ -230,6 +230,16 @@ power and IR checks on the result, and draws the IR maps.
 The kit's SRAM macros come with abstracts and typical timing only, so the
 tile's SRAM timing and power figures, and the IR maps, are estimates.
 
+From release 1.0.2 the ``shift`` constraints hold ``test_mode`` high at its
+port and scan enable high at the SE pin of each of the 10,211 scan flops,
+and leave the ``scan_en`` port free. Those of 1.0 and 1.0.1 held ``scan_en``
+high at the port, which also held the test enable of all 30 clock gates
+high. A stock timer passes no clock edge through such a gate, so with those
+files the 8,851 registers behind the gates had no check in ``shift`` mode.
+If you restate the tile's ``shift`` constraints at the top, hold the same
+pins, and never hold a gate's ``SE`` or ``ENA`` high. The ``func``
+constraints are unchanged.
+
 Timing the tile from the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

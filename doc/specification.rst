@@ -239,7 +239,13 @@ Clocks and modes
 
 Setup uncertainty is 33 ps and hold uncertainty 8 ps in both modes. Setup is
 signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with
-5% OCV. The ``shift`` constraints hold ``test_mode`` and ``scan_en`` high.
+5% OCV. The ``shift`` constraints hold ``test_mode`` high at its port and
+scan enable high at the SE pin of every scan flop, and leave ``scan_en`` free
+at its port. The gates' test enable, ``scan_en`` and ``test_mode`` together,
+must not be held high in timing, because the timer then passes no clock edge
+through the gate and every register behind it goes untimed. The scan shift
+simulation drives ``scan_en`` and ``test_mode`` high, which gives each pin the
+value that the constraints hold, and opens every gate.
 
 The ring and core domains exchange only these signals:
 
@@ -313,7 +319,10 @@ reset synchronizers. There are 17 chains:
 
 The ring domain holds far fewer flops than the core, so chain 16 is shorter
 than the others and sets no balance. The chains are stitched by location after
-the first global placement.
+the first global placement, branch by branch of the clock within each chain's
+region, so that a chain crosses between the branches of two clock gates as
+seldom as it can. Such a hop shares little clock path, and at FF it needs
+hold buffers.
 
 Every pipeline group with an enable, 32 bits wide or more, is clocked through
 ``clock_gate``, which wraps ``ICGx2_ASAP7_75t_L``. Its test enable holds the
