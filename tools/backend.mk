@@ -81,7 +81,8 @@ layout-image: $(FINAL_DEF)
 # hand-off views, one session for each corner and kind
 # The model's session extracts the corner's parasitics, which the later sessions read. The
 # constraints are written by the sign-off timer, whose choice of reference register they name;
-# the router's own choice lay behind a clock gate that the timer leaves unclocked in shift mode.
+# under the shift constraints of 1.0.1, the router's own choice lay behind a clock gate that they
+# left unclocked.
 $(VIEW_DIR)/nodrive.sdc: $(FLOW_SDC)
 	mkdir -p $(VIEW_DIR)
 	sed '/set_driving_cell/d' $< > $@
