@@ -114,33 +114,33 @@ views: $(FLOW_BUILD)/10_eco.odb $(FINAL_DEF) $(VIEW_DIR)/nodrive.sdc flow/views.
 	grep -h "^views:" $(FLOW_LOGS)/12_views_model_sdc_*.log; exit $$status
 
 # hand-off comparison seen to fail on bad input: a model written without the derates at SS, and
-# the constraints written at TT read at FF
-# The swap is a bad input only where the two corners name different reference registers, which the
-# layout of 1.0.2 does for TT and FF but not for SS and FF, so the target checks that first.
+# written constraints at FF whose core-clock budgets count from an SRAM's clock pin, which leads the
+# registers, in place of the reference register
+# Constraints of another corner served before, but on the layout of 1.0.2 those of SS name the same
+# register as FF, and those of TT read only 1.24 ps off at FF, inside the tolerance.
 BAD_VIEWS := build/views-bad
-reference_pins = grep -o 'reference_pin [^]]*]' $(1) | sort -u
+BAD_REFERENCE := gen_row[0].u_row_ram.u_macro/clk
 
 views-bad-inputs: views
 	rm -rf $(BAD_VIEWS)
-	mkdir -p $(BAD_VIEWS)/underated $(BAD_VIEWS)/tt-at-ff
-	! cmp -s <($(call reference_pins,$(VIEW_DIR)/canopus_ats_func_tt.sdc)) \
-		<($(call reference_pins,$(VIEW_DIR)/canopus_ats_func_ff.sdc)) \
-		|| { echo "views-bad-inputs: TT and FF name the same reference registers, so the swap is no bad input"; exit 1; }
+	mkdir -p $(BAD_VIEWS)/underated $(BAD_VIEWS)/moved-reference
 	sed '/set_timing_derate/d' $(VIEW_DIR)/nodrive.sdc > $(BAD_VIEWS)/underated.sdc
 	VIEW_CORNER=SS VIEW_KIND=model VIEW_SDC=$(BAD_VIEWS)/underated.sdc VIEW_MODEL_DIR=$(BAD_VIEWS)/underated \
 		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(BAD_VIEWS)/underated_model.log 2>&1
-	for folder in underated tt-at-ff; do for view in $(VIEW_DIR)/canopus_ats*; do \
+	for folder in underated moved-reference; do for view in $(VIEW_DIR)/canopus_ats*; do \
 		test -e $(BAD_VIEWS)/$$folder/$$(basename $$view) || ln -s $(abspath $(VIEW_DIR))/$$(basename $$view) $(BAD_VIEWS)/$$folder/; \
 	done; done
 	for mode in func shift; do \
-		rm $(BAD_VIEWS)/tt-at-ff/canopus_ats_$${mode}_ff.sdc; \
-		cp $(VIEW_DIR)/canopus_ats_$${mode}_tt.sdc $(BAD_VIEWS)/tt-at-ff/canopus_ats_$${mode}_ff.sdc; \
+		rm $(BAD_VIEWS)/moved-reference/canopus_ats_$${mode}_ff.sdc; \
+		sed '/core_clk/ s|reference_pin \[get_pins {[^}]*}\]|reference_pin [get_pins {$(BAD_REFERENCE)}]|' \
+			$(VIEW_DIR)/canopus_ats_$${mode}_ff.sdc > $(BAD_VIEWS)/moved-reference/canopus_ats_$${mode}_ff.sdc; \
+		grep -qF "$(BAD_REFERENCE)" $(BAD_VIEWS)/moved-reference/canopus_ats_$${mode}_ff.sdc || exit 1; \
 	done
 	! python3 scripts/compare_views.py --corners ss --views $(BAD_VIEWS)/underated --source-sdc $(FLOW_SDC) \
 		--out $(BAD_VIEWS)/underated/compare > $(BAD_VIEWS)/underated.txt 2>&1
-	! python3 scripts/compare_views.py --corners ff --views $(BAD_VIEWS)/tt-at-ff --source-sdc $(FLOW_SDC) \
-		--out $(BAD_VIEWS)/tt-at-ff/compare > $(BAD_VIEWS)/tt-at-ff.txt 2>&1
-	grep -h "compare_views: \(model\|written\)\|FAIL" $(BAD_VIEWS)/underated.txt $(BAD_VIEWS)/tt-at-ff.txt
+	! python3 scripts/compare_views.py --corners ff --views $(BAD_VIEWS)/moved-reference --source-sdc $(FLOW_SDC) \
+		--out $(BAD_VIEWS)/moved-reference/compare > $(BAD_VIEWS)/moved-reference.txt 2>&1
+	grep -h "compare_views: \(model\|written\)\|FAIL" $(BAD_VIEWS)/underated.txt $(BAD_VIEWS)/moved-reference.txt
 
 # smallest cases behind the views: the model writer's derates, two modes in one session, and the arrivals
 # that CRPR keeps apart at a port
