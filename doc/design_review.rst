@@ -343,4 +343,5 @@ fixed in release 1.0.2.
        1,634 of the 1,684 hold buffers between chained flops.
      - minor
      - Each chain region is stitched branch by branch of the clock.
-     - run 10: 127 buffers on scan paths alone, against 1,705
+     - run 10: 103 hops between branches with 37 buffers, against 2,651 with
+       1,634

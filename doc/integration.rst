@@ -264,7 +264,7 @@ derates out of them. When you time the model you must therefore apply:
   clock's arrival at the reference register after the ``core_clk`` or
   ``ring_clk`` pin, early for hold and late for setup.
 
-.. list-table:: Reference arrival after the clock pin (ps), run 09
+.. list-table:: Reference arrival after the clock pin (ps), run 10
    :header-rows: 1
 
    * - Corner
@@ -273,19 +273,19 @@ derates out of them. When you time the model you must therefore apply:
      - ``ring_clk`` early
      - ``ring_clk`` late
    * - SS
-     - 267.9
-     - 311.6
-     - 76.0
-     - 89.1
+     - 257.6
+     - 300.6
+     - 76.4
+     - 89.5
    * - TT
-     - 197.8
-     - 227.5
-     - 54.7
-     - 64.1
+     - 190.1
+     - 220.3
+     - 54.9
+     - 64.2
    * - FF
-     - 158.5
-     - 183.0
-     - 42.8
+     - 151.2
+     - 174.4
+     - 42.9
      - 49.9
 
 ``canopus_ats_model_CORNER.sdc`` holds all of this for a top that holds one
@@ -299,8 +299,9 @@ one session: define the corners, and read every library and SPEF with
 ``-corner`` for its own corner. The session then gives each corner exactly
 the slack of a session of that corner alone under the same constraints. It
 holds one set of constraints only, though, and the budgets of the other
-corners are off by the difference in reference arrival (the SS constraints
-read at FF were 3.2 ps off in ``func`` mode and 11.4 ps in ``shift`` mode).
+corners are off by the difference in reference arrival (in run 09 the SS
+constraints read at FF were 3.2 ps off in ``func`` mode and 11.4 ps in
+``shift`` mode; in run 10 the TT constraints read at FF were 1.24 ps off).
 Check the tile's budgets one corner a session. Do not load the corners as
 scenes of their own modes. The timer then dropped every mode's port loads,
 and a scene defined before the next mode's constraints were read took that
@@ -351,7 +352,7 @@ The model holds no arc from a scan port, because scan enable is low in
 netlist only. A port that a mode holds constant counts as one without a path,
 and a slack that can't be read fails the comparison.
 
-.. list-table:: Worst difference from the source constraints (ps), run 09
+.. list-table:: Worst difference from the source constraints (ps), run 10
    :header-rows: 1
 
    * - Corner
@@ -360,30 +361,34 @@ and a slack that can't be read fails the comparison.
      - Written setup
      - Written hold
    * - SS
-     - -0.56 to +0.23
-     - -0.45 to +0.01
+     - -0.56 to +0.20
+     - -4.85 to -0.01
      - 0.00
      - 0.00
    * - TT
-     - -0.76 to +0.10
-     - -0.38 to +0.04
+     - -0.61 to +0.13
+     - -3.68 to +0.04
      - 0.00
      - 0.00
    * - FF
-     - -0.61 to +0.17
-     - -0.34 to +0.09
+     - -0.58 to +0.18
+     - -3.23 to +0.07
      - 0.00
      - 0.00
+
+The model's largest hold difference is at ``mo_ready``, where it reads less
+slack than the netlist.
 
 It then loads the models and the netlist under the SS constraints as three
 corners of one session, and fails where a corner differs by more than
-0.05 ps from that corner alone under the same constraints. In run 09 every
+0.05 ps from that corner alone under the same constraints. In run 10 every
 port agreed exactly.
 
 ``make views-bad-inputs`` shows the comparison failing on a model written
-without the derates (up to 29.3 ps optimistic at SS) and on the SS
-constraints read at FF (up to 3.2 ps off in ``func`` mode and 11.4 ps in
-``shift`` mode).
+without the derates (up to 31.84 ps optimistic at SS in run 10) and on
+written constraints whose ``core_clk`` budgets count from an SRAM's clock
+pin, which leads the registers, in place of the reference register (up to
+8.54 ps off in setup and 5.23 ps in hold at FF).
 
 What you must not do
 --------------------

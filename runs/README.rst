@@ -96,6 +96,16 @@ fix.
      - 0
      - 9,009
 
+   * - 10 shift timing
+     - SIGNOFF PASS, ``make signoff`` and ``make handoff`` from a clean clone,
+       every register timed in both modes, chains stitched by clock branch
+     - +123.4 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 8,946
+
 Records:
 
 .. toctree::
@@ -110,3 +120,4 @@ Records:
    07-clock-tree
    08-release
    09-views
+   10-shift-timing
