@@ -239,6 +239,9 @@ constraints and the three-corner session agreed to 0.00 ps.
 ``signoff run --release`` in the project's checkout, with the lock, gave
 SIGNOFF PASS on 29 checks in 15.6 minutes.
 
+CI (``.ci/run``) passed in 359 s on ``4bcde80`` in a fresh clone with an
+empty home folder.
+
 ``make clocked-registers-bad-input`` runs the check on the ``shift``
 constraints of 1.0.1 restated (``tests/cases/clock_gate/port_held.sdc``). On
 this layout it fails at SS, TT and FF with 8,851 registers unclocked, 30
