@@ -88,8 +88,8 @@ every slack equal to the femtosecond.
 **Flow.** The clock-tree and routing stages repair ``func`` and then switch
 the session to ``shift`` and repair it, setup only where it misses. The first
 try repaired ``shift`` setup as well, and at 10 ns the repair gave back area,
-removing 79 buffers that ``func`` needed, so setup repair in ``shift`` is
-conditional. The ECO stage times ``shift`` on its extraction and stops under
+removing 79 buffers that the functional repair had put in, so setup repair
+in ``shift`` runs only on a miss. The ECO stage times ``shift`` on its extraction and stops under
 its hold margin. A mode switch drops the constraints and parasitics, and the
 first switch read the constraints before any parasitics. They then picked a
 reference register that the clock reaches about 20 ps before the mean, and
@@ -239,8 +239,8 @@ constraints and the three-corner session agreed to 0.00 ps.
 ``signoff run --release`` in the project's checkout, with the lock, gave
 SIGNOFF PASS on 29 checks in 15.6 minutes.
 
-CI (``.ci/run``) passed in 359 s on ``4bcde80`` in a fresh clone with an
-empty home folder.
+CI (``.ci/run``) passed on ``4bcde80`` in 359 s and on ``27b49d6`` in
+351 s, each in a fresh clone with an empty home folder.
 
 ``make clocked-registers-bad-input`` runs the check on the ``shift``
 constraints of 1.0.1 restated (``tests/cases/clock_gate/port_held.sdc``). On
@@ -266,3 +266,6 @@ What went unchecked
 * The scan shift simulation runs without delays, so it shows no hold miss.
 * The timer crashes on a pin's arrival before it has timed the design once;
   the check times it first.
+* The comparison of ``func`` endpoints and slacks under the old and new
+  constraints was run once, by a session that listed every end's worst slack
+  in each file, and is not kept as a check of the project.
