@@ -11,6 +11,7 @@ FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/canopus_ats.def
 FINAL_GDS := $(FINAL_DIR)/canopus_ats.gds
 FINAL_NETLIST := $(FINAL_DIR)/canopus_ats.v
+FINAL_SPEF := $(FINAL_DIR)/canopus_ats.spef
 VIEW_DIR := $(FLOW_BUILD)/views
 SRAM_LEFS := $(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(master).lef)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -28,15 +29,16 @@ REPAIR_HOLD_ARGS ?= -hold_missed_only
 export REPAIR_HOLD_ARGS
 
 .PHONY: cts route eco final layout-image views views-bad-inputs views-cases backend-checks clock-report clock-report-global utilization vt-check \
-	scan-shift reset-x ir-map
+	timing-correlation timing-correlation-bad-input \
+	scan-shift reset-x ir-map power-groups power-groups-bad-input
 
 cts: $(FLOW_BUILD)/8_cts.odb
 
 route: $(FLOW_BUILD)/9_route.odb
 
-eco: $(FLOW_BUILD)/10_eco.odb
+eco: $(FLOW_BUILD)/10_eco_shift.odb
 
-final: $(FINAL_GDS)
+final: $(FINAL_GDS) $(FINAL_SPEF)
 
 # layout stages, each reading the database of the one before
 $(call stage_signature,8_cts): private SIGNATURE_SETTINGS = CTS_ARGS=$(CTS_ARGS) REPAIR_HOLD_ARGS=$(REPAIR_HOLD_ARGS)
@@ -49,16 +51,41 @@ $(FLOW_BUILD)/8_cts.odb: $(call stage_signature,8_cts)
 $(call stage_signature,9_route): $(FLOW_BUILD)/8_cts.odb flow/route.tcl flow/load_stage.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
 	$(write_signature)
 
-$(FLOW_BUILD)/9_route.odb: $(call stage_signature,9_route)
+$(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/9_route.def: $(call stage_signature,9_route)
 	$(call flow_logged,9_route,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/route.tcl)
 
-$(call stage_signature,10_eco): $(FLOW_BUILD)/9_route.odb flow/eco.tcl flow/load_stage.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
+# parasitics of a routed stage, from its DEF, by OpenROAD's extraction
+# laypnr's own extraction read 9.5% more capacitance than sign-off's on the layout of 1.0.2, and no
+# option of it moved that, while OpenROAD's with the platform's cut resistances writes sign-off's SPEF
+# to the byte.
+define extraction
+$(call stage_signature,$(1)_spef): $(2) flow/extract.tcl FORCE
+	$$(write_signature)
+
+$(3): $(call stage_signature,$(1)_spef)
+	$$(call flow_logged,$(1)_extract,EXTRACT_DEF=$(2) EXTRACT_SPEF=$(3) \
+		$(OPENROAD) -threads $(FLOW_THREADS) -no_init -exit flow/extract.tcl)
+
+endef
+$(eval $(call extraction,9_route,$(FLOW_BUILD)/9_route.def,$(FLOW_BUILD)/9_route.spef))
+$(eval $(call extraction,10_eco,$(FLOW_BUILD)/10_eco.def,$(FLOW_BUILD)/10_eco.spef))
+$(eval $(call extraction,11_final,$(FINAL_DEF),$(FINAL_SPEF)))
+
+$(call stage_signature,10_eco): $(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/9_route.spef flow/eco.tcl flow/eco_edit.tcl \
+		flow/load_stage.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
 	$(write_signature)
 
-$(FLOW_BUILD)/10_eco.odb: $(call stage_signature,10_eco)
+$(FLOW_BUILD)/10_eco.odb $(FLOW_BUILD)/10_eco.def: $(call stage_signature,10_eco)
 	$(call flow_logged,10_eco,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco.tcl)
 
-$(call stage_signature,11_finish): $(FLOW_BUILD)/10_eco.odb flow/finish.tcl FORCE
+$(call stage_signature,10_eco_shift): $(FLOW_BUILD)/10_eco.odb $(FLOW_BUILD)/10_eco.spef flow/eco_shift.tcl \
+		flow/eco_edit.tcl flow/load_stage.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
+	$(write_signature)
+
+$(FLOW_BUILD)/10_eco_shift.odb: $(call stage_signature,10_eco_shift)
+	$(call flow_logged,10_eco_shift,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_shift.tcl)
+
+$(call stage_signature,11_finish): $(FLOW_BUILD)/10_eco_shift.odb flow/finish.tcl flow/load_stage.tcl $(FLOW_SETTINGS) FORCE
 	$(write_signature)
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(call stage_signature,11_finish)
@@ -97,7 +124,7 @@ $(call flow_logged,12_views_$(2)_$(1),VIEW_CORNER=$(1) VIEW_KIND=$(2) VIEW_SDC=$
 
 endef
 
-views: $(FLOW_BUILD)/10_eco.odb $(FINAL_DEF) $(VIEW_DIR)/nodrive.sdc flow/views.tcl flow/views_sdc.tcl
+views: $(FINAL_DEF) $(FINAL_SPEF) $(VIEW_DIR)/nodrive.sdc flow/views.tcl flow/views_sdc.tcl
 	$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(corner),model))
 	$(call view_session,SS,netlist)
 	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
@@ -168,7 +195,7 @@ clock-report-global: $(FLOW_BUILD)/9_route.odb
 	$(call flow_logged,clock_global_ff,CLOCK_CORNER=FF CLOCK_LAYOUT=$(FLOW_BUILD)/9_1_global.odb CLOCK_SPEF=global \
 		CLOCK_REPORT_DIR=$(BACKEND_BUILD)/global $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
 
-clock-report: $(FINAL_DEF)
+clock-report: $(FINAL_DEF) $(FINAL_SPEF)
 	$(call flow_logged,clock_ss,CLOCK_CORNER=SS CLOCK_REPORT_DIR=$(BACKEND_BUILD) $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
 	$(call flow_logged,clock_tt,CLOCK_CORNER=TT CLOCK_REPORT_DIR=$(BACKEND_BUILD) $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
 	$(call flow_logged,clock_ff,CLOCK_CORNER=FF CLOCK_REPORT_DIR=$(BACKEND_BUILD) $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
@@ -195,3 +222,76 @@ reset-x: $(FINAL_NETLIST)
 # maps of sign-off's static drop; run after a sign-off run that reached the drop check
 ir-map:
 	python3 scripts/ir_map.py --ir-dir build/signoff/canopus_ats/ir --output $(BACKEND_BUILD)/ir_drop.txt
+
+# sign-off's power of the power-virus window by group; set POWER_BEFORE to the folder of an earlier
+# sign-off run (holding power/instances.tsv and report.json) for a before-and-after table
+POWER_DIR := build/signoff/canopus_ats
+POWER_BEFORE ?=
+
+power-groups:
+	python3 scripts/power_groups.py --instances $(POWER_DIR)/power/instances.tsv --report $(POWER_DIR)/report.json \
+		$(if $(POWER_BEFORE),--before-instances $(POWER_BEFORE)/power/instances.tsv --before-report $(POWER_BEFORE)/report.json) \
+		--output $(BACKEND_BUILD)/power_groups.txt
+
+# power groups seen to fail on bad input: one SRAM's power doubled, so the rows no longer add up to
+# the report's total, a table cut off in the middle of a row, and a row short of its last two fields
+POWER_BAD := $(BACKEND_BUILD)/power-bad
+
+power-groups-bad-input:
+	rm -rf $(POWER_BAD)
+	mkdir -p $(POWER_BAD)
+	awk -F'\t' 'BEGIN { OFS = "\t" } !done && $$2 ~ /^fakeram/ { $$6 = 2 * $$6; done = 1 } { print }' \
+		$(POWER_DIR)/power/instances.tsv > $(POWER_BAD)/doubled.tsv
+	! cmp -s $(POWER_DIR)/power/instances.tsv $(POWER_BAD)/doubled.tsv
+	! python3 scripts/power_groups.py --instances $(POWER_BAD)/doubled.tsv --report $(POWER_DIR)/report.json \
+		--output $(POWER_BAD)/doubled.txt > $(POWER_BAD)/doubled.log 2>&1
+	grep -q "FAIL: .*: instances add up to" $(POWER_BAD)/doubled.log
+	head -n 1000 $(POWER_DIR)/power/instances.tsv > $(POWER_BAD)/truncated.tsv
+	sed -n 1001p $(POWER_DIR)/power/instances.tsv | cut -f 1-3 | tr -d '\n' >> $(POWER_BAD)/truncated.tsv
+	! python3 scripts/power_groups.py --instances $(POWER_BAD)/truncated.tsv --report $(POWER_DIR)/report.json \
+		--output $(POWER_BAD)/truncated.txt > $(POWER_BAD)/truncated.log 2>&1
+	grep -q "FAIL: .*truncated" $(POWER_BAD)/truncated.log
+	awk -F'\t' 'NR == 1001 { print $$1 "\t" $$2 "\t" $$3 "\t" $$4; next } { print }' \
+		$(POWER_DIR)/power/instances.tsv > $(POWER_BAD)/short-row.tsv
+	! python3 scripts/power_groups.py --instances $(POWER_BAD)/short-row.tsv --report $(POWER_DIR)/report.json \
+		--output $(POWER_BAD)/short-row.txt > $(POWER_BAD)/short-row.log 2>&1
+	grep -q "FAIL: .*:1001: 4 fields" $(POWER_BAD)/short-row.log
+	grep -h "power_groups: FAIL" $(POWER_BAD)/doubled.log $(POWER_BAD)/truncated.log $(POWER_BAD)/short-row.log
+
+# the router's timing of the final layout against sign-off's reports of the same layout
+# The router's session times both corners as the ECO does. Run it after a sign-off run that reached timing.
+SIGNOFF_OUT ?= build/signoff/canopus_ats
+CORRELATION_DIR := $(BACKEND_BUILD)/correlation
+
+define endpoint_sessions
+for mode in func shift; do \
+	ENDPOINTS_LAYOUT=11_final.odb ENDPOINTS_MODE=$$mode ENDPOINTS_SPEF=$(1) ENDPOINTS_OUTPUT=$(2)/$${mode}_endpoints.tsv \
+		$(LAYPNR) -threads 4 -exit scripts/flow_endpoints.tcl > $(2)/$${mode}_endpoints.log 2>&1 & \
+done; \
+status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+grep -h "^endpoints:" $(2)/*_endpoints.log; test $$status = 0
+endef
+
+timing-correlation: $(FINAL_DEF) $(FINAL_SPEF)
+	rm -rf $(CORRELATION_DIR)
+	mkdir -p $(CORRELATION_DIR)
+	$(call endpoint_sessions,$(FINAL_SPEF),$(CORRELATION_DIR))
+	status=0; for mode in func shift; do \
+		python3 scripts/compare_timing.py --flow $(CORRELATION_DIR)/$${mode}_endpoints.tsv --signoff $(SIGNOFF_OUT)/timing/$$mode \
+			--report $(SIGNOFF_OUT)/report.json --def $(FINAL_DEF) --output $(CORRELATION_DIR)/$$mode.txt || status=1; \
+	done; exit $$status
+
+# seen to fail on the router's own extraction of the same layout
+CORRELATION_BAD := $(BACKEND_BUILD)/correlation-bad
+
+timing-correlation-bad-input: $(FINAL_DEF)
+	rm -rf $(CORRELATION_BAD)
+	mkdir -p $(CORRELATION_BAD)
+	CASE_SPEF=$(CORRELATION_BAD)/router.spef $(LAYPNR) -threads $(FLOW_THREADS) -exit tests/cases/correlation/router_extraction.tcl \
+		> $(CORRELATION_BAD)/router_extraction.log 2>&1
+	$(call endpoint_sessions,$(CORRELATION_BAD)/router.spef,$(CORRELATION_BAD))
+	for mode in func shift; do \
+		! python3 scripts/compare_timing.py --flow $(CORRELATION_BAD)/$${mode}_endpoints.tsv --signoff $(SIGNOFF_OUT)/timing/$$mode \
+			--report $(SIGNOFF_OUT)/report.json --def $(FINAL_DEF) --output $(CORRELATION_BAD)/$$mode.txt > /dev/null || exit 1; \
+		grep "^FAIL" $(CORRELATION_BAD)/$$mode.txt; \
+	done

@@ -13,7 +13,11 @@ export FLOW_HOME FLOW_BUILD
 
 FLOW_RTL := rtl/canopus_pkg.sv $(filter-out rtl/canopus_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC := constraints/canopus_ats.sdc
-FLOW_SETTINGS := flow/settings.tcl
+FLOW_SETTINGS := flow/settings.tcl tools/timer.tcl
+
+# timer settings of laypnr, which every layout session reads through flow/settings.tcl
+TIMER_SETTINGS := tools/timer.tcl
+export TIMER_SETTINGS
 FLOW_NETLIST := $(FLOW_BUILD)/synth/canopus_ats.v
 FLOW_PLACED := $(FLOW_BUILD)/7_repair.def
 FLOW_LOGS := $(FLOW_BUILD)/logs
@@ -60,37 +64,37 @@ $(call stage_signature,1_floorplan): $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_S
 $(FLOW_BUILD)/1_floorplan.odb: $(call stage_signature,1_floorplan)
 	$(call flow_logged,1_floorplan,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/floorplan.tcl)
 
-$(call stage_signature,2_pins): $(FLOW_BUILD)/1_floorplan.odb flow/pins.tcl flow/pin_order.txt FORCE
+$(call stage_signature,2_pins): $(FLOW_BUILD)/1_floorplan.odb flow/pins.tcl flow/pin_order.txt $(FLOW_SETTINGS) FORCE
 	$(write_signature)
 
 $(FLOW_BUILD)/2_pins.odb: $(call stage_signature,2_pins)
 	$(call flow_logged,2_pins,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/pins.tcl)
 
-$(call stage_signature,3_pdn): $(FLOW_BUILD)/2_pins.odb flow/pdn.tcl FORCE
+$(call stage_signature,3_pdn): $(FLOW_BUILD)/2_pins.odb flow/pdn.tcl $(FLOW_SETTINGS) FORCE
 	$(write_signature)
 
 $(FLOW_BUILD)/3_pdn.odb: $(call stage_signature,3_pdn)
 	$(call flow_logged,3_pdn,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/pdn.tcl)
 
-$(call stage_signature,4_scan_replace): $(FLOW_BUILD)/3_pdn.odb flow/scan_replace.tcl FORCE
+$(call stage_signature,4_scan_replace): $(FLOW_BUILD)/3_pdn.odb flow/scan_replace.tcl $(FLOW_SETTINGS) FORCE
 	$(write_signature)
 
 $(FLOW_BUILD)/4_scan_replace.odb: $(call stage_signature,4_scan_replace)
 	$(call flow_logged,4_scan_replace,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scan_replace.tcl)
 
-$(call stage_signature,5_place): $(FLOW_BUILD)/4_scan_replace.odb flow/place.tcl $(FLOW_SDC) FORCE
+$(call stage_signature,5_place): $(FLOW_BUILD)/4_scan_replace.odb flow/place.tcl $(FLOW_SDC) $(FLOW_SETTINGS) FORCE
 	$(write_signature)
 
 $(FLOW_BUILD)/5_place.odb: $(call stage_signature,5_place)
 	$(call flow_logged,5_place,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/place.tcl)
 
-$(call stage_signature,6_scan_stitch): $(FLOW_BUILD)/5_place.odb flow/scan_stitch.tcl FORCE
+$(call stage_signature,6_scan_stitch): $(FLOW_BUILD)/5_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS) FORCE
 	$(write_signature)
 
 $(FLOW_BUILD)/6_scan_stitch.odb: $(call stage_signature,6_scan_stitch)
 	$(call flow_logged,6_scan_stitch,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scan_stitch.tcl)
 
-$(call stage_signature,7_repair): $(FLOW_BUILD)/6_scan_stitch.odb flow/repair.tcl FORCE
+$(call stage_signature,7_repair): $(FLOW_BUILD)/6_scan_stitch.odb flow/repair.tcl $(FLOW_SETTINGS) FORCE
 	$(write_signature)
 
 $(FLOW_PLACED): $(call stage_signature,7_repair)
