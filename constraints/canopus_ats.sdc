@@ -8,7 +8,7 @@ if {![info exists SIGNOFF_MODE]} {
         set SIGNOFF_MODE func
     }
 }
-if {$SIGNOFF_MODE ni {func shift both}} {
+if {$SIGNOFF_MODE ni {func shift}} {
     error "canopus_ats.sdc: unknown mode $SIGNOFF_MODE"
 }
 
@@ -34,8 +34,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # hold the test pins
-# The layout's repair from the clock tree on uses the mode both, which holds neither, so that functional paths, scan
-# paths and every gated register are timed together at the functional clocks.
+# The layout's repair from the clock tree on times the functional mode, then switches the session to shift mode and
+# repairs that. The functional mode keeps the scan inputs' checks, so scan paths get hold repair in both.
 if {$SIGNOFF_MODE eq "func"} {
     # Scan enable and test mode are low in functional mode, where the flops take their functional data and the clock
     # gates follow their enables.

@@ -413,7 +413,7 @@ report_clock_latency
 slack_summary "cts: tree built"
 
 # repair timing
-set hold_margin 2
+set hold_margin $tree_hold_margin
 repair_design
 repair_setup_and_hold cts $hold_margin
 detailed_placement

@@ -1,7 +1,7 @@
 # Canopus-ATS finishing
 
 set ::clock_tree_built 1
-set stage_input 10_eco.odb
+set stage_input 10_eco_shift.odb
 source flow/load_stage.tcl
 set final_dir $build_dir/final
 file mkdir $final_dir
@@ -42,7 +42,6 @@ foreach inst [$block getInsts] {
 puts "finish: [join [lmap {role count} $roles { string cat "$count $role" }] {, }]"
 
 # write the layout
-# The database and DEF go out ahead of extraction, which drops the router's patches.
 set physical_cells {}
 foreach flavour {L SL} {
     foreach name {TAPCELL DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -52,14 +51,4 @@ foreach flavour {L SL} {
 write_db $build_dir/11_final.odb
 write_def $final_dir/$top.def
 write_verilog -remove_cells $physical_cells $final_dir/$top.v
-
-# report extracted timing
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final_dir/$top.spef
-read_spef $final_dir/$top.spef
-report_clock_skew
-slack_summary "finish: extracted"
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report_dir/11_final_setup.txt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $report_dir/11_final_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

@@ -25,7 +25,7 @@ detailed_placement
 global_route -end_incremental
 
 # repair timing on global routes
-set hold_margin 2
+set hold_margin $tree_hold_margin
 estimate_parasitics -global_routing
 repair_setup_and_hold route $hold_margin
 global_route -start_incremental
@@ -90,14 +90,7 @@ detailed_route -output_drc $report_dir/9_route_drc.rpt -bottom_routing_layer M2 
 set antennas [check_antennas -report_file $report_dir/9_antenna.rpt]
 puts "route: $antennas antenna violations after detailed routing"
 
+# write the routed layout
+# Parasitics are extracted from the DEF in a step of their own, with the extraction that sign-off uses.
 write_db $build_dir/9_route.odb
-
-# report extracted timing
-# The database is written first, because extraction drops the router's patches.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/9_route.spef
-read_spef $build_dir/9_route.spef
-report_clock_skew
-slack_summary "route: detailed route, extracted, shift mode"
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report_dir/9_route_shift_setup.txt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $report_dir/9_route_shift_hold.txt
+write_def $build_dir/9_route.def

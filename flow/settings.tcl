@@ -69,3 +69,11 @@ set scan_out_gate AND2x2_ASAP7_75t_L
 # read up to 12 ps apart from it.
 set slvt_share 0.28
 set setup_margin 100
+set tree_hold_margin 2
+set eco_setup_margin 100
+set eco_hold_margin 11
+
+# timer settings of the layout tool, named by the make include
+if {[info exists ::env(TIMER_SETTINGS)]} {
+    source $::env(TIMER_SETTINGS)
+}

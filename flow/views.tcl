@@ -21,10 +21,10 @@ foreach lib $sram_libs {
 }
 read_db $build_dir/11_final.odb
 
-# extract parasitics once a corner, in the model's session, which runs first
+# take the final parasitics
+# The kit has one set of extraction rules, so every corner's SPEF is the final one.
 if {$kind eq "model" && $model_dir eq $view_dir} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
+    file copy -force $build_dir/final/$top.spef $spef
 }
 read_spef $spef
 set ::clock_tree_built 1
