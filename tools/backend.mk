@@ -29,7 +29,7 @@ REPAIR_HOLD_ARGS ?= -hold_missed_only
 export REPAIR_HOLD_ARGS
 
 .PHONY: cts route eco final layout-image views views-bad-inputs views-cases backend-checks clock-report clock-report-global utilization vt-check \
-	timing-correlation timing-correlation-bad-input \
+	timing-correlation timing-correlation-bad-input correlation-cases wide-wires-case \
 	scan-shift reset-x ir-map power-groups power-groups-bad-input
 
 cts: $(FLOW_BUILD)/8_cts.odb
@@ -289,9 +289,32 @@ timing-correlation-bad-input: $(FINAL_DEF)
 	mkdir -p $(CORRELATION_BAD)
 	CASE_SPEF=$(CORRELATION_BAD)/router.spef $(LAYPNR) -threads $(FLOW_THREADS) -exit tests/cases/correlation/router_extraction.tcl \
 		> $(CORRELATION_BAD)/router_extraction.log 2>&1
+	python3 tests/cases/correlation/spef_totals.py $(CORRELATION_BAD)/router.spef $(FINAL_SPEF)
 	$(call endpoint_sessions,$(CORRELATION_BAD)/router.spef,$(CORRELATION_BAD))
 	for mode in func shift; do \
 		! python3 scripts/compare_timing.py --flow $(CORRELATION_BAD)/$${mode}_endpoints.tsv --signoff $(SIGNOFF_OUT)/timing/$$mode \
 			--report $(SIGNOFF_OUT)/report.json --def $(FINAL_DEF) --output $(CORRELATION_BAD)/$$mode.txt > /dev/null || exit 1; \
 		grep "^FAIL" $(CORRELATION_BAD)/$$mode.txt; \
 	done
+
+# smallest case behind the router's timer setting: gates whose inputs carry one signal
+# The router's slacks with tools/timer.tcl must equal sign-off's timer's, and without it they must not.
+correlation-cases:
+	mkdir -p build/correlation-cases
+	env -u TIMER_SETTINGS CASE_LABEL=case $(LAYPNR) -exit tests/cases/correlation/joint_inputs.tcl 2>&1 | grep "^joint_inputs" \
+		> build/correlation-cases/router_joint.txt
+	CASE_LABEL=case $(LAYPNR) -exit tests/cases/correlation/joint_inputs.tcl 2>&1 \
+		| grep "^joint_inputs" > build/correlation-cases/router_alone.txt
+	env -u TIMER_SETTINGS CASE_LABEL=case $(STA) -no_splash -exit tests/cases/correlation/joint_inputs.tcl 2>&1 | grep "^joint_inputs" \
+		> build/correlation-cases/signoff_timer.txt
+	paste -d '|' build/correlation-cases/router_joint.txt build/correlation-cases/signoff_timer.txt
+	test $$(wc -l < build/correlation-cases/signoff_timer.txt) -eq 6
+	cmp build/correlation-cases/router_alone.txt build/correlation-cases/signoff_timer.txt
+	! cmp -s build/correlation-cases/router_joint.txt build/correlation-cases/signoff_timer.txt
+
+# smallest case behind a fault of the extraction that sign-off runs: the clock feeder's wide wires
+# Extracted with and without their wide rule, the feeder's nets read the same resistance.
+wide-wires-case: $(FINAL_DEF)
+	mkdir -p build/correlation-cases
+	CASE_OUT=build/correlation-cases $(OPENROAD) -threads 4 -no_init -exit tests/cases/correlation/wide_wires.tcl 2>&1 \
+		| grep "^wide_wires"
