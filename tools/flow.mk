@@ -13,11 +13,12 @@ export FLOW_HOME FLOW_BUILD
 
 FLOW_RTL := rtl/canopus_pkg.sv $(filter-out rtl/canopus_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC := constraints/canopus_ats.sdc
-FLOW_SETTINGS := flow/settings.tcl tools/timer.tcl
+FLOW_SETTINGS := flow/settings.tcl tools/timer.tcl tools/repair.tcl
 
-# timer settings of laypnr, which every layout session reads through flow/settings.tcl
+# settings of laypnr's own, which every layout session reads through flow/settings.tcl
 TIMER_SETTINGS := tools/timer.tcl
-export TIMER_SETTINGS
+REPAIR_SETTINGS := tools/repair.tcl
+export TIMER_SETTINGS REPAIR_SETTINGS
 FLOW_NETLIST := $(FLOW_BUILD)/synth/canopus_ats.v
 FLOW_PLACED := $(FLOW_BUILD)/7_repair.def
 FLOW_LOGS := $(FLOW_BUILD)/logs
