@@ -30,7 +30,7 @@ bench:
 # full rebuild to GDS, sign-off and the project's own checks
 signoff: prerequisites final views
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) backend-checks clocked-registers ir-map
+	$(MAKE) backend-checks clocked-registers ir-map timing-correlation power-groups
 
 # hand-off package
 # The IR maps need sign-off's power and drop analysis of this layout, so the package runs those two checks
@@ -60,8 +60,9 @@ handoff: prerequisites final views
 		grep -v " ports$$" build/compare-together/summary.txt; exit $$status
 
 # every register clocked and every scan input timed, in each mode at each corner
-# Sign-off's timer clocks registers through a gate whose enable it holds, while the router and a stock timer
-# do not, so the constraints are held to what the stock timer sees. One session a mode and corner.
+# Sign-off's copy of the sequential libraries drops the condition on the clock gates' arcs, so its timer clocks
+# registers through a gate whose enable it holds, while the router and a stock timer do not. The constraints
+# are held to what the stock timer sees. One session a mode and corner.
 CLOCKED_DIR := $(BACKEND_BUILD)/clocked
 CLOCKED_SDC ?= $(FLOW_SDC)
 

@@ -238,10 +238,10 @@ foreach entry $macro_clock_pins {
         error "cts: no register leaf of $original for $pin_name"
     }
 
-    # collect up to three buffered levels above the leaf, short of the feeder
+    # collect up to five buffered levels above the leaf, short of the feeder
     set levels {}
     set net $leaf
-    while {[llength $levels] < 3} {
+    while {[llength $levels] < 5} {
         set driver [[$net getFirstOutput] getInst]
         set cell [lindex [get_lib_cells */[[$driver getMaster] getName]] 0]
         if {![get_property $cell is_buffer]} break
@@ -265,121 +265,177 @@ proc mean_arrival {pins} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
-# Print each macro's lead over its leaf's registers, and return how many fall outside the range.
+# Print each macro's lead over its leaf's registers, and return how many stand off their aim.
 # Every lead is measured once all macros and restored drivers stand, since each moves the others a little.
-# Up to six macros share a net, and some leads settle nearer 10 ps than 30, which still keeps each macro
-# ahead of its registers.
-set lead_range {10.0 50.0}
+# Up to six macros share a net, and some leads settle up to 20 ps off their aim.
+set lead_tolerance 20.0
 proc lead_misses {} {
-    global macro_buffers lead_range
+    global macro_buffers macro_leads lead_tolerance
     set misses 0
     foreach entry $macro_buffers {
         lassign $entry buffer pin_name leaf levels
         set leaf_pins [get_pins -of_objects [get_nets $leaf] -filter "is_register_clock"]
         set lead [expr {[mean_arrival $leaf_pins] - [get_property [get_pins $pin_name] arrival_max_rise]}]
-        puts [format "cts: %s leads its leaf's registers by %.1f ps" $pin_name $lead]
-        if {$lead < [lindex $lead_range 0] || $lead > [lindex $lead_range 1]} {
+        set aim [dict get $macro_leads $pin_name]
+        puts [format "cts: %s leads its leaf's registers by %.1f ps, aim %.1f ps" $pin_name $lead $aim]
+        if {abs($lead - $aim) > $lead_tolerance} {
             incr misses
         }
     }
     return $misses
 }
 
-# set each macro's arrival
-# The SRAM inputs need 50 ps of hold, while paths into and out of the SRAMs have over 200 ps of setup
-# to spare, so each macro is clocked a little ahead of its leaf's registers. Its buffer takes the level
-# and size that come nearest to that.
-set macro_lead 30.0
-# The restored drivers move the macros in turn, so both steps run again against the tree that the round
-# before left, up to three rounds. With six macros on one net, one round left four of them under 10 ps ahead.
-foreach round {1 2 3} {
-    set_propagated_clock [all_clocks]
-    foreach entry $macro_buffers {
-        lassign $entry buffer pin_name leaf levels
-        estimate_parasitics -placement
-        set leaf_pins [get_pins -of_objects [get_nets $leaf] -filter "is_register_clock"]
-        set arrivals [lmap pin $leaf_pins { get_property $pin arrival_max_rise }]
-        set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_lead}]
-        set input [[$block findInst $buffer] findITerm A]
-        set best {}
-        set best_gap inf
-        foreach level $levels {
+# Set each macro's arrival to its aim, and restore the branches that carry macros. Return the macros that
+# stand off their aim.
+# Each macro's buffer takes the level and size that come nearest to its aim. The restored drivers move the
+# macros in turn, so both steps run again against the tree that the round before left, up to three rounds.
+# With six macros on one net, one round left four of them over 20 ps off.
+proc aim_macros {} {
+    global block macro_buffers macro_leads tree_buffers balanced_arrivals
+    foreach round {1 2 3} {
+        set_propagated_clock [all_clocks]
+        foreach entry $macro_buffers {
+            lassign $entry buffer pin_name leaf levels
+            estimate_parasitics -placement
+            set leaf_pins [get_pins -of_objects [get_nets $leaf] -filter "is_register_clock"]
+            set arrivals [lmap pin $leaf_pins { get_property $pin arrival_max_rise }]
+            set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [dict get $macro_leads $pin_name]}]
+            set input [[$block findInst $buffer] findITerm A]
+            set best {}
+            set best_gap inf
+            foreach level $levels {
+                $input disconnect
+                $input connect [$block findNet $level]
+                estimate_parasitics -placement
+                foreach cell $tree_buffers {
+                    replace_cell $buffer $cell
+                    set gap [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $target)}]
+                    if {$gap < $best_gap} {
+                        set best [list $level $cell]
+                        set best_gap $gap
+                    }
+                }
+            }
+            lassign $best level cell
             $input disconnect
             $input connect [$block findNet $level]
-            estimate_parasitics -placement
-            foreach cell $tree_buffers {
-                replace_cell $buffer $cell
-                set gap [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $target)}]
-                if {$gap < $best_gap} {
-                    set best [list $level $cell]
-                    set best_gap $gap
-                }
-            }
+            replace_cell $buffer $cell
+            puts [format "cts: %s by %s (%s) on %s, %.1f ps from its aim of %.1f ps" \
+                $pin_name $buffer $cell $level $best_gap $target]
         }
-        lassign $best level cell
-        $input disconnect
-        $input connect [$block findNet $level]
-        replace_cell $buffer $cell
-        puts [format "cts: %s by %s (%s) on %s, %.1f ps from its aim of %.1f ps" \
-            $pin_name $buffer $cell $level $best_gap $target]
-    }
 
-    # restore the branches that carry macros
-    # A macro's buffer and its long wire load the tree net that it hangs on, which left every register
-    # below that net up to 30 ps late. The net's driver takes the size that brings those registers nearest
-    # to the arrivals that the tree builder gave them. Nets nearer the root go first, since a new size also
-    # loads the net above.
-    estimate_parasitics -placement
-    set tap_nets {}
-    foreach entry $macro_buffers {
-        set name [get_full_name [get_nets -of_objects [get_pins [lindex $entry 0]/A]]]
-        set driver [[[$block findNet $name] getFirstOutput] getInst]
-        lappend tap_nets [list $name [get_property [get_pins [$driver getName]/A] arrival_max_rise]]
-    }
-    foreach tap [lsort -unique -real -index 1 $tap_nets] {
-        set name [lindex $tap 0]
-        set pins {}
-        dict for {below polarity} [tree_nets $name 1] {
-            foreach pin [get_pins -quiet -of_objects [get_nets $below] -filter "is_register_clock"] {
-                if {[dict exists $balanced_arrivals [get_full_name $pin]]} {
-                    lappend pins $pin
+        # restore the branches that carry macros
+        # A macro's buffer and its long wire load the tree net that it hangs on, which left every register
+        # below that net up to 30 ps late. The net's driver takes the size that brings those registers nearest
+        # to the arrivals that the tree builder gave them. Nets nearer the root go first, since a new size also
+        # loads the net above.
+        estimate_parasitics -placement
+        set tap_nets {}
+        foreach entry $macro_buffers {
+            set name [get_full_name [get_nets -of_objects [get_pins [lindex $entry 0]/A]]]
+            set driver [[[$block findNet $name] getFirstOutput] getInst]
+            lappend tap_nets [list $name [get_property [get_pins [$driver getName]/A] arrival_max_rise]]
+        }
+        foreach tap [lsort -unique -real -index 1 $tap_nets] {
+            set name [lindex $tap 0]
+            set pins {}
+            dict for {below polarity} [tree_nets $name 1] {
+                foreach pin [get_pins -quiet -of_objects [get_nets $below] -filter "is_register_clock"] {
+                    if {[dict exists $balanced_arrivals [get_full_name $pin]]} {
+                        lappend pins $pin
+                    }
                 }
             }
-        }
-        if {![llength $pins]} continue
-        set driver [[[$block findNet $name] getFirstOutput] getInst]
-        set driver_name [$driver getName]
-        set original [[$driver getMaster] getName]
-        set best $original
-        set best_shift inf
-        foreach cell $tree_buffers {
-            replace_cell $driver_name $cell
-            estimate_parasitics -placement
-            set shifts [lmap pin $pins {
-                expr {[get_property $pin arrival_max_rise] - [dict get $balanced_arrivals [get_full_name $pin]]}
-            }]
-            set shift [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]
-            if {$cell eq $original} {
-                set original_shift $shift
+            if {![llength $pins]} continue
+            set driver [[[$block findNet $name] getFirstOutput] getInst]
+            set driver_name [$driver getName]
+            set original [[$driver getMaster] getName]
+            set best $original
+            set best_shift inf
+            foreach cell $tree_buffers {
+                replace_cell $driver_name $cell
+                estimate_parasitics -placement
+                set shifts [lmap pin $pins {
+                    expr {[get_property $pin arrival_max_rise] - [dict get $balanced_arrivals [get_full_name $pin]]}
+                }]
+                set shift [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]
+                if {$cell eq $original} {
+                    set original_shift $shift
+                }
+                if {abs($shift) < abs($best_shift)} {
+                    set best $cell
+                    set best_shift $shift
+                }
             }
-            if {abs($shift) < abs($best_shift)} {
-                set best $cell
-                set best_shift $shift
-            }
+            replace_cell $driver_name $best
+            puts [format "cts: %d registers below %s moved %+.1f ps, %+.1f ps with %s as %s" [llength $pins] \
+                $name $original_shift $best_shift $driver_name $best]
         }
-        replace_cell $driver_name $best
-        puts [format "cts: %d registers below %s moved %+.1f ps, %+.1f ps with %s as %s" [llength $pins] \
-            $name $original_shift $best_shift $driver_name $best]
+        estimate_parasitics -placement
+        set misses [lead_misses]
+        if {!$misses} {
+            break
+        }
     }
-    estimate_parasitics -placement
-    set lead_misses [lead_misses]
-    if {!$lead_misses} {
-        break
-    }
+    return $misses
 }
 
+# Return the worst slack of the paths into or out of pins at one corner.
+proc worst_slack_at {side scene direction pins} {
+    set paths [find_timing_paths -$direction $pins -path_delay $side -corner $scene -group_path_count 1]
+    if {![llength $paths]} {
+        return inf
+    }
+    return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+# Return the arrival at a pin at one corner, midway between early and late.
+proc arrival_at {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "cts: no arrival at [get_full_name $pin] at $scene"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# set each macro's arrival
+# The SRAM inputs need about 50 ps of hold, so each macro is clocked ahead of its leaf's registers, first by
+# 30 ps.
+set macro_leads [dict create]
+foreach entry $macro_buffers {
+    dict set macro_leads [lindex $entry 1] 30.0
+}
+set lead_misses [aim_macros]
+
+# lead each macro by what its own paths ask
+# A lead takes the hold that its inputs miss at FF, to the ECO's margin, so that they need no buffer. It
+# gives the same setup at SS on its inputs, and the same hold at FF on its outputs, so each keeps its stage's
+# margin. A lead at SS is the one at FF times the ratio of the macro's arrivals at the two corners.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+    lassign $entry buffer pin_name leaf levels
+    set inst [get_cells -of_objects [get_pins $pin_name]]
+    set inputs {}
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+            lappend inputs $pin
+        }
+    }
+    set input_hold [worst_slack_at min fast to $inputs]
+    set input_setup [worst_slack_at max slow to $inputs]
+    set output_hold [worst_slack_at min fast from [get_pins $pin_name]]
+    set ratio [expr {[arrival_at [get_pins $pin_name] slow] / [arrival_at [get_pins $pin_name] fast]}]
+    set needed [expr {max(0.0, $eco_hold_margin - $input_hold) * $ratio}]
+    set room [expr {min(($input_setup - $cts_setup_margin), ($output_hold - $eco_hold_margin) * $ratio)}]
+    set extra [expr {max(0.0, min($needed, $room))}]
+    dict set macro_leads $pin_name [expr {[dict get $macro_leads $pin_name] + $extra}]
+    puts [format "cts: %s inputs hold %.1f ps at FF, setup %.1f ps at SS, outputs hold %.1f ps at FF; %.1f ps more lead" \
+        $pin_name $input_hold $input_setup $output_hold $extra]
+}
+set lead_misses [aim_macros]
 if {$lead_misses} {
-    error "cts: $lead_misses macros lead their leaf's registers by less than [lindex $lead_range 0] or more than [lindex $lead_range 1] ps"
+    error "cts: $lead_misses macros stand over $lead_tolerance ps off the lead that they aim at"
 }
 detailed_placement
 
@@ -414,6 +470,7 @@ slack_summary "cts: tree built"
 
 # repair timing
 set hold_margin $tree_hold_margin
+set setup_margin $cts_setup_margin
 repair_design
 repair_setup_and_hold cts $hold_margin
 detailed_placement

@@ -17,6 +17,7 @@ foreach lib $sram_libs {
 
 read_db $build_dir/$stage_input
 set block [ord::get_db_block]
+repair_settings
 set dbu [$block getDbUnitsPerMicron]
 
 read_sdc $sdc_file

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 read_db $build_dir/4_scan_replace.odb
+repair_settings
 
 # read timing views and constraints
 foreach lib [concat $lvt_libs $sram_libs] {

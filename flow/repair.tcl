@@ -3,6 +3,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 read_db $build_dir/6_scan_stitch.odb
+repair_settings
 
 # read timing views and constraints
 # SLVT views are read here only, so that repair alone can choose them.

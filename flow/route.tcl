@@ -26,6 +26,7 @@ global_route -end_incremental
 
 # repair timing on global routes
 set hold_margin $tree_hold_margin
+set setup_margin $route_setup_margin
 estimate_parasitics -global_routing
 repair_setup_and_hold route $hold_margin
 global_route -start_incremental

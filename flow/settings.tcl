@@ -65,15 +65,23 @@ set chain_balance 0.05
 set scan_out_gate AND2x2_ASAP7_75t_L
 
 # repair
-# Setup is repaired towards 100 ps at SS. Sign-off must read at least 90 ps, and the router's own slack has
-# read up to 12 ps apart from it.
+# Setup targets and hold margins by stage, derived in the specification's clocking section from the floors
+# (55.6 ps of setup at SS, 6.0 ps of hold at FF), the 1 ps that the router's timing may stand from sign-off's,
+# and the worst change of an end from each stage's wires to the routed layout's.
 set slvt_share 0.28
-set setup_margin 100
-set tree_hold_margin 2
-set eco_setup_margin 100
-set eco_hold_margin 11
+set cts_setup_margin 82
+set route_setup_margin 60
+set eco_setup_margin 58
+set tree_hold_margin 0
+set eco_hold_margin 8
 
-# timer settings of the layout tool, named by the make include
+# settings of the layout tool's own, named by the make include
+# The timer's come in here, the repair's once a design is loaded.
 if {[info exists ::env(TIMER_SETTINGS)]} {
     source $::env(TIMER_SETTINGS)
+}
+proc repair_settings {} {
+    if {[info exists ::env(REPAIR_SETTINGS)]} {
+        uplevel #0 [list source $::env(REPAIR_SETTINGS)]
+    }
 }

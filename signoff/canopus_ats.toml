@@ -56,6 +56,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement; the RTL ties scan_out low"
 
+# floors of release 1.1 that sign-off reports
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0556
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+# aims of release 1.1, computed and recorded here and judged in the run record
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+
+[[goal]]
+figure = "cell_area_um2"
+
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
