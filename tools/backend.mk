@@ -29,7 +29,7 @@ REPAIR_HOLD_ARGS ?= -hold_missed_only
 export REPAIR_HOLD_ARGS
 
 .PHONY: cts route eco final layout-image views views-bad-inputs views-cases backend-checks clock-report clock-report-global utilization vt-check \
-	timing-correlation timing-correlation-bad-input correlation-cases wide-wires-case \
+	timing-correlation timing-correlation-bad-input correlation-cases wide-wires-case stage-power \
 	scan-shift reset-x ir-map power-groups power-groups-bad-input
 
 cts: $(FLOW_BUILD)/8_cts.odb
@@ -318,3 +318,20 @@ wide-wires-case: $(FINAL_DEF)
 	mkdir -p build/correlation-cases
 	CASE_OUT=build/correlation-cases $(OPENROAD) -threads 4 -no_init -exit tests/cases/correlation/wide_wires.tcl 2>&1 \
 		| grep "^wide_wires"
+
+# power of a layout stage by group, with the activity of a sign-off run
+# Judges a lever at placement or global route: POWER_LAYOUT=9_1_global.odb POWER_PARASITICS=global_routing.
+POWER_LAYOUT ?= 11_final.odb
+POWER_PARASITICS ?= $(FINAL_SPEF)
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+STAGE_POWER := $(BACKEND_BUILD)/stage_power
+
+stage-power:
+	rm -rf $(STAGE_POWER)
+	mkdir -p $(STAGE_POWER)
+	POWER_LAYOUT=$(POWER_LAYOUT) POWER_PARASITICS=$(POWER_PARASITICS) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+		POWER_OUTPUT=$(STAGE_POWER) $(LAYPNR) -threads 4 -exit scripts/stage_power.tcl > $(STAGE_POWER)/stage_power.log 2>&1 \
+		|| { tail -n 5 $(STAGE_POWER)/stage_power.log; exit 1; }
+	grep "^stage_power:" $(STAGE_POWER)/stage_power.log
+	python3 scripts/power_groups.py --instances $(STAGE_POWER)/instances.tsv --report $(STAGE_POWER)/report.json \
+		--output $(STAGE_POWER)/groups.txt
