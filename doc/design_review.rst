@@ -345,3 +345,106 @@ fixed in release 1.0.2.
      - Each chain region is stitched branch by branch of the clock.
      - run 10: 103 hops between branches with 37 buffers, against 2,651 with
        1,634
+
+Timing correlation and recovery
+-------------------------------
+
+Release 1.0.2 was measured against sign-off end by end on its routed layout,
+and its margins, clock leads and repairs were revisited for power and area
+(run 11). These faults and findings were dealt with in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-13
+     - The constraints accepted a mode ``both``, and their comment said that
+       the layout's repair uses it from the clock tree on. No stage did, since
+       the stages switch from ``func`` to ``shift``.
+     - minor
+     - The file accepts ``func`` and ``shift`` only, and its comment says
+       what the stages do.
+     - sign-off ``sdc``
+   * - SR-14
+     - The ECO timed ``shift`` and stopped on a miss, because a timing session
+       switches mode once.
+     - minor
+     - ``shift`` has an ECO stage of its own after the functional one, on the
+       functional ECO's parasitics.
+     - run 11b: the ``shift`` ECO mended 2 ends from +7.7 ps to its 8 ps
+       margin; run 11: nothing to mend
+   * - SR-15
+     - The router's timer times the inputs of a gate that carry one signal as
+       switching together. On sign-off's parasitics it read setup up to
+       17.4 ps and hold up to 2.6 ps below sign-off on the worst 1,000 ends.
+     - minor
+     - Every layout session times each input alone.
+     - ``make correlation-cases``: a NOR read 2.1 ps less setup and 8.1 ps
+       less hold, and equal slacks with each input timed alone; ``make
+       timing-correlation``
+   * - SR-16
+     - The router's own extraction read 9.5% more capacitance and 40% less
+       coupling than sign-off's. Setup read up to 25 ps worse and hold at FF
+       up to 4.75 ps better on the worst 1,000 ends, so the ECO's margin had
+       been raised to 11 ps.
+     - serious
+     - Routed stages take OpenROAD's extraction of their DEF with the
+       platform's cut resistances, which writes sign-off's SPEF to the byte.
+     - ``make timing-correlation``: worst 1,000 within 0.23 ps in setup and
+       0.81 ps in hold outside the ports (run 11); seen to fail on the
+       router's extraction
+       (``make timing-correlation-bad-input``)
+   * - SR-17
+     - The router's session holds SS and FF together, and a port's budget
+       counts from one reference register for both, where sign-off takes the
+       register nearest the mean at each corner. Ports read up to 30 ps less
+       setup and 16 ps less hold than sign-off.
+     - minor
+     - None. The router is only pessimistic at the ports, and the comparison
+       fails if a port reads over 1 ps more slack than sign-off.
+     - ``make timing-correlation``
+   * - SR-18
+     - The extraction that sign-off runs reads the clock feeder's wide wires
+       (0.12 um on M5, 0.16 um on M6 and M7) at the least width, 931.5 ohm on
+       ``clk_feeder4826`` with or without the wide rule.
+     - minor
+     - None in the design. The fault is the tool's and stands open in
+       ``signoff/pending``. The feeder's delay is common to every register
+       and port check.
+     - ``make wide-wires-case``
+   * - SR-19
+     - The repair margins were allowances for the gap to sign-off: setup
+       towards 100 ps, and 11 ps of hold at the ECO.
+     - minor
+     - Each stage's margin is derived from the floors, the 1 ps residual and
+       the stage's measured change to the routed layout (specification,
+       Clocks and modes).
+     - run 11: sign-off setup +109.2 ps, hold +8.07 ps at FF
+   * - SR-20
+     - Every SRAM led its registers by 30 ps, and 646 hold buffers stood on
+       SRAM inputs (run 11a).
+     - minor
+     - Each macro's lead takes what its inputs' hold at FF asks, within its
+       setup and output hold.
+     - run 11d: 222 buffers on SRAM inputs against 646 in run 11a, 887 in
+       all against 1,422 in run 11b
+   * - SR-21
+     - Hold repaired to 2 ps on estimated wires, ahead of an ECO that repairs
+       on extracted ones, added buffers that the routed layout did not need.
+     - minor
+     - The tree and global-route stages repair hold to 0 ps.
+     - runs 11c and 11: 1,377 and 554 buffers, against 1,422 and 560 at 2 ps
+   * - SR-22
+     - Registers take 11.5 mW and the clock tree about 4.3 mW of the 25 mW
+       of standard cells in the virus window, and 6,405 of the 10,211 scan
+       flops are clocked on every edge of it. No layout lever moved the
+       standard cells' power by more than 1.3%.
+     - minor
+     - None. The aim of 10% below 1.0.2 stays open in ``signoff/pending``
+       with its attempts.
+     - runs 11b to 11k

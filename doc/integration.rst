@@ -194,8 +194,10 @@ power and IR checks on the result, and draws the IR maps.
      - the netlist, scan chains stitched, without fill, decap and taps
      - views stage (``flow/views.tcl``)
    * - ``canopus_ats_ss.spef``, ``_tt``, ``_ff``
-     - parasitics extracted from the routed tile, one file per corner
-     - views stage
+     - parasitics of the routed tile, extracted by OpenROAD with the
+       platform's cut resistances as sign-off extracts them. The PDK has one
+       set of extraction rules, and the three files are identical.
+     - extraction (``flow/extract.tcl``), copied by the views stage
    * - ``canopus_ats_ss.lib``, ``_tt``, ``_ff``
      - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
        (0.77 V, 0 C), each written in a session of its own
@@ -264,7 +266,7 @@ derates out of them. When you time the model you must therefore apply:
   clock's arrival at the reference register after the ``core_clk`` or
   ``ring_clk`` pin, early for hold and late for setup.
 
-.. list-table:: Reference arrival after the clock pin (ps), run 10
+.. list-table:: Reference arrival after the clock pin (ps), run 11
    :header-rows: 1
 
    * - Corner
@@ -273,20 +275,20 @@ derates out of them. When you time the model you must therefore apply:
      - ``ring_clk`` early
      - ``ring_clk`` late
    * - SS
-     - 257.6
-     - 300.6
-     - 76.4
-     - 89.5
+     - 255.4
+     - 297.7
+     - 74.8
+     - 87.7
    * - TT
-     - 190.1
-     - 220.3
-     - 54.9
-     - 64.2
+     - 195.1
+     - 226.7
+     - 53.9
+     - 63.0
    * - FF
-     - 151.2
-     - 174.4
-     - 42.9
-     - 49.9
+     - 157.8
+     - 182.5
+     - 42.0
+     - 48.8
 
 ``canopus_ats_model_CORNER.sdc`` holds all of this for a top that holds one
 instance with the tile's port names. It also holds the source constraints'
@@ -352,7 +354,7 @@ The model holds no arc from a scan port, because scan enable is low in
 netlist only. A port that a mode holds constant counts as one without a path,
 and a slack that can't be read fails the comparison.
 
-.. list-table:: Worst difference from the source constraints (ps), run 10
+.. list-table:: Worst difference from the source constraints (ps), run 11
    :header-rows: 1
 
    * - Corner
@@ -361,34 +363,36 @@ and a slack that can't be read fails the comparison.
      - Written setup
      - Written hold
    * - SS
-     - -0.56 to +0.20
-     - -4.85 to -0.01
+     - -0.49 to +0.19
+     - -0.49 to +0.02
      - 0.00
      - 0.00
    * - TT
-     - -0.61 to +0.13
-     - -3.68 to +0.04
+     - -0.66 to +0.18
+     - -0.34 to +0.06
      - 0.00
      - 0.00
    * - FF
-     - -0.58 to +0.18
-     - -3.23 to +0.07
+     - -0.55 to +0.19
+     - -0.30 to +0.08
      - 0.00
      - 0.00
 
-The model's largest hold difference is at ``mo_ready``, where it reads less
-slack than the netlist.
+The model's largest differences are at ``mo_valid`` in setup and at
+``mo_data[144]`` and ``ring_out_data[7]`` in hold, where it reads less slack
+than the netlist. In run 10 the model read up to 4.85 ps less hold at
+``mo_ready``, with the router's own extraction in the views.
 
 It then loads the models and the netlist under the SS constraints as three
 corners of one session, and fails where a corner differs by more than
-0.05 ps from that corner alone under the same constraints. In run 10 every
+0.05 ps from that corner alone under the same constraints. In run 11 every
 port agreed exactly.
 
 ``make views-bad-inputs`` shows the comparison failing on a model written
-without the derates (up to 31.84 ps optimistic at SS in run 10) and on
+without the derates (up to 29.55 ps optimistic at SS in run 11) and on
 written constraints whose ``core_clk`` budgets count from an SRAM's clock
 pin, which leads the registers, in place of the reference register (up to
-8.54 ps off in setup and 5.23 ps in hold at FF).
+19.45 ps off in setup and 14.46 ps in hold at FF).
 
 What you must not do
 --------------------

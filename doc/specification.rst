@@ -247,6 +247,48 @@ through the gate and every register behind it goes untimed. The scan shift
 simulation drives ``scan_en`` and ``test_mode`` high, which gives each pin the
 value that the constraints hold, and opens every gate.
 
+The layout repairs timing towards margins above the floors that sign-off must
+read: +55.6 ps of setup at SS in ``func`` mode, 5% of the period, and +6.0 ps
+of hold at FF in both modes. The router's timer reads the same slack as
+sign-off within 1 ps on the worst 1,000 ends of each check (``make
+timing-correlation``), so a stage's margin is the floor, plus that 1 ps, plus
+the worst change that an end sees from the stage's wires to the routed
+layout's extraction. The changes below were measured end by end on the first
+routed layout of run 11a, over the ends within 200 ps of setup or 30 ps of
+hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wires
+     - Worst change to the routed layout
+     - Setup target
+     - Hold margin
+   * - Clock tree
+     - placement estimates
+     - setup -24.9 ps, hold -12.9 ps
+     - 55.6 + 1 + 24.9 = 81.5, taken as 82 ps
+     - 0 ps
+   * - Global route
+     - global-route estimates
+     - setup -2.1 ps, hold -12.7 ps
+     - 55.6 + 1 + 2.1 = 58.7, taken as 60 ps
+     - 0 ps
+   * - ECO
+     - extracted, new wires estimated
+     - about 1 ps where the ECO reroutes
+     - 55.6 + 1 + 1 = 57.6, taken as 58 ps
+     - 6.0 + 1 + 1 = 8 ps
+
+Hold on estimated wires comes out anywhere from 13 ps worse to 45 ps better
+once routed, so no margin before routing would hold the floor. The tree and
+global-route stages therefore repair hold to 0 ps, and the ECO repairs the
+rest on extracted parasitics. Its new wires are estimated until they are
+routed, which moved the worst hold by 0.7 ps at most. The router's setup
+repair sizes every cell together and leaves 90 to 115 ps at the tree stage
+whatever its target, so the lower targets gave back little area.
+
 The ring and core domains exchange only these signals:
 
 * apply and BIST start cross from ring to core as toggles through ``sync_cell``,
@@ -445,13 +487,20 @@ the macros. The pin first stood at the middle of the edge (y = 83 um), where
 the feeder had to rise 38 um and took a fourth buffer.
 
 SRAM clock pins hang on the register tree, each through a buffer of its own
-near the macro, on a net up to three levels above the nearest register leaf.
-The buffer's level and size aim to put the macro 30 ps ahead of its leaf's
-registers, which helps the SRAM inputs to their 50 ps of hold, and the stage
-stops if any macro ends outside 10 to 50 ps. The buffer and its
-wire load the tree net that it hangs on, so that net's driver is sized again
-until the registers below it come back to the arrival that the tree builder
-gave them. Without that, about 500 registers on three nets came 30 ps late.
+near the macro, on a net up to five levels above the nearest register leaf.
+The buffer's level and size first aim to put the macro 30 ps ahead of its
+leaf's registers, which helps the SRAM inputs to their 50 ps of hold. Each
+macro's lead then grows by the hold that its inputs miss at FF, up to the
+ECO's 8 ps margin, scaled by the ratio of the macro's clock arrivals at SS
+and FF. The growth stops where the setup on the macro's inputs
+at SS would fall to the tree's target, or the hold on its outputs at FF to
+the ECO's margin. Before the leads grow, the SRAM inputs have 160 ps of
+setup or more to spare and their outputs 150 ps of hold, so hold decides
+every lead. The stage stops
+if any macro ends over 20 ps off its aim. The buffer and its wire load the
+tree net that it hangs on, so that net's driver is sized again until the
+registers below it come back to the arrival that the tree builder gave them.
+Without that, about 500 registers on three nets came 30 ps late.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +515,8 @@ gave them. Without that, about 500 registers on three nets came 30 ps late.
      - 40 ps
      - the project's clock script
    * - SRAM clock ahead of its leaf's registers
-     - 10 to 50 ps, aim 30 ps
+     - 30 ps plus the lead that its inputs' hold needs, within 20 ps of that
+       aim
      - the clock-tree stage
    * - Port registers from the mean arrival
      - 5% of the period, 56 ps

@@ -105,6 +105,31 @@ fix.
      - 0
      - 0
      - 8,946
+   * - 11a correlated timing
+     - GDS, the router timing and extracting as sign-off does, old margins
+     - +124.8 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 8,938
+   * - 11d SRAM leads
+     - GDS, derived margins, each SRAM's lead from its paths
+     - +108.2 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 8,881
+   * - 11 release 1.1
+     - SIGNOFF PASS on the record run, power weighted in placement and repair, 554
+       hold buffers
+     - +109.2 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 8,874
 
 Records:
 
@@ -121,3 +146,4 @@ Records:
    08-release
    09-views
    10-shift-timing
+   11-correlation-and-recovery
