@@ -595,7 +595,7 @@ loaded in one session. ``make views-bad-inputs`` failed as it must, by up to
 29.55 ps on the model without derates and 19.45 ps on the moved reference.
 
 ``signoff run --release`` in the project's checkout, with the lock, gave
-SIGNOFF PASS on 29 checks and the record's figures (14.6 minutes).
+SIGNOFF PASS on 29 checks and the record's figures (10.0 minutes).
 
 Release 1.0.2 still builds: its commit ``bd66169``, cloned and run to GDS
 with the same tools (``make final``, 72 s), gave run 10's DEF to the byte.
