@@ -29,7 +29,7 @@ REPAIR_HOLD_ARGS ?= -hold_missed_only
 export REPAIR_HOLD_ARGS
 
 .PHONY: cts route eco final layout-image views views-bad-inputs views-cases backend-checks clock-report clock-report-global utilization vt-check \
-	timing-correlation timing-correlation-bad-input correlation-cases wide-wires-case stage-power \
+	timing-correlation timing-correlation-bad-input correlation-cases timer-settings-bad-input wide-wires-case stage-power \
 	scan-shift reset-x ir-map power-groups power-groups-bad-input
 
 cts: $(FLOW_BUILD)/8_cts.odb
@@ -46,13 +46,13 @@ $(call stage_signature,8_cts): $(FLOW_PLACED) flow/cts.tcl flow/load_stage.tcl $
 	$(write_signature)
 
 $(FLOW_BUILD)/8_cts.odb: $(call stage_signature,8_cts)
-	$(call flow_logged,8_cts,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/cts.tcl)
+	$(call flow_logged,8_cts,$(ROUTER) -threads $(FLOW_THREADS) -exit flow/cts.tcl)
 
 $(call stage_signature,9_route): $(FLOW_BUILD)/8_cts.odb flow/route.tcl flow/load_stage.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
 	$(write_signature)
 
 $(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/9_route.def: $(call stage_signature,9_route)
-	$(call flow_logged,9_route,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/route.tcl)
+	$(call flow_logged,9_route,$(ROUTER) -threads $(FLOW_THREADS) -exit flow/route.tcl)
 
 # parasitics of a routed stage, from its DEF, by OpenROAD's extraction
 # laypnr's own extraction read 9.5% more capacitance than sign-off's on the layout of 1.0.2, and no
@@ -76,20 +76,20 @@ $(call stage_signature,10_eco): $(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/9_route.
 	$(write_signature)
 
 $(FLOW_BUILD)/10_eco.odb $(FLOW_BUILD)/10_eco.def: $(call stage_signature,10_eco)
-	$(call flow_logged,10_eco,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco.tcl)
+	$(call flow_logged,10_eco,$(ROUTER) -threads $(FLOW_THREADS) -exit flow/eco.tcl)
 
 $(call stage_signature,10_eco_shift): $(FLOW_BUILD)/10_eco.odb $(FLOW_BUILD)/10_eco.spef flow/eco_shift.tcl \
 		flow/eco_edit.tcl flow/load_stage.tcl $(FLOW_SETTINGS) $(FLOW_SDC) FORCE
 	$(write_signature)
 
 $(FLOW_BUILD)/10_eco_shift.odb: $(call stage_signature,10_eco_shift)
-	$(call flow_logged,10_eco_shift,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_shift.tcl)
+	$(call flow_logged,10_eco_shift,$(ROUTER) -threads $(FLOW_THREADS) -exit flow/eco_shift.tcl)
 
 $(call stage_signature,11_finish): $(FLOW_BUILD)/10_eco_shift.odb flow/finish.tcl flow/load_stage.tcl $(FLOW_SETTINGS) FORCE
 	$(write_signature)
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(call stage_signature,11_finish)
-	$(call flow_logged,11_finish,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/finish.tcl)
+	$(call flow_logged,11_finish,$(ROUTER) -threads $(FLOW_THREADS) -exit flow/finish.tcl)
 
 # GDS merged by KLayout from the DEF, with the SRAMs as black boxes
 $(call stage_signature,11_gds): $(FINAL_DEF) flow/stream_gds.py FORCE
@@ -101,9 +101,11 @@ $(FINAL_GDS): $(call stage_signature,11_gds)
 		-rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS)" \
 		-rd gds_files="$(CELL_GDS)" -rd allow_empty='fake.*' -r flow/stream_gds.py)
 
+IMAGE_DIR ?= doc/images
+
 layout-image: $(FINAL_DEF)
-	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(FLOW_THREADS) -no_init -exit flow/layout_image.tcl
+	mkdir -p $(IMAGE_DIR)
+	IMAGE_DIR=$(IMAGE_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(FLOW_THREADS) -no_init -exit flow/layout_image.tcl
 
 # hand-off views, one session for each corner and kind
 # The model's session extracts the corner's parasitics, which the later sessions read. The
@@ -120,7 +122,7 @@ VIEW_MODES := func shift
 
 define view_session
 $(call flow_logged,12_views_$(2)_$(1),VIEW_CORNER=$(1) VIEW_KIND=$(2) VIEW_SDC=$(VIEW_DIR)/nodrive.sdc \
-	$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl)
+	$(ROUTER) -threads $(FLOW_THREADS) -exit flow/views.tcl)
 
 endef
 
@@ -145,7 +147,7 @@ views: $(FINAL_DEF) $(FINAL_SPEF) $(VIEW_DIR)/nodrive.sdc flow/views.tcl flow/vi
 # registers, in place of the reference register
 # Constraints of another corner served before, but on the layout of 1.0.2 those of SS name the same
 # register as FF, and those of TT read only 1.24 ps off at FF, inside the tolerance.
-BAD_VIEWS := build/views-bad
+BAD_VIEWS := $(BACKEND_BUILD)/views-bad
 BAD_REFERENCE := gen_row[0].u_row_ram.u_macro/clk
 
 views-bad-inputs: views
@@ -153,7 +155,7 @@ views-bad-inputs: views
 	mkdir -p $(BAD_VIEWS)/underated $(BAD_VIEWS)/moved-reference
 	sed '/set_timing_derate/d' $(VIEW_DIR)/nodrive.sdc > $(BAD_VIEWS)/underated.sdc
 	VIEW_CORNER=SS VIEW_KIND=model VIEW_SDC=$(BAD_VIEWS)/underated.sdc VIEW_MODEL_DIR=$(BAD_VIEWS)/underated \
-		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(BAD_VIEWS)/underated_model.log 2>&1
+		$(ROUTER) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(BAD_VIEWS)/underated_model.log 2>&1
 	for folder in underated moved-reference; do for view in $(VIEW_DIR)/canopus_ats*; do \
 		test -e $(BAD_VIEWS)/$$folder/$$(basename $$view) || ln -s $(abspath $(VIEW_DIR))/$$(basename $$view) $(BAD_VIEWS)/$$folder/; \
 	done; done
@@ -173,7 +175,7 @@ views-bad-inputs: views
 # that CRPR keeps apart at a port
 views-cases:
 	mkdir -p build/views-cases
-	CASE_OUT=build/views-cases $(LAYPNR) -exit tests/cases/views/model_derates.tcl 2>&1 | grep "^model_derates"
+	CASE_OUT=build/views-cases $(ROUTER) -exit tests/cases/views/model_derates.tcl 2>&1 | grep "^model_derates"
 	for derated in 0 1; do CASE_OUT=build/views-cases CASE_DERATED=$$derated \
 		$(STA) -no_splash -exit tests/cases/views/model_wrap.tcl 2>&1 | grep "^model_derates"; done
 	for mode in light heavy; do CASE_OUT=build/views-cases CASE_HOW=alone CASE_MODE=$$mode \
@@ -189,16 +191,16 @@ backend-checks: clock-report utilization vt-check scan-shift reset-x
 # the clock tree on global routes, ahead of detailed routing
 clock-report-global: $(FLOW_BUILD)/9_route.odb
 	$(call flow_logged,clock_global_ss,CLOCK_CORNER=SS CLOCK_LAYOUT=$(FLOW_BUILD)/9_1_global.odb CLOCK_SPEF=global \
-		CLOCK_REPORT_DIR=$(BACKEND_BUILD)/global $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
+		CLOCK_REPORT_DIR=$(BACKEND_BUILD)/global $(ROUTER) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
 	$(call flow_logged,clock_global_tt,CLOCK_CORNER=TT CLOCK_LAYOUT=$(FLOW_BUILD)/9_1_global.odb CLOCK_SPEF=global \
-		CLOCK_REPORT_DIR=$(BACKEND_BUILD)/global $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
+		CLOCK_REPORT_DIR=$(BACKEND_BUILD)/global $(ROUTER) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
 	$(call flow_logged,clock_global_ff,CLOCK_CORNER=FF CLOCK_LAYOUT=$(FLOW_BUILD)/9_1_global.odb CLOCK_SPEF=global \
-		CLOCK_REPORT_DIR=$(BACKEND_BUILD)/global $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
+		CLOCK_REPORT_DIR=$(BACKEND_BUILD)/global $(ROUTER) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
 
 clock-report: $(FINAL_DEF) $(FINAL_SPEF)
-	$(call flow_logged,clock_ss,CLOCK_CORNER=SS CLOCK_REPORT_DIR=$(BACKEND_BUILD) $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
-	$(call flow_logged,clock_tt,CLOCK_CORNER=TT CLOCK_REPORT_DIR=$(BACKEND_BUILD) $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
-	$(call flow_logged,clock_ff,CLOCK_CORNER=FF CLOCK_REPORT_DIR=$(BACKEND_BUILD) $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
+	$(call flow_logged,clock_ss,CLOCK_CORNER=SS CLOCK_REPORT_DIR=$(BACKEND_BUILD) $(ROUTER) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
+	$(call flow_logged,clock_tt,CLOCK_CORNER=TT CLOCK_REPORT_DIR=$(BACKEND_BUILD) $(ROUTER) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
+	$(call flow_logged,clock_ff,CLOCK_CORNER=FF CLOCK_REPORT_DIR=$(BACKEND_BUILD) $(ROUTER) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
 
 utilization: $(FINAL_DEF)
 	python3 scripts/check_utilization.py $(FINAL_DEF) --lef $(CELL_LEFS) $(SRAM_LEFS) \
@@ -221,11 +223,11 @@ reset-x: $(FINAL_NETLIST)
 
 # maps of sign-off's static drop; run after a sign-off run that reached the drop check
 ir-map:
-	python3 scripts/ir_map.py --ir-dir build/signoff/canopus_ats/ir --output $(BACKEND_BUILD)/ir_drop.txt
+	python3 scripts/ir_map.py --ir-dir $(SIGNOFF_OUT)/ir --images $(IMAGE_DIR) --def $(FINAL_DEF) --output $(BACKEND_BUILD)/ir_drop.txt
 
 # sign-off's power of the power-virus window by group; set POWER_BEFORE to the folder of an earlier
 # sign-off run (holding power/instances.tsv and report.json) for a before-and-after table
-POWER_DIR := build/signoff/canopus_ats
+POWER_DIR := $(SIGNOFF_OUT)
 POWER_BEFORE ?=
 
 power-groups:
@@ -266,7 +268,7 @@ CORRELATION_DIR := $(BACKEND_BUILD)/correlation
 define endpoint_sessions
 for mode in func shift; do \
 	ENDPOINTS_LAYOUT=11_final.odb ENDPOINTS_MODE=$$mode ENDPOINTS_SPEF=$(1) ENDPOINTS_OUTPUT=$(2)/$${mode}_endpoints.tsv \
-		$(LAYPNR) -threads 4 -exit scripts/flow_endpoints.tcl > $(2)/$${mode}_endpoints.log 2>&1 & \
+		$(ROUTER) -threads 4 -exit scripts/flow_endpoints.tcl > $(2)/$${mode}_endpoints.log 2>&1 & \
 done; \
 status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 grep -h "^endpoints:" $(2)/*_endpoints.log; test $$status = 0
@@ -287,7 +289,7 @@ CORRELATION_BAD := $(BACKEND_BUILD)/correlation-bad
 timing-correlation-bad-input: $(FINAL_DEF)
 	rm -rf $(CORRELATION_BAD)
 	mkdir -p $(CORRELATION_BAD)
-	CASE_SPEF=$(CORRELATION_BAD)/router.spef $(LAYPNR) -threads $(FLOW_THREADS) -exit tests/cases/correlation/router_extraction.tcl \
+	CASE_SPEF=$(CORRELATION_BAD)/router.spef $(ROUTER) -threads $(FLOW_THREADS) -exit tests/cases/correlation/router_extraction.tcl \
 		> $(CORRELATION_BAD)/router_extraction.log 2>&1
 	python3 tests/cases/correlation/spef_totals.py $(CORRELATION_BAD)/router.spef $(FINAL_SPEF)
 	$(call endpoint_sessions,$(CORRELATION_BAD)/router.spef,$(CORRELATION_BAD))
@@ -301,16 +303,23 @@ timing-correlation-bad-input: $(FINAL_DEF)
 # The router's slacks with tools/timer.tcl must equal sign-off's timer's, and without it they must not.
 correlation-cases:
 	mkdir -p build/correlation-cases
-	env -u TIMER_SETTINGS CASE_LABEL=case $(LAYPNR) -exit tests/cases/correlation/joint_inputs.tcl 2>&1 | grep "^joint_inputs" \
+	CASE_LABEL=case $(LAYPNR) -exit tests/cases/correlation/joint_inputs.tcl 2>&1 | grep "^joint_inputs" \
 		> build/correlation-cases/router_joint.txt
-	CASE_LABEL=case $(LAYPNR) -exit tests/cases/correlation/joint_inputs.tcl 2>&1 \
+	CASE_LABEL=case $(ROUTER) -exit tests/cases/correlation/joint_inputs.tcl 2>&1 \
 		| grep "^joint_inputs" > build/correlation-cases/router_alone.txt
-	env -u TIMER_SETTINGS CASE_LABEL=case $(STA) -no_splash -exit tests/cases/correlation/joint_inputs.tcl 2>&1 | grep "^joint_inputs" \
+	CASE_LABEL=case $(STA) -no_splash -exit tests/cases/correlation/joint_inputs.tcl 2>&1 | grep "^joint_inputs" \
 		> build/correlation-cases/signoff_timer.txt
 	paste -d '|' build/correlation-cases/router_joint.txt build/correlation-cases/signoff_timer.txt
 	test $$(wc -l < build/correlation-cases/signoff_timer.txt) -eq 6
 	cmp build/correlation-cases/router_alone.txt build/correlation-cases/signoff_timer.txt
 	! cmp -s build/correlation-cases/router_joint.txt build/correlation-cases/signoff_timer.txt
+
+# the timer settings seen to stop a session that lacks their command: sta, given them on the same case
+timer-settings-bad-input:
+	mkdir -p build/correlation-cases
+	! TIMER_SETTINGS=$(TIMER_SETTINGS) $(STA) -no_splash -exit tests/cases/correlation/joint_inputs.tcl \
+		> build/correlation-cases/timer_settings_bad.log 2>&1
+	grep 'invalid command name "set_joint_inputs"' build/correlation-cases/timer_settings_bad.log
 
 # smallest case behind a fault of the extraction that sign-off runs: the clock feeder's wide wires
 # Extracted with and without their wide rule, the feeder's nets read the same resistance.
@@ -330,7 +339,7 @@ stage-power:
 	rm -rf $(STAGE_POWER)
 	mkdir -p $(STAGE_POWER)
 	POWER_LAYOUT=$(POWER_LAYOUT) POWER_PARASITICS=$(POWER_PARASITICS) POWER_ACTIVITY=$(POWER_ACTIVITY) \
-		POWER_OUTPUT=$(STAGE_POWER) $(LAYPNR) -threads 4 -exit scripts/stage_power.tcl > $(STAGE_POWER)/stage_power.log 2>&1 \
+		POWER_OUTPUT=$(STAGE_POWER) $(ROUTER) -threads 4 -exit scripts/stage_power.tcl > $(STAGE_POWER)/stage_power.log 2>&1 \
 		|| { tail -n 5 $(STAGE_POWER)/stage_power.log; exit 1; }
 	grep "^stage_power:" $(STAGE_POWER)/stage_power.log
 	python3 scripts/power_groups.py --instances $(STAGE_POWER)/instances.tsv --report $(STAGE_POWER)/report.json \

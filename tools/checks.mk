@@ -19,7 +19,7 @@ EQUIV_DIR = $(or $(shell readlink -f $(FLOW_BUILD)),$(error cannot resolve $(FLO
 # constraints, placement, macros and supplies of the placed database
 place-gate: $(FLOW_PLACED) flow/place_gate.tcl
 	set -o pipefail; mkdir -p $(FLOW_LOGS); \
-	SDC_FILE=$(PLACE_GATE_SDC) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/place_gate.tcl 2>&1 \
+	SDC_FILE=$(PLACE_GATE_SDC) $(ROUTER) -threads $(FLOW_THREADS) -exit flow/place_gate.tcl 2>&1 \
 		| tee $(FLOW_LOGS)/place_gate.log
 
 # placed netlist against the RTL
@@ -36,7 +36,7 @@ place-equiv: $(FLOW_PLACED) flow/write_netlist.tcl $(EQUIV_TEMPLATE)
 		|| { cat $(FLOW_LOGS)/equiv_ref.log; exit 1; }
 
 	@echo "place-equiv: writing the placed netlist without scan outputs and taps"
-	$(call flow_logged,equiv_netlist,EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/write_netlist.tcl)
+	$(call flow_logged,equiv_netlist,EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v $(ROUTER) -threads $(FLOW_THREADS) -exit flow/write_netlist.tcl)
 
 	@echo "place-equiv: writing the job"
 	@libraries="$$(printf "'%s', " $(EQUIV_LVT_LIBS) $(EQUIV_SLVT_LIBS) $(EQUIV_SRAM_LIBS))"; \

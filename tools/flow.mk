@@ -5,6 +5,8 @@ FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
+GRADE ?= 900
+export GRADE
 
 # commands that the build needs, checked before it starts
 PREREQUISITE_TOOLS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD) $(STA) $(KLAYOUT) signoff yosys verilator
@@ -15,10 +17,11 @@ FLOW_RTL := rtl/canopus_pkg.sv $(filter-out rtl/canopus_pkg.sv,$(sort $(wildcard
 FLOW_SDC := constraints/canopus_ats.sdc
 FLOW_SETTINGS := flow/settings.tcl tools/timer.tcl tools/repair.tcl
 
-# settings of laypnr's own, which every layout session reads through flow/settings.tcl
+# settings of laypnr's own, which its sessions read through flow/settings.tcl
+# They go to laypnr's sessions alone, since OpenROAD and sta have no such commands.
 TIMER_SETTINGS := tools/timer.tcl
 REPAIR_SETTINGS := tools/repair.tcl
-export TIMER_SETTINGS REPAIR_SETTINGS
+ROUTER = TIMER_SETTINGS=$(TIMER_SETTINGS) REPAIR_SETTINGS=$(REPAIR_SETTINGS) $(LAYPNR)
 FLOW_NETLIST := $(FLOW_BUILD)/synth/canopus_ats.v
 FLOW_PLACED := $(FLOW_BUILD)/7_repair.def
 FLOW_LOGS := $(FLOW_BUILD)/logs
@@ -28,7 +31,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_SIGNATURES := $(FLOW_BUILD)/signatures
 stage_signature = $(FLOW_SIGNATURES)/$(1).sig
 define write_signature
-	@mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo "$(SIGNATURE_SETTINGS)"; } > $@.new; \
+	@mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo "GRADE=$(GRADE) $(SIGNATURE_SETTINGS)"; } > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "signature: $(@F) changed"; fi
 endef
 
@@ -63,50 +66,50 @@ $(call stage_signature,1_floorplan): $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_S
 	$(write_signature)
 
 $(FLOW_BUILD)/1_floorplan.odb: $(call stage_signature,1_floorplan)
-	$(call flow_logged,1_floorplan,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/floorplan.tcl)
+	$(call flow_logged,1_floorplan,$(ROUTER) -threads $(FLOW_THREADS) -exit flow/floorplan.tcl)
 
 $(call stage_signature,2_pins): $(FLOW_BUILD)/1_floorplan.odb flow/pins.tcl flow/pin_order.txt $(FLOW_SETTINGS) FORCE
 	$(write_signature)
 
 $(FLOW_BUILD)/2_pins.odb: $(call stage_signature,2_pins)
-	$(call flow_logged,2_pins,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/pins.tcl)
+	$(call flow_logged,2_pins,$(ROUTER) -threads $(FLOW_THREADS) -exit flow/pins.tcl)
 
 $(call stage_signature,3_pdn): $(FLOW_BUILD)/2_pins.odb flow/pdn.tcl $(FLOW_SETTINGS) FORCE
 	$(write_signature)
 
 $(FLOW_BUILD)/3_pdn.odb: $(call stage_signature,3_pdn)
-	$(call flow_logged,3_pdn,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/pdn.tcl)
+	$(call flow_logged,3_pdn,$(ROUTER) -threads $(FLOW_THREADS) -exit flow/pdn.tcl)
 
 $(call stage_signature,4_scan_replace): $(FLOW_BUILD)/3_pdn.odb flow/scan_replace.tcl $(FLOW_SETTINGS) FORCE
 	$(write_signature)
 
 $(FLOW_BUILD)/4_scan_replace.odb: $(call stage_signature,4_scan_replace)
-	$(call flow_logged,4_scan_replace,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scan_replace.tcl)
+	$(call flow_logged,4_scan_replace,$(ROUTER) -threads $(FLOW_THREADS) -exit flow/scan_replace.tcl)
 
 $(call stage_signature,5_place): $(FLOW_BUILD)/4_scan_replace.odb flow/place.tcl $(FLOW_SDC) $(FLOW_SETTINGS) FORCE
 	$(write_signature)
 
 $(FLOW_BUILD)/5_place.odb: $(call stage_signature,5_place)
-	$(call flow_logged,5_place,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/place.tcl)
+	$(call flow_logged,5_place,$(ROUTER) -threads $(FLOW_THREADS) -exit flow/place.tcl)
 
 $(call stage_signature,6_scan_stitch): $(FLOW_BUILD)/5_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS) FORCE
 	$(write_signature)
 
 $(FLOW_BUILD)/6_scan_stitch.odb: $(call stage_signature,6_scan_stitch)
-	$(call flow_logged,6_scan_stitch,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scan_stitch.tcl)
+	$(call flow_logged,6_scan_stitch,$(ROUTER) -threads $(FLOW_THREADS) -exit flow/scan_stitch.tcl)
 
 $(call stage_signature,7_repair): $(FLOW_BUILD)/6_scan_stitch.odb flow/repair.tcl $(FLOW_SETTINGS) FORCE
 	$(write_signature)
 
 $(FLOW_PLACED): $(call stage_signature,7_repair)
-	$(call flow_logged,7_repair,$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/repair.tcl)
+	$(call flow_logged,7_repair,$(ROUTER) -threads $(FLOW_THREADS) -exit flow/repair.tcl)
 
 # checks and picture of the placement
 place-check: $(FLOW_PLACED)
 	python3 scripts/check_floorplan.py $(FLOW_PLACED) --chains $(FLOW_BUILD)/scan_chains.txt
 
 place-early: $(FLOW_PLACED)
-	signoff run signoff/canopus_ats.toml --early $(FLOW_PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED)
 
 place-image: $(FLOW_PLACED)
 	mkdir -p doc/images
