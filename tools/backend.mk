@@ -322,11 +322,11 @@ timer-settings-bad-input:
 	grep 'invalid command name "set_joint_inputs"' build/correlation-cases/timer_settings_bad.log
 
 # smallest case behind a fault of the extraction that sign-off runs: the clock feeder's wide wires
-# Extracted with and without their wide rule, the feeder's nets read the same resistance.
+# The feeder's nets are extracted as drawn and from a DEF copy without their wide rule, beside hand figures.
 wide-wires-case: $(FINAL_DEF)
 	mkdir -p build/correlation-cases
-	CASE_OUT=build/correlation-cases $(OPENROAD) -threads 4 -no_init -exit tests/cases/correlation/wide_wires.tcl 2>&1 \
-		| grep "^wide_wires"
+	set -o pipefail; CASE_DEF=$(FINAL_DEF) CASE_OUT=build/correlation-cases \
+		$(OPENROAD) -threads 4 -no_init -exit tests/cases/correlation/wide_wires.tcl 2>&1 | grep "^wide_wires"
 
 # power of a layout stage by group, with the activity of a sign-off run
 # Judges a lever at placement or global route: POWER_LAYOUT=9_1_global.odb POWER_PARASITICS=global_routing.
