@@ -2,7 +2,26 @@
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
-SIGNOFF_CONFIG := signoff/canopus_ats.toml
+
+# speed grade in MHz: the 900 MHz part by default, GRADE=1000 for the 1 GHz part
+# Each grade has its own build folder, sign-off configuration and sign-off reports.
+GRADE ?= 900
+ifeq ($(GRADE),900)
+GRADE_BUILD := build
+SIGNOFF_NAME := canopus_ats
+IMAGE_DIR := doc/images
+else ifeq ($(GRADE),1000)
+GRADE_BUILD := build/grade1000
+SIGNOFF_NAME := canopus_ats_1000
+IMAGE_DIR := doc/images/grade1000
+else
+$(error GRADE is 900 or 1000, not $(GRADE))
+endif
+export GRADE
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
+FLOW_BUILD := $(GRADE_BUILD)/flow
+BACKEND_BUILD := $(GRADE_BUILD)/backend
 
 include tools/flow.mk
 include tools/backend.mk
@@ -36,9 +55,10 @@ signoff: prerequisites final views
 # The IR maps need sign-off's power and drop analysis of this layout, so the package runs those two checks
 # in a folder of their own. The package is then read back, each view's port slack compared with the
 # source constraints at every corner, and the views loaded as three corners of one session.
-HANDOFF := build/handoff
+HANDOFF := $(GRADE_BUILD)/handoff
+HANDOFF_SIGNOFF := $(SIGNOFF_OUT)_handoff
 handoff: prerequisites final views
-	signoff run $(SIGNOFF_CONFIG) --only power,ir --out build/signoff/handoff
+	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(HANDOFF_SIGNOFF)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_GDS) $(FINAL_DEF) $(HANDOFF)/
@@ -46,18 +66,19 @@ handoff: prerequisites final views
 	cp $(VIEW_DIR)/canopus_ats.v $(VIEW_DIR)/canopus_ats.lef $(HANDOFF)/
 	cp $(VIEW_DIR)/canopus_ats_{ss,tt,ff}.lib $(VIEW_DIR)/canopus_ats_{ss,tt,ff}.spef $(HANDOFF)/
 	cp $(VIEW_DIR)/canopus_ats_{func,shift,model}_{ss,tt,ff}.sdc $(HANDOFF)/
-	cp constraints/canopus_ats.sdc $(HANDOFF)/canopus_ats.sdc
+	{ head -n 1 constraints/canopus_ats.sdc; printf '\n# speed grade of this hand-off\nset GRADE %s\n' $(GRADE); \
+		tail -n +2 constraints/canopus_ats.sdc; } > $(HANDOFF)/canopus_ats.sdc
 	cp flow/pin_order.txt $(HANDOFF)/canopus_ats_pin_order.txt
-	python3 scripts/ir_map.py --ir-dir build/signoff/handoff/ir --images $(HANDOFF) --output $(HANDOFF)/ir_drop.txt
+	python3 scripts/ir_map.py --ir-dir $(HANDOFF_SIGNOFF)/ir --images $(HANDOFF) --def $(FINAL_DEF) --output $(HANDOFF)/ir_drop.txt
 	HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -threads $(FLOW_THREADS) -exit scripts/read_handoff.tcl
-	mkdir -p build/compare
+	mkdir -p $(GRADE_BUILD)/compare
 	python3 scripts/compare_views.py --views $(HANDOFF) --source-sdc $(HANDOFF)/canopus_ats.sdc \
-		--out build/compare --jobs 5 --threads 3 > build/compare/summary.txt; status=$$?; \
-		grep -v " ports$$" build/compare/summary.txt; exit $$status
-	mkdir -p build/compare-together
+		--out $(GRADE_BUILD)/compare --jobs 5 --threads 3 > $(GRADE_BUILD)/compare/summary.txt; status=$$?; \
+		grep -v " ports$$" $(GRADE_BUILD)/compare/summary.txt; exit $$status
+	mkdir -p $(GRADE_BUILD)/compare-together
 	python3 scripts/compare_views.py --together --views $(HANDOFF) --source-sdc $(HANDOFF)/canopus_ats.sdc \
-		--out build/compare-together --jobs 4 --threads 3 > build/compare-together/summary.txt; status=$$?; \
-		grep -v " ports$$" build/compare-together/summary.txt; exit $$status
+		--out $(GRADE_BUILD)/compare-together --jobs 4 --threads 3 > $(GRADE_BUILD)/compare-together/summary.txt; status=$$?; \
+		grep -v " ports$$" $(GRADE_BUILD)/compare-together/summary.txt; exit $$status
 
 # every register clocked and every scan input timed, in each mode at each corner
 # Sign-off's copy of the sequential libraries drops the condition on the clock gates' arcs, so its timer clocks
@@ -85,8 +106,8 @@ clocked-registers:
 
 # the same check seen to fail on the constraints of release 1.0.1, which held scan enable at the port
 clocked-registers-bad-input:
-	! $(MAKE) clocked-registers CLOCKED_SDC=tests/cases/clock_gate/port_held.sdc CLOCKED_DIR=build/clocked-bad
-	grep -h "^clocked_registers: FAIL" build/clocked-bad/*.log
+	! $(MAKE) clocked-registers CLOCKED_SDC=tests/cases/clock_gate/port_held.sdc CLOCKED_DIR=$(GRADE_BUILD)/clocked-bad
+	grep -h "^clocked_registers: FAIL" $(GRADE_BUILD)/clocked-bad/*.log
 
 # the timer's handling of a gate whose enable is held, on two cells
 clock-gate-case:
@@ -109,4 +130,4 @@ ci:
 	.ci/run
 
 clean:
-	rm -rf build/flow build/backend build/signoff
+	rm -rf $(FLOW_BUILD) $(BACKEND_BUILD) $(SIGNOFF_OUT)

@@ -12,11 +12,25 @@ if {$SIGNOFF_MODE ni {func shift}} {
     error "canopus_ats.sdc: unknown mode $SIGNOFF_MODE"
 }
 
+# select speed grade
+# The 900 MHz part is the default. The 1 GHz grade is the same design, built and signed off at its own period.
+if {![info exists GRADE]} {
+    if {[info exists ::env(GRADE)]} {
+        set GRADE $::env(GRADE)
+    } else {
+        set GRADE 900
+    }
+}
+set grade_periods {900 1111 1000 1000}
+if {![dict exists $grade_periods $GRADE]} {
+    error "canopus_ats.sdc: unknown speed grade $GRADE"
+}
+
 # core clock (ps, as the cell library)
 if {$SIGNOFF_MODE eq "shift"} {
     set core_period 10000
 } else {
-    set core_period 1111
+    set core_period [dict get $grade_periods $GRADE]
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 

@@ -17,4 +17,5 @@ set options {}
 foreach {control visible} {Nets/Power false Nets/Ground false Instances/Physical/* false} {
     lappend options -display_option [list $control $visible]
 }
-save_image -resolution 0.25 {*}$options doc/images/layout.png
+set image_dir [expr {[info exists ::env(IMAGE_DIR)] ? $::env(IMAGE_DIR) : "doc/images"}]
+save_image -resolution 0.25 {*}$options $image_dir/layout.png

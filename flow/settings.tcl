@@ -64,14 +64,33 @@ set ring_chains 1
 set chain_balance 0.05
 set scan_out_gate AND2x2_ASAP7_75t_L
 
+# speed grade, in MHz
+if {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+} else {
+    set grade 900
+}
+
 # repair
-# Setup targets and hold margins by stage, derived in the specification's clocking section from the floors
-# (55.6 ps of setup at SS, 6.0 ps of hold at FF), the 1 ps that the router's timing may stand from sign-off's,
-# and the worst change of an end from each stage's wires to the routed layout's.
+# Setup targets and hold margins by stage, derived in the specification's clocking section from each grade's
+# floors (5% of the period of setup at SS, 6.0 ps of hold at FF), the 1 ps that the router's timing may stand
+# from sign-off's, and the worst change of an end from each stage's wires to the routed layout's.
 set slvt_share 0.28
-set cts_setup_margin 82
-set route_setup_margin 60
-set eco_setup_margin 58
+switch -- $grade {
+    900 {
+        set cts_setup_margin 82
+        set route_setup_margin 60
+        set eco_setup_margin 58
+    }
+    1000 {
+        set cts_setup_margin 75
+        set route_setup_margin 52
+        set eco_setup_margin 52
+    }
+    default {
+        error "settings: unknown speed grade $grade"
+    }
+}
 set tree_hold_margin 0
 set eco_hold_margin 8
 

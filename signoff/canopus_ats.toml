@@ -1,122 +1,16 @@
-# Canopus-ATS sign-off configuration
-include = "signoff/canopus_ats.limits.toml"
-design = "design.json"
+# Canopus-ATS sign-off, 900 MHz part
+include = ["signoff/canopus_ats.limits.toml", "signoff/canopus_ats.common.toml"]
 
+# The workload runs at the grade's period, since sign-off's power check holds it to the constraints'.
+# The floors are setup at 5% of the period at SS, hold at every corner, the clock tree's plan of 300 ps
+# insertion and 40 ps skew at SS, and port registers within 5% of the period of their mean.
 [vars]
-flow = "build/flow"
-
-[files]
-synth = "$flow/synth/canopus_ats.v"
-def = "$flow/final/canopus_ats.def"
-gds = "$flow/final/canopus_ats.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/canopus_ats.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/canopus_ats.sdc"]
-
-# scan ports take a fifth of the core period in functional mode
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.222]
-output_ns = [0.0, 0.222]
-
-# shift mode keeps the functional budgets at the 10 ns shift clock
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 0.444]
-output_ns = [0.0, 0.444]
-
-# SRAM models with a plain write; the kit's OR each write into the stored word
-[[macro]]
-name = "fakeram_256x128"
-model = ["macros/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["macros/fakeram7_128x64.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-
-# scan chains are stitched after placement
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after global placement; the RTL ties scan_out low"
-
-# floors of release 1.1 that sign-off reports
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.0556
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.006
-
-# aims of release 1.1, computed and recorded here and judged in the run record
-[[goal]]
-figure = "standard_cell_power_mw"
-value = "power_mw - macro_power_mw"
-
-[[goal]]
-figure = "cell_area_um2"
-
-[power]
+grade = "900"
 workload = "test=workload"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
-# one 50 um bump array, VDD and VSS alternating; feed points where M9 straps cross a 16 um pad,
-# written by scripts/bump_sources.py from the final DEF
-sources.VDD = [["M9", 37.280, 24.350], ["M9", 37.280, 28.350], ["M9", 37.280, 32.350], ["M9", 37.280, 36.350], ["M9", 37.280, 40.350], ["M9", 30.880, 24.350], ["M9", 30.880, 28.350], ["M9", 30.880, 32.350], ["M9", 30.880, 36.350], ["M9", 30.880, 40.350], ["M9", 24.480, 24.350], ["M9", 24.480, 28.350], ["M9", 24.480, 32.350], ["M9", 24.480, 36.350], ["M9", 24.480, 40.350], ["M9", 133.280, 24.350], ["M9", 133.280, 28.350], ["M9", 133.280, 32.350], ["M9", 133.280, 36.350], ["M9", 133.280, 40.350], ["M9", 126.880, 24.350], ["M9", 126.880, 28.350], ["M9", 126.880, 32.350], ["M9", 126.880, 36.350], ["M9", 126.880, 40.350], ["M9", 235.680, 24.350], ["M9", 235.680, 28.350], ["M9", 235.680, 32.350], ["M9", 235.680, 36.350], ["M9", 235.680, 40.350], ["M9", 229.280, 24.350], ["M9", 229.280, 28.350], ["M9", 229.280, 32.350], ["M9", 229.280, 36.350], ["M9", 229.280, 40.350], ["M9", 88.480, 74.350], ["M9", 88.480, 78.350], ["M9", 88.480, 82.350], ["M9", 88.480, 86.350], ["M9", 88.480, 90.350], ["M9", 82.080, 74.350], ["M9", 82.080, 78.350], ["M9", 82.080, 82.350], ["M9", 82.080, 86.350], ["M9", 82.080, 90.350], ["M9", 75.680, 74.350], ["M9", 75.680, 78.350], ["M9", 75.680, 82.350], ["M9", 75.680, 86.350], ["M9", 75.680, 90.350], ["M9", 184.480, 74.350], ["M9", 184.480, 78.350], ["M9", 184.480, 82.350], ["M9", 184.480, 86.350], ["M9", 184.480, 90.350], ["M9", 178.080, 74.350], ["M9", 178.080, 78.350], ["M9", 178.080, 82.350], ["M9", 178.080, 86.350], ["M9", 178.080, 90.350], ["M9", 37.280, 124.350], ["M9", 37.280, 128.350], ["M9", 37.280, 132.350], ["M9", 37.280, 136.350], ["M9", 37.280, 140.350], ["M9", 30.880, 124.350], ["M9", 30.880, 128.350], ["M9", 30.880, 132.350], ["M9", 30.880, 136.350], ["M9", 30.880, 140.350], ["M9", 24.480, 124.350], ["M9", 24.480, 128.350], ["M9", 24.480, 132.350], ["M9", 24.480, 136.350], ["M9", 24.480, 140.350], ["M9", 133.280, 124.350], ["M9", 133.280, 128.350], ["M9", 133.280, 132.350], ["M9", 133.280, 136.350], ["M9", 133.280, 140.350], ["M9", 126.880, 124.350], ["M9", 126.880, 128.350], ["M9", 126.880, 132.350], ["M9", 126.880, 136.350], ["M9", 126.880, 140.350], ["M9", 235.680, 124.350], ["M9", 235.680, 128.350], ["M9", 235.680, 132.350], ["M9", 235.680, 136.350], ["M9", 235.680, 140.350], ["M9", 229.280, 124.350], ["M9", 229.280, 128.350], ["M9", 229.280, 132.350], ["M9", 229.280, 136.350], ["M9", 229.280, 140.350]]
-sources.VSS = [["M9", 85.280, 24.350], ["M9", 85.280, 28.350], ["M9", 85.280, 32.350], ["M9", 85.280, 36.350], ["M9", 85.280, 40.350], ["M9", 78.880, 24.350], ["M9", 78.880, 28.350], ["M9", 78.880, 32.350], ["M9", 78.880, 36.350], ["M9", 78.880, 40.350], ["M9", 187.680, 24.350], ["M9", 187.680, 28.350], ["M9", 187.680, 32.350], ["M9", 187.680, 36.350], ["M9", 187.680, 40.350], ["M9", 181.280, 24.350], ["M9", 181.280, 28.350], ["M9", 181.280, 32.350], ["M9", 181.280, 36.350], ["M9", 181.280, 40.350], ["M9", 174.880, 24.350], ["M9", 174.880, 28.350], ["M9", 174.880, 32.350], ["M9", 174.880, 36.350], ["M9", 174.880, 40.350], ["M9", 34.080, 74.350], ["M9", 34.080, 78.350], ["M9", 34.080, 82.350], ["M9", 34.080, 86.350], ["M9", 34.080, 90.350], ["M9", 27.680, 74.350], ["M9", 27.680, 78.350], ["M9", 27.680, 82.350], ["M9", 27.680, 86.350], ["M9", 27.680, 90.350], ["M9", 136.480, 74.350], ["M9", 136.480, 78.350], ["M9", 136.480, 82.350], ["M9", 136.480, 86.350], ["M9", 136.480, 90.350], ["M9", 130.080, 74.350], ["M9", 130.080, 78.350], ["M9", 130.080, 82.350], ["M9", 130.080, 86.350], ["M9", 130.080, 90.350], ["M9", 123.680, 74.350], ["M9", 123.680, 78.350], ["M9", 123.680, 82.350], ["M9", 123.680, 86.350], ["M9", 123.680, 90.350], ["M9", 238.880, 74.350], ["M9", 238.880, 78.350], ["M9", 238.880, 82.350], ["M9", 238.880, 86.350], ["M9", 238.880, 90.350], ["M9", 232.480, 74.350], ["M9", 232.480, 78.350], ["M9", 232.480, 82.350], ["M9", 232.480, 86.350], ["M9", 232.480, 90.350], ["M9", 226.080, 74.350], ["M9", 226.080, 78.350], ["M9", 226.080, 82.350], ["M9", 226.080, 86.350], ["M9", 226.080, 90.350], ["M9", 85.280, 124.350], ["M9", 85.280, 128.350], ["M9", 85.280, 132.350], ["M9", 85.280, 136.350], ["M9", 85.280, 140.350], ["M9", 78.880, 124.350], ["M9", 78.880, 128.350], ["M9", 78.880, 132.350], ["M9", 78.880, 136.350], ["M9", 78.880, 140.350], ["M9", 187.680, 124.350], ["M9", 187.680, 128.350], ["M9", 187.680, 132.350], ["M9", 187.680, 136.350], ["M9", 187.680, 140.350], ["M9", 181.280, 124.350], ["M9", 181.280, 128.350], ["M9", 181.280, 132.350], ["M9", 181.280, 136.350], ["M9", 181.280, 140.350], ["M9", 174.880, 124.350], ["M9", 174.880, 128.350], ["M9", 174.880, 132.350], ["M9", 174.880, 136.350], ["M9", 174.880, 140.350]]
-
-# reserved fields of the port formats
-[[allow]]
-what = "constant_output"
-names = ["td_data[180]", "td_data[181]", "td_data[182]", "td_data[183]", "td_data[184]", "td_data[185]", "td_data[186]", "td_data[187]", "td_data[188]", "td_data[189]", "td_data[190]", "td_data[191]"]
-reason = "tile descriptor bits 191 to 180 are reserved and driven 0"
-
-[[allow]]
-what = "unread_input"
-names = ["wi_data[90]", "wi_data[91]", "wi_data[92]", "wi_data[93]", "wi_data[94]", "wi_data[95]", "wi_data[96]", "wi_data[97]", "wi_data[98]", "wi_data[99]", "wi_data[100]", "wi_data[101]", "wi_data[102]", "wi_data[103]", "wi_data[104]", "wi_data[105]", "wi_data[106]", "wi_data[107]", "wi_data[108]", "wi_data[109]", "wi_data[110]", "wi_data[111]", "wi_data[112]", "wi_data[113]", "wi_data[114]", "wi_data[115]", "wi_data[116]", "wi_data[117]", "wi_data[118]", "wi_data[119]", "wi_data[120]", "wi_data[121]", "wi_data[122]", "wi_data[123]", "wi_data[124]", "wi_data[125]", "wi_data[126]", "wi_data[127]"]
-reason = "work item bits 127 to 90 are reserved and ignored"
-
-# clock-domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
-reason = "the core reset pin is asserted asynchronously and released through its own synchronizer, whose third stage has no clear"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_reset.first_stage", "u_ring_reset.second_stage"]
-reason = "the ring reset pin is asserted asynchronously and released through its own synchronizer, whose third stage has no clear"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.apply_toggle", "u_ring.bist_toggle", "u_ring_reset.third_stage"]
-reason = "apply and BIST start cross from the ring as toggles held until the next request; the ring reset crosses as a level"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_bist.busy", "u_bist.done", "u_bist.fail", "u_bist.pass", "u_bist.refused", "u_ring.item_error_q", "u_ring.row_error_q"]
-reason = "BIST and error status cross to the ring as levels held until the next BIST start or core reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.control_staged", "u_ring.reserved_slots_staged", "u_ring.long_share_staged", "u_ring.slot_credits_staged"]
-reason = "staged configuration is held in the ring domain and loaded into the core by the synchronized apply toggle"
+flow = "build/flow"
+period_ns = "1.111"
+setup_floor_ns = "0.0556"
+hold_floor_ns = "0.006"
+latency_plan_ns = "0.300"
+skew_plan_ns = "0.040"
+port_skew_floor_ns = "0.0556"
