@@ -86,9 +86,16 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # port budgets from the mean clock arrival
+# A layout session that times several corners at once may define port_reference to pick the register itself.
+# Sign-off times one corner a session and takes the register nearest the mean there.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set ring_outside [at_mean_arrival ring_clk]
+if {[info commands port_reference] ne ""} {
+    set core_outside [port_reference core_clk]
+    set ring_outside [port_reference ring_clk]
+} else {
+    set core_outside [at_mean_arrival core_clk]
+    set ring_outside [at_mean_arrival ring_clk]
+}
 
 # work items
 set_input_delay {*}$core_outside -max 555 [get_ports {wi_valid wi_data[*]}]
