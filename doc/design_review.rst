@@ -411,7 +411,8 @@ and its margins, clock leads and repairs were revisited for power and area
    * - SR-18
      - The extraction that sign-off runs reads the clock feeder's wide wires
        (0.12 um on M5, 0.16 um on M6 and M7) at the least width, 931.5 ohm on
-       ``clk_feeder4826`` with or without the wide rule.
+       ``clk_feeder4826`` with or without the wide rule. That case showed
+       nothing about width, and SR-23 gives the evidence that stands.
      - minor
      - None in the design. The fault is the tool's and stands open in
        ``signoff/pending``. The feeder's delay is common to every register
@@ -448,3 +449,84 @@ and its margins, clock leads and repairs were revisited for power and area
      - None. The aim of 10% below 1.0.2 stays open in ``signoff/pending``
        with its attempts.
      - runs 11b to 11k
+
+Speed grade and review of 1.1
+-----------------------------
+
+Release 1.1 was reviewed again, and a 1 GHz grade of the same design was
+built beside the 900 MHz part (run 12). These faults and findings were dealt
+with in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-23
+     - The wide-wires case cleared the feeder's rule as an OpenDB attribute.
+       Each routed wire keeps the rule that it was read with, so both
+       extractions saw the same wires and their equal ohms showed nothing
+       about width.
+     - minor
+     - The case works out the feeder's ohms by hand from its segments and
+       extracts a DEF copy drawn at the least width. On the layout of 1.1 the
+       two feeder nets come to 300 and 318 ohm by hand as drawn and 889 and
+       913 ohm at the least width, and extract to 899 and 927 ohm as drawn
+       and within 1% of that from the narrow copy. The fault stands, and its
+       row in ``signoff/pending`` gives these figures.
+     - ``make wide-wires-case``
+   * - SR-24
+     - The timer settings set their option only where the command existed,
+       and every recipe got them, so a session without the command went on
+       silently.
+     - minor
+     - Only the router's sessions get the settings, which call the command
+       unguarded.
+     - ``make timer-settings-bad-input`` (sta stops on them),
+       ``make correlation-cases``
+   * - SR-25
+     - The area aim's pending row listed layout levers only, while the
+       synthesized netlist holds 8,465 of the 8,874 um2.
+     - minor
+     - The row says that no synthesis setting was tried.
+     - ``signoff/pending``
+   * - SR-26
+     - The constraints fixed the functional period at 1,111 ps and sign-off's
+       configuration bound the scan ports at 0.222 ns, so a faster grade would
+       have needed copies of both.
+     - minor
+     - The grade sets the period in the constraints, and the scan ports are
+       bound at 20% of their clock's period.
+     - run 12: sign-off ``sdc`` in both grades
+   * - SR-27
+     - Sign-off's power check runs the workload at the first clock's period in
+       ``design.json``, 1.111 ns, and fails a grade that its constraints sign
+       off at 1 ns.
+     - minor
+     - The grade's workload passes ``+period_ns=1.000``, which the testbench
+       takes ahead of the period that sign-off appends.
+     - run 12: sign-off ``power`` at 1 GHz
+   * - SR-28
+     - At 1 GHz the register nearest the mean at both corners, which the
+       router's sessions took as the port budgets' reference, spread 1 ps less
+       from early to late arrival than sign-off's choice. The router read port
+       budgets up to 1.18 ps more optimistically than sign-off, and the timing
+       comparison failed (run 12b).
+     - minor
+     - The grade's layout sessions pick the register that stands least inside
+       the arrivals of the registers near the mean at each corner
+       (``flow/port_reference.tcl``). The 900 MHz part keeps the stock choice,
+       so that it rebuilds to the layout of 1.1.
+     - run 12: ``make timing-correlation GRADE=1000``, ports at most 0.80 ps
+       optimistic
+   * - SR-29
+     - The 1 GHz grade's clock skew at SS is 37.9 ps against the plan's 40 ps,
+       where the 900 MHz part has 23.0 ps. The leaves of registers beside the
+       SRAMs are delayed by 11 to 15 ps so that each SRAM leads them.
+     - minor
+     - None. The skew is inside the plan, and each grade bounds it by a goal.
+     - ``make clock-report``, sign-off ``goals``

@@ -237,6 +237,38 @@ Clocks and modes
      - 10 ns, asynchronous to ``core_clk``
      - 10 ns
 
+The tile is built in two speed grades from one RTL and one set of scripts.
+The 900 MHz part is the default. The 1 GHz grade runs ``core_clk`` at
+1.000 ns in ``func`` mode, and you build it by adding ``GRADE=1000`` to any
+make target. It has its own build folder (``build/grade1000``), its own
+repair margins and its own sign-off configuration
+(``signoff/canopus_ats_1000.toml``). The constraints take the period from
+the grade. Everything else is the same in both: the ring and ``shift``
+clocks, the uncertainties, the derates and the port budgets, which are delays
+outside the tile and do not shrink with its period.
+
+.. list-table:: Floors of each grade
+   :header-rows: 1
+
+   * - Floor
+     - 900 MHz
+     - 1 GHz
+   * - Setup at SS in ``func`` mode, 5% of the period
+     - +55.6 ps
+     - +50.0 ps
+   * - Hold at every corner, both modes
+     - +6.0 ps
+     - +6.0 ps
+   * - Port registers from their mean clock arrival, 5% of the period
+     - 55.6 ps
+     - 50.0 ps
+   * - Clock insertion and skew at SS (plan)
+     - 300 ps and 40 ps
+     - 300 ps and 40 ps
+   * - Static drop at the grade's own virus power
+     - 2.4% per rail
+     - 2.4% per rail
+
 Setup uncertainty is 33 ps and hold uncertainty 8 ps in both modes. Setup is
 signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with
 5% OCV. The ``shift`` constraints hold ``test_mode`` high at its port and
@@ -248,16 +280,16 @@ simulation drives ``scan_en`` and ``test_mode`` high, which gives each pin the
 value that the constraints hold, and opens every gate.
 
 The layout repairs timing towards margins above the floors that sign-off must
-read: +55.6 ps of setup at SS in ``func`` mode, 5% of the period, and +6.0 ps
-of hold at FF in both modes. The router's timer reads the same slack as
+read: setup at SS in ``func`` mode of 5% of the period, and +6.0 ps of hold at
+FF in both modes. The router's timer reads the same slack as
 sign-off within 1 ps on the worst 1,000 ends of each check (``make
 timing-correlation``), so a stage's margin is the floor, plus that 1 ps, plus
 the worst change that an end sees from the stage's wires to the routed
 layout's extraction. The changes below were measured end by end on the first
-routed layout of run 11a, over the ends within 200 ps of setup or 30 ps of
-hold.
+routed layout of each grade (runs 11a and 12a), over the ends within 200 ps of
+setup or 30 ps of hold.
 
-.. list-table::
+.. list-table:: Margins of the 900 MHz part
    :header-rows: 1
 
    * - Stage
@@ -280,6 +312,35 @@ hold.
      - about 1 ps where the ECO reroutes
      - 55.6 + 1 + 1 = 57.6, taken as 58 ps
      - 6.0 + 1 + 1 = 8 ps
+
+.. list-table:: Margins of the 1 GHz grade
+   :header-rows: 1
+
+   * - Stage
+     - Wires
+     - Worst change to the routed layout
+     - Setup target
+     - Hold margin
+   * - Clock tree
+     - placement estimates
+     - setup -24.0 ps on register ends, hold -36.2 ps
+     - 50.0 + 1 + 24.0 = 75 ps
+     - 0 ps
+   * - Global route
+     - global-route estimates
+     - setup -0.4 ps, hold -13.2 ps
+     - 50.0 + 1 + 0.4 = 51.4, taken as 52 ps
+     - 0 ps
+   * - ECO
+     - extracted, new wires estimated
+     - about 1 ps where the ECO reroutes
+     - 50.0 + 1 + 1 = 52 ps
+     - 6.0 + 1 + 1 = 8 ps
+
+At the clock tree of the 1 GHz grade two port ends from ``mo_ready`` moved
+by -45.3 and -43.0 ps, because the port budgets count from the tree's mean
+arrival once it is built. They ended 140 ps above the floor, so the target
+follows the register ends.
 
 Hold on estimated wires comes out anywhere from 13 ps worse to 45 ps better
 once routed, so no margin before routing would hold the floor. The tree and
@@ -629,23 +690,36 @@ Timing budgets
    :header-rows: 1
 
    * - Item
-     - SS budget (ps)
+     - SS budget, 900 MHz (ps)
+     - SS budget, 1 GHz (ps)
    * - Period
      - 1,111
+     - 1,000
    * - Setup uncertainty
+     - 33
      - 33
    * - Scan flop clock-to-Q and setup
      - 117
+     - 117
    * - OCV on the data path and uncommon clock, with skew
+     - 100
      - 100
    * - Left for logic and wire
      - 1,111 - 33 - 117 - 100 = 861
+     - 1,000 - 33 - 117 - 100 = 750
    * - Budget for logic and wire in one stage
      - 850, leaving 11 ps
+     - 750
    * - Budget into a clock-gate enable
      - 850 - 100 = 750
+     - 750 - 100 = 650
    * - SRAM clock-to-output, 218 ps with the 10% typical-view derate
      - 240 (estimate)
+     - 240 (estimate)
+
+The RTL was pipelined for the 900 MHz budget. The same RTL meets the 1 GHz
+floor once the layout's repair has sized the slowest stages and given them
+SLVT cells, 12.4% of all cells against 8.5% at 900 MHz (run 12).
 
 The 100 ps holds the 40 ps skew target and the 5% derates on the data path
 (about 43 ps on 850 ps) and on the clock branches that the two flops do not
@@ -664,10 +738,10 @@ Port budgets count from the mean clock arrival at the port registers:
      - Inside, before the flop's setup or clock-to-Q
    * - ``td_``, ``pr_``, ``mo_``
      - 444 ps
-     - 1,111 - 444 - 33 = 634 ps
+     - 1,111 - 444 - 33 = 634 ps at 900 MHz, 1,000 - 444 - 33 = 523 ps at 1 GHz
    * - ``wi_``
      - 555 ps
-     - 1,111 - 555 - 33 = 523 ps
+     - 1,111 - 555 - 33 = 523 ps at 900 MHz, 1,000 - 555 - 33 = 412 ps at 1 GHz
    * - ``ring_in_``, ``ring_out_``
      - 4 ns
      - 10,000 - 4,000 - 33 = 5,967 ps

@@ -118,7 +118,10 @@ M6 part. The router's extraction gave 319 ohm. Every register's clock passes
 the feeder, so its delay drops out of every register and port check, but
 sign-off's insertion figure carries it. The item stands in
 ``signoff/pending`` as a fault of the tool, and no flow setting works round
-it.
+it. (Run 12 found that this case extracted the same wires twice, since
+clearing the rule in OpenDB leaves the routed wires as drawn. Its case now
+works the ohms out by hand and extracts a copy drawn at the least width, and
+the fault stands.)
 
 The fix
 ~~~~~~~

@@ -130,6 +130,33 @@ fix.
      - 0
      - 0
      - 8,874
+   * - 12a 1 GHz, same RTL
+     - GDS at 1,000 ps, targets from 1.1's measured changes; sign-off timing,
+       power and IR only
+     - +101.7 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 9,002
+   * - 12b 1 GHz, derived margins
+     - SIGNOFF PASS on 28 checks; the router's timing read ports up to
+       1.18 ps more optimistically than sign-off
+     - +100.0 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 9,009
+   * - 12 release 1.2
+     - SIGNOFF PASS on the record run of each grade; the 1 GHz grade picks
+       the port budgets' reference over both corners
+     - +86.0 at 1 GHz, +109.2 at 900 MHz (sign-off)
+     - 0
+     - +7.8 and +8.1 (sign-off)
+     - 0
+     - 0
+     - 9,012 and 8,874
 
 Records:
 
@@ -147,3 +174,4 @@ Records:
    09-views
    10-shift-timing
    11-correlation-and-recovery
+   12-speed-grade
