@@ -148,6 +148,28 @@ The budgets count from the mean arrival of the tile's clock at its port
 registers, and the Liberty views carry the port timing with the tile's
 clock tree. In scan shift both clocks run at 10 ns.
 
+Speed grades
+~~~~~~~~~~~~
+
+The tile comes in two grades of one design. The 900 MHz part runs
+``core_clk`` at 1.111 ns. The 1 GHz grade runs it at 1.000 ns and needs
+nothing else of you: pins, outline, abstract, power grid, ring clock, scan
+shift and every outside budget above are the same, so each port's inside
+budget is 111 ps shorter (412 ps behind ``wi_``, 523 ps behind ``td_``,
+``pr_`` and ``mo_``).
+
+``make handoff`` builds the 900 MHz part's package, and ``make handoff
+GRADE=1000`` the 1 GHz grade's, into ``build/grade1000/handoff``. Every view
+in a package is of its grade: the models, the written constraints and the
+model constraints carry that grade's period, and the package's
+``canopus_ats.sdc`` sets ``GRADE`` to it. If you read the source constraints
+from the repository instead, set the Tcl or environment variable ``GRADE`` to
+1000 for the 1 GHz part, since they default to 900.
+
+The 1 GHz grade draws more power, 65.0 mW against 58.5 mW in the virus window,
+and its static drop is 1.03% on VDD and 1.28% on VSS at that power (run 12),
+within the same 2.4% per rail.
+
 Each reset is asserted asynchronously and released inside the tile. Keep each
 clock running while its reset is low, because the logic behind the ports
 clears on clock edges, and hold each reset low for at least 4 cycles of its
@@ -266,29 +288,44 @@ derates out of them. When you time the model you must therefore apply:
   clock's arrival at the reference register after the ``core_clk`` or
   ``ring_clk`` pin, early for hold and late for setup.
 
-.. list-table:: Reference arrival after the clock pin (ps), run 11
+.. list-table:: Reference arrival after the clock pin (ps), runs 11 and 12
    :header-rows: 1
 
-   * - Corner
+   * - Grade and corner
      - ``core_clk`` early
      - ``core_clk`` late
      - ``ring_clk`` early
      - ``ring_clk`` late
-   * - SS
+   * - 900 MHz, SS
      - 255.4
      - 297.7
      - 74.8
      - 87.7
-   * - TT
+   * - 900 MHz, TT
      - 195.1
      - 226.7
      - 53.9
      - 63.0
-   * - FF
+   * - 900 MHz, FF
      - 157.8
      - 182.5
      - 42.0
      - 48.8
+   * - 1 GHz, SS
+     - 255.1
+     - 298.9
+     - 74.3
+     - 87.1
+   * - 1 GHz, TT
+     - 191.5
+     - 223.3
+     - 53.4
+     - 62.4
+   * - 1 GHz, FF
+     - 158.3
+     - 183.0
+     - 41.7
+     - 48.3
 
 ``canopus_ats_model_CORNER.sdc`` holds all of this for a top that holds one
 instance with the tile's port names. It also holds the source constraints'
@@ -354,27 +391,42 @@ The model holds no arc from a scan port, because scan enable is low in
 netlist only. A port that a mode holds constant counts as one without a path,
 and a slack that can't be read fails the comparison.
 
-.. list-table:: Worst difference from the source constraints (ps), run 11
+.. list-table:: Worst difference from the source constraints (ps), runs 11 and 12
    :header-rows: 1
 
-   * - Corner
+   * - Grade and corner
      - Model setup
      - Model hold
      - Written setup
      - Written hold
-   * - SS
+   * - 900 MHz, SS
      - -0.49 to +0.19
      - -0.49 to +0.02
      - 0.00
      - 0.00
-   * - TT
+   * - 900 MHz, TT
      - -0.66 to +0.18
      - -0.34 to +0.06
      - 0.00
      - 0.00
-   * - FF
+   * - 900 MHz, FF
      - -0.55 to +0.19
      - -0.30 to +0.08
+     - 0.00
+     - 0.00
+   * - 1 GHz, SS
+     - -0.72 to +0.35
+     - -0.38 to +0.09
+     - 0.00
+     - 0.00
+   * - 1 GHz, TT
+     - -0.66 to +0.31
+     - -0.33 to +0.16
+     - 0.00
+     - 0.00
+   * - 1 GHz, FF
+     - -0.55 to +0.16
+     - -0.27 to +0.03
      - 0.00
      - 0.00
 

@@ -401,6 +401,39 @@ BIST passes on each grade's final netlist in sign-off's ``gatesim`` check
 ``make timing-correlation``, ``make backend-checks``, ``make ir-map`` and
 ``make power-groups`` pass for both grades.
 
+Release
+-------
+
+Release 1.2 is commit ``f0dac3d``, which holds both records. From a clean
+checkout of it, ``make signoff GRADE=1000`` gave SIGNOFF PASS on 28 checks in
+16.5 minutes, with every figure equal to the record and the same DEF
+(sha256 ``ac43ff98...``), and the project's own checks passed. ``make handoff
+GRADE=1000`` passed in 28.5 minutes: the package reads back, and its models
+stand within -0.72 to +0.35 ps of the source constraints at every port and
+corner. ``signoff run --release`` with the lock gave SIGNOFF PASS on 29 for
+each grade, in 12.6 and 14.2 minutes. Release 1.1's commit, ``4a8ad48``,
+still builds to run 11's DEF, as does the 900 MHz part of 1.2.
+
+Layout and drop of the 1 GHz grade
+----------------------------------
+
+The grade keeps 1.1's floorplan. Its routed layout (``make layout-image
+GRADE=1000``) and its static drop at the virus window's power (``make ir-map
+GRADE=1000``, 7.21 mV on VDD and 8.93 mV on VSS, worst at the tile queue's
+macro) are drawn from run 12:
+
+.. image:: ../doc/images/grade1000/layout.png
+   :width: 480
+   :alt: routed layout of the 1 GHz grade
+
+.. image:: ../doc/images/grade1000/ir_drop_vdd.png
+   :width: 480
+   :alt: static drop on VDD of the 1 GHz grade
+
+.. image:: ../doc/images/grade1000/ir_drop_vss.png
+   :width: 480
+   :alt: static drop on VSS of the 1 GHz grade
+
 What was not checked
 --------------------
 
