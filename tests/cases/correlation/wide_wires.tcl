@@ -3,12 +3,12 @@
 source flow/settings.tcl
 set def_file $::env(CASE_DEF)
 set out $::env(CASE_OUT)
-set helper tests/cases/correlation/wide_wires.py
+set script tests/cases/correlation/wide_wires.py
 
 # work out the feeder's ohms and narrow its wires
 # The rule is dropped from the DEF text, because the routed wire keeps the rule it was read with in OpenDB.
 puts "wide_wires: reading $def_file"
-exec python3 $helper narrow --def $def_file --tech-lef $tech_lef --rules $platform_dir/rcx_patterns.rules \
+exec python3 $script narrow --def $def_file --tech-lef $tech_lef --rules $platform_dir/rcx_patterns.rules \
     --extract-script flow/extract.tcl --hand $out/hand.tsv --narrow-def $out/least.def >@ stdout 2>@ stderr
 
 # extract both layouts as the flow does
@@ -25,5 +25,5 @@ foreach {label layout} [list wide $def_file least $out/least.def] {
 }
 
 # compare the nets
-exec python3 $helper compare --hand $out/hand.tsv --wide-spef $out/wide.spef --narrow-spef $out/least.spef \
+exec python3 $script compare --hand $out/hand.tsv --wide-spef $out/wide.spef --narrow-spef $out/least.spef \
     >@ stdout 2>@ stderr
