@@ -28,7 +28,7 @@ include tools/backend.mk
 include tools/checks.mk
 
 .PHONY: prerequisites model-test vectors bench signoff signoff-layout handoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean \
-	clocked-registers clocked-registers-bad-input clock-gate-case
+	clocked-registers clocked-registers-bad-input clock-gate-case spares-bad-input
 
 # Python packages and tools, checked before a long build starts; it comes first among the
 # prerequisites of signoff and handoff, which make builds in order
@@ -112,6 +112,13 @@ clocked-registers-bad-input:
 # the timer's handling of a gate whose enable is held, on two cells
 clock-gate-case:
 	$(STA) -no_splash -exit tests/cases/clock_gate/held_enable.tcl
+
+# the floorplan check's spare items seen to fail on a bad spare list
+spares-bad-input: $(FLOW_PLACED)
+	! python3 scripts/check_floorplan.py $(FLOW_PLACED) --spares tests/cases/spares/logic_as_spares.txt \
+		> $(GRADE_BUILD)/spares-bad.txt
+	grep "FAIL spare inputs: .*scan_out_gate_0/A" $(GRADE_BUILD)/spares-bad.txt
+	grep "FAIL spare clocks: .*spare_ring_first_0" $(GRADE_BUILD)/spares-bad.txt
 
 # continuous integration stages
 ci-function:

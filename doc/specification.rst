@@ -535,6 +535,110 @@ Port registers are placed within 20 um of their pins. Macros keep 2 um halos.
 Their pin channels carry soft blockages, so logic does not crowd them, and
 keep room for about five hold buffers on each SRAM input.
 
+Spare cells
+-----------
+
+Spare cells let a late fix to a part whose base layers are made be a change
+of metal and vias alone. They are placed by the spare stage after the first
+global placement, before the scan chains are stitched and before the clock
+tree is built, and both speed grades take the same spares from the same
+script and settings.
+
+Each group holds one row of gates and, above it, one row of flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each group
+     - Reason
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any AND, OR or decode term; two of each, because a term and its
+       complement or a two-level function take a pair
+   * - ``INVx1``
+     - 2
+     - polarity, and the complement of a select
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a buffer of either strength to mend slew or hold on a patched net, or to
+       drive a long patch wire
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - the set and clear terms of a sticky flag or an enable in one cell
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - compares, parity and count fixes
+   * - ``AO22x1``
+     - 1
+     - the 2:1 select, with a spare inverter on the select, because the kit
+       has no multiplexer cell
+   * - ``SDFHx1``
+     - 1
+     - a new state bit on the group's clock, already on a scan chain
+   * - ``TIEHIx1``
+     - 1
+     - a changed constant, such as a bit of ``VERSION``
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group
+
+The ring's group takes, in place of the one ``SDFHx1``, two ``SDFHx1`` and
+two ``DFFHQNx1`` on ``ring_clk`` and one ``SDFHx1`` and two ``DFFHQNx1`` on
+``core_clk``. The plain flops serve as the first stage of a new
+synchronizer in either direction, since the ring is where the two domains
+meet.
+
+The share follows from what a late change takes and from the outline. A
+status flag with its crossing and its read path, or a fix to a decode, takes
+20 to 40 gates and one to four flip-flops. The eight groups added over the balancer hold
+104 gates, room for two such changes there. The outline allows about
+9,420 um\ :sup:`2` of cells, and the 1 GHz grade's base without spares took
+9,011.6 um\ :sup:`2` (run 12), so the spares take about 55 um\ :sup:`2`,
+0.6% of the cell area and under 1% of the instances, an eighth of the room
+left. The rest stays for the hold buffers that a patch may need.
+
+The groups stand on a regular grid of 36 um by 27 um over the whole core. A
+point whose group would land on a macro, or within 4 um of one, is dropped, so
+no group sits in a pin channel. The balancer, the work queue and the ring,
+where late changes are likeliest, get a second grid of half the pitch over
+the middle 80% of their registers, less points within a quarter pitch of a
+group already there. The work queue lies inside the balancer's box and takes
+its groups from that grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Groups
+   * - West third, north: balancer, work queue, causal generator
+     - 14
+   * - Lane band, over the partial-row macros: lanes, store, scalar unit
+     - 14
+   * - West edge: ring
+     - 2, one of them with the ring's flip-flops
+
+Every input of a spare is tied to its group's ``TIELOx1`` and not to a rail,
+so a metal edit can free it, and every output is left open. The spare
+flip-flops are connected to their clock's root before the tree is built, so
+the tree builder clocks them like any other sink. The ``SDFHx1`` spares are
+stitched into their clock's chains with the other scan flops. Only the
+first-stage spares stay off scan, as a synchronizer's first stage does. A
+patch therefore adds no clock sink and no unscanned register.
+
+The spare gates, the tie cells and the tie nets are ``dont_touch``, so repair
+can neither size, buffer nor remove them. The spare flip-flops are not,
+because a ``dont_touch`` flip-flop stops the tree builder and the scan
+stitching, which must connect their clock and scan pins. Their data inputs
+are tied, and their outputs reach only the next scan input, so repair finds
+no path through them to change. The spare stage writes its list to
+``spares.txt`` in the build folder, and the floorplan check reads it. The
+check passes when every listed spare stands with its master, each data input
+is held by a tie cell, no output drives a load other than the scan chain, and
+each spare flip-flop is clocked from its clock's port. It also takes the
+first-stage spares as the only plain flops besides the synchronizers' first
+stages.
+
 Clock tree
 ----------
 

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set_thread_count $threads
-read_db $build_dir/5_place.odb
+read_db $build_dir/5_spares.odb
 foreach lib [concat $lvt_libs $sram_libs] {
     read_liberty $lib
 }

@@ -64,6 +64,42 @@ set ring_chains 1
 set chain_balance 0.05
 set scan_out_gate AND2x2_ASAP7_75t_L
 
+# spares
+# The mix, the share and the spread are derived in the specification's spare-cell section. The kit has no
+# multiplexer cell, so AO22 with a spare inverter on the select serves as the 2:1 select.
+set spare_gates {
+    NAND2x1_ASAP7_75t_L 2
+    NOR2x1_ASAP7_75t_L 2
+    INVx1_ASAP7_75t_L 2
+    BUFx2_ASAP7_75t_L 1
+    BUFx4_ASAP7_75t_L 1
+    AOI21x1_ASAP7_75t_L 1
+    OAI21x1_ASAP7_75t_L 1
+    XOR2x1_ASAP7_75t_L 1
+    XNOR2x1_ASAP7_75t_L 1
+    AO22x1_ASAP7_75t_L 1
+    TIEHIx1_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_core_flops {scan SDFHx1_ASAP7_75t_L core_clk}
+set spare_ring_flops {
+    scan_0 SDFHx1_ASAP7_75t_L ring_clk
+    scan_1 SDFHx1_ASAP7_75t_L ring_clk
+    first_0 DFFHQNx1_ASAP7_75t_L ring_clk
+    first_1 DFFHQNx1_ASAP7_75t_L ring_clk
+    core_scan SDFHx1_ASAP7_75t_L core_clk
+    core_first_0 DFFHQNx1_ASAP7_75t_L core_clk
+    core_first_1 DFFHQNx1_ASAP7_75t_L core_clk
+}
+set spare_pitch {36.0 27.0}
+set spare_row_width 5.3
+set spare_clearance 4.0
+set spare_dense_units {
+    balancer u_dispatch.u_balancer.*
+    queue u_dispatch.u_queue.*
+    ring u_ring.*
+}
+
 # speed grade, in MHz
 if {[info exists ::env(GRADE)]} {
     set grade $::env(GRADE)

@@ -343,7 +343,7 @@ def cone_clocks(inst, design, macros, pin_net, drivers, limit=64):
     return clocks
 
 
-def check_chains(design, macros, settings, chains_path, report):
+def check_chains(design, macros, settings, chains_path, report, spares=None):
     pin_net, drivers = net_index(design, macros)
     chains = []
     for line in open(chains_path):
@@ -415,7 +415,10 @@ def check_chains(design, macros, settings, chains_path, report):
     plain = [name for name, component in design["components"].items()
              if re.match(r"DFF|SDFL", component["master"]) and "RESETN" not in macros[component["master"]]["pins"]]
     strays = []
+    spare_first = [name for name in plain if spares and name in spares]
     for name in plain:
+        if name in spare_first:
+            continue
         own = clock_port(name, design, macros, pin_net, drivers)
         cone = cone_clocks(name, design, macros, pin_net, drivers)
         if cone is None or not cone or own in cone:
@@ -423,11 +426,65 @@ def check_chains(design, macros, settings, chains_path, report):
     asynchronous = sum(1 for component in design["components"].values()
                        if "RESETN" in macros[component["master"]]["pins"])
     report.result("unscanned flops", not strays,
-                  f"{len(plain)} plain flops, all synchronizer first stages but {strays[:5]}; "
+                  f"{len(plain)} plain flops, {len(spare_first)} of them spares for a first stage, "
+                  f"all others synchronizer first stages but {strays[:5]}; "
                   f"{asynchronous} reset-synchronizer flops")
     last_flops = [chain["flops"][-1] for chain in chains if chain["flops"]]
     report.result("chain ends", all(design["components"][flop]["master"].startswith("SDFH") for flop in last_flops),
                   "every chain ends on a scan flop, never on a synchronizer's first stage")
+
+
+def read_spares(path):
+    spares = {}
+    group = None
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "group":
+            group = words[1]
+        elif len(words) == 3 and group is not None:
+            spares[words[0]] = {"master": words[1], "clock": words[2], "group": group}
+        else:
+            raise ValueError(f"unreadable spare list line: {line.strip()}")
+    if not spares:
+        raise ValueError(f"no spares listed in {path}")
+    return spares
+
+
+def check_spares(design, macros, spares, report):
+    pin_net, drivers = net_index(design, macros)
+    loads = collections.Counter(net for (inst, pin), net in pin_net.items()
+                                if inst != "PIN" and macros[design["components"][inst]["master"]]["pins"].get(pin) == "INPUT")
+    missing = [name for name, spare in spares.items()
+               if design["components"].get(name, {}).get("master") != spare["master"]]
+    counts = collections.Counter(spare["master"].split("_")[0] for spare in spares.values())
+    area = sum(macros[spare["master"]]["size"][0] * macros[spare["master"]]["size"][1] for spare in spares.values())
+    report.result("spare cells", not missing,
+                  f"{len(spares)} in {len(set(spare['group'] for spare in spares.values()))} groups, {area:.1f} um2, "
+                  f"{dict(sorted(counts.items()))}, missing or changed {missing[:5]}")
+
+    # inputs tied by tie cells, outputs open
+    untied = []
+    driving = []
+    unclocked = []
+    for name, spare in spares.items():
+        if name in missing:
+            continue
+        pins = macros[spare["master"]]["pins"]
+        for pin, direction in pins.items():
+            net = pin_net.get((name, pin))
+            if direction == "INPUT" and pin not in ("CLK", "SE", "SI"):
+                source = drivers.get(net, ("PIN", None))[0]
+                if source == "PIN" or not design["components"][source]["master"].startswith("TIELO"):
+                    untied.append(f"{name}/{pin}")
+            elif direction == "OUTPUT" and not spare["master"].startswith(("TIELO", "SDF")) and loads[net] > 0:
+                driving.append(f"{name}/{pin}")
+        if spare["clock"] != "none" and clock_port(name, design, macros, pin_net, drivers) != spare["clock"]:
+            unclocked.append(name)
+    report.result("spare inputs", not untied, f"every data input held by a tie cell, not by a rail or logic {untied[:5]}")
+    report.result("spare outputs", not driving, f"every output open but the scan flops' chain outputs {driving[:5]}")
+    report.result("spare clocks", not unclocked, f"every spare flop on its clock's tree {unclocked[:5]}")
 
 
 def check_layers(design, settings, report):
@@ -449,6 +506,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--pin-order", default="flow/pin_order.txt")
     parser.add_argument("--chains", help="chain list of the scan stitch; left out before stitching")
+    parser.add_argument("--spares", help="spare list of the spare stage; left out before spares are made")
     parser.add_argument("--lef", action="append", help="LEF files; default the platform's")
     args = parser.parse_args()
 
@@ -461,6 +519,7 @@ def main():
         macros = read_lefs(lefs)
         print(f"check_floorplan: reading {args.def_file}")
         design = read_def(args.def_file)
+        spares = read_spares(args.spares) if args.spares else None
     except (OSError, AttributeError, ValueError, IndexError) as error:
         print(f"check_floorplan: FAIL cannot read inputs: {error}")
         return 2
@@ -472,9 +531,13 @@ def main():
     check_pins(design, settings, args.pin_order, report)
     check_layers(design, settings, report)
     if args.chains:
-        check_chains(design, macros, settings, args.chains, report)
+        check_chains(design, macros, settings, args.chains, report, spares)
     else:
         report.note("no chain list given, so scan chains are not checked")
+    if spares:
+        check_spares(design, macros, spares, report)
+    else:
+        report.note("no spare list given, so spares are not checked")
     print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'} with {report.failures} failed checks")
     return 1 if report.failures else 0
 
