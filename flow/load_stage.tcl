@@ -16,11 +16,7 @@ foreach lib $sram_libs {
 }
 
 # pick the port budgets' reference register over both corners
-# The 1 GHz grade does. The 900 MHz part keeps the stock choice of release 1.1, so that it rebuilds to the
-# layout that was signed off.
-if {$grade == 1000} {
-    source flow/port_reference.tcl
-}
+source flow/port_reference.tcl
 
 read_db $build_dir/$stage_input
 set block [ord::get_db_block]
