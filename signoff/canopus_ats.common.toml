@@ -1,10 +1,10 @@
 # Canopus-ATS sign-off, common to the speed grades
-design = "design.json"
+design = "$design"
 
 [files]
-synth = "$flow/synth/canopus_ats.v"
-def = "$flow/final/canopus_ats.def"
-gds = "$flow/final/canopus_ats.gds"
+synth = "$synth"
+def = "$layout/canopus_ats.def"
+gds = "$layout/canopus_ats.gds"
 
 [[mode]]
 name = "func"

@@ -7,7 +7,9 @@ include = ["signoff/canopus_ats.limits.toml", "signoff/canopus_ats.common.toml"]
 [vars]
 grade = "900"
 workload = "test=workload"
-flow = "build/flow"
+design = "design.json"
+synth = "build/flow/synth/canopus_ats.v"
+layout = "build/flow/final"
 period_ns = "1.111"
 setup_floor_ns = "0.0556"
 hold_floor_ns = "0.006"

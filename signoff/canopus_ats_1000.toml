@@ -7,7 +7,9 @@ include = ["signoff/canopus_ats.limits.toml", "signoff/canopus_ats.common.toml"]
 [vars]
 grade = "1000"
 workload = "test=workload +period_ns=1.000"
-flow = "build/grade1000/flow"
+design = "design.json"
+synth = "build/grade1000/flow/synth/canopus_ats.v"
+layout = "build/grade1000/flow/final"
 period_ns = "1.000"
 setup_floor_ns = "0.050"
 hold_floor_ns = "0.006"
