@@ -92,7 +92,13 @@ $(call stage_signature,5_place): $(FLOW_BUILD)/4_scan_replace.odb flow/place.tcl
 $(FLOW_BUILD)/5_place.odb: $(call stage_signature,5_place)
 	$(call flow_logged,5_place,$(ROUTER) -threads $(FLOW_THREADS) -exit flow/place.tcl)
 
-$(call stage_signature,6_scan_stitch): $(FLOW_BUILD)/5_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS) FORCE
+$(call stage_signature,5_spares): $(FLOW_BUILD)/5_place.odb flow/spares.tcl $(FLOW_SDC) $(FLOW_SETTINGS) FORCE
+	$(write_signature)
+
+$(FLOW_BUILD)/5_spares.odb: $(call stage_signature,5_spares)
+	$(call flow_logged,5_spares,$(ROUTER) -threads $(FLOW_THREADS) -exit flow/spares.tcl)
+
+$(call stage_signature,6_scan_stitch): $(FLOW_BUILD)/5_spares.odb flow/scan_stitch.tcl $(FLOW_SETTINGS) FORCE
 	$(write_signature)
 
 $(FLOW_BUILD)/6_scan_stitch.odb: $(call stage_signature,6_scan_stitch)
@@ -106,7 +112,7 @@ $(FLOW_PLACED): $(call stage_signature,7_repair)
 
 # checks and picture of the placement
 place-check: $(FLOW_PLACED)
-	python3 scripts/check_floorplan.py $(FLOW_PLACED) --chains $(FLOW_BUILD)/scan_chains.txt
+	python3 scripts/check_floorplan.py $(FLOW_PLACED) --chains $(FLOW_BUILD)/scan_chains.txt --spares $(FLOW_BUILD)/spares.txt
 
 place-early: $(FLOW_PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED)
