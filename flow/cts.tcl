@@ -204,11 +204,19 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     dict set balanced_arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
 }
 
+# Return a place by the driver of a net, clear of macros.
+proc driver_place {name} {
+    global block dbu
+    set box [[[[$block findNet $name] getFirstOutput] getInst] getBBox]
+    return [clear_of_macros [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMin] / double($dbu)}]]
+}
+
 # hang macro clock pins on the register tree
 # Each pin gets a buffer of its own on a net above its nearest register leaf, so it does not load a leaf
 # with its 25 fF. Only the ungated tree with the clock's own polarity qualifies, since every macro sees
 # every core edge.
 set macro_buffers {}
+set tap_buffer BUFx4f_ASAP7_75t_L
 foreach entry $macro_clock_pins {
     lassign $entry iterm original
     set inst [$iterm getInst]
@@ -256,7 +264,20 @@ foreach entry $macro_clock_pins {
     set location [clear_of_macros [expr {$pin_x / double($dbu) - 2.0}] [expr {$pin_y / double($dbu)}]]
     set buffer [get_full_name [insert_buffer -load_pins [list $pin_name] -buffer_cell $clock_buffer \
         -location $location -buffer_name clk_macro -net_name clk_macro]]
-    lappend macro_buffers [list $buffer $pin_name [$leaf getName] $levels]
+
+    # isolate the macro's wire from the tree net
+    # The buffer by the macro and its long wire loaded the net that it hangs on, which set the latest registers
+    # at 1 GHz. A small buffer by that net's driver takes the wire instead.
+    set tap [get_full_name [insert_buffer -load_pins [list $buffer/A] -buffer_cell $tap_buffer \
+        -location [driver_place [lindex $levels 0]] -buffer_name clk_macro_tap -net_name clk_macro_tap]]
+    lappend macro_buffers [list $buffer $pin_name [$leaf getName] $levels $tap]
+}
+
+# Move a macro's tap buffer beside the driver of the net that it hangs on.
+proc place_tap {inst level} {
+    global dbu
+    lassign [driver_place $level] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 }
 
 # Return the mean of the arrivals at pins.
@@ -295,17 +316,19 @@ proc aim_macros {} {
     foreach round {1 2 3} {
         set_propagated_clock [all_clocks]
         foreach entry $macro_buffers {
-            lassign $entry buffer pin_name leaf levels
+            lassign $entry buffer pin_name leaf levels tap
             estimate_parasitics -placement
             set leaf_pins [get_pins -of_objects [get_nets $leaf] -filter "is_register_clock"]
             set arrivals [lmap pin $leaf_pins { get_property $pin arrival_max_rise }]
             set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [dict get $macro_leads $pin_name]}]
-            set input [[$block findInst $buffer] findITerm A]
+            set tap_inst [$block findInst $tap]
+            set input [$tap_inst findITerm A]
             set best {}
             set best_gap inf
             foreach level $levels {
                 $input disconnect
                 $input connect [$block findNet $level]
+                place_tap $tap_inst $level
                 estimate_parasitics -placement
                 foreach cell $tree_buffers {
                     replace_cell $buffer $cell
@@ -319,20 +342,21 @@ proc aim_macros {} {
             lassign $best level cell
             $input disconnect
             $input connect [$block findNet $level]
+            place_tap $tap_inst $level
             replace_cell $buffer $cell
             puts [format "cts: %s by %s (%s) on %s, %.1f ps from its aim of %.1f ps" \
                 $pin_name $buffer $cell $level $best_gap $target]
         }
 
         # restore the branches that carry macros
-        # A macro's buffer and its long wire load the tree net that it hangs on, which left every register
-        # below that net up to 30 ps late. The net's driver takes the size that brings those registers nearest
+        # A macro's tap buffer loads the tree net that it hangs on a little. Without the tap, the macro's
+        # buffer and long wire left every register below that net up to 30 ps late. The net's driver takes the size that brings those registers nearest
         # to the arrivals that the tree builder gave them. Nets nearer the root go first, since a new size also
         # loads the net above.
         estimate_parasitics -placement
         set tap_nets {}
         foreach entry $macro_buffers {
-            set name [get_full_name [get_nets -of_objects [get_pins [lindex $entry 0]/A]]]
+            set name [get_full_name [get_nets -of_objects [get_pins [lindex $entry 4]/A]]]
             set driver [[[$block findNet $name] getFirstOutput] getInst]
             lappend tap_nets [list $name [get_property [get_pins [$driver getName]/A] arrival_max_rise]]
         }
@@ -346,8 +370,9 @@ proc aim_macros {} {
                     }
                 }
             }
-            if {![llength $pins]} continue
             set driver [[[$block findNet $name] getFirstOutput] getInst]
+            # A tap on the root leaves the feeder's last buffer as it is, since the feeder is kept.
+            if {![llength $pins] || [$driver isDoNotTouch]} continue
             set driver_name [$driver getName]
             set original [[$driver getMaster] getName]
             set best $original
