@@ -578,7 +578,9 @@ Each group holds one row of gates and, above it, one row of flip-flops:
      - a new state bit on the group's clock, already on a scan chain
    * - ``TIEHIx1``
      - 1
-     - a changed constant, such as a bit of ``VERSION``
+     - a constant one for a patch gate's unused input, or for a constant that
+       synthesis left on a tie cell. Constants that synthesis folded into logic,
+       such as the bits of ``VERSION``, change by a gate term instead
    * - ``TIELOx1``
      - 1
      - holds every input of the group
@@ -591,20 +593,21 @@ meet.
 
 The share follows from what a late change takes and from the outline. A
 status flag with its crossing and its read path, or a fix to a decode, takes
-20 to 40 gates and one to four flip-flops. The eight groups added over the balancer hold
-104 gates, room for two such changes there. The outline allows about
+20 to 40 gates and one to four flip-flops. The six groups added over the balancer hold
+78 gates, room for two such changes there. The outline allows about
 9,420 um\ :sup:`2` of cells, and the 1 GHz grade's base without spares took
-9,011.6 um\ :sup:`2` (run 12), so the spares take about 55 um\ :sup:`2`,
-0.6% of the cell area and under 1% of the instances, an eighth of the room
-left. The rest stays for the hold buffers that a patch may need.
+9,011.6 um\ :sup:`2` (run 12), so the spares take 51.7 um\ :sup:`2`, 0.6%
+of the cell area and 0.8% of the instances, an eighth of the room left (run
+13). The rest stays for the hold buffers that a patch may need.
 
 The groups stand on a regular grid of 36 um by 27 um over the whole core. A
 point whose group would land on a macro, or within 4 um of one, is dropped, so
 no group sits in a pin channel. The balancer, the work queue and the ring,
 where late changes are likeliest, get a second grid of half the pitch over
-the middle 80% of their registers, less points within a quarter pitch of a
-group already there. The work queue lies inside the balancer's box and takes
-its groups from that grid.
+the middle 80% of their registers. That grid is offset from the first by a
+quarter pitch and fixed to the core, so both grades take the same points. The
+work queue's box is narrower than the second grid's pitch and takes no point of
+its own, so its groups are the two of the balancer's that lie at its east edge.
 
 .. list-table::
    :header-rows: 1
@@ -612,11 +615,11 @@ its groups from that grid.
    * - Band
      - Groups
    * - West third, north: balancer, work queue, causal generator
-     - 14
+     - 12, six of them on the second grid
    * - Lane band, over the partial-row macros: lanes, store, scalar unit
      - 14
    * - West edge: ring
-     - 2, one of them with the ring's flip-flops
+     - 2, one on the second grid and one with the ring's flip-flops
 
 Every input of a spare is tied to its group's ``TIELOx1`` and not to a rail,
 so a metal edit can free it, and every output is left open. The spare
@@ -652,20 +655,25 @@ the macros. The pin first stood at the middle of the edge (y = 83 um), where
 the feeder had to rise 38 um and took a fourth buffer.
 
 SRAM clock pins hang on the register tree, each through a buffer of its own
-near the macro, on a net up to five levels above the nearest register leaf.
-The buffer's level and size first aim to put the macro 30 ps ahead of its
-leaf's registers, which helps the SRAM inputs to their 50 ps of hold. Each
-macro's lead then grows by the hold that its inputs miss at FF, up to the
-ECO's 8 ps margin, scaled by the ratio of the macro's clock arrivals at SS
-and FF. The growth stops where the setup on the macro's inputs
-at SS would fall to the tree's target, or the hold on its outputs at FF to
-the ECO's margin. Before the leads grow, the SRAM inputs have 160 ps of
-setup or more to spare and their outputs 150 ps of hold, so hold decides
-every lead. The stage stops
-if any macro ends over 20 ps off its aim. The buffer and its wire load the
-tree net that it hangs on, so that net's driver is sized again until the
-registers below it come back to the arrival that the tree builder gave them.
-Without that, about 500 registers on three nets came 30 ps late.
+near the macro, fed by a small tap buffer (``BUFx4f``) beside the driver of
+the nearest register leaf or of a net up to five levels above it. The tap
+takes the macro's long wire off the tree net, which would otherwise load it.
+In release 1.2 that load set the latest registers, and at 1 GHz it made the
+SRAM inputs see their clock 13 ps late against the registers that write them
+(run 13). The tap's level and the macro buffer's size first aim to put the
+macro 30 ps ahead of its leaf's registers, which helps the SRAM inputs to
+their 50 ps of hold. The weak ``BUFx2`` and ``BUFx3`` are among the sizes,
+because a macro on its leaf's own net can still come too early. Each macro's
+lead then grows by the hold that its inputs miss at FF, up to the ECO's 8 ps
+margin, scaled by the ratio of the macro's clock arrivals at SS and FF. The
+growth stops where the setup on the macro's inputs at SS would fall to the
+tree's target, or the hold on its outputs at FF to the ECO's margin. Before
+the leads grow, the SRAM inputs have 160 ps of setup or more to spare and
+their outputs 150 ps of hold, so hold decides every lead. The stage stops if
+any macro ends over 20 ps off its aim. The tap still loads its net a little,
+so that net's driver is sized again until the registers below it come back
+to the arrival that the tree builder gave them. The root's driver is the
+feeder's last buffer, which is kept as it is.
 
 .. list-table::
    :header-rows: 1

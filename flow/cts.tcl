@@ -212,11 +212,15 @@ proc driver_place {name} {
 }
 
 # hang macro clock pins on the register tree
-# Each pin gets a buffer of its own on a net above its nearest register leaf, so it does not load a leaf
-# with its 25 fF. Only the ungated tree with the clock's own polarity qualifies, since every macro sees
-# every core edge.
+# Each pin gets a buffer of its own, fed through a small tap buffer from its nearest register leaf or a net
+# above it, so that neither the macro's 25 fF nor its wire loads the tree. Only the ungated tree with the
+# clock's own polarity qualifies, since every macro sees every core edge.
 set macro_buffers {}
 set tap_buffer BUFx4f_ASAP7_75t_L
+
+# With the tap, a macro on its leaf's own net can still come too early, so the weaker buffers stand among the
+# lead's sizes too. They drive only the macro's pin.
+set lead_buffers [concat BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L $tree_buffers]
 foreach entry $macro_clock_pins {
     lassign $entry iterm original
     set inst [$iterm getInst]
@@ -246,19 +250,16 @@ foreach entry $macro_clock_pins {
         error "cts: no register leaf of $original for $pin_name"
     }
 
-    # collect up to five buffered levels above the leaf, short of the feeder
-    set levels {}
+    # collect the leaf and up to five buffered levels above it, short of the feeder
+    set levels [list [$leaf getName]]
     set net $leaf
-    while {[llength $levels] < 5} {
+    while {[llength $levels] < 6} {
         set driver [[$net getFirstOutput] getInst]
         set cell [lindex [get_lib_cells */[[$driver getMaster] getName]] 0]
         if {![get_property $cell is_buffer]} break
         set net [[$driver findITerm A] getNet]
         if {$net eq "NULL" || [$net isDoNotTouch] || ![dict exists $nets [$net getName]]} break
         lappend levels [$net getName]
-    }
-    if {![llength $levels]} {
-        error "cts: no buffered level above leaf [$leaf getName] for $pin_name"
     }
     $iterm connect [$block findNet [lindex $levels 0]]
     set location [clear_of_macros [expr {$pin_x / double($dbu) - 2.0}] [expr {$pin_y / double($dbu)}]]
@@ -312,7 +313,7 @@ proc lead_misses {} {
 # macros in turn, so both steps run again against the tree that the round before left, up to three rounds.
 # With six macros on one net, one round left four of them over 20 ps off.
 proc aim_macros {} {
-    global block macro_buffers macro_leads tree_buffers balanced_arrivals
+    global block macro_buffers macro_leads tree_buffers lead_buffers balanced_arrivals
     foreach round {1 2 3} {
         set_propagated_clock [all_clocks]
         foreach entry $macro_buffers {
@@ -330,7 +331,7 @@ proc aim_macros {} {
                 $input connect [$block findNet $level]
                 place_tap $tap_inst $level
                 estimate_parasitics -placement
-                foreach cell $tree_buffers {
+                foreach cell $lead_buffers {
                     replace_cell $buffer $cell
                     set gap [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $target)}]
                     if {$gap < $best_gap} {

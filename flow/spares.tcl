@@ -78,12 +78,16 @@ for {set y [expr {$core_ly + $pitch_y / 2.0}]} {$y < $core_uy} {set y [expr {$y 
 set grid_groups [llength $points]
 
 # add groups where late changes are likeliest
-# Each such unit takes a grid of half the pitch over the middle of its registers, less points near a group already there.
+# Each such unit takes the points of a grid of half the pitch, offset from the first grid by a quarter pitch, that
+# lie over the middle of its registers. The grid is fixed to the core, so units placed a little apart in the two
+# grades take the same points.
 foreach {unit pattern} $spare_dense_units {
     lassign [register_box $pattern] x0 y0 x1 y1
     set added 0
-    for {set y [expr {$y0 + $pitch_y / 4.0}]} {$y <= $y1} {set y [expr {$y + $pitch_y / 2.0}]} {
-        for {set x [expr {$x0 + $pitch_x / 4.0 - $spare_row_width / 2.0}]} {$x <= $x1} {set x [expr {$x + $pitch_x / 2.0}]} {
+    for {set y [expr {$core_ly + $pitch_y / 4.0}]} {$y < $core_uy} {set y [expr {$y + $pitch_y / 2.0}]} {
+        for {set centre [expr {$core_lx + $pitch_x / 4.0}]} {$centre < $core_ux} {set centre [expr {$centre + $pitch_x / 2.0}]} {
+            if {$centre < $x0 || $centre > $x1 || $y < $y0 || $y > $y1} continue
+            set x [expr {$centre - $spare_row_width / 2.0}]
             if {![is_free $x $y]} continue
             set near 0
             foreach point $points {
