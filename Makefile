@@ -28,7 +28,7 @@ include tools/backend.mk
 include tools/checks.mk
 
 .PHONY: prerequisites model-test vectors bench signoff signoff-layout handoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean \
-	clocked-registers clocked-registers-bad-input clock-gate-case spares-bad-input
+	clocked-registers clocked-registers-bad-input clock-gate-case spares-bad-input spare-map
 
 # Python packages and tools, checked before a long build starts; it comes first among the
 # prerequisites of signoff and handoff, which make builds in order
@@ -47,8 +47,10 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # full rebuild to GDS, sign-off and the project's own checks
+# SIGNOFF_ARGS=--release applies the release bars in the same run.
+SIGNOFF_ARGS ?=
 signoff: prerequisites final views
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) backend-checks clocked-registers ir-map timing-correlation power-groups
 
 # hand-off package
@@ -119,6 +121,13 @@ spares-bad-input: $(FLOW_PLACED)
 		> $(GRADE_BUILD)/spares-bad.txt
 	grep "FAIL spare inputs: .*scan_out_gate_0/A" $(GRADE_BUILD)/spares-bad.txt
 	grep "FAIL spare clocks: .*spare_ring_first_0" $(GRADE_BUILD)/spares-bad.txt
+
+# map of the spare cells over the floorplan, with those that a change uses when SPARES_USED names its list
+SPARES_USED ?=
+spare-map: $(FINAL_DEF)
+	mkdir -p $(IMAGE_DIR)
+	python3 scripts/spare_map.py $(FINAL_DEF) $(FLOW_BUILD)/spares.txt $(if $(SPARES_USED),--used $(SPARES_USED)) \
+		--output $(IMAGE_DIR)/spares.png --title "Spare cells, GRADE=$(GRADE)"
 
 # continuous integration stages
 ci-function:

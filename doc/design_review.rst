@@ -530,3 +530,53 @@ with in release 1.2.
      - minor
      - None. The skew is inside the plan, and each grade bounds it by a goal.
      - ``make clock-report``, sign-off ``goals``
+
+Spare cells and review of 1.2
+-----------------------------
+
+Release 1.2 held no spare cell, so a late fix to a part whose base layers are
+made would have needed a new full mask set. Release 1.3 adds spares to both
+grades (run 13) and deals with these findings on release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-30
+     - Neither grade's layout held a spare cell. A functional fix after the
+       base layers are made could only be a new full mask set.
+     - serious
+     - 28 spare groups on a grid over the core, denser over the balancer and
+       the ring, each with gates of the usual kinds, a scan flip-flop on its
+       clock's tree and chain, and tie cells (specification, Spare cells).
+       Both grades take the same groups from the same script.
+     - ``make place-check`` spare items, ``make spares-bad-input``; run 13
+   * - SR-31
+     - ``flow/port_reference.tcl`` served the 1 GHz grade alone, so the two
+       grades took two paths through the layout sessions.
+     - minor
+     - Both grades source it. The 900 MHz layout changes with the spares
+       anyway.
+     - run 13: ``make timing-correlation`` in both grades
+   * - SR-32
+     - At 1 GHz the skew at SS was 37.9 ps, against 23.0 ps at 900 MHz, and
+       the hold buffers rose from 554 to 851. On the bases with spares the
+       20 latest flops of the 1 GHz grade all lay below a tree net that
+       carried six SRAM lead buffers and their wires. With those loads taken
+       out of the parasitics its skew fell from 26.3 to 13.8 ps. The rest
+       came from leaves at different depths, and none from placement (5 ps
+       inside one leaf). The extra hold buffers sat at the SRAM inputs (411
+       against 89), whose clock arrived 13 ps late against the registers that
+       write them.
+     - minor
+     - Each SRAM's buffer is fed through a ``BUFx4f`` tap beside the driver
+       of the net that it hangs on, so the macro's wire no longer loads the
+       tree. Skew at SS is 19.4 ps at 900 MHz and 21.3 ps at 1 GHz, with 484
+       and 656 hold buffers.
+     - run 13: ``make clock-report``, the finish stage's count, sign-off
+       ``goals``

@@ -446,6 +446,24 @@ written constraints whose ``core_clk`` budgets count from an SRAM's clock
 pin, which leads the registers, in place of the reference register (up to
 19.45 ps off in setup and 14.46 ps in hold at FF).
 
+Spare cells
+-----------
+
+From release 1.3 each grade's layout holds 454 spare cells in 28 groups, laid
+out as the specification's Spare cells section describes. They are part of
+the netlist and the views, so you see them as instances named ``spare_*``
+whose inputs are tied and whose outputs are open, and the spare flip-flops as
+sinks of the tile's own clock trees and scan chains. They draw leakage and
+clock power (the flip-flops' clock pins), which the release's power figures
+already hold.
+
+A later fix to a tile whose base layers are made is a change of metal and
+vias alone, built from these spares on the released database. It keeps every
+cell, the pins, the outline, the clock tree and the M8 and M9 grid as they
+are, so your floorplan, power grid and pin connections stay valid, and only
+the tile's netlist, parasitics and timing views change. Use the views of the
+release you build, and tell the parts apart by ``VERSION``.
+
 What you must not do
 --------------------
 

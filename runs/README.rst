@@ -157,6 +157,23 @@ fix.
      - 0
      - 0
      - 9,012 and 8,874
+   * - 13a spares on the tree of 1.2
+     - sign-off of the 900 MHz part without a record; every check passed but
+       the record of 1.2's figures
+     - +102.7 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 8,925
+   * - 13 release 1.3
+     - SIGNOFF PASS on the record run of each grade, with spares
+     - +90.7 at 1 GHz, +120.2 at 900 MHz (sign-off)
+     - 0
+     - +8.0 and +8.1 (sign-off)
+     - 0
+     - 0
+     - 9,065 and 8,925
 
 Records:
 
@@ -175,3 +192,4 @@ Records:
    10-shift-timing
    11-correlation-and-recovery
    12-speed-grade
+   13-spares-and-change-order

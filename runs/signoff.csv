@@ -8,27 +8,27 @@ canopus_ats,bench_lanes,4
 canopus_ats,bench_row_cycles,32
 canopus_ats,bench_window_end_ns,7118
 canopus_ats,bench_window_start_ns,4915
-canopus_ats,cell_area_um2,8873.48
-canopus_ats,clock_latency_under_plan_ns,0.0221079
-canopus_ats,clock_skew_under_plan_ns,0.016995
+canopus_ats,cell_area_um2,8924.86
+canopus_ats,clock_latency_under_plan_ns,0.0240495
+canopus_ats,clock_skew_under_plan_ns,0.020547
 canopus_ats,core_area_um2,42297.1
 canopus_ats,die_area_um2,43217.3
 canopus_ats,excepted_endpoints,168
 canopus_ats,exceptions,11
 canopus_ats,grade_period_ns,0
-canopus_ats,hold_over_floor_ns,0.002065
-canopus_ats,hold_slack_ns,0.008065
+canopus_ats,hold_over_floor_ns,0.002054
+canopus_ats,hold_slack_ns,0.008054
 canopus_ats,lane_cycles_per_row,128
 canopus_ats,max_delays_ns,11.111
 canopus_ats,period_ns,1.111
-canopus_ats,port_skew_under_floor_ns,0.0431271
-canopus_ats,power_mw,58.5238
-canopus_ats,setup_over_floor_ns,0.053593
-canopus_ats,setup_slack_ns,0.109193
-canopus_ats,standard_cell_power_mw,25.0604
+canopus_ats,port_skew_under_floor_ns,0.0446635
+canopus_ats,power_mw,58.4655
+canopus_ats,setup_over_floor_ns,0.064627
+canopus_ats,setup_slack_ns,0.120227
+canopus_ats,standard_cell_power_mw,24.9991
 canopus_ats,synth_cells,54633
-canopus_ats,timed_endpoints,44491
-canopus_ats,wire_length_um,448063
+canopus_ats,timed_endpoints,44551
+canopus_ats,wire_length_um,447114
 canopus_ats_1000,bench_beat_latency,21
 canopus_ats_1000,bench_bist_cycles,2661
 canopus_ats_1000,bench_cycles,7366
@@ -38,24 +38,24 @@ canopus_ats_1000,bench_lanes,4
 canopus_ats_1000,bench_row_cycles,32
 canopus_ats_1000,bench_window_end_ns,7118
 canopus_ats_1000,bench_window_start_ns,4915
-canopus_ats_1000,cell_area_um2,9011.61
-canopus_ats_1000,clock_latency_under_plan_ns,0.0223683
-canopus_ats_1000,clock_skew_under_plan_ns,0.002133
+canopus_ats_1000,cell_area_um2,9065.09
+canopus_ats_1000,clock_latency_under_plan_ns,0.0186502
+canopus_ats_1000,clock_skew_under_plan_ns,0.018618
 canopus_ats_1000,core_area_um2,42297.1
 canopus_ats_1000,die_area_um2,43217.3
 canopus_ats_1000,excepted_endpoints,168
 canopus_ats_1000,exceptions,11
 canopus_ats_1000,grade_period_ns,0
-canopus_ats_1000,hold_over_floor_ns,0.00179
-canopus_ats_1000,hold_slack_ns,0.00779
+canopus_ats_1000,hold_over_floor_ns,0.002048
+canopus_ats_1000,hold_slack_ns,0.008048
 canopus_ats_1000,lane_cycles_per_row,128
 canopus_ats_1000,max_delays_ns,11
 canopus_ats_1000,period_ns,1
-canopus_ats_1000,port_skew_under_floor_ns,0.0334737
-canopus_ats_1000,power_mw,64.9729
-canopus_ats_1000,setup_over_floor_ns,0.03601
-canopus_ats_1000,setup_slack_ns,0.08601
-canopus_ats_1000,standard_cell_power_mw,27.9578
+canopus_ats_1000,port_skew_under_floor_ns,0.0372428
+canopus_ats_1000,power_mw,65.2098
+canopus_ats_1000,setup_over_floor_ns,0.040655
+canopus_ats_1000,setup_slack_ns,0.090655
+canopus_ats_1000,standard_cell_power_mw,28.1924
 canopus_ats_1000,synth_cells,55949
-canopus_ats_1000,timed_endpoints,44491
-canopus_ats_1000,wire_length_um,448528
+canopus_ats_1000,timed_endpoints,44551
+canopus_ats_1000,wire_length_um,451160

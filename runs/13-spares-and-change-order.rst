@@ -1,0 +1,189 @@
+13 Spare cells, release 1.3, and the change order of 1.3.1
+===========================================================
+
+Release 1.2 signs off both grades, but neither layout holds a spare cell, so a
+late fix to a part whose base layers are made could only be a new mask set.
+This run gives both grades a base with spare cells (release 1.3), traces the
+1 GHz grade's clock skew and hold buffers on it, and then makes one change in
+metal and vias alone (release 1.3.1). Pins, outline, macros and their places,
+``LANES`` = 4, the modes, the clocks, the locked testbench and every floor of
+1.2 are unchanged.
+
+Spare cells
+-----------
+
+A new stage after global placement, ``flow/spares.tcl``, lays 28 groups of
+spare gates, ties and flip-flops, as the specification's Spare cells section
+derives them. Both grades take the same groups at the same points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Where
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 56 each
+     - two in every group
+   * - ``BUFx2``, ``BUFx4``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``,
+       ``XNOR2x1``, ``AO22x1``, ``TIEHIx1``, ``TIELOx1``
+     - 28 each
+     - one in every group
+   * - ``SDFHx1`` on ``core_clk``
+     - 28
+     - one in each of 27 groups, one in the ring's group
+   * - ``SDFHx1`` on ``ring_clk``
+     - 2
+     - the ring's group
+   * - ``DFFHQNx1``, first stages
+     - 2 on ``ring_clk``, 2 on ``core_clk``
+     - the ring's group
+   * - All
+     - 454 cells, 51.7 um2
+     - 0.8% of the instances, 0.6% of the cell area
+
+.. image:: ../doc/images/spares.png
+   :width: 600
+   :alt: spare groups over the floorplan of the 900 MHz part
+
+The floorplan check reads the stage's list and passes when every spare stands
+with its master, its data inputs are on a tie cell, its outputs drive no load
+but a scan input, and each spare flip-flop is clocked from its clock's port
+(``make place-check``). ``make spares-bad-input`` shows it failing on a list
+that names a scan-out gate and a first-stage spare under the wrong clock. The
+same items pass on both grades' final DEFs, so no later stage sized, moved or
+removed a spare.
+
+The first build of the 900 MHz part with spares (run 13a) passed every
+sign-off check but the record of 1.2's figures, at +102.7 ps of setup and
++8.07 ps of hold, with 51 um2 more cells.
+
+Port budgets' reference (R4)
+----------------------------
+
+``flow/port_reference.tcl`` now serves both grades, since the 900 MHz layout
+changes with the spares anyway. The router reads the port ends of the 900 MHz
+part at most 0.16 ps more optimistically than sign-off (0.35 ps in 1.2).
+
+Clock skew and hold buffers (R5)
+--------------------------------
+
+The trace timed both grades' bases with spares from their final DEFs and
+sign-off's parasitics, and the layouts of 1.2 the same way, which gave back
+1.2's 23.0 and 37.9 ps.
+
+* The 20 latest flops of the 1 GHz base all lay below one tree net,
+  ``clknet_leaf_3_clk_feeder5666``, which carried six SRAM lead buffers. Each
+  lead buffer sits by its SRAM, so the net also drove the buffer's input and
+  the long wire to it. With those wires and pins taken out of the parasitics,
+  the skew fell from 26.3 to 13.8 ps at 1 GHz and from 27.8 to 26.0 ps at
+  900 MHz. The flow's step that restores such branches can only size the net's
+  driver, which was already the largest buffer.
+* The rest of the skew lies between leaves at different depths: level-9 leaves
+  arrive 8.8 ps after level-8 leaves in the 900 MHz tree. Placement sets
+  none of it, since the flops of one leaf spread by 5 ps at most.
+* The 1 GHz grade's extra hold cells sat at the SRAM inputs, 411 against 89
+  on the 900 MHz base. There the SRAM clock arrived 13 ps later (median)
+  against the registers that write it (``u_store.buffer_data``), and
+  ``gen_row[4]`` to ``gen_row[7]`` lagged by 12 to 20 ps at FF. The margins
+  are the same in both grades, and the cells on the 24 worst SRAM write paths
+  are alike, so neither faster logic nor margins explain it.
+
+The fix is in the tree's build (``flow/cts.tcl``). Each SRAM's lead buffer is
+now fed through a ``BUFx4f`` tap beside the driver of the net that it hangs on,
+so the wire no longer loads the tree, and the lead aim moves the tap between
+levels. The leaf's own net and the weak ``BUFx2`` and ``BUFx3`` joined the
+choices, because with the tap one 1 GHz macro still came 22 ps early from
+every level above its leaf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz, 1.2
+     - 900 MHz, spares
+     - 900 MHz, 1.3
+     - 1 GHz, 1.2
+     - 1 GHz, spares
+     - 1 GHz, 1.3
+   * - Skew at SS over flops
+     - 23.0 ps
+     - 27.8 ps
+     - 19.4 ps
+     - 37.9 ps
+     - 26.3 ps
+     - 21.3 ps
+   * - Insertion at SS
+     - 277.8 ps
+     - 275.3 ps
+     - 275.9 ps
+     - 277.6 ps
+     - 268.7 ps
+     - 281.3 ps
+   * - Hold buffers
+     - 554
+     - 659
+     - 484
+     - 851
+     - 938
+     - 656
+
+Skew and insertion are ``make clock-report``'s. "Spares" is the base with
+spares on 1.2's tree. Its hold cells count those that the setup pass put in
+too, and 1.2's and 1.3's are the finish stage's count.
+
+Release 1.3
+-----------
+
+Each grade's record run of sign-off gave SIGNOFF PASS on 28 checks, and the
+project's own checks passed (clock report, utilization, SLVT share, every
+register clocked, scan flush through 17 chains, four-state reset, IR map, the
+router's timing against sign-off's, power groups).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz
+     - 1 GHz
+   * - Setup at SS, ``func``
+     - +120.2 ps (floor +55.6)
+     - +90.7 ps (floor +50.0)
+   * - Hold at FF, both modes
+     - +8.05 ps (floor +6.0)
+     - +8.05 ps
+   * - Clock at SS (sign-off)
+     - 276.0 ps insertion, 19.5 ps skew
+     - 281.4 ps insertion, 21.4 ps skew
+   * - Port registers from their mean
+     - 10.9 of 55.6 ps
+     - 12.8 of 50.0 ps
+   * - Standard-cell area
+     - 8,924.9 um2, 52.8%
+     - 9,065.1 um2, 53.2%
+   * - SLVT
+     - 5.9%
+     - 11.7%
+   * - IR at the virus run's power, VDD and VSS
+     - 0.93% and 1.15% at 58.5 mW
+     - 1.03% and 1.28% at 65.2 mW
+   * - Standard cells and clock tree in the virus window
+     - 25.00 mW
+     - 28.19 mW
+   * - The router's ports against sign-off's
+     - at most 0.16 ps more slack
+     - at most 0.07 ps more slack
+   * - Base DEF, sha256
+     - ``badff08fc1172de8ee357ae2d61a170d9e1f52bedfa8c9f13c98b9d77ae72e67``
+     - ``e08bfc3a2fdd79d5f7ae46a2ef00a766f11fa338324e8013ce8535923aa473dd``
+
+The standard-cell area holds the 51.7 um2 of spares. Without them the 900 MHz
+part's logic takes 8,873.2 um2, against 8,873.5 in 1.1, and the area aim's row
+in ``signoff/pending`` now counts the two apart.
+
+``make wide-wires-case`` was run again on the 900 MHz base, and the tool fault
+stands: the feeder's two nets come to 300 and 336 ohm by hand as drawn and
+extract to 899 and 953 ohm, within 1% of a copy drawn at the least width.
+
+Not checked in this run: the SRAM views are still typical only, and the deck
+still samples 92 of 459 windows.
