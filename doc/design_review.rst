@@ -580,3 +580,92 @@ grades (run 13) and deals with these findings on release 1.2.
        and 656 hold buffers.
      - run 13: ``make clock-report``, the finish stage's count, sign-off
        ``goals``
+
+Change order of 1.3.1
+---------------------
+
+The change order of release 1.3.1 (``CREDIT_ERROR`` in ``STATUS[6]``, and
+``VERSION`` 0x0101) was read against the specification and the RTL before any
+RTL was written, for reset, BIST, same-cycle and apply cases. Each case was
+run on trial copies of the changed RTL with the testbench and a directed
+bench. These findings were dealt with in the change's patch (``eco/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-33
+     - A credit pulse in the cycle of a transfer to a slot with no other
+       outstanding tile. The interface said that both count and the pulse ends
+       the oldest outstanding tile, but the balancer counts a tile from the
+       cycle after its transfer, so it ignored the pulse and kept the slot
+       full until the next one. A flag set on every ignored pulse would then
+       flag the case that the change order exempts.
+     - serious
+     - The change order's exemption stands: a pulse on a slot with no tile
+       transferred before its cycle sets ``CREDIT_ERROR`` unless a tile goes
+       to that slot in the same cycle. The interface now states the
+       balancer's order: a tile is outstanding from the cycle after its
+       transfer, and a pulse in the transfer's cycle ends only older tiles.
+     - bench ``stalls`` (both seeds): the same-cycle pulse leaves the flag
+       clear, a pulse on an idle slot in another slot's transfer cycle sets
+       it
+   * - SR-34
+     - ``VERSION`` 0x0101 fails the testbench's ``ring`` run, which expects
+       0x0100.
+     - serious
+     - The change's patch sets the bench's expected value with the RTL's.
+     - bench ``ring`` on the change's copy
+   * - SR-35
+     - No testbench run read ``STATUS[6]``, so the base RTL, which has no
+       flag, passed all twelve runs with the new ``VERSION`` alone.
+     - serious
+     - The patch adds checks of ``CREDIT_ERROR`` to the runs that drive
+       credits and read ``STATUS``: the dispatch monitor's expectation,
+       ``stalls``, ``core_reset``, ``bist`` and ``bist_fault``. The patched
+       bench fails six runs on the base RTL.
+     - the change's bench; sign-off ``bench`` and ``mutants`` of 1.3.1
+   * - SR-36
+     - Pulses while the core reset is low, in the 3 cycles after it rises,
+       and during BIST are dropped and set no flag.
+     - minor
+     - The interface states the windows; a pulse from the first cycle that
+       ``wi_ready`` can be high counts.
+     - bench ``core_reset``: a pulse in the first cycle of ``wi_ready`` sets
+       the flag
+   * - SR-37
+     - A refused BIST frame keeps ``CREDIT_ERROR``, which the text on
+       clearing done, pass and ``BIST_FAIL`` left open.
+     - minor
+     - The interface says that a refused frame clears no error flag.
+     - bench ``bist``
+   * - SR-38
+     - No latency was given from an error to a read of ``STATUS`` that shows
+       it. A read whose command word lands at the first ring edge after the
+       pulse can miss it.
+     - minor
+     - The interface gives the bound for ``ITEM_ERROR`` and
+       ``CREDIT_ERROR``: every read whose command word reaches the tile two or
+       more ring cycles after the event.
+     - none; the bench's reads come later
+   * - SR-39
+     - Synthesis folded ``VERSION`` into the read logic, so bit 0 has no tie
+       cell to swap, and the new read terms must also be qualified by the ring
+       reset, as the existing ones are.
+     - minor
+     - The patch builds both read terms from the command register and the
+       ring reset's synchronizer, and the specification no longer offers the
+       tie cell for ``VERSION``.
+     - sign-off ``equiv`` and ``rtl`` of 1.3.1
+   * - SR-40
+     - ``VERSION`` had no stated meaning, and 0x0101 could be read as release
+       1.1.
+     - minor
+     - The interface calls it the register map's revision, and the README's
+       releases table lists it for each release.
+     - README

@@ -90,6 +90,15 @@ it, and the tile would count it against tiles it no longer has. In the same
 way the array keeps its state across a BIST run, which is why BIST is refused
 once any item has entered since the last core reset.
 
+From release 1.3.1, ``CREDIT_ERROR`` (``STATUS[6]``) means that some slot
+pulsed ``td_credit`` with no tile outstanding, outside the cycle of a transfer
+to that slot. Set right after a core reset, it means that the array was not
+reset with the tile. It clears at a core reset or BIST run, as ``ITEM_ERROR``
+and ``ROW_ERROR`` do, and a read of ``STATUS`` shows it once the read's command
+word reaches the tile two ring cycles or more after the pulse. Parts of release
+1.3 and earlier read 0 there. :doc:`interface` of release 1.3.1 has the rules,
+in the copy that ``make change-source`` writes to ``build/change/src/doc``.
+
 Each slot k returns one credit by a one-cycle pulse on ``td_credit[k]`` per
 finished tile, and returns the rows of a tile as described under Returned rows
 in :doc:`interface`. Set ``SLOT_CREDITS`` to the number of tiles an array slot
