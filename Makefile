@@ -26,8 +26,9 @@ BACKEND_BUILD := $(GRADE_BUILD)/backend
 include tools/flow.mk
 include tools/backend.mk
 include tools/checks.mk
+include tools/change.mk
 
-.PHONY: prerequisites model-test vectors bench signoff signoff-layout handoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean \
+.PHONY: prerequisites model-test vectors bench signoff signoff-base signoff-layout handoff handoff-base ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean \
 	clocked-registers clocked-registers-bad-input clock-gate-case spares-bad-input spare-map
 
 # Python packages and tools, checked before a long build starts; it comes first among the
@@ -46,10 +47,14 @@ vectors:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# full rebuild to GDS, sign-off and the project's own checks
+# sign-off of the part as released: the base of 1.3 rebuilt, checked against its recorded DEF, and the
+# change order of 1.3.1 made on it in metal, then sign-off and the project's own checks
 # SIGNOFF_ARGS=--release applies the release bars in the same run.
 SIGNOFF_ARGS ?=
-signoff: prerequisites final views
+signoff: change-signoff
+
+# full rebuild of the base to GDS, sign-off and the project's own checks
+signoff-base: prerequisites final views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) backend-checks clocked-registers ir-map timing-correlation power-groups
 
@@ -59,7 +64,9 @@ signoff: prerequisites final views
 # source constraints at every corner, and the views loaded as three corners of one session.
 HANDOFF := $(GRADE_BUILD)/handoff
 HANDOFF_SIGNOFF := $(SIGNOFF_OUT)_handoff
-handoff: prerequisites final views
+handoff: change-handoff
+
+handoff-base: prerequisites final views
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(HANDOFF_SIGNOFF)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
