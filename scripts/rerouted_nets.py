@@ -39,6 +39,20 @@ def segment_boxes(routing):
     return boxes
 
 
+def wire_length(routing):
+    total = 0
+    for points in re.findall(r"(?:ROUTED|NEW) \S+ [^()]*((?:\( [^)]* \) ?)+)", routing):
+        previous = None
+        for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", points):
+            if previous is None:
+                previous = (int(x), int(y))
+                continue
+            point = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y))
+            total += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+            previous = point
+    return total
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base_def")
@@ -80,6 +94,10 @@ def main():
             nearest.sort()
             cause = ", ".join(f"{patch_name} at {distance / 1000:.2f} um" for distance, patch_name in nearest[:2])
             report.write(f"{name} neighbour rerouted by the detailed router, nearest patch wires: {cause}\n")
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(args.patched_def).read(4000)).group(1))
+    added_wire = sum(wire_length(patched[name]) for name in added + changed) - \
+        sum(wire_length(base[name]) for name in changed)
+    print(f"rerouted_nets: {added_wire / units:.1f} um of wire added, in {len(added)} new nets and {len(changed)} rewired")
     print(f"rerouted_nets: {len(changed)} nets rewired, {len(changed) - len(others)} of them the patch's own, "
           f"{len(others)} others; {len(added)} new nets, {len(removed)} removed; list in {args.output}")
     for name in others:
