@@ -21,7 +21,7 @@ CHANGE_SYNTH := $(CHANGE_FLOW)/synth/canopus_ats.v
 CHANGE_MAKE = $(MAKE) GRADE=$(GRADE) GRADE_BUILD=$(CHANGE_BUILD) SIGNOFF_NAME=$(CHANGE_NAME) IMAGE_DIR=$(IMAGE_DIR)/change \
 	-o $(CHANGE_DEF) -o $(CHANGE_NETLIST) -o $(CHANGE_ODB)
 
-.PHONY: change-source change-synth change-base change-layout change-signoff change-handoff change-bench ci-change
+.PHONY: change-source change-synth change-base change-layout change-views change-signoff change-paths change-paths-bad-input change-handoff change-bench ci-change
 
 change-source: $(CHANGE_SRC)/design.json
 
@@ -46,7 +46,7 @@ $(CHANGE_SRC)/design.json: $(call stage_signature,change_source)
 # synthesis of the changed RTL, as the base's
 CHANGE_RTL = $(CHANGE_SRC)/rtl/canopus_pkg.sv $(filter-out $(CHANGE_SRC)/rtl/canopus_pkg.sv,$(sort $(wildcard $(CHANGE_SRC)/rtl/*.sv)))
 
-$(call stage_signature,change_synth): $(CHANGE_SRC)/design.json tools/synth.tcl $(FLOW_SDC) FORCE
+$(call stage_signature,change_synth): $(CHANGE_SRC)/design.json $(CHANGE_PATCH) $(FLOW_RTL) tools/synth.tcl $(FLOW_SDC) FORCE
 	$(write_signature)
 
 $(CHANGE_SYNTH): $(call stage_signature,change_synth)
@@ -72,13 +72,35 @@ $(CHANGE_DEF) $(CHANGE_NETLIST) $(CHANGE_ODB): $(call stage_signature,change_rou
 
 # sign-off of the changed layout, then the project's own checks on it, the nets that the router rewired
 # beside the patch's own, and the map of the spares used
-change-signoff: prerequisites change-base $(CHANGE_SYNTH) $(CHANGE_DEF)
+change-views: change-base $(CHANGE_SYNTH) $(CHANGE_DEF)
 	$(CHANGE_MAKE) final views
+
+change-signoff: prerequisites change-views
 	signoff run $(CHANGE_CONFIG) $(SIGNOFF_ARGS)
 	$(CHANGE_MAKE) backend-checks clocked-registers ir-map timing-correlation power-groups
+	$(MAKE) change-paths
 	python3 scripts/rerouted_nets.py $(FINAL_DEF) $(CHANGE_DEF) --patch-nets $(CHANGE_FLOW)/nets_changed.txt \
 		--output $(CHANGE_BUILD)/rerouted_nets.txt
 	$(CHANGE_MAKE) spare-map SPARES_USED=$(CHANGE_FLOW)/spares_used.txt
+
+# setup and hold through the change's spares at SS and FF
+define change_paths_session
+$(call flow_logged,change_paths_$(1),CHANGE_CORNER=$(1) CHANGE_LAYOUT=$(CHANGE_ODB) \
+	CHANGE_SPEF=$(CHANGE_FLOW)/final/canopus_ats.spef CHANGE_USED=$(CHANGE_FLOW)/spares_used.txt \
+	CHANGE_OUTPUT=$(CHANGE_BUILD)/paths_$(1).txt $(ROUTER) -threads $(FLOW_THREADS) -exit scripts/change_paths.tcl)
+
+endef
+
+change-paths: $(CHANGE_DEF)
+	$(call change_paths_session,SS)
+	$(call change_paths_session,FF)
+
+# the same check seen to fail on the base, where the spares that the change uses still carry no path
+change-paths-bad-input: $(CHANGE_DEF)
+	! CHANGE_CORNER=SS CHANGE_LAYOUT=$(FLOW_BUILD)/11_final.odb CHANGE_SPEF=$(FINAL_SPEF) \
+		CHANGE_USED=$(CHANGE_FLOW)/spares_used.txt CHANGE_OUTPUT=$(CHANGE_BUILD)/paths_bad.txt \
+		$(ROUTER) -threads $(FLOW_THREADS) -exit scripts/change_paths.tcl > $(CHANGE_BUILD)/paths_bad.log 2>&1
+	grep "^change_paths: FAIL: no max path through" $(CHANGE_BUILD)/paths_bad.log
 
 change-handoff: prerequisites change-base $(CHANGE_SYNTH) $(CHANGE_DEF)
 	$(CHANGE_MAKE) handoff-base
