@@ -65,6 +65,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("spares")
     parser.add_argument("--used", help="list of spares that a patch uses, one name a line")
+    parser.add_argument("--background", help="picture of the layout that covers the die exactly")
     parser.add_argument("--output", required=True)
     parser.add_argument("--title", default="Spare cells")
     args = parser.parse_args()
@@ -83,13 +84,16 @@ def main():
         print(f"spare_map: FAIL spares missing from the layout: {missing[:5]}")
         return 1
 
-    # draw die and macros
+    # draw die and macros, or the layout
     figure, axes = pyplot.subplots(figsize=(10, 10 * die[3] / die[2]))
     axes.add_patch(Rectangle((die[0], die[1]), die[2] - die[0], die[3] - die[1], fill=False, linewidth=1.0))
-    for name, (master, x, y) in components.items():
-        if master in MACRO_SIZES:
-            width, height = MACRO_SIZES[master]
-            axes.add_patch(Rectangle((x, y), width, height, color="0.8"))
+    if args.background:
+        axes.imshow(pyplot.imread(args.background), extent=(die[0], die[2], die[1], die[3]))
+    else:
+        for name, (master, x, y) in components.items():
+            if master in MACRO_SIZES:
+                width, height = MACRO_SIZES[master]
+                axes.add_patch(Rectangle((x, y), width, height, color="0.8"))
 
     # draw spares by kind
     kinds = collections.Counter()
@@ -101,11 +105,18 @@ def main():
             colour, size = "tab:green", 8
         elif spare["clock"] == "core_clk":
             colour, size = "tab:blue", 8
+        elif args.background:
+            continue
         else:
             colour, size = "0.3", 3
         kinds["used" if name in used else spare["clock"]] += 1
-        axes.scatter([x], [y], s=size, color=colour, marker="s", linewidths=0)
+        if args.background:
+            axes.scatter([x], [y], s=30, facecolors="white", edgecolors="black", marker="s", linewidths=0.8)
+        else:
+            axes.scatter([x], [y], s=size, color=colour, marker="s", linewidths=0)
     for group, entry in groups.items():
+        if args.background:
+            break
         master, x, y = components[entry["cells"][0]]
         axes.annotate(group.replace("spare_", ""), (x, y), xytext=(2, -8), textcoords="offset points", fontsize=6)
 
@@ -114,8 +125,11 @@ def main():
     axes.set_aspect("equal")
     axes.set_xlabel("x (um)")
     axes.set_ylabel("y (um)")
-    axes.set_title(f"{args.title}: gates grey, core_clk flops blue, ring_clk flops green"
-                   + (", used by the patch red" if used else ""), fontsize=9)
+    if args.background:
+        axes.set_title(f"{args.title}: the change's spare cells in white", fontsize=9)
+    else:
+        axes.set_title(f"{args.title}: gates grey, core_clk flops blue, ring_clk flops green"
+                       + (", used by the patch red" if used else ""), fontsize=9)
     figure.savefig(args.output, dpi=120, bbox_inches="tight")
     print(f"spare_map: {len(groups)} groups, {len(spares)} spares, {len(used)} used, wrote {args.output}")
     return 0
