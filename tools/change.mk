@@ -21,7 +21,7 @@ CHANGE_SYNTH := $(CHANGE_FLOW)/synth/canopus_ats.v
 CHANGE_MAKE = $(MAKE) GRADE=$(GRADE) GRADE_BUILD=$(CHANGE_BUILD) SIGNOFF_NAME=$(CHANGE_NAME) IMAGE_DIR=$(IMAGE_DIR)/change \
 	-o $(CHANGE_DEF) -o $(CHANGE_NETLIST) -o $(CHANGE_ODB)
 
-.PHONY: change-source change-synth change-base change-layout change-views change-signoff change-paths change-paths-bad-input change-handoff change-bench ci-change
+.PHONY: change-source change-synth change-base change-layout change-views change-signoff change-paths change-paths-bad-input change-image change-handoff change-bench ci-change
 
 change-source: $(CHANGE_SRC)/design.json
 
@@ -82,6 +82,15 @@ change-signoff: prerequisites change-views
 	python3 scripts/rerouted_nets.py $(FINAL_DEF) $(CHANGE_DEF) --patch-nets $(CHANGE_FLOW)/nets_changed.txt \
 		--output $(CHANGE_BUILD)/rerouted_nets.txt
 	$(CHANGE_MAKE) spare-map SPARES_USED=$(CHANGE_FLOW)/spares_used.txt
+	$(MAKE) change-image
+
+# layout picture of the change, with the spares that it uses marked
+change-image: $(CHANGE_DEF)
+	mkdir -p $(IMAGE_DIR)/change
+	CHANGE_IMAGE_DEF=$(CHANGE_DEF) CHANGE_IMAGE_OUT=$(CHANGE_BUILD)/die.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -threads $(FLOW_THREADS) -no_init -exit flow/change_image.tcl > $(CHANGE_BUILD)/image.log 2>&1
+	python3 scripts/spare_map.py $(CHANGE_DEF) $(CHANGE_FLOW)/spares.txt --used $(CHANGE_FLOW)/spares_used.txt \
+		--background $(CHANGE_BUILD)/die.png --output $(IMAGE_DIR)/change/layout.png --title "Release 1.3.1, GRADE=$(GRADE)"
 
 # setup and hold through the change's spares at SS and FF
 define change_paths_session
