@@ -187,3 +187,194 @@ extract to 899 and 953 ohm, within 1% of a copy drawn at the least width.
 
 Not checked in this run: the SRAM views are still typical only, and the deck
 still samples 92 of 459 windows.
+
+The change order (release 1.3.1)
+--------------------------------
+
+The change sets a sticky ``CREDIT_ERROR`` in ``STATUS[6]`` when a credit pulse
+comes on a slot with no tile outstanding, outside the cycle of a transfer to
+that slot, and makes ``VERSION`` read 0x0101. It was reviewed before any RTL
+(design review, SR-33 to SR-40). The base's sources stay as released in 1.3.
+``eco/credit_error.patch`` changes a copy of the RTL, interface,
+specification, model and testbench, which ``make change-source`` writes to
+``build/change/src``. The copy's testbench puts the new checks into the runs
+that drive credits and read ``STATUS`` (``stalls``, ``core_reset``, ``bist``,
+``bist_fault``, and ``ring`` for ``VERSION``), keeps its twelve runs and lists
+each changed check in its README. It passes all twelve runs on the changed RTL
+and fails six of them on the base's. On the copy, coverage is 1,099 of 1,099
+lines and 579 of 579 branches, and the one mutant drawn in the new logic (the
+flag's reset value) is caught by ``dispatch``.
+
+The metal patch
+~~~~~~~~~~~~~~~
+
+``eco/credit_error_gates.tcl`` is the change as a netlist of spare gates and
+flip-flops, written against the base's registers by name. A credit pulse
+counts as stray when its slot's ``sent`` count is zero and the count's next
+low bit, which is the transfer in that cycle, is zero too. The ring's read
+terms for ``STATUS[6]`` and ``VERSION[0]`` decode the command register and
+are qualified by the ring reset's synchronizer, as the existing terms are.
+``flow/change_route.tcl`` loads the base's routed database, starts
+incremental routing, and sources ``flow/change_connect.tcl``, which takes each
+entry's spare nearest to its other ends (three passes), frees its inputs from
+the tie net and wires it. It then takes up the wires of every net whose pins
+changed, and routes them on M2 to M7. No cell is made, removed, sized or
+moved, and fill stays. The router made the patch on both grades, with no
+design rule marker, so no open tool stood in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares
+     - 900 MHz
+     - 1 GHz
+   * - Used, by type
+     - 23 ``NAND2x1``, 26 ``NOR2x1``, 8 ``OAI21x1`` and 11 ``AOI21x1`` (as
+       NAND and NOR), 6 ``INVx1``, 1 ``XNOR2x1``, 3 ``SDFHx1``, 1
+       ``DFFHQNx1``: 79
+     - the same types and counts
+   * - Used, by region
+     - balancer 28, work queue 26, ring 11, lanes' west end 9, causal
+       generator 5, in 13 groups
+     - balancer 30, work queue 25, ring 12, lanes' west end 8, causal
+       generator 4, in 13 groups
+   * - Left, by type
+     - 375: 33 ``NAND2x1``, 30 ``NOR2x1``, 50 ``INVx1``, 20 ``OAI21x1``, 17
+       ``AOI21x1``, 28 each of ``BUFx2``, ``BUFx4``, ``XOR2x1``, ``AO22x1``,
+       ``TIEHIx1`` and ``TIELOx1``, 27 ``XNOR2x1``, 27 ``SDFHx1``, 3
+       ``DFFHQNx1``
+     - the same
+   * - Left, by region
+     - lanes, store, scalar and merge 247, balancer 68, work queue 38,
+       causal generator 11, ring 11
+     - lanes, store, scalar and merge 248, balancer 66, work queue 39,
+       causal generator 12, ring 10
+
+.. image:: ../doc/images/change/spares.png
+   :width: 600
+   :alt: spares of the 900 MHz part, those that the change uses in red
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - 900 MHz
+     - 1 GHz
+   * - Nets made
+     - 76, every one named ``change_*`` or a spare flop's scan output
+     - 76
+   * - Nets rewired, the patch's own
+     - 80: the tie nets of the used groups, the register outputs that the
+       patch reads, the two ``ring_out_data`` data nets and the scan nets of
+       the three used scan spares
+     - 80
+   * - Nets rewired beside the patch's own
+     - 3 (``_009270_``, ``_009983_``, ``net2637``), each moved by the
+       detailed router where a patch wire crosses its path
+     - 1 (``_039030_``), next to ``change_version_0_out_n``
+   * - Wire added
+     - 2,317 um on M2 to M7
+     - 2,294 um
+   * - Router's markers
+     - 0
+     - 0
+   * - Worst path through the spares, setup at SS
+     - +290.3 ps, ``u_core_reset.third_stage`` to the flag
+       (``spare_01_scan``)
+     - +258.9 ps, ``g_slot[6].sent[1]`` to the flag (``spare_01_scan``)
+   * - Worst hold through the spares at FF
+     - +17.6 ps, into the synchronizer's second stage (``spare_ring_scan_0``)
+     - +19.0 ps, the same end
+
+``scripts/change_paths.tcl`` (``make change-paths``) times every path through
+the change's spares, and fails where a used spare carries no path. On the
+base, where the same spares are still tied, it fails on 76 of their 79
+outputs (``make change-paths-bad-input``). ``scripts/rerouted_nets.py``
+compares each net's wiring between the base's DEF and the patched one and
+names, for a net outside the patch, the patch wires nearest to it.
+
+Sign-off of 1.3.1
+~~~~~~~~~~~~~~~~~
+
+Each grade's change configuration names the copy's design file, the copy's
+resynthesized netlist and the patched layout, and freezes the base of 1.3:
+its cells, ports, pin shapes, pin order, outline and clock tree, and every
+shape on M8, M9 and the vias to them.
+
+Each grade's record run of its change configuration gave SIGNOFF PASS on 29
+checks, ``frozen`` among them, and the project's own checks passed on the
+patched layouts (clock report, utilization, SLVT share, every register
+clocked, scan flush, four-state reset, IR map, the router's timing against
+sign-off's, power groups, and the paths through the spares).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz, 1.3
+     - 900 MHz, 1.3.1
+     - 1 GHz, 1.3
+     - 1 GHz, 1.3.1
+   * - ``frozen``: cells added, removed, resized, moved
+     - 
+     - 0, 0, 0, 0
+     - 
+     - 0, 0, 0, 0
+   * - ``equiv`` and ``rtl`` against the copy
+     - 
+     - pass
+     - 
+     - pass
+   * - Setup at SS
+     - +120.2 ps
+     - +120.0 ps
+     - +90.7 ps
+     - +82.3 ps
+   * - Hold at FF
+     - +8.05 ps
+     - +8.06 ps
+     - +8.05 ps
+     - +8.03 ps
+   * - Skew and insertion at SS (sign-off)
+     - 19.5 and 276.0 ps
+     - 19.6 and 276.0 ps
+     - 21.4 and 281.4 ps
+     - 21.4 and 281.4 ps
+   * - Port registers from their mean
+     - 10.9 ps
+     - 11.0 ps
+     - 12.8 ps
+     - 12.8 ps
+   * - IR, VDD and VSS
+     - 0.93% and 1.15%
+     - 0.93% and 1.15%
+     - 1.03% and 1.28%
+     - 1.03% and 1.28%
+   * - Power in the virus window
+     - 58.47 mW
+     - 58.47 mW
+     - 65.21 mW
+     - 65.22 mW
+   * - Standard-cell area, SLVT
+     - 8,924.9 um2, 5.9%
+     - the same cells
+     - 9,065.1 um2, 11.7%
+     - the same cells
+
+At 1 GHz the worst setup end moved to ``g_slot[7].sent[2]`` into
+``g_slot[7].load[15]``, whose source now also drives a spare gate of the
+change, and lost 8.4 ps against 1.3. It stays 32.3 ps over the floor, so no
+spare buffer was needed. Hold closed without one too. The change took its
+single attempt: the first patch met every floor in both grades.
+
+.. image:: ../doc/images/change/layout.png
+   :width: 600
+   :alt: the 900 MHz part of release 1.3.1, the change's spare cells marked
+
+What was not checked: the change's testbench runs on the RTL copy and, in
+sign-off's ``gatesim``, on the patched netlist, but the project's own unit
+benches in ``tests/unit`` were not updated for the new port (their stub of
+the dispatch path already lacked two ports). A probe of the copy's testbench
+found that ``credit_error_q`` built without its reset still passes every run,
+as ``item_error_q`` and ``row_error_q`` would. It only delays the clear by one
+core cycle while the reset is held, which no interface rule pins.

@@ -174,6 +174,15 @@ fix.
      - 0
      - 0
      - 9,065 and 8,925
+   * - 13 release 1.3.1
+     - SIGNOFF PASS on the record run of each grade's change configuration,
+       ``frozen`` with no cell changed; the change in 79 spares
+     - +82.3 at 1 GHz, +120.0 at 900 MHz (sign-off)
+     - 0
+     - +8.0 and +8.1 (sign-off)
+     - 0
+     - 0
+     - 9,065 and 8,925
 
 Records:
 
