@@ -378,3 +378,24 @@ the dispatch path already lacked two ports). A probe of the copy's testbench
 found that ``credit_error_q`` built without its reset still passes every run,
 as ``item_error_q`` and ``row_error_q`` would. It only delays the clear by one
 core cycle while the reset is held, which no interface rule pins.
+
+Releases
+~~~~~~~~
+
+Each release was checked out clean beside the lock, with ``build`` linked to
+an empty folder, and built with ``make signoff SIGNOFF_ARGS=--release`` and
+``make handoff`` for both grades.
+
+* 1.3 (``0fbc6a7``): both bases came out with the DEFs recorded above, and
+  their figures equal the records to the CSV's digits. The 1 GHz grade gave
+  SIGNOFF PASS on 29 checks with the lock. The 900 MHz run stood in a folder
+  away from the lock and gave 28 with the lock not applicable, so
+  ``--release`` was run again in the project's checkout, whose base sources
+  equal 1.3's, and gave 29. Both hand-off packages passed their comparison.
+* 1.3.1 (``b597187``): ``make signoff`` rebuilt each base to the DEF of 1.3,
+  passed the checksum, and made the patch to the DEF of the record
+  (``b8b0d70f...`` at 900 MHz). Sign-off of each change configuration gave
+  SIGNOFF PASS on 30 checks with the lock, and the project's own checks
+  passed.
+* Release 1.2 still builds from ``f0dac3d`` to run 11's DEF (``53cdeba4...``)
+  and run 12's (``ac43ff98...``).
