@@ -27,6 +27,7 @@ include tools/flow.mk
 include tools/backend.mk
 include tools/checks.mk
 include tools/change.mk
+include tools/scan.mk
 
 .PHONY: prerequisites model-test vectors bench signoff signoff-base signoff-layout handoff handoff-base ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean \
 	clocked-registers clocked-registers-bad-input clock-gate-case spares-bad-input spare-map
@@ -64,9 +65,11 @@ signoff-base: prerequisites final views
 # source constraints at every corner, and the views loaded as three corners of one session.
 HANDOFF := $(GRADE_BUILD)/handoff
 HANDOFF_SIGNOFF := $(SIGNOFF_OUT)_handoff
+# interface page and register map of the part that the package holds
+HANDOFF_INTERFACE ?= doc/interface.rst
 handoff: change-handoff
 
-handoff-base: prerequisites final views
+handoff-base: prerequisites final views scan-description
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(HANDOFF_SIGNOFF)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -74,10 +77,14 @@ handoff-base: prerequisites final views
 	cp $(FLOW_BUILD)/11_final.odb $(HANDOFF)/canopus_ats.odb
 	cp $(VIEW_DIR)/canopus_ats.v $(VIEW_DIR)/canopus_ats.lef $(HANDOFF)/
 	cp $(VIEW_DIR)/canopus_ats_{ss,tt,ff}.lib $(VIEW_DIR)/canopus_ats_{ss,tt,ff}.spef $(HANDOFF)/
-	cp $(VIEW_DIR)/canopus_ats_{func,shift,model}_{ss,tt,ff}.sdc $(HANDOFF)/
+	cp $(VIEW_DIR)/canopus_ats_shift_{ss,tt,ff}.lib $(HANDOFF)/
+	cp $(VIEW_DIR)/canopus_ats_{func,shift,model,model_shift}_{ss,tt,ff}.sdc $(HANDOFF)/
 	{ head -n 1 constraints/canopus_ats.sdc; printf '\n# speed grade of this hand-off\nset GRADE %s\n' $(GRADE); \
 		tail -n +2 constraints/canopus_ats.sdc; } > $(HANDOFF)/canopus_ats.sdc
 	cp flow/pin_order.txt $(HANDOFF)/canopus_ats_pin_order.txt
+	cp $(HANDOFF_INTERFACE) $(HANDOFF)/canopus_ats_interface.rst
+	cp $(SCAN_DEF) $(SCAN_TEXT) $(HANDOFF)/
+	$(call scan_read,$(HANDOFF)/canopus_ats.def,$(HANDOFF)/canopus_ats_scan.def,$(HANDOFF)/canopus_ats_scan.txt,$(SCAN_DIR)/read_handoff.log)
 	python3 scripts/ir_map.py --ir-dir $(HANDOFF_SIGNOFF)/ir --images $(HANDOFF) --def $(FINAL_DEF) --output $(HANDOFF)/ir_drop.txt
 	HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -threads $(FLOW_THREADS) -exit scripts/read_handoff.tcl
 	mkdir -p $(GRADE_BUILD)/compare
@@ -135,6 +142,70 @@ spare-map: $(FINAL_DEF)
 	mkdir -p $(IMAGE_DIR)
 	python3 scripts/spare_map.py $(FINAL_DEF) $(FLOW_BUILD)/spares.txt $(if $(SPARES_USED),--used $(SPARES_USED)) \
 		--output $(IMAGE_DIR)/spares.png --title "Spare cells, GRADE=$(GRADE)"
+
+# unit benches
+# The infrastructure bench runs on the real units and again on stubs of them. The benches of the change order
+# are a patched copy in the change's build, because the change's source folder only links to tests/.
+.PHONY: unit unit-bad-input change-unit change-unit-bad-input
+
+UNIT_JOBS ?= 4
+UNIT_FP_COUNT ?= 50000
+UNIT_MERGE_ROWS ?= 2000
+UNIT_PATCH := eco/credit_error_unit.patch
+CHANGE_UNIT := $(CHANGE_BUILD)/unit
+
+define unit_benches
+	BUILD=$(2)infra UNIT_RTL=$(abspath $(3)) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) $(1)/infra/run.sh
+	STUBS=1 BUILD=$(2)infra_stubs UNIT_RTL=$(abspath $(3)) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) \
+		$(1)/infra/run.sh
+	BUILD=$(2)dispatch UNIT_RTL=$(abspath $(3)) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) $(1)/dispatch/run.sh
+	$(MAKE) --no-print-directory -C $(1)/merge BUILD=$(2)merge RTL=$(abspath $(3)) \
+		CASES=$(abspath tests/cases) JOBS=$(UNIT_JOBS) COUNT=$(UNIT_FP_COUNT) ROWS=$(UNIT_MERGE_ROWS)
+endef
+
+unit:
+	$(call unit_benches,tests/unit,$(abspath build)/unit_,rtl)
+
+$(CHANGE_UNIT)/src: FORCE
+	rm -rf $@
+	mkdir -p $(CHANGE_UNIT)
+	cp -r tests/unit $@
+	patch -p1 --no-backup-if-mismatch -d $@ < $(UNIT_PATCH)
+
+change-unit: $(CHANGE_SRC)/design.json $(CHANGE_UNIT)/src
+	$(call unit_benches,$(CHANGE_UNIT)/src,$(abspath $(CHANGE_UNIT))/,$(CHANGE_SRC)/rtl)
+
+# the stub check on a stub without one of its unit's ports, and the base's VERSION check on the changed RTL
+unit-bad-input: $(CHANGE_SRC)/design.json
+	rm -rf build/unit_bad
+	mkdir -p build/unit_bad/stub
+	sed '/wi_long_ready/d' tests/unit/infra/stub_dispatch_path.sv > build/unit_bad/stub/stub_dispatch_path.sv
+	! python3 tests/unit/infra/check_stub_ports.py --rtl rtl --macros macros build/unit_bad/stub/stub_dispatch_path.sv \
+		> build/unit_bad/stub_ports.log
+	grep "FAIL dispatch_path: port wi_long_ready (output logic) missing from the stub" build/unit_bad/stub_ports.log
+	! BUILD=$(abspath build/unit_bad/infra) UNIT_RTL=$(abspath $(CHANGE_SRC)/rtl) UNIT_MACROS=$(abspath macros) \
+		JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra.log
+	grep "register 1f reads 0101, expected 0100" build/unit_bad/infra/run.frames.log
+
+# the change's benches on the base RTL, where VERSION, STATUS[6] and the stubs' ports differ, and its dispatch
+# bench on a copy of the changed RTL that counts a pulse in the cycle of its own slot's transfer as an error
+change-unit-bad-input: $(CHANGE_SRC)/design.json $(CHANGE_UNIT)/src
+	rm -rf $(CHANGE_UNIT)/bad
+	mkdir -p $(CHANGE_UNIT)/bad
+	! BUILD=$(abspath $(CHANGE_UNIT)/bad/infra) UNIT_RTL=$(abspath rtl) UNIT_MACROS=$(abspath macros) \
+		JOBS=$(UNIT_JOBS) $(CHANGE_UNIT)/src/infra/run.sh > $(CHANGE_UNIT)/bad/infra.log
+	grep "register 1f reads 0100, expected 0101" $(CHANGE_UNIT)/bad/infra/run.frames.log
+	grep "register 10 reads 0000, expected 0040" $(CHANGE_UNIT)/bad/infra/run.credit_error.log
+	! STUBS=1 BUILD=$(abspath $(CHANGE_UNIT)/bad/infra_stubs) UNIT_RTL=$(abspath rtl) \
+		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) $(CHANGE_UNIT)/src/infra/run.sh > $(CHANGE_UNIT)/bad/infra_stubs.log
+	grep "FAIL dispatch_path: port credit_error (output logic) of the stub is not in the unit" \
+		$(CHANGE_UNIT)/bad/infra_stubs.log
+	cp -r $(CHANGE_SRC)/rtl $(CHANGE_UNIT)/bad/rtl
+	sed -i 's/ & ~arrive;$$/;/' $(CHANGE_UNIT)/bad/rtl/tile_balancer.sv
+	! cmp -s $(CHANGE_SRC)/rtl/tile_balancer.sv $(CHANGE_UNIT)/bad/rtl/tile_balancer.sv
+	! BUILD=$(abspath $(CHANGE_UNIT)/bad/dispatch) UNIT_RTL=$(abspath $(CHANGE_UNIT)/bad/rtl) \
+		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) $(CHANGE_UNIT)/src/dispatch/run.sh > $(CHANGE_UNIT)/bad/dispatch.log
+	grep "^FAIL  credit_error " $(CHANGE_UNIT)/bad/dispatch.log
 
 # continuous integration stages
 ci-function:

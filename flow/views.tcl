@@ -4,6 +4,7 @@ source flow/settings.tcl
 set_thread_count $threads
 set corner $::env(VIEW_CORNER)
 set kind $::env(VIEW_KIND)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set corner_name [string tolower $corner]
 set view_dir $build_dir/views
 set spef $view_dir/${top}_$corner_name.spef
@@ -23,22 +24,23 @@ read_db $build_dir/11_final.odb
 
 # take the final parasitics
 # The kit has one set of extraction rules, so every corner's SPEF is the final one.
-if {$kind eq "model" && $model_dir eq $view_dir} {
+if {$kind eq "model" && $mode eq "func" && $model_dir eq $view_dir} {
     file copy -force $build_dir/final/$top.spef $spef
 }
 read_spef $spef
 set ::clock_tree_built 1
 
-# write the timing model
+# write the timing model of one mode
 # Its constraints have no set_driving_cell, which would count the clock port's driver into every
 # arc. The parasitics are read again after them, since loads that they set are timed wrongly until
-# then.
+# then. The func model keeps its release name, and the shift model's name carries the mode.
 if {$kind eq "model"} {
-    set SIGNOFF_MODE func
+    set SIGNOFF_MODE $mode
     read_sdc $::env(VIEW_SDC)
     read_spef $spef
-    write_timing_model -library_name ${top}_$corner_name $model_dir/${top}_$corner_name.lib
-    puts "views: $corner timing model written"
+    set model_name [expr {$mode eq "func" ? "${top}_$corner_name" : "${top}_${mode}_$corner_name"}]
+    write_timing_model -library_name $model_name $model_dir/$model_name.lib
+    puts "views: $mode timing model at $corner written"
     exit
 }
 

@@ -47,52 +47,55 @@ report_worst_slack -max -digits 3
 # write the model's constraints
 # The model has no register to refer a budget to, so each port delay that names a reference pin
 # takes that pin's arrival (late for -max, early for -min), and each bound from a reset port ends at
-# the outputs a reference arrival sooner. Commands on cells and pins inside the tile are left out.
-if {$mode eq "func"} {
-    set source_channel [open $written_sdc]
-    set text [string map [list "\\\n" ""] [read $source_channel]]
-    close $source_channel
-    set lines {}
-    set references {}
-    set reset_bounds {}
-    foreach line [split $text \n] {
-        if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
-                $line -> command direction value options pin port]} {
-            set side [expr {[regexp -- {-max} $options] ? "max" : "min"}]
-            regexp {get_clocks \{([^\}]+)\}} $options -> clock
-            set arrival [get_property [get_pins $pin] arrival_${side}_rise]
-            dict set references $clock $side $arrival
-            if {$direction eq "output"} {
-                dict set outputs $clock $port 1
-            }
-            set shift [expr {$direction eq "input" ? $arrival : -$arrival}]
-            lappend lines [format "%s %.4f %s \[get_ports {%s}\]" $command [expr {$value + $shift}] $options $port]
-        } elseif {[regexp {reference_pin|get_pins|get_cells|get_lib_cells|get_nets} $line]} {
-            continue
-        } elseif {[regexp {^set_max_delay -ignore_clock_latency\s+-from (\[get_ports \{[^\}]+\}\]) (\S+)$} \
-                $line -> port value]} {
+# the outputs a reference arrival sooner. Commands on cells and pins inside the tile are left out,
+# among them the shift mode's hold on the scan flops' SE pins, which the shift model already holds.
+set source_channel [open $written_sdc]
+set text [string map [list "\\\n" ""] [read $source_channel]]
+close $source_channel
+set lines {}
+set references {}
+set reset_bounds {}
+foreach line [split $text \n] {
+    if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+            $line -> command direction value options pin port]} {
+        set side [expr {[regexp -- {-max} $options] ? "max" : "min"}]
+        regexp {get_clocks \{([^\}]+)\}} $options -> clock
+        set arrival [get_property [get_pins $pin] arrival_${side}_rise]
+        dict set references $clock $side $arrival
+        if {$direction eq "output"} {
+            dict set outputs $clock $port 1
+        }
+        set shift [expr {$direction eq "input" ? $arrival : -$arrival}]
+        lappend lines [format "%s %.4f %s \[get_ports {%s}\]" $command [expr {$value + $shift}] $options $port]
+    } elseif {[regexp {reference_pin|get_pins|get_cells|get_lib_cells|get_nets} $line]} {
+        continue
+    } elseif {[regexp {^set_max_delay -ignore_clock_latency\s+-from (\[get_ports \{[^\}]+\}\]|\[list (?:\s*\[get_ports \{[^\}]+\}\])+\]) (\S+)$} \
+            $line -> from value]} {
+        # Both resets share one line where their bounds are equal, as at the shift period.
+        foreach {-> port} [regexp -all -inline {get_ports \{([^\}]+)\}} $from] {
             lappend reset_bounds $port $value
-            lappend lines $line
-        } else {
-            lappend lines $line
         }
+        lappend lines $line
+    } elseif {[regexp {^set_max_delay .*get_ports} $line]} {
+        error "views_sdc: port bound not understood: $line"
+    } else {
+        lappend lines $line
     }
-    foreach {port value} $reset_bounds {
-        dict for {clock sides} $references {
-            lappend lines [format "set_max_delay -ignore_clock_latency -from %s -to \[get_ports {%s}\] %.4f" \
-                $port [join [dict keys [dict get $outputs $clock]]] [expr {$value - [dict get $sides max]}]]
-        }
-    }
-    set model_sdc $output_dir/${top}_model_$corner_name.sdc
-    set channel [open $model_sdc w]
-    puts $channel "# Constraints of the $top timing model at $corner, for a top that holds one instance"
-    puts $channel "# Written by flow/views_sdc.tcl from ${top}_func_$corner_name.sdc."
-    dict for {clock sides} $references {
-        puts $channel [format "# reference arrival of %s: early %.3f ps, late %.3f ps" $clock \
-            [dict get $sides min] [dict get $sides max]]
-    }
-    puts $channel [join $lines \n]
-    close $channel
-    puts "views: model constraints at $corner written"
 }
-
+foreach {port value} $reset_bounds {
+    dict for {clock sides} $references {
+        lappend lines [format "set_max_delay -ignore_clock_latency -from \[get_ports {%s}\] -to \[get_ports {%s}\] %.4f" \
+            $port [join [dict keys [dict get $outputs $clock]]] [expr {$value - [dict get $sides max]}]]
+    }
+}
+set model_name [expr {$mode eq "func" ? "${top}_model_$corner_name" : "${top}_model_${mode}_$corner_name"}]
+set channel [open $output_dir/$model_name.sdc w]
+puts $channel "# Constraints of the $top $mode timing model at $corner, for a top that holds one instance"
+puts $channel "# Written by flow/views_sdc.tcl from [file tail $written_sdc]."
+dict for {clock sides} $references {
+    puts $channel [format "# reference arrival of %s: early %.3f ps, late %.3f ps" $clock \
+        [dict get $sides min] [dict get $sides max]]
+}
+puts $channel [join $lines \n]
+close $channel
+puts "views: $mode model constraints at $corner written"

@@ -19,9 +19,10 @@ MODEL_PESSIMISM = 15.0
 WRITTEN_TOLERANCE = 2.0
 TOGETHER_TOLERANCE = 0.05
 
-# The func model holds no scan arc, since scan enable is low in that mode. The shift constraints
-# cover these ports on the netlist.
-SHIFT_ONLY = ("scan_in[[]*", "scan_out[[]*")
+# Scan ports are compared in both modes. In func the model still holds the setup and hold checks of
+# scan_in at the scan flops' SI pins, and scan_out is held low by test_mode.
+SCAN_PORTS = ("scan_in[[]*", "scan_out[[]*", "scan_en")
+MODES = ("func", "shift")
 
 
 def fail(message):
@@ -113,6 +114,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--together", action="store_true",
                         help="time the netlist at the three corners of one session against each alone")
     args = parser.parse_args()
@@ -120,11 +122,18 @@ def main():
     # check the inputs
     top = "canopus_ats"
     needed = [f"{top}.v", args.source_sdc]
+    for mode in args.modes:
+        if mode not in MODES:
+            fail(f"unknown mode {mode}")
     for corner in args.corners:
         if corner not in CORNERS:
             fail(f"unknown corner {corner}")
-        needed += [f"{top}_{corner}.lib", f"{top}_{corner}.spef", f"{top}_model_{corner}.sdc",
-                   f"{top}_func_{corner}.sdc", f"{top}_shift_{corner}.sdc"]
+        needed.append(f"{top}_{corner}.spef")
+        for mode in args.modes:
+            # the func model and its constraints keep the names of earlier releases
+            model = top if mode == "func" else f"{top}_{mode}"
+            model_sdc = f"{top}_model" if mode == "func" else f"{top}_model_{mode}"
+            needed += [f"{model}_{corner}.lib", f"{model_sdc}_{corner}.sdc", f"{top}_{mode}_{corner}.sdc"]
     for name in needed:
         path = args.views / name if isinstance(name, str) else name
         if not path.is_file():
@@ -132,18 +141,15 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     # time every port in each view
-    # Each corner is timed in a session of its own. With --together, the netlist is timed instead
-    # and each model under the constraints written at SS, at the three corners of one session and at
-    # each alone.
+    # Each corner is timed in a session of its own. With --together, the netlist and the model of
+    # each mode are timed instead under the constraints written at SS, at the three corners of one
+    # session and at each alone.
     if args.together:
-        tasks = [("written", mode, corner) for mode in ("func", "shift") for corner in ("all", *args.corners)]
-        tasks += [("model", "func", corner) for corner in ("all", *args.corners)]
+        tasks = [(part, mode, corner) for part in ("written", "model") for mode in args.modes
+                 for corner in ("all", *args.corners)]
     else:
-        tasks = []
-        for corner in args.corners:
-            tasks.append(("model", "func", corner))
-            for mode in ("func", "shift"):
-                tasks += [("written", mode, corner), ("source", mode, corner)]
+        tasks = [(part, mode, corner) for corner in args.corners for mode in args.modes
+                 for part in ("model", "written", "source")]
     print(f"compare_views: {len(tasks)} timing sessions, {args.jobs} at a time")
     tables = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -162,14 +168,16 @@ def main():
     comparisons = []
     if args.together:
         for corner in args.corners:
-            for part, mode in (("model", "func"), ("written", "func"), ("written", "shift")):
-                comparisons.append((corner, f"{part} {mode} x3", tables[(f"together {part}", mode, corner)],
-                                    tables[(part, mode, corner)], TOGETHER_TOLERANCE, TOGETHER_TOLERANCE, ()))
+            for part in ("model", "written"):
+                for mode in args.modes:
+                    comparisons.append((corner, f"{part} {mode} x3", tables[(f"together {part}", mode, corner)],
+                                        tables[(part, mode, corner)], TOGETHER_TOLERANCE, TOGETHER_TOLERANCE, ()))
     else:
         for corner in args.corners:
-            comparisons.append((corner, "model func", tables[("model", "func", corner)],
-                                tables[("source", "func", corner)], MODEL_PESSIMISM, MODEL_OPTIMISM, SHIFT_ONLY))
-            for mode in ("func", "shift"):
+            for mode in args.modes:
+                comparisons.append((corner, f"model {mode}", tables[("model", mode, corner)],
+                                    tables[("source", mode, corner)], MODEL_PESSIMISM, MODEL_OPTIMISM, ()))
+            for mode in args.modes:
                 comparisons.append((corner, f"written {mode}", tables[("written", mode, corner)],
                                     tables[("source", mode, corner)], WRITTEN_TOLERANCE, WRITTEN_TOLERANCE, ()))
     for corner, name, view, reference, low, high, skipped in comparisons:
@@ -191,12 +199,16 @@ def main():
           f"{MODEL_OPTIMISM:.0f} ps more and {MODEL_PESSIMISM:.0f} ps less, the written constraints "
           f"{WRITTEN_TOLERANCE:.0f} ps either way")
     for row in rows:
-        print("compare_views: {:<14} {:<3} {:<6} lowest {:>8} {:<20} highest {:>8} {:<20} {}".format(*row))
+        print("compare_views: {:<16} {:<3} {:<6} lowest {:>8} {:<20} highest {:>8} {:<20} {}".format(*row))
     if not args.together:
-        skipped = sorted(port for port in tables[("source", "func", args.corners[0])]
-                         if any(fnmatch.fnmatchcase(port, pattern) for pattern in SHIFT_ONLY))
-        print(f"compare_views: the model is not compared at {len(skipped)} scan ports, which the shift "
-              f"constraints cover")
+        for mode in args.modes:
+            source = tables[("source", mode, args.corners[0])]
+            scan = [port for port in source if any(fnmatch.fnmatchcase(port, pattern) for pattern in SCAN_PORTS)]
+            timed = [port for port in scan if any(isinstance(source[port][check], float) for check in CHECKS)]
+            print(f"compare_views: {mode} model compared at {len(scan)} scan ports, {len(timed)} of them with a "
+                  f"timed path in {mode} mode")
+    with open(args.out / "misses.txt", "w") as stream:
+        stream.writelines(f"{miss}\n" for miss in misses)
     if misses:
         for miss in misses[:20]:
             print(f"compare_views: miss: {miss}")

@@ -1,8 +1,8 @@
 # Port slack of one hand-off view
 
 # read the settings
-# VIEW_PART is model (the Liberty model under a one-instance wrapper), written (the netlist with its SPEF
-# and the written constraints) or source (the netlist with its SPEF and the source constraints).
+# VIEW_PART is model (the Liberty model of VIEW_MODE under a one-instance wrapper), written (the netlist
+# with its SPEF and the written constraints) or source (the netlist with its SPEF and the source constraints).
 # VIEW_CORNER is ss, tt, ff or all, which loads the view at the three corners into one session.
 # The written and model constraints are those of VIEW_SDC_CORNER, by default the corner timed, and SS for all
 # three. VIEW_OUTPUT names the table, with CORNER in place of the corner.
@@ -30,9 +30,6 @@ proc run {args} {
 if {$part ni {model written source} || $corner ni {ss tt ff all} || $mode ni {func shift}} {
     fail "unknown part $part, corner $corner or mode $mode"
 }
-if {$part eq "model" && $mode ne "func"} {
-    fail "the timing model is written for the func mode only"
-}
 if {$part eq "source" && $corner eq "all"} {
     fail "the source constraints choose their reference at one corner a session"
 }
@@ -41,6 +38,8 @@ if {[string first CORNER $output] < 0} {
 }
 set corners [expr {$corner eq "all" ? {ss tt ff} : [list $corner]}]
 set sdc_corner [expr {[info exists ::env(VIEW_SDC_CORNER)] ? $::env(VIEW_SDC_CORNER) : [lindex $corners 0]}]
+set model_name [expr {$mode eq "func" ? $top : "${top}_$mode"}]
+set model_sdc_name [expr {$mode eq "func" ? "${top}_model" : "${top}_model_$mode"}]
 puts "port_slack: $part view, $mode mode, corners [string toupper $corners]"
 
 # Read the cell libraries of a corner. The SRAMs have a typical view only, which every corner reads.
@@ -68,13 +67,13 @@ foreach name $corners {
     set corner_option [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
     read_cells $name
     if {$part eq "model"} {
-        run read_liberty {*}$corner_option $view_dir/${top}_$name.lib
+        run read_liberty {*}$corner_option $view_dir/${model_name}_$name.lib
     }
 }
 
 if {$part eq "model"} {
     # wrap the model in a top of its own
-    set cell [get_lib_cells ${top}_[lindex $corners 0]/$top]
+    set cell [get_lib_cells ${model_name}_[lindex $corners 0]/$top]
     set scalars {}
     set buses {}
     foreach port [get_lib_pins -of_objects $cell] {
@@ -112,7 +111,7 @@ if {$part eq "model"} {
 
 # read the constraints and parasitics
 if {$part eq "model"} {
-    set sdc_file $view_dir/${top}_model_$sdc_corner.sdc
+    set sdc_file $view_dir/${model_sdc_name}_$sdc_corner.sdc
 } elseif {$part eq "written"} {
     set sdc_file $view_dir/${top}_${mode}_$sdc_corner.sdc
 } else {

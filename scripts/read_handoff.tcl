@@ -4,6 +4,7 @@ source flow/settings.tcl
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
 set part [expr {[info exists ::env(HANDOFF_PART)] ? $::env(HANDOFF_PART) : "all"}]
 set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : "ss"}]
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
 
 proc fail {message} {
     puts "read_handoff: FAIL: $message"
@@ -52,15 +53,15 @@ proc report_worst {delay args} {
     if {$path eq ""} {
         fail "no $check path $args"
     }
-    puts [format "read_handoff: %s %s %.1f ps, %s to %s" $::corner $check [get_property $path slack] \
+    puts [format "read_handoff: %s %s %s %.1f ps, %s to %s" $::mode $::corner $check [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
 # check the files
 set view_names [list $top.lef $top.v]
 foreach name {ss tt ff} {
-    lappend view_names ${top}_$name.lib ${top}_$name.spef ${top}_func_$name.sdc ${top}_shift_$name.sdc \
-        ${top}_model_$name.sdc
+    lappend view_names ${top}_$name.lib ${top}_shift_$name.lib ${top}_$name.spef ${top}_func_$name.sdc \
+        ${top}_shift_$name.sdc ${top}_model_$name.sdc ${top}_model_shift_$name.sdc
 }
 foreach name $view_names {
     if {![file readable $handoff_dir/$name]} {
@@ -73,20 +74,29 @@ foreach name $view_names {
 # read alone.
 if {$part eq "all"} {
     puts "read_handoff: $handoff_dir"
-    foreach {part corner} {model ss model tt model ff netlist ss netlist tt netlist ff} {
+    foreach {part mode corner} {model func ss model func tt model func ff model shift ss model shift tt model shift ff
+            netlist func ss netlist func tt netlist func ff} {
         set ::env(HANDOFF_PART) $part
+        set ::env(HANDOFF_MODE) $mode
         set ::env(HANDOFF_CORNER) $corner
         if {[catch {exec openroad -threads [ord::thread_count] -exit [info script] >@ stdout 2>@ stderr}]} {
-            fail "$part at $corner"
+            fail "$part $mode at $corner"
         }
     }
     puts "read_handoff: PASS"
     exit
 }
-if {$part ni {model netlist} || $corner ni {ss tt ff}} {
-    fail "unknown part $part or corner $corner"
+if {$part ni {model netlist} || $mode ni {func shift} || $corner ni {ss tt ff}} {
+    fail "unknown part $part, mode $mode or corner $corner"
 }
-puts "read_handoff: $part at $corner"
+if {$part eq "netlist" && $mode ne "func"} {
+    fail "the netlist is read under the func constraints"
+}
+puts "read_handoff: $part $mode at $corner"
+
+# the func model and its constraints keep the names of earlier releases
+set model_name [expr {$mode eq "func" ? $top : "${top}_$mode"}]
+set model_sdc_name [expr {$mode eq "func" ? "${top}_model" : "${top}_model_$mode"}]
 
 if {$part eq "model"} {
     # read the abstract and the timing model
@@ -98,11 +108,11 @@ if {$part eq "model"} {
     foreach lib $lvt_libs {
         run read_liberty [string map [list _SS_ _[string toupper $corner]_] $lib]
     }
-    run read_liberty $handoff_dir/${top}_$corner.lib
-    puts "read_handoff: read the tech and cell LEFs, $top.lef and ${top}_$corner.lib"
+    run read_liberty $handoff_dir/${model_name}_$corner.lib
+    puts "read_handoff: read the tech and cell LEFs, $top.lef and ${model_name}_$corner.lib"
 
     # count pins and arcs
-    set cell [get_lib_cells ${top}_$corner/$top]
+    set cell [get_lib_cells ${model_name}_$corner/$top]
     set ports {}
     foreach port [get_lib_pins -of_objects $cell] {
         if {![$port is_bus]} {
@@ -118,6 +128,46 @@ if {$part eq "model"} {
     puts "read_handoff: model has [dict size $ports] pins, [llength [$cell timing_arc_sets]] arc sets,\
         $arc_count arcs ([join [lmap {role count} $roles { string cat "$count $role" }] {, }])"
     compare_ports model $ports
+
+    # check the scan arcs of the shift model
+    # Chains below core_chains shift on core_clk and the others on ring_clk. Scan enable reaches the
+    # clock gates' test enable, and test_mode is held, so it has no arc.
+    if {$mode eq "shift"} {
+        set arcs {}
+        foreach arc_set [$cell timing_arc_sets] {
+            if {[$arc_set from] ne "NULL"} {
+                dict set arcs [get_name [$arc_set to]] [get_name [$arc_set from]] [$arc_set role] 1
+                dict set arcs [get_name [$arc_set from]] from 1
+            }
+        }
+        set missing {}
+        set found 0
+        dict for {name direction} $ports {
+            if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> side chain]} {
+                set clock [expr {$chain < $core_chains ? "core_clk" : "ring_clk"}]
+                set roles [expr {$side eq "in" ? {setup hold} : {{Reg Clk to Q}}}]
+            } elseif {$name eq "scan_en"} {
+                set clock core_clk
+                set roles {setup hold}
+            } else {
+                continue
+            }
+            foreach role $roles {
+                if {[dict exists $arcs $name $clock $role]} {
+                    incr found
+                } else {
+                    lappend missing "$role of $name from $clock"
+                }
+            }
+        }
+        if {[llength $missing]} {
+            fail "the shift model lacks [llength $missing] scan arcs, [join [lrange $missing 0 4] {, }]"
+        }
+        if {[dict exists $arcs test_mode]} {
+            fail "the shift model has an arc at test_mode, which shift mode holds"
+        }
+        puts "read_handoff: shift model has all $found scan arcs and none at test_mode"
+    }
 
     # wrap the block in a top of its own
     set scalars {}
@@ -149,8 +199,8 @@ if {$part eq "model"} {
     puts "read_handoff: linked handoff_top with one $top"
 
     # the model's own constraints
-    run read_sdc $handoff_dir/${top}_model_$corner.sdc
-    puts "read_handoff: read ${top}_model_$corner.sdc"
+    run read_sdc $handoff_dir/${model_sdc_name}_$corner.sdc
+    puts "read_handoff: read ${model_sdc_name}_$corner.sdc"
 }
 
 if {$part eq "netlist"} {
@@ -223,9 +273,12 @@ if {$part eq "netlist"} {
 }
 
 # report the timing
+set probes [expr {$mode eq "func" ? {-from {wi_data[0]} -to {mo_data[0]}} \
+    : {-from {scan_in[0]} -from {scan_in[16]} -from scan_en -to {scan_out[0]} -to {scan_out[16]}}}]
 foreach delay {max min} {
     report_worst $delay
-    report_worst $delay -from {wi_data[0]}
-    report_worst $delay -to {mo_data[0]}
+    foreach {side port} $probes {
+        report_worst $delay $side $port
+    }
 }
-puts "read_handoff: $part at $corner PASS"
+puts "read_handoff: $part $mode at $corner PASS"
