@@ -3,11 +3,15 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/canopus-build/unit_dispatch}
+rtl_dir=${UNIT_RTL:-$root/rtl}
+macros_dir=${UNIT_MACROS:-$root/macros}
+build=${BUILD:-$root/build/unit_dispatch}
+jobs=${JOBS:-4}
 mkdir -p "$build"
+echo "dispatch tests: RTL from $rtl_dir, building in $build"
 
-sources="$root/rtl/work_queue.sv $root/rtl/tile_balancer.sv $root/rtl/causal_gen.sv $root/rtl/dispatch_path.sv"
-gate="$root/rtl/clock_gate.sv $root/macros/ICGx2_ASAP7_75t_L.v"
+sources="$rtl_dir/work_queue.sv $rtl_dir/tile_balancer.sv $rtl_dir/causal_gen.sv $rtl_dir/dispatch_path.sv"
+gate="$rtl_dir/clock_gate.sv $macros_dir/ICGx2_ASAP7_75t_L.v"
 
 # lint, counting only warnings in the dispatch files
 echo "lint"
@@ -28,8 +32,8 @@ if [ $? -ne 0 ]; then
   exit 1
 fi
 
-echo "building in $build"
-verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-lint -Wno-style \
+echo "build"
+verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique \
   --top-module dispatch_tb -Mdir "$build/obj" -o dispatch_tb \
   $gate $sources "$here/dispatch_tb.sv" > "$build/build.log" 2>&1

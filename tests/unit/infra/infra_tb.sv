@@ -7,6 +7,9 @@ module infra_tb;
   // A word sampled at ring edge n is sampled by the next tile at edge n+2.
   localparam int RING_LATENCY = 2;
 
+  // Check VERSION against the register map, not against the package that the RTL reads.
+  localparam logic [15:0] EXPECTED_VERSION = 16'h0100;
+
   logic         core_clk = 1'b0;
   logic         ring_clk = 1'b0;
   logic         core_rst_n = 1'b0;
@@ -246,7 +249,7 @@ module infra_tb;
     int arrival;
 
     $display("test frames: read, write, forward and framing");
-    expect_register(ADDR_VERSION, VERSION);
+    expect_register(ADDR_VERSION, EXPECTED_VERSION);
     expect_register(ADDR_CONTROL, 16'h0000);
     expect_register(ADDR_RESERVED_SLOTS, 16'h0001);
     expect_register(ADDR_LONG_SHARE, 16'h0004);
@@ -261,14 +264,14 @@ module infra_tb;
     write_register(ADDR_RESERVED_SLOTS, 16'h0105, 16'h0005);
     write_register(ADDR_LONG_SHARE, 16'h00f3, 16'h0003);
     write_register(ADDR_SLOT_CREDITS, 16'h0007, 16'h0007);
-    write_register(ADDR_VERSION, 16'h1234, VERSION);
+    write_register(ADDR_VERSION, 16'h1234, EXPECTED_VERSION);
     write_register(ADDR_STATUS, 16'h00ff, 16'h0000);
     write_register(8'h20, 16'h00ff, 16'h0000);
     expect_register(ADDR_CONTROL, 16'h0001);
     expect_register(ADDR_RESERVED_SLOTS, 16'h0005);
     expect_register(ADDR_LONG_SHARE, 16'h0003);
     expect_register(ADDR_SLOT_CREDITS, 16'h0007);
-    expect_register(ADDR_VERSION, VERSION);
+    expect_register(ADDR_VERSION, EXPECTED_VERSION);
 
     // staged values do not act before an apply
     expect_applied(1'b0, 3'd1, 4'd4, 3'd2);
@@ -305,7 +308,7 @@ module infra_tb;
     check(out_word[arrival + RING_LATENCY] == command(1, OP_READ, ADDR_VERSION), "back to back forward command");
     check(out_word[arrival + RING_LATENCY + 1] == 16'h1111, "back to back forward data");
     check(out_word[arrival + RING_LATENCY + 2] == command(0, OP_RESPONSE, ADDR_VERSION), "back to back response command");
-    check(out_word[arrival + RING_LATENCY + 3] == VERSION, "back to back response data");
+    check(out_word[arrival + RING_LATENCY + 3] == EXPECTED_VERSION, "back to back response data");
     check(out_word[arrival + RING_LATENCY + 5] == 16'h0009, "back to back write response");
     expect_register(ADDR_LONG_SHARE, 16'h0009);
 

@@ -1,22 +1,46 @@
 #!/bin/bash
 # Build and run the infrastructure unit tests
 set -u
-cd "$(dirname "$0")/../../.."
-build=${BUILD:-build/unit_infra}
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+rtl_dir=${UNIT_RTL:-$root/rtl}
+macros_dir=${UNIT_MACROS:-$root/macros}
+build=${BUILD:-$root/build/unit_infra}
+jobs=${JOBS:-4}
 mkdir -p "$build"
+echo "infra tests: RTL from $rtl_dir, building in $build"
 
-rtl="rtl/canopus_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/sram_64x64.sv
-  rtl/sram_128x64.sv rtl/sram_256x128.sv rtl/mem_bist.sv rtl/cfg_ring.sv rtl/canopus_ats.sv"
-models="macros/fakeram_256x64.v macros/fakeram_256x128.v macros/fakeram7_128x64.v macros/fakeregfile_64x64.v
-  macros/ICGx2_ASAP7_75t_L.v"
+rtl=""
+for name in canopus_pkg sync_cell reset_sync clock_gate sram_256x64 sram_64x64 sram_128x64 sram_256x128 mem_bist \
+    cfg_ring canopus_ats; do
+  rtl="$rtl $rtl_dir/$name.sv"
+done
+models=""
+for name in fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeregfile_64x64 ICGx2_ASAP7_75t_L; do
+  models="$models $macros_dir/$name.v"
+done
 
-# use the real units once both exist, unless STUBS=1
-if [ -f rtl/dispatch_path.sv ] && [ -f rtl/merge_path.sv ] && [ "${STUBS:-0}" != 1 ]; then
-  units=$(ls rtl/*.sv | grep -v -x -F -f <(echo "$rtl" | tr ' ' '\n' | grep .) | tr '\n' ' ')
-  echo "units: $units"
-else
-  units="tests/unit/infra/stub_dispatch_path.sv tests/unit/infra/stub_merge_path.sv"
+# the real units, or with STUBS=1 stubs checked against the units' ports
+stubs="$here/stub_dispatch_path.sv $here/stub_merge_path.sv"
+if [ "${STUBS:-0}" = 1 ]; then
+  python3 "$here/check_stub_ports.py" --rtl "$rtl_dir" --macros "$macros_dir" $stubs > "$build/stub_ports.log" 2>&1
+  status=$?
+  cat "$build/stub_ports.log"
+  if [ $status -ne 0 ]; then
+    echo "infra tests: FAIL stub ports"
+    exit 1
+  fi
+  units=$stubs
   echo "units: stubs"
+else
+  units=""
+  for file in "$rtl_dir"/*.sv; do
+    case " $rtl " in
+      *" $file "*) ;;
+      *) units="$units $file" ;;
+    esac
+  done
+  echo "units:$units"
 fi
 
 # build a bench
@@ -24,14 +48,15 @@ build_bench() {
   local top=$1
   shift
   echo "build $top"
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --x-initial unique --x-assign unique -Irtl \
+  verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --x-initial unique --x-assign unique -I"$rtl_dir" \
     --Mdir "$build/$top" --top-module "$top" -o "$top" "$@" > "$build/$top.build.log" 2>&1 \
     || { echo "FAIL build $top (see $build/$top.build.log)"; tail -20 "$build/$top.build.log"; exit 1; }
 }
 
-build_bench infra_tb $rtl $models $units tests/unit/infra/infra_tb.sv
-build_bench gate_tb rtl/clock_gate.sv rtl/sync_cell.sv rtl/reset_sync.sv macros/ICGx2_ASAP7_75t_L.v tests/unit/infra/gate_tb.sv
+build_bench infra_tb $rtl $models $units "$here/infra_tb.sv"
+build_bench gate_tb "$rtl_dir/clock_gate.sv" "$rtl_dir/sync_cell.sv" "$rtl_dir/reset_sync.sv" "$macros_dir/ICGx2_ASAP7_75t_L.v" \
+  "$here/gate_tb.sv"
 
 failures=0
 
@@ -42,7 +67,7 @@ run() {
   local bench=$3
   shift 3
   local log="$build/run.$name.log"
-  "$build/$bench/$bench" +verilator+rand+reset+2 +verilator+seed+${SEED:-1} "$@" > "$log" 2>&1
+  timeout 300 "$build/$bench/$bench" +verilator+rand+reset+2 +verilator+seed+${SEED:-1} "$@" > "$log" 2>&1
   local last
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
   local result=fail

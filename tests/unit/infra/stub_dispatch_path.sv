@@ -2,6 +2,7 @@
 module dispatch_path (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         test_enable,
   input  logic [2:0]   reserved_slots,
   input  logic [3:0]   long_share,
@@ -25,26 +26,29 @@ module dispatch_path (
   output logic         tile_we,
   output logic [5:0]   tile_waddr,
   output logic [63:0]  tile_wdata,
-  output logic         item_error
+  output logic         item_error,
+  output logic         item_arrived
 );
 
-  logic ready_q;
-  logic valid_q;
+  logic arrived_q;
 
-  // ready and valid after reset
+  // The top refuses a memory test after a work item, so the stub reports each transfer a cycle late, as the
+  // work queue does.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
-      valid_q <= 1'b0;
+      arrived_q <= 1'b0;
     end else begin
-      ready_q <= 1'b1;
-      valid_q <= 1'b1;
+      arrived_q <= wi_valid & wi_ready;
     end
   end
 
-  assign wi_ready = ready_q & rst_n;
-  assign wi_long_ready = ready_q & rst_n;
-  assign td_valid = valid_q & rst_n;
+  // ready whenever the port is out of reset, as an empty queue is
+  assign wi_ready = port_rst_n;
+  assign wi_long_ready = port_rst_n;
+  assign item_arrived = arrived_q;
+
+  // idle outputs
+  assign td_valid = 1'b0;
   assign td_data = 192'd0;
   assign queue_ce = 1'b0;
   assign queue_we = 1'b0;

@@ -1,7 +1,10 @@
 // Merge path stand-in for the infrastructure tests
-module merge_path #(parameter int LANES = canopus_pkg::LANES) (
+module merge_path #(
+  parameter int LANES = 4
+) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              test_enable,
   input  logic              pr_valid,
   output logic              pr_ready,
@@ -24,7 +27,7 @@ module merge_path #(parameter int LANES = canopus_pkg::LANES) (
 
   logic ready_q;
 
-  // ready and valid after reset
+  // ready from the first edge after reset, as the return port is
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -33,9 +36,11 @@ module merge_path #(parameter int LANES = canopus_pkg::LANES) (
     end
   end
 
-  assign pr_ready = ready_q & rst_n;
-  assign mo_valid = ready_q & rst_n;
-  assign mo_data = {144'd0, LANES[15:0]};
+  assign pr_ready = ready_q & port_rst_n;
+
+  // idle outputs
+  assign mo_valid = 1'b0;
+  assign mo_data = 160'd0;
   assign row_ce = 8'd0;
   assign row_we = 8'd0;
   assign row_addr = '0;

@@ -1,12 +1,14 @@
 # Merge unit benches
 
-RTL   := ../../../rtl
-BUILD ?= /var/cache/canopus-build/unit_merge
+RTL   ?= ../../../rtl
+CASES ?= ../../cases
+BUILD ?= $(abspath ../../../build/unit_merge)
 SEED  ?= 1
 ROWS  ?= 2000
 COUNT ?= 400000
+JOBS  ?= 4
 
-VERILATOR_FLAGS := --binary --timing --assert -O2 -j 8 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC
+VERILATOR_FLAGS := --binary --timing --assert -O2 -j $(JOBS) -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC
 
 FP_SOURCES   := merge_reference.sv tb_fp.sv $(RTL)/fp_mul.sv $(RTL)/fp_add.sv $(RTL)/fp_exp2.sv $(RTL)/fp_recip.sv \
                 host_float.cpp
@@ -18,10 +20,12 @@ PATH_SOURCES := merge_reference.sv clock_gate.sv $(wildcard $(RTL)/fp_*.sv) $(RT
 all: fp path4 path2 vectors4 vectors2 lint
 
 fp:
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/fp --top-module tb_fp $(abspath $(FP_SOURCES))
 	$(BUILD)/fp/Vtb_fp +count=$(COUNT)
 
 path4 path2: path%:
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$@ -GLANES=$* --top-module tb_merge_path $(abspath $(PATH_SOURCES))
 	$(BUILD)/$@/Vtb_merge_path +seed=$(SEED) +rows=$(ROWS)
 
@@ -32,7 +36,8 @@ VECTOR_SOURCES := clock_gate.sv $(wildcard $(RTL)/fp_*.sv) $(RTL)/merge_lane.sv 
                   $(RTL)/partial_store.sv $(RTL)/merge_path.sv tb_vectors.sv
 
 vectors4 vectors2: vectors%:
-	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$@ -GLANES=$* -GCASES='"$(abspath ../../cases)"' \
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$@ -GLANES=$* -GCASES='"$(abspath $(CASES))"' \
 	  --top-module tb_vectors $(abspath $(VECTOR_SOURCES))
 	$(BUILD)/$@/Vtb_vectors
 

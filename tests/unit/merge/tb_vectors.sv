@@ -4,7 +4,7 @@ module tb_vectors;
   parameter int LANES = 4;
   parameter string CASES = "../../cases";
 
-  localparam int ROWS = 192;
+  localparam int ROWS = 199;
   localparam int ROW_WORDS = 649;
   localparam int PAIRS = 4096;
 
