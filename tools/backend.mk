@@ -120,14 +120,15 @@ STA ?= sta
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 
+# The func model's session copies the SPEF that the shift model's session reads, so it runs first.
 define view_session
-$(call flow_logged,12_views_$(2)_$(1),VIEW_CORNER=$(1) VIEW_KIND=$(2) VIEW_SDC=$(VIEW_DIR)/nodrive.sdc \
-	$(ROUTER) -threads $(FLOW_THREADS) -exit flow/views.tcl)
+$(call flow_logged,12_views_$(2)$(if $(3),_$(3))_$(1),VIEW_CORNER=$(1) VIEW_KIND=$(2) $(if $(3),VIEW_MODE=$(3)) \
+	VIEW_SDC=$(VIEW_DIR)/nodrive.sdc $(ROUTER) -threads $(FLOW_THREADS) -exit flow/views.tcl)
 
 endef
 
 views: $(FINAL_DEF) $(FINAL_SPEF) $(VIEW_DIR)/nodrive.sdc flow/views.tcl flow/views_sdc.tcl
-	$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(corner),model))
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(corner),model,$(mode))))
 	$(call view_session,SS,netlist)
 	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
 		VIEW_STEP=constraints VIEW_CORNER=$$corner VIEW_MODE=$$mode $(STA) -threads 2 -exit flow/views_sdc.tcl \
@@ -135,16 +136,18 @@ views: $(FINAL_DEF) $(FINAL_SPEF) $(VIEW_DIR)/nodrive.sdc flow/views.tcl flow/vi
 	done; done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	grep -h "^views:" $(FLOW_LOGS)/12_views_sdc_*.log; test $$status = 0
-	for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner VIEW_MODE=func $(STA) -threads 2 -exit flow/views_sdc.tcl \
-			> $(FLOW_LOGS)/12_views_model_sdc_$$corner.log 2>&1 & \
-	done; \
+	rm -f $(FLOW_LOGS)/12_views_model_sdc_*.log; \
+	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+		VIEW_CORNER=$$corner VIEW_MODE=$$mode $(STA) -threads 2 -exit flow/views_sdc.tcl \
+			> $(FLOW_LOGS)/12_views_model_sdc_$${mode}_$$corner.log 2>&1 & \
+	done; done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	grep -h "^views:" $(FLOW_LOGS)/12_views_model_sdc_*.log; exit $$status
 
-# hand-off comparison seen to fail on bad input: a model written without the derates at SS, and
+# hand-off comparison seen to fail on bad input: a model written without the derates at SS,
 # written constraints at FF whose core-clock budgets count from an SRAM's clock pin, which leads the
-# registers, in place of the reference register
+# registers, in place of the reference register, the func model at SS served as the shift model, and
+# shift model constraints at TT with the input budget of chain 3 made 20 ps optimistic
 # Constraints of another corner served before, but on the layout of 1.0.2 those of SS name the same
 # register as FF, and those of TT read only 1.24 ps off at FF, inside the tolerance.
 BAD_VIEWS := $(BACKEND_BUILD)/views-bad
@@ -152,11 +155,17 @@ BAD_REFERENCE := gen_row[0].u_row_ram.u_macro/clk
 
 views-bad-inputs: views
 	rm -rf $(BAD_VIEWS)
-	mkdir -p $(BAD_VIEWS)/underated $(BAD_VIEWS)/moved-reference
+	mkdir -p $(BAD_VIEWS)/underated $(BAD_VIEWS)/moved-reference $(BAD_VIEWS)/func-as-shift $(BAD_VIEWS)/optimistic-scan
 	sed '/set_timing_derate/d' $(VIEW_DIR)/nodrive.sdc > $(BAD_VIEWS)/underated.sdc
 	VIEW_CORNER=SS VIEW_KIND=model VIEW_SDC=$(BAD_VIEWS)/underated.sdc VIEW_MODEL_DIR=$(BAD_VIEWS)/underated \
 		$(ROUTER) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(BAD_VIEWS)/underated_model.log 2>&1
-	for folder in underated moved-reference; do for view in $(VIEW_DIR)/canopus_ats*; do \
+	sed 's/^library (canopus_ats_ss) {/library (canopus_ats_shift_ss) {/' $(VIEW_DIR)/canopus_ats_ss.lib \
+		> $(BAD_VIEWS)/func-as-shift/canopus_ats_shift_ss.lib
+	grep -q "^library (canopus_ats_shift_ss) {" $(BAD_VIEWS)/func-as-shift/canopus_ats_shift_ss.lib
+	awk '/^set_input_delay / && index($$0, "{scan_in[3]}") { $$2 = sprintf("%.4f", $$2 + (/ -max / ? -20 : 20)); changed++ } \
+		{ print } END { exit changed != 2 }' $(VIEW_DIR)/canopus_ats_model_shift_tt.sdc \
+		> $(BAD_VIEWS)/optimistic-scan/canopus_ats_model_shift_tt.sdc
+	for folder in underated moved-reference func-as-shift optimistic-scan; do for view in $(VIEW_DIR)/canopus_ats*; do \
 		test -e $(BAD_VIEWS)/$$folder/$$(basename $$view) || ln -s $(abspath $(VIEW_DIR))/$$(basename $$view) $(BAD_VIEWS)/$$folder/; \
 	done; done
 	for mode in func shift; do \
@@ -169,7 +178,22 @@ views-bad-inputs: views
 		--out $(BAD_VIEWS)/underated/compare > $(BAD_VIEWS)/underated.txt 2>&1
 	! python3 scripts/compare_views.py --corners ff --views $(BAD_VIEWS)/moved-reference --source-sdc $(FLOW_SDC) \
 		--out $(BAD_VIEWS)/moved-reference/compare > $(BAD_VIEWS)/moved-reference.txt 2>&1
-	grep -h "compare_views: \(model\|written\)\|FAIL" $(BAD_VIEWS)/underated.txt $(BAD_VIEWS)/moved-reference.txt
+	! python3 scripts/compare_views.py --corners ss --modes shift --views $(BAD_VIEWS)/func-as-shift \
+		--source-sdc $(FLOW_SDC) --out $(BAD_VIEWS)/func-as-shift/compare > $(BAD_VIEWS)/func-as-shift.txt 2>&1
+	grep -q "^model shift SS setup scan_out\[" $(BAD_VIEWS)/func-as-shift/compare/misses.txt
+	grep -q "^model shift SS hold scan_en:" $(BAD_VIEWS)/func-as-shift/compare/misses.txt
+	! grep -v "^model shift SS \(setup\|hold\) scan_\(en\|out\[[0-9]*\]\):" $(BAD_VIEWS)/func-as-shift/compare/misses.txt
+	! HANDOFF_DIR=$(BAD_VIEWS)/func-as-shift HANDOFF_PART=model HANDOFF_MODE=shift HANDOFF_CORNER=ss \
+		$(OPENROAD) -threads 1 -exit scripts/read_handoff.tcl > $(BAD_VIEWS)/func-as-shift-read.txt 2>&1
+	grep -q "read_handoff: FAIL: the shift model lacks .* of scan_en from core_clk" $(BAD_VIEWS)/func-as-shift-read.txt
+	! python3 scripts/compare_views.py --corners tt --modes shift --views $(BAD_VIEWS)/optimistic-scan \
+		--source-sdc $(FLOW_SDC) --out $(BAD_VIEWS)/optimistic-scan/compare > $(BAD_VIEWS)/optimistic-scan.txt 2>&1
+	test $$(wc -l < $(BAD_VIEWS)/optimistic-scan/compare/misses.txt) = 2
+	grep -q "^model shift TT setup scan_in\[3\]: .*(+" $(BAD_VIEWS)/optimistic-scan/compare/misses.txt
+	grep -q "^model shift TT hold scan_in\[3\]: .*(+" $(BAD_VIEWS)/optimistic-scan/compare/misses.txt
+	grep -h "compare_views: \(model\|written\)\|FAIL" $(BAD_VIEWS)/underated.txt $(BAD_VIEWS)/moved-reference.txt \
+		$(BAD_VIEWS)/func-as-shift.txt $(BAD_VIEWS)/optimistic-scan.txt
+	grep -h "read_handoff: FAIL" $(BAD_VIEWS)/func-as-shift-read.txt
 
 # smallest cases behind the views: the model writer's derates, two modes in one session, and the arrivals
 # that CRPR keeps apart at a port
@@ -210,11 +234,8 @@ vt-check: $(FINAL_DEF)
 	python3 scripts/check_vt.py $(FINAL_DEF) --lef $(CELL_LEFS) $(SRAM_LEFS) --output $(BACKEND_BUILD)/vt.txt
 
 # gate-level runs of the final netlist; the scripts write the benches and judge the logs
-scan-shift: $(FINAL_NETLIST)
-	python3 scripts/scan_shift.py generate --netlist $(FINAL_NETLIST) --chains $(FLOW_BUILD)/scan_chains.txt \
-		--kit-models $(KIT_MODELS) --out-dir $(BACKEND_SIM)
-	-$(POPPY) sim -f $(BACKEND_SIM)/scan_shift.f --top scan_shift_tb -nospecify > $(BACKEND_SIM)/scan_shift.log 2>&1
-	python3 scripts/scan_shift.py judge $(BACKEND_SIM)/scan_shift.log --output $(BACKEND_BUILD)/scan_shift.txt
+scan-shift: scan-description
+	$(call scan_shift_run,$(SCAN_DEF),$(SCAN_TEXT),$(BACKEND_SIM),$(BACKEND_BUILD)/scan_shift.txt)
 
 reset-x: $(FINAL_NETLIST)
 	python3 scripts/reset_x.py generate --netlist $(FINAL_NETLIST) --kit-models $(KIT_MODELS) --out-dir $(BACKEND_SIM)
