@@ -669,3 +669,145 @@ bench. These findings were dealt with in the change's patch (``eco/``).
      - The interface calls it the register map's revision, and the README's
        releases table lists it for each release.
      - README
+
+Hand-off views of 1.3.2
+-----------------------
+
+Release 1.3.2 changes no layer of 1.3.1. Its plan named four shortfalls of
+the 1.3.1 package, SR-41 to SR-44. The plan and the 1.3.1 package were then
+reviewed before any view was written, working each case on the package's
+netlist and SPEF in a timer, which gave SR-45 to SR-53. SR-54 and SR-55 came
+up while the unit benches were brought to the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-41
+     - The package has no timing model of ``shift``, so a top that times its
+       scan shift from the models has no arc at the 34 scan ports.
+     - serious
+     - A ``shift`` model and its constraints at each corner, compared at
+       every port with the netlist as the ``func`` models are.
+     - ``make handoff``; ``make views-bad-inputs``
+   * - SR-42
+     - The package does not describe the scan chains, so a chip's test flow
+       can neither stitch nor drive the tile's 17 chains from it.
+     - serious
+     - A scan DEF and a chain table with the registers off the chains and
+       the test setup, written from the patched netlist and read back over
+       the package's layout.
+     - ``make scan-description``, ``make scan-shift`` and their bad inputs
+   * - SR-43
+     - The package holds no interface page, and the 1.3.1 register map is
+       found only after ``make change-source``.
+     - serious
+     - ``doc/interface_1_3_1.rst``, generated from the change's patch and
+       checked against it, and the same page in the package.
+     - ``make change-interface-check`` in CI; its bad input
+   * - SR-44
+     - The README's targets and slack gave the base of 1.3 while
+       ``make signoff`` builds 1.3.1.
+     - minor
+     - The README gives the 1.3.1 figures, with the base's where they
+       differ.
+     - README
+   * - SR-45
+     - ``scan_en`` into the 10,241 ``SE`` pins is timed in neither mode.
+       Released in ``shift`` mode, the worst hold is +0.63 ps at FF at
+       900 MHz (``spare_05_scan/SE``), under the 6.0 ps floor, and chain
+       16's 87 ``SE`` pins have no hold check.
+     - serious
+     - None in this release: the constraints and the layout are frozen. The
+       integration notes give the figures, ``signoff/pending`` lists them,
+       and the fix waits for a release that may change the layout.
+     - ``make test-timing``, which fails on it
+   * - SR-46
+     - With both clocks pulsed at one capture edge, 14 paths from
+       ``ring_clk`` into ``core_clk`` miss hold at FF and SS in both grades,
+       by up to 119.1 ps at FF and 181.5 ps at SS.
+     - serious
+     - The test setup pulses one clock per capture cycle and holds both
+       resets high for two edges of each clock first.
+     - ``make test-timing`` (capture table); the chain table's text
+   * - SR-47
+     - A top that reads the ``func`` and ``shift`` models into one session
+       links its instance to the first library read, so the ``shift`` scene
+       finds no path at ``scan_out`` or ``scan_en`` and only warns. A
+       ``shift`` model written by the same step as the ``func`` one would
+       also overwrite it.
+     - serious
+     - The ``shift`` model has files and a library name of its own, and the
+       integration notes time one mode a session.
+     - ``make handoff`` reads each model in a session of its own
+   * - SR-48
+     - The ``func`` model already holds the ``scan_in`` checks, though the
+       documents said it had no scan arc, and the comparison skipped the
+       scan ports.
+     - minor
+     - The comparison holds both models to every scan port, and the text
+       says what the ``func`` model holds.
+     - ``make handoff``
+   * - SR-49
+     - The reset bounds are set with ``-ignore_clock_latency``. Into the
+       reset synchronizer the model reads 234.7 ps more than the netlist
+       (+1,302.05 against +1,067.35 ps at SS), because its check arc holds
+       the clock latency. Each reset port's worst path goes to an output,
+       so the port comparison passes.
+     - minor
+     - None yet. The integration notes say that the model's internal reset
+       bound is optimistic by the synchronizer's clock arrival, and a top
+       must time the reset recovery on the netlist.
+     - none; an open item
+   * - SR-50
+     - The specification kept only the first stages of the reset
+       synchronizers off scan, but both stages that the pin clears are off
+       chain, and a first-stage spare of release 1.3 became the first stage
+       of the ``CREDIT_ERROR`` crossing in 1.3.1.
+     - minor
+     - The specification names all three kinds, and the chain table gives
+       each of the 29 registers off the chains its reason. Its writer fails
+       where the registers do not add up.
+     - ``make scan-description``
+   * - SR-51
+     - Read with ``-floorplan_initialize``, the router's DEF reader skips
+       ``SCANCHAINS``, so a missing instance passes, and a chain without
+       ``+ PARTITION`` stops the reader.
+     - minor
+     - The read-back uses ``read_def -incremental``, every chain has a
+       partition, and the clock, edge and length stand in the chain table.
+     - ``make scan-description-bad-inputs``
+   * - SR-52
+     - The constraints' comments say that ``test_mode`` loads only the clock
+       gates, though it also gates the 17 ``scan_out`` ports, and mention a
+       bypass of the reset in test mode that the RTL does not have.
+     - minor
+     - None in this release, as the constraints are frozen. The chain table
+       states both facts.
+     - none
+   * - SR-53
+     - The integration notes gave 10,211 scan flops, but there are 10,241
+       since the spares of 1.3.
+     - minor
+     - Corrected.
+     - ``make scan-description``
+   * - SR-54
+     - The infrastructure bench's stubs lacked ``port_rst_n`` on both paths
+       and ``item_arrived`` on the dispatch path, so ``STUBS=1`` did not
+       build, and the unit benches could not take the change's new port.
+     - minor
+     - The stubs carry every port of their units, a script compares the
+       port lists, and the change's bench edits are a second patch
+       (``eco/credit_error_unit.patch``) applied to a copy.
+     - ``make unit`` and ``make change-unit`` in CI; their bad inputs
+   * - SR-55
+     - The merge bench's vector array held 192 rows, but the vector file
+       has 199, so its vector runs stopped at the read.
+     - minor
+     - The array takes 199 rows.
+     - ``make unit``

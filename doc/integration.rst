@@ -96,8 +96,9 @@ to that slot. Set right after a core reset, it means that the array was not
 reset with the tile. It clears at a core reset or BIST run, as ``ITEM_ERROR``
 and ``ROW_ERROR`` do, and a read of ``STATUS`` shows it once the read's command
 word reaches the tile two ring cycles or more after the pulse. Parts of release
-1.3 and earlier read 0 there. :doc:`interface` of release 1.3.1 has the rules,
-in the copy that ``make change-source`` writes to ``build/change/src/doc``.
+1.3 and earlier read 0 there. The rules are in :doc:`interface_1_3_1`, the
+interface page of parts that read ``VERSION`` 0x0101, which the hand-off
+package of release 1.3.2 holds as ``canopus_ats_interface.rst``.
 
 Each slot k returns one credit by a one-cycle pulse on ``td_credit[k]`` per
 finished tile, and returns the rows of a tile as described under Returned rows
@@ -202,7 +203,9 @@ in the package or above the pads adds to it.
 Hand-off package
 ----------------
 
-``make handoff`` builds the package from a clean checkout into
+``make handoff`` builds the package of the part as released from a clean
+checkout into ``build/change/handoff`` (``build/grade1000/change/handoff``
+for the 1 GHz grade), and ``make handoff-base`` that of the base into
 ``build/handoff``. It runs the flow to GDS, writes the views, runs sign-off's
 power and IR checks on the result, and draws the IR maps.
 
@@ -237,6 +240,13 @@ power and IR checks on the result, and draws the IR maps.
      - the tile's port budgets restated for the model of the same corner,
        for a top that holds one instance
      - views stage (``flow/views_sdc.tcl``)
+   * - ``canopus_ats_shift_ss.lib``, ``_tt``, ``_ff``
+     - timing models of the ``shift`` mode, from release 1.3.2
+     - views stage
+   * - ``canopus_ats_model_shift_ss.sdc``, ``_tt``, ``_ff``
+     - the ``shift`` budgets restated for the ``shift`` model of the same
+       corner
+     - views stage
    * - ``canopus_ats.lef``
      - abstract with the pins, routing obstructions and the M9 power straps
      - views stage
@@ -252,6 +262,17 @@ power and IR checks on the result, and draws the IR maps.
    * - ``canopus_ats_pin_order.txt``
      - the pin order of both edges
      - ``scripts/make_pin_order.py``
+   * - ``canopus_ats_scan.def``
+     - the scan chains in a ``SCANCHAINS`` section, from release 1.3.2
+     - ``scripts/write_scan_def.py``
+   * - ``canopus_ats_scan.txt``
+     - the chain table, the registers off the chains with their reasons, and
+       the test setup, from release 1.3.2
+     - ``scripts/write_scan_def.py``
+   * - ``canopus_ats_interface.rst``
+     - the interface page and register map of the part in the package, from
+       release 1.3.2
+     - ``doc/interface_1_3_1.rst`` (``doc/interface.rst`` for the base)
    * - ``ir_drop_vdd.png``, ``ir_drop_vss.png``
      - static IR drop maps of the power-virus window, in mV, with the worst
        point marked
@@ -264,8 +285,8 @@ The kit's SRAM macros come with abstracts and typical timing only, so the
 tile's SRAM timing and power figures, and the IR maps, are estimates.
 
 From release 1.0.2 the ``shift`` constraints hold ``test_mode`` high at its
-port and scan enable high at the SE pin of each of the 10,211 scan flops,
-and leave the ``scan_en`` port free. Those of 1.0 and 1.0.1 held ``scan_en``
+port and scan enable high at the SE pin of every scan flop (10,241 from
+release 1.3, with the spares), and leave the ``scan_en`` port free. Those of 1.0 and 1.0.1 held ``scan_en``
 high at the port, which also held the test enable of all 30 clock gates
 high. A stock timer passes no clock edge through such a gate, so with those
 files the 8,851 registers behind the gates had no check in ``shift`` mode.
@@ -297,7 +318,7 @@ derates out of them. When you time the model you must therefore apply:
   clock's arrival at the reference register after the ``core_clk`` or
   ``ring_clk`` pin, early for hold and late for setup.
 
-.. list-table:: Reference arrival after the clock pin (ps), runs 11 and 12
+.. list-table:: Reference arrival after the clock pin (ps), release 1.3.1 in run 14
    :header-rows: 1
 
    * - Grade and corner
@@ -306,41 +327,137 @@ derates out of them. When you time the model you must therefore apply:
      - ``ring_clk`` early
      - ``ring_clk`` late
    * - 900 MHz, SS
-     - 255.4
-     - 297.7
-     - 74.8
-     - 87.7
+     - 255.8
+     - 298.4
+     - 74.2
+     - 86.8
    * - 900 MHz, TT
-     - 195.1
-     - 226.7
-     - 53.9
-     - 63.0
+     - 189.6
+     - 220.3
+     - 53.2
+     - 62.2
    * - 900 MHz, FF
-     - 157.8
-     - 182.5
-     - 42.0
-     - 48.8
+     - 148.7
+     - 171.9
+     - 41.5
+     - 48.1
    * - 1 GHz, SS
-     - 255.1
-     - 298.9
-     - 74.3
-     - 87.1
+     - 257.3
+     - 302.2
+     - 75.4
+     - 88.4
    * - 1 GHz, TT
-     - 191.5
-     - 223.3
-     - 53.4
-     - 62.4
+     - 193.0
+     - 223.2
+     - 54.1
+     - 63.3
    * - 1 GHz, FF
-     - 158.3
-     - 183.0
-     - 41.7
-     - 48.3
+     - 155.4
+     - 179.5
+     - 42.1
+     - 48.9
+
+The ``shift`` constraints pick the same reference registers, so the
+``shift`` model's constraints hold the same arrivals.
 
 ``canopus_ats_model_CORNER.sdc`` holds all of this for a top that holds one
 instance with the tile's port names. It also holds the source constraints'
 driving cell (``BUFx4_ASAP7_75t_L``) and 10 fF on every port. The reset
 bounds to the outputs are a reference arrival shorter there, because the
 output delays already hold it.
+
+Both modes
+^^^^^^^^^^
+
+From release 1.3.2 the package holds a Liberty model of each mode at each
+corner, and constraints for each model. Time ``func`` and ``shift`` in
+sessions of their own. Both libraries of a corner define a cell named
+``canopus_ats``, so a session must read only the library of the mode that it
+times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Model (library)
+     - Model constraints
+     - Netlist constraints
+   * - ``func``
+     - ``canopus_ats_CORNER.lib`` (``canopus_ats_CORNER``)
+     - ``canopus_ats_model_CORNER.sdc``
+     - ``canopus_ats_func_CORNER.sdc``
+   * - ``shift``
+     - ``canopus_ats_shift_CORNER.lib`` (``canopus_ats_shift_CORNER``)
+     - ``canopus_ats_model_shift_CORNER.sdc``
+     - ``canopus_ats_shift_CORNER.sdc``
+
+CORNER is ``ss``, ``tt`` or ``ff``. Read the model constraints of the corner
+that you time, because each counts the port budgets from that corner's
+reference arrival. The derate and the clock uncertainty that the ``func``
+model needs apply to the ``shift`` model in the same way.
+
+In ``func`` mode, read ``canopus_ats_CORNER.lib`` and restate
+``canopus_ats_model_CORNER.sdc`` for each instance. Hold ``scan_en`` and ``test_mode`` at 0 on the tile's pins.
+``core_clk`` runs at the period of the grade and ``ring_clk`` at 10 ns.
+
+In ``shift`` mode, read ``canopus_ats_shift_CORNER.lib`` and restate
+``canopus_ats_model_shift_CORNER.sdc`` for each instance. Both clocks run at
+10 ns. Hold ``test_mode`` at 1 on the tile's pin and leave ``scan_en`` free.
+The model already holds scan enable at the scan flops inside the tile, and it
+checks ``scan_en`` at the test enable of the tile's clock gates, which is the
+only check of that pin. If you hold ``scan_en`` at the pin, that check goes
+away.
+
+.. list-table:: Arcs of the ``shift`` model at each corner
+   :header-rows: 1
+
+   * - Pins
+     - Arcs
+     - Clock
+   * - ``scan_in[0]`` to ``[15]``
+     - setup and hold
+     - ``core_clk``
+   * - ``scan_in[16]``
+     - setup and hold
+     - ``ring_clk``
+   * - ``scan_out[0]`` to ``[15]``
+     - clock to output
+     - ``core_clk``
+   * - ``scan_out[16]``
+     - clock to output
+     - ``ring_clk``
+   * - ``scan_en``
+     - setup and hold at the clock gates' test enable
+     - ``core_clk``
+   * - ``test_mode``
+     - none, as it is held at 1
+     -
+   * - functional ports
+     - as in the ``func`` model
+     - as in the ``func`` model
+
+The scan ports and ``scan_en`` have a budget of 2 ns, a fifth of the period,
+in and out. The functional ports keep the budgets of the ``func`` mode
+(444 ps, 555 ps, and 4 ns on the ring), now within the 10 ns period, and each
+reset is bounded to 10 ns.
+
+If you time the netlist instead of the model, read
+``canopus_ats_shift_CORNER.sdc``, or the source constraints with
+``SIGNOFF_MODE`` set to ``shift``. Never hold ``scan_en`` at the tile's port,
+as noted above.
+
+The reset bounds are set without the clock's latency, so on the netlist the
+bound into each reset synchronizer counts from the clock pin. The model's
+check arc at ``core_rst_n`` and ``ring_rst_n`` already holds the latency,
+and reads that bound more optimistically by the synchronizer's clock arrival
+(234.7 ps at SS at 900 MHz, as the review of release 1.3.2 measured it).
+Time the reset recovery into the tile on the netlist with its SPEF. The model's bounds to the outputs are right.
+
+Neither mode's constraints time ``scan_en`` into the ``SE`` pins of the scan
+flops, since ``func`` holds the port at 0 and ``shift`` holds each ``SE``
+pin at 1. ``make test-timing`` measures that path with the ``SE`` pins
+released, as described under Scan chains and test below. Time it at the chip
+if your test plan changes ``scan_en`` with the clocks running.
 
 You can load the models, or the netlist with its SPEF, as three corners of
 one session: define the corners, and read every library and SPEF with
@@ -388,72 +505,297 @@ outside these tolerances:
    * - View
      - More slack than the source constraints
      - Less slack than the source constraints
-   * - model, ``func`` mode
+   * - model, ``func`` and ``shift`` modes
      - 2 ps
      - 15 ps
    * - written constraints, ``func`` and ``shift``
      - 2 ps
      - 2 ps
 
-The model holds no arc from a scan port, because scan enable is low in
-``func`` mode, so the 34 scan ports are compared in ``shift`` mode on the
-netlist only. A port that a mode holds constant counts as one without a path,
+From release 1.3.2 each corner's ``shift`` model is compared with the
+netlist under the source constraints in ``shift`` mode, and the 34 scan ports
+are compared on the model in both modes. In ``func`` the model still holds
+the setup and hold checks of ``scan_in`` at the scan flops' ``SI`` pins, and
+``test_mode`` holds every ``scan_out`` low. ``scripts/read_handoff.tcl`` also
+fails where a ``shift`` model lacks a scan arc or has one at ``test_mode``.
+A port that a mode holds constant counts as one without a path,
 and a slack that can't be read fails the comparison.
 
-.. list-table:: Worst difference from the source constraints (ps), runs 11 and 12
+.. list-table:: Worst difference of the models from the source constraints (ps), run 14
    :header-rows: 1
 
    * - Grade and corner
-     - Model setup
-     - Model hold
-     - Written setup
-     - Written hold
+     - ``func`` setup
+     - ``func`` hold
+     - ``shift`` setup
+     - ``shift`` hold
    * - 900 MHz, SS
-     - -0.49 to +0.19
-     - -0.49 to +0.02
-     - 0.00
-     - 0.00
+     - -0.55 to +0.26
+     - -0.49 to +0.31
+     - -0.55 to +0.26
+     - -0.49 to +0.31
    * - 900 MHz, TT
-     - -0.66 to +0.18
-     - -0.34 to +0.06
-     - 0.00
-     - 0.00
+     - -0.63 to +0.13
+     - -0.30 to +0.21
+     - -0.73 to +0.13
+     - -0.30 to +0.30
    * - 900 MHz, FF
-     - -0.55 to +0.19
-     - -0.30 to +0.08
-     - 0.00
-     - 0.00
+     - -0.50 to +0.15
+     - -0.32 to +0.17
+     - -0.67 to +0.15
+     - -0.32 to +0.22
    * - 1 GHz, SS
-     - -0.72 to +0.35
-     - -0.38 to +0.09
-     - 0.00
-     - 0.00
+     - -0.46 to +0.20
+     - -0.49 to +0.41
+     - -0.46 to +0.61
+     - -0.49 to +0.41
    * - 1 GHz, TT
-     - -0.66 to +0.31
-     - -0.33 to +0.16
-     - 0.00
-     - 0.00
+     - -0.57 to +0.13
+     - -0.36 to +0.20
+     - -0.77 to +0.34
+     - -0.36 to +0.21
    * - 1 GHz, FF
-     - -0.55 to +0.16
-     - -0.27 to +0.03
-     - 0.00
-     - 0.00
+     - -0.53 to +0.15
+     - -0.32 to +0.15
+     - -0.73 to +0.36
+     - -0.32 to +0.34
 
-The model's largest differences are at ``mo_valid`` in setup and at
-``mo_data[144]`` and ``ring_out_data[7]`` in hold, where it reads less slack
-than the netlist. In run 10 the model read up to 4.85 ps less hold at
-``mo_ready``, with the router's own extraction in the views.
+The written constraints of both modes read exactly the source constraints'
+slack (0.00 ps) at every port and corner in run 14.
+
+In run 14 the models read less slack than the netlist at ``mo_valid`` and
+the ``mo_data`` outputs in ``func``, and the ``shift`` models also at
+``scan_out`` in setup at TT and FF. The most optimistic port was
+``scan_out[16]`` in ``shift`` setup at SS at 1 GHz (+0.61 ps). In run 10 the
+model read up to 4.85 ps less hold at ``mo_ready``, with the router's own
+extraction in the views.
 
 It then loads the models and the netlist under the SS constraints as three
 corners of one session, and fails where a corner differs by more than
-0.05 ps from that corner alone under the same constraints. In run 11 every
-port agreed exactly.
+0.05 ps from that corner alone under the same constraints. In run 14 every
+port of both modes agreed exactly in both grades.
 
 ``make views-bad-inputs`` shows the comparison failing on a model written
-without the derates (up to 29.55 ps optimistic at SS in run 11) and on
-written constraints whose ``core_clk`` budgets count from an SRAM's clock
-pin, which leads the registers, in place of the reference register (up to
-19.45 ps off in setup and 14.46 ps in hold at FF).
+without the derates (up to 29.55 ps optimistic at SS in run 11), on written
+constraints whose ``core_clk`` budgets count from an SRAM's clock pin, which
+leads the registers, in place of the reference register (up to 19.45 ps off
+in setup and 14.46 ps in hold at FF), on the ``func`` model served as the
+``shift`` model (36 misses at ``scan_en`` and the ``scan_out`` ports, run 14)
+and on ``shift`` model constraints with chain 3's budget made 20 ps
+optimistic (``scan_in[3]`` 20.02 ps over in setup and 20.10 ps in hold,
+run 14).
+
+Scan chains and test
+--------------------
+
+The tile holds 17 scan chains of SDFH scan flops, 10,241 cells in all. Chains
+0 to 15 shift on ``core_clk`` and chain 16 on ``ring_clk``, every cell on the
+rising edge. The 30 spare scan flops of release 1.3 are on the chains like any
+other register, including the three that the change order of release 1.3.1
+uses. Each cell passes its ``QN`` to the ``SI`` of the next, so a bit is
+inverted once at every cell, and the chains hold no lock-up latch, lock-up
+flop or other inversion. A chain of even length passes a bit from ``scan_in``
+to ``scan_out`` unchanged, and one of odd length inverts it. Each ``scan_out``
+is the last cell's ``QN`` through an AND with ``test_mode``, so it is low
+whenever ``test_mode`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - ``scan_in``
+     - ``scan_out``
+     - Clock, edge
+     - Length
+     - From ``scan_in`` to ``scan_out``
+   * - 0, 2, 4, 8, 10, 12
+     - ``scan_in[k]``
+     - ``scan_out[k]``
+     - ``core_clk``, rising
+     - 634
+     - unchanged
+   * - 1, 3, 5, 6, 7, 9, 11, 13, 14, 15
+     - ``scan_in[k]``
+     - ``scan_out[k]``
+     - ``core_clk``, rising
+     - 635
+     - inverted
+   * - 16
+     - ``scan_in[16]``
+     - ``scan_out[16]``
+     - ``ring_clk``, rising
+     - 87
+     - inverted
+
+The package describes the chains in two files, both written after the flow
+from the final netlist and the chain list of the stitching stage. Each chain
+is checked against the netlist before it is written: every cell must exist
+with its ``SI`` and ``QN``, each cell's ``QN`` must reach the next cell's
+``SI`` through buffers and pairs of inverters alone, and the chain must start
+at its ``scan_in`` port and end at its ``scan_out`` gate. Each cell's ``SE``
+must come from ``scan_en`` and its clock from the chain's clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``canopus_ats_scan.def``
+     - DEF 5.8 with a ``SCANCHAINS`` section alone. Chain ``chain_k`` has
+       ``+ PARTITION core_clk_rising`` (or ``ring_clk_rising`` for chain 16),
+       ``+ START PIN scan_in[k]``, an ``+ ORDERED`` list of its cells from
+       ``scan_in`` to ``scan_out``, each with ``( IN SI ) ( OUT QN )``, and
+       ``+ STOP PIN scan_out[k]``. Instance names are spelled as in
+       ``canopus_ats.def``.
+   * - ``canopus_ats_scan.txt``
+     - the chain table, the count of registers by cell, every register off
+       the chains with its reason, what the tester drives in shift and what
+       a top's timing holds in shift
+
+To load the chains, read the LEFs and ``canopus_ats.def``, then
+``read_def -incremental canopus_ats_scan.def``. OpenROAD stops with ODB-0421
+if any instance or pin of the scan DEF is missing from the layout. The
+package's own read-back does exactly this and then compares every chain's
+partition, length and order with the chain table.
+
+Driving the chains in shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold the following pins for as long as you shift. Every other input except
+``scan_in`` is free in shift, because it reaches only ``D`` pins, which
+``SE`` overrides, and clock gate enables, which the test enable overrides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Value in shift
+     - Why
+   * - ``test_mode``
+     - 1
+     - with ``scan_en``, opens all 30 clock gates, and lets each chain reach
+       its ``scan_out``
+   * - ``scan_en``
+     - 1
+     - selects ``SI`` at every scan cell
+   * - ``core_rst_n``, ``ring_rst_n``
+     - 1
+     - released, so that the first two stages of each reset synchronizer,
+       which are off the chains, hold 1 and the internal resets come from the
+       third stages on the chains alone
+   * - ``core_clk``, ``ring_clk``
+     - 10 ns clocks, in phase
+     - ``core_clk`` shifts chains 0 to 15 and ``ring_clk`` shifts chain 16
+
+Pulse both clocks together for 635 cycles a load, the length of the longest
+chain, and lead the shorter chains with fill bits (1 for a 634-cell chain and
+548 for chain 16). No scan path crosses between the two clocks, so you can
+also pulse them apart. Change ``scan_in`` while the clocks are low and strobe
+``scan_out`` before the next rising edge. The scan ports have a fifth of the
+shift period, 2 ns, outside the tile, counted from the same reference arrival
+as the other port budgets.
+
+Timing a top in shift
+~~~~~~~~~~~~~~~~~~~~~
+
+Hold ``test_mode`` at 1 at its port and scan enable at 1 at the ``SE`` pin of
+each of the 10,241 scan cells, and leave the ``scan_en`` port free. This is
+what the package's ``shift`` constraints hold. Held at the port, scan enable
+would also hold the test enable of every clock gate high. A timer passes no
+clock edge through a gate whose enable is held high, so every register behind
+a clock gate would go untimed, which was the fault of release 1.0.1. Both
+clocks are 10 ns in the ``shift`` constraints.
+
+Registers off the chains
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist holds 10,270 registers: the 10,241 scan cells and 29 others. The
+30 clock gates and the SRAM macros are not counted as registers. The
+description names each of the 29 with its reason, and its writer fails if a
+register is neither on a chain nor explained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Reason
+   * - first stages of the synchronizers into ``ring_clk`` (6 ``STATUS``
+       bits, 12 ``BIST_FAIL`` bits)
+     - 18
+     - may go metastable, so they stay off the chains; each second stage is
+       on chain 16
+   * - first stages of the synchronizers into ``core_clk`` (ring reset,
+       apply toggle, BIST toggle)
+     - 3
+     - the same, with each second stage on chain 1
+   * - first and second stages of the core and ring reset synchronizers
+     - 4
+     - cleared at once by ``core_rst_n`` or ``ring_rst_n``, and no scan flop
+       of the kit has a clear; each third stage is on a chain and controls
+       the internal reset in test mode
+   * - spare first stages of release 1.3
+     - 4
+     - ``spare_ring_first_0`` is the first stage of the synchronizer that
+       carries ``CREDIT_ERROR`` into ``ring_clk`` from release 1.3.1; the
+       other three are unused, with ``D`` tied and ``QN`` open
+
+On the base layout of release 1.3, without the change order, all four spare
+first stages are unused.
+
+Capture and scan enable
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's constraints time shift alone. Two further paths matter to a test
+program, and ``make test-timing`` measures both on the package's netlist with
+its SPEF, at SS and FF.
+
+Pulse one clock per capture cycle, ``core_clk`` or ``ring_clk``, never both
+at one edge. With both at one edge, 14 paths from ``ring_clk`` into
+``core_clk`` miss hold in both grades (run 14), by 81.9 to 108.4 ps at FF
+and 115.3 to 170.1 ps at SS at 900 MHz, and by 72.3 to 119.1 ps at FF and
+97.6 to 181.5 ps at SS at 1 GHz:
+the first stages of three synchronizers and 11 configuration registers.
+Shift is not affected, since no chain crosses between the clocks. Hold both
+resets high for at least two edges of each clock before the first capture,
+because the first two stages of each reset synchronizer are off the chains.
+
+The path from ``scan_en`` to the ``SE`` pins is timed in neither mode, since
+``func`` holds the port and ``shift`` holds the pins. With the ``SE`` pins
+released in ``shift`` mode, the worst hold at a ``core_clk`` scan flop is
++0.63 ps at FF at 900 MHz (``spare_05_scan/SE``) and +6.06 ps at 1 GHz,
+against a floor of +6.0 ps. Setup has over 6.6 ns to spare. The 87 ``SE``
+pins of chain 16 have no hold check at all, because ``scan_en`` is budgeted
+against ``core_clk``. Change ``scan_en`` only while the clocks are stopped,
+or allow for these figures at the chip. The constraints can't change without
+a new layout, so this stays open until one.
+
+How the description is checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-description`` writes the two files into ``build/scan`` (or the
+grade's or the change's build folder) and reads the scan DEF back over the
+layout. The shift test then simulates the final netlist from these two files
+alone. It drives the pins and clocks of the shift table, shifts 14 loads of
+635 cycles and a flush, and after each load compares the state of every
+listed cell with the bit that the description places there. Each cell takes
+its own number as a code, one bit a load, so two cells that the description
+swaps differ in at least one load. Every ``scan_out`` bit is compared as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - description of the release 1.3.1 layout
+     - read back, 17 chains and 10,241 cells; shift test passes with 143,374
+       cell states and 151,684 ``scan_out`` bits checked
+   * - scan DEF with a missing instance, and with a missing pin
+     - read-back fails with ODB-0421
+   * - description with two neighbouring cells of chain 3 swapped
+     - shift test fails on both cells
+   * - description with chain 5 a cell short in both files
+     - shift test fails on 1,275 ``scan_out`` bits of chain 5
 
 Spare cells
 -----------

@@ -404,8 +404,10 @@ Resets in :doc:`interface`.
 Test
 ----
 
-Full scan covers every flop except the first stages of the synchronizers and
-reset synchronizers. There are 17 chains:
+Full scan covers every flop except the first stages of the synchronizers, the
+first two stages of each reset synchronizer, which the reset pin clears at
+once and for which the kit has no scan flop, and the first-stage spares. There
+are 17 chains:
 
 .. list-table::
    :header-rows: 1

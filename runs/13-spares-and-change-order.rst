@@ -377,7 +377,8 @@ benches in ``tests/unit`` were not updated for the new port (their stub of
 the dispatch path already lacked two ports). A probe of the copy's testbench
 found that ``credit_error_q`` built without its reset still passes every run,
 as ``item_error_q`` and ``row_error_q`` would. It only delays the clear by one
-core cycle while the reset is held, which no interface rule pins.
+core cycle while the reset is held, which no interface rule pins. Run 14
+brings the unit benches to the change's port for release 1.3.2.
 
 Releases
 ~~~~~~~~

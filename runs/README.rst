@@ -183,6 +183,151 @@ fix.
      - 0
      - 0
      - 9,065 and 8,925
+   * - 14 release 1.3.2
+     - the 1.3.1 layouts rebuilt to the same DEFs; ``shift`` models, scan
+       DEF and interface page in the package, compared and read back
+     - +82.3 at 1 GHz, +120.0 at 900 MHz (sign-off)
+     - 0
+     - +8.0 and +8.1 (sign-off)
+     - 0
+     - 0
+     - 9,065 and 8,925
+
+Releases
+--------
+
+Each release was checked out clean beside the specification's limits, with
+``build`` linked to an empty folder, and built with ``make signoff`` and
+``make handoff``. The ``VERSION`` register reads 0x0100 up to release 1.3,
+whose register map is that of 1.0, and 0x0101 from release 1.3.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Commit
+     - ``VERSION``
+     - Sign-off run
+     - What changed
+     - Open items
+   * - 1.0
+     - ``ccf1981``
+     - 0x0100
+     - run 08: ``make signoff`` from a clean checkout, SIGNOFF PASS on 28
+       checks; ``--release`` in the project's checkout, SIGNOFF PASS on 29
+     - first signed-off tile
+     - typical-only SRAM views, 92 of 459 DRC windows, two unobservable
+       mutants, the bench at ``LANES`` = 4 only; Liberty models 20 to 41 ps
+       optimistic at the ports; written SDC 2.5 ps off in hold at FF
+   * - 1.0.1
+     - ``d39c292``
+     - 0x0100
+     - run 09: ``make signoff`` and ``make handoff`` from a clean checkout,
+       SIGNOFF PASS on 28 checks, figures equal to run 08's; ``--release`` in
+       the project's checkout, SIGNOFF PASS on 29
+     - hand-off views: constraints for each mode and corner, model
+       constraints, every port compared with the source constraints, and the
+       build's prerequisites checked first; the layout is unchanged
+     - as 1.0, without the model and SDC faults; ``shift`` constraints that
+       leave the gated registers unclocked in a stock timer;
+       ``report_slack`` 17 to 35 ps optimistic on five outputs
+   * - 1.0.2
+     - ``bd66169``
+     - 0x0100
+     - run 10: ``signoff run --record``, then ``make signoff`` and
+       ``make handoff`` from a clean checkout, SIGNOFF PASS on 28 checks,
+       figures equal to the record's; ``--release`` in the project's
+       checkout, SIGNOFF PASS on 29
+     - ``shift`` constraints hold scan enable at the scan flops, so every
+       register is timed through its gate; the layout repairs ``shift`` as
+       well as ``func``; chains stitched branch by branch of the clock;
+       setup repaired towards 100 ps; the view comparison reads each port's
+       worst path; ``make clocked-registers`` in ``make signoff``
+     - the list above
+   * - 1.1
+     - ``4a8ad48``
+     - 0x0100
+     - run 11: ``signoff run --record``, then ``make signoff`` and
+       ``make handoff`` from a clean checkout, SIGNOFF PASS on 28 checks,
+       figures equal to the record's; ``--release`` in the project's
+       checkout, SIGNOFF PASS on 29
+     - the router times and extracts as sign-off does, and the comparison
+       runs in ``make signoff``; margins derived from the floors; each SRAM's
+       clock lead from its paths; ``shift`` repaired in an ECO session of its
+       own; power weighted in placement and repair; 554 hold buffers,
+       8,873.5 um2
+     - the list above; the power and area aims
+   * - 1.2
+     - ``f0dac3d``
+     - 0x0100
+     - run 12: ``signoff run --record`` for each grade; ``make signoff`` and
+       ``make handoff`` of the 1 GHz grade from a clean checkout, SIGNOFF
+       PASS on 28 checks, figures and DEF equal to the record's; the 900 MHz
+       part's flow gives run 11's DEF to the byte; ``--release`` in the
+       project's checkout for each grade, SIGNOFF PASS on 29
+     - a 1 GHz grade of the same RTL (``GRADE=1000``) with its own margins,
+       build folder and sign-off configuration; each grade's floors are goals
+       of its configuration; the grade's layout sessions pick the port
+       budgets' reference over both corners; the router's own settings reach
+       its sessions alone; the wide-wires case works the feeder out by hand
+     - the list above; the power and area aims of the 900 MHz part
+   * - 1.3
+     - ``0fbc6a7``
+     - 0x0100
+     - run 13: ``signoff run --record`` for each grade; ``make signoff``
+       with ``SIGNOFF_ARGS=--release`` and ``make handoff`` of both grades
+       from a clean checkout, figures and DEFs equal to the record's;
+       SIGNOFF PASS on 29 checks with the lock for the 1 GHz grade; for the
+       900 MHz part the clean checkout stood away from the lock (28 checks),
+       and ``--release`` in the project's checkout, whose base sources equal
+       1.3's, gave SIGNOFF PASS on 29; release 1.2 still builds from
+       ``f0dac3d`` to the DEFs of runs 11 and 12
+     - 454 spare cells in 28 groups on both grades, the spare flip-flops on
+       their clocks' trees and chains; each SRAM's clock fed through a tap
+       buffer, which took the 1 GHz skew from 37.9 to 21.4 ps and its hold
+       buffers from 851 to 656; both grades pick the port budgets' reference
+       over both corners
+     - the list above; the power and area aims of the 900 MHz part
+   * - 1.3.1
+     - ``b597187``
+     - 0x0101
+     - run 13: ``signoff run --record`` of each grade's change
+       configuration, SIGNOFF PASS on 29 checks; ``make signoff`` with
+       ``SIGNOFF_ARGS=--release`` and ``make handoff`` of both grades from a
+       clean checkout beside the lock, which rebuilt each base to the DEF of
+       1.3 and the patch to the recorded DEF, SIGNOFF PASS on 30 checks with
+       figures equal to the record's
+     - ``CREDIT_ERROR`` in ``STATUS[6]`` and ``VERSION`` 0x0101, made in metal
+       and vias alone from 79 spares on the base of 1.3
+     - as 1.3
+   * - 1.3.2
+     - named in run 14
+     - 0x0101
+     - run 14: ``make signoff`` with ``SIGNOFF_ARGS=--release`` and
+       ``make handoff`` of both grades from a clean checkout beside the
+       lock
+     - views only, on the layers of 1.3.1: a ``shift`` timing model and its
+       constraints at each corner, the scan chains as a scan DEF and a chain
+       table, and the 1.3.1 interface page in the package; the unit benches
+       brought to the change
+     - as 1.3; ``scan_en`` into the ``SE`` pins untimed in both modes
+
+Commits after 1.3 add the change order's files beside the base's (``eco/``,
+``flow/change_*.tcl``, ``tools/change.mk``, the change configurations and
+scripts) and change no file that the base builds from, so each grade's base
+rebuilds to the DEF that 1.3 recorded. Commits after a release's commit
+change only records, documents, comments and the smallest cases in
+``tests/cases``. Commits after 1.3.1 change the views stage, the hand-off
+scripts, the documents and the unit benches, and no input of a stage that
+builds the base or the patch.
+
+Sign-off's session clocks registers behind a clock gate whose enable it holds,
+because its copies of the sequential libraries drop the condition on the
+gates' arcs. A stock timer passes no clock edge through such a gate. Releases
+1.0 and 1.0.1 held scan enable at its port in ``shift`` mode, so their
+signed-off figures cover the gated registers, but a stock timer reading their
+written constraints leaves 8,851 registers unchecked. ``make
+clocked-registers`` checks for this.
 
 Records:
 
@@ -202,3 +347,4 @@ Records:
    11-correlation-and-recovery
    12-speed-grade
    13-spares-and-change-order
+   14-views-and-test
