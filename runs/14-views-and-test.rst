@@ -295,10 +295,49 @@ drawn width. The row stays open.
 Release
 -------
 
-Release 1.3.2 is the commit that adds this record. From a clean checkout of
-it beside the specification's limits, with ``build`` linked to an empty
-folder, ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff`` are run
-for both grades; their results follow in the next commit.
+Release 1.3.2 is commit ``596816c``. A clean checkout of it beside the
+specification's limits, with ``build`` linked to an empty folder, ran
+``make signoff SIGNOFF_ARGS=--release`` and ``make handoff`` for both grades,
+one sign-off at a time:
+
+* Each grade rebuilt its base to the DEF of 1.3 (``badff08f...`` at
+  900 MHz, ``e08bfc3a...`` at 1 GHz), passed the checksum, and made the
+  patch to the DEF above (``b8b0d70f...`` and ``2f8fe713...``).
+* Sign-off of each change configuration gave SIGNOFF PASS on 30 checks with
+  the lock, ``record`` passing all 32 figures of run 13, and the project's
+  own checks passed, ``make clocked-registers`` in both modes at every
+  corner among them. ``make test-timing-report`` gave the table above.
+* ``make handoff`` passed in both grades, with both modes' models and
+  written constraints compared at every port and corner, each model loaded
+  as three corners of one session, and the scan DEF read back over the
+  package's layout; their comparisons equal those of the builds above to the digit.
+
+Excerpts of the two release sign-offs, eight of their checks and the verdict:
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  frozen       10 of 10 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  record       32 of 32 items passed
+   SIGNOFF PASS canopus_ats_change: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       10 of 10 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  record       32 of 32 items passed
+   SIGNOFF PASS canopus_ats_1000_change: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI (``.ci/run``) passed on a fresh clone of the same commit with an empty
+home folder.
 
 What was not checked
 --------------------

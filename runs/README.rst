@@ -301,11 +301,14 @@ whose register map is that of 1.0, and 0x0101 from release 1.3.1.
        and vias alone from 79 spares on the base of 1.3
      - as 1.3
    * - 1.3.2
-     - named in run 14
+     - ``596816c``
      - 0x0101
      - run 14: ``make signoff`` with ``SIGNOFF_ARGS=--release`` and
        ``make handoff`` of both grades from a clean checkout beside the
-       lock
+       lock, which rebuilt each base to the DEF of 1.3 and the patch to the
+       DEF of 1.3.1, SIGNOFF PASS on 30 checks with figures equal to run
+       13's; release 1.3.1 rebuilt from ``b597187`` and 1.2 from
+       ``f0dac3d`` to their DEFs
      - views only, on the layers of 1.3.1: a ``shift`` timing model and its
        constraints at each corner, the scan chains as a scan DEF and a chain
        table, and the 1.3.1 interface page in the package; the unit benches
