@@ -26,10 +26,9 @@ BACKEND_BUILD := $(GRADE_BUILD)/backend
 include tools/flow.mk
 include tools/backend.mk
 include tools/checks.mk
-include tools/change.mk
 include tools/scan.mk
 
-.PHONY: prerequisites model-test vectors bench signoff signoff-base signoff-layout handoff handoff-base ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean \
+.PHONY: prerequisites model-test vectors bench signoff base-check handoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean \
 	clocked-registers clocked-registers-bad-input clock-gate-case spares-bad-input spare-map
 
 # Python packages and tools, checked before a long build starts; it comes first among the
@@ -48,16 +47,19 @@ vectors:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# sign-off of the part as released: the base of 1.3 rebuilt, checked against its recorded DEF, and the
-# change order of 1.3.1 made on it in metal, then sign-off and the project's own checks
+# full rebuild to GDS, sign-off and the project's own checks
 # SIGNOFF_ARGS=--release applies the release bars in the same run.
 SIGNOFF_ARGS ?=
-signoff: change-signoff
-
-# full rebuild of the base to GDS, sign-off and the project's own checks
-signoff-base: prerequisites final views
+signoff: prerequisites final views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
-	$(MAKE) backend-checks clocked-registers ir-map timing-correlation power-groups
+	$(MAKE) backend-checks clocked-registers ir-map timing-correlation power-groups test-timing-report
+
+# the layout against the DEF checksum that eco/base.sha256 records for this grade
+base-check: $(FINAL_DEF)
+	@expected=$$(awk '$$1 == "$(GRADE)" { print $$2 }' eco/base.sha256); actual=$$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1); \
+	if [ -z "$$expected" ]; then echo "base-check: FAIL no checksum for grade $(GRADE) in eco/base.sha256"; exit 1; fi; \
+	if [ "$$expected" != "$$actual" ]; then echo "base-check: FAIL $(FINAL_DEF) is $$actual, recorded $$expected"; exit 1; fi; \
+	echo "base-check: $(FINAL_DEF) is the recorded base ($$actual)"
 
 # hand-off package
 # The IR maps need sign-off's power and drop analysis of this layout, so the package runs those two checks
@@ -67,9 +69,8 @@ HANDOFF := $(GRADE_BUILD)/handoff
 HANDOFF_SIGNOFF := $(SIGNOFF_OUT)_handoff
 # interface page and register map of the part that the package holds
 HANDOFF_INTERFACE ?= doc/interface.rst
-handoff: change-handoff
 
-handoff-base: prerequisites final views scan-description
+handoff: prerequisites final views scan-description
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(HANDOFF_SIGNOFF)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -144,68 +145,43 @@ spare-map: $(FINAL_DEF)
 		--output $(IMAGE_DIR)/spares.png --title "Spare cells, GRADE=$(GRADE)"
 
 # unit benches
-# The infrastructure bench runs on the real units and again on stubs of them. The benches of the change order
-# are a patched copy in the change's build, because the change's source folder only links to tests/.
-.PHONY: unit unit-bad-input change-unit change-unit-bad-input
+# The infrastructure bench runs on the real units and again on stubs of them.
+.PHONY: unit unit-bad-input
 
 UNIT_JOBS ?= 4
 UNIT_FP_COUNT ?= 50000
 UNIT_MERGE_ROWS ?= 2000
-UNIT_PATCH := eco/credit_error_unit.patch
-CHANGE_UNIT := $(CHANGE_BUILD)/unit
-
-define unit_benches
-	BUILD=$(2)infra UNIT_RTL=$(abspath $(3)) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) $(1)/infra/run.sh
-	STUBS=1 BUILD=$(2)infra_stubs UNIT_RTL=$(abspath $(3)) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) \
-		$(1)/infra/run.sh
-	BUILD=$(2)dispatch UNIT_RTL=$(abspath $(3)) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) $(1)/dispatch/run.sh
-	$(MAKE) --no-print-directory -C $(1)/merge BUILD=$(2)merge RTL=$(abspath $(3)) \
-		CASES=$(abspath tests/cases) JOBS=$(UNIT_JOBS) COUNT=$(UNIT_FP_COUNT) ROWS=$(UNIT_MERGE_ROWS)
-endef
 
 unit:
-	$(call unit_benches,tests/unit,$(abspath build)/unit_,rtl)
+	BUILD=$(abspath build)/unit_infra UNIT_RTL=$(abspath rtl) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh
+	STUBS=1 BUILD=$(abspath build)/unit_infra_stubs UNIT_RTL=$(abspath rtl) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) \
+		tests/unit/infra/run.sh
+	BUILD=$(abspath build)/unit_dispatch UNIT_RTL=$(abspath rtl) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) \
+		tests/unit/dispatch/run.sh
+	$(MAKE) --no-print-directory -C tests/unit/merge BUILD=$(abspath build)/unit_merge RTL=$(abspath rtl) \
+		CASES=$(abspath tests/cases) JOBS=$(UNIT_JOBS) COUNT=$(UNIT_FP_COUNT) ROWS=$(UNIT_MERGE_ROWS)
 
-$(CHANGE_UNIT)/src: FORCE
-	rm -rf $@
-	mkdir -p $(CHANGE_UNIT)
-	cp -r tests/unit $@
-	patch -p1 --no-backup-if-mismatch -d $@ < $(UNIT_PATCH)
-
-change-unit: $(CHANGE_SRC)/design.json $(CHANGE_UNIT)/src
-	$(call unit_benches,$(CHANGE_UNIT)/src,$(abspath $(CHANGE_UNIT))/,$(CHANGE_SRC)/rtl)
-
-# the stub check on a stub without one of its unit's ports, and the base's VERSION check on the changed RTL
-unit-bad-input: $(CHANGE_SRC)/design.json
+# the stub check on a stub without one of its unit's ports, the VERSION check on a copy of the RTL that reads
+# 0x0100, and the dispatch bench on a copy that counts a pulse in the cycle of its own slot's transfer as an error
+unit-bad-input:
 	rm -rf build/unit_bad
 	mkdir -p build/unit_bad/stub
 	sed '/wi_long_ready/d' tests/unit/infra/stub_dispatch_path.sv > build/unit_bad/stub/stub_dispatch_path.sv
 	! python3 tests/unit/infra/check_stub_ports.py --rtl rtl --macros macros build/unit_bad/stub/stub_dispatch_path.sv \
 		> build/unit_bad/stub_ports.log
 	grep "FAIL dispatch_path: port wi_long_ready (output logic) missing from the stub" build/unit_bad/stub_ports.log
-	! BUILD=$(abspath build/unit_bad/infra) UNIT_RTL=$(abspath $(CHANGE_SRC)/rtl) UNIT_MACROS=$(abspath macros) \
+	cp -r rtl build/unit_bad/rtl_version
+	sed -i "s/VERSION = 16'h0101;/VERSION = 16'h0100;/" build/unit_bad/rtl_version/canopus_pkg.sv
+	! cmp -s rtl/canopus_pkg.sv build/unit_bad/rtl_version/canopus_pkg.sv
+	! BUILD=$(abspath build/unit_bad/infra) UNIT_RTL=$(abspath build/unit_bad/rtl_version) UNIT_MACROS=$(abspath macros) \
 		JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra.log
-	grep "register 1f reads 0101, expected 0100" build/unit_bad/infra/run.frames.log
-
-# the change's benches on the base RTL, where VERSION, STATUS[6] and the stubs' ports differ, and its dispatch
-# bench on a copy of the changed RTL that counts a pulse in the cycle of its own slot's transfer as an error
-change-unit-bad-input: $(CHANGE_SRC)/design.json $(CHANGE_UNIT)/src
-	rm -rf $(CHANGE_UNIT)/bad
-	mkdir -p $(CHANGE_UNIT)/bad
-	! BUILD=$(abspath $(CHANGE_UNIT)/bad/infra) UNIT_RTL=$(abspath rtl) UNIT_MACROS=$(abspath macros) \
-		JOBS=$(UNIT_JOBS) $(CHANGE_UNIT)/src/infra/run.sh > $(CHANGE_UNIT)/bad/infra.log
-	grep "register 1f reads 0100, expected 0101" $(CHANGE_UNIT)/bad/infra/run.frames.log
-	grep "register 10 reads 0000, expected 0040" $(CHANGE_UNIT)/bad/infra/run.credit_error.log
-	! STUBS=1 BUILD=$(abspath $(CHANGE_UNIT)/bad/infra_stubs) UNIT_RTL=$(abspath rtl) \
-		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) $(CHANGE_UNIT)/src/infra/run.sh > $(CHANGE_UNIT)/bad/infra_stubs.log
-	grep "FAIL dispatch_path: port credit_error (output logic) of the stub is not in the unit" \
-		$(CHANGE_UNIT)/bad/infra_stubs.log
-	cp -r $(CHANGE_SRC)/rtl $(CHANGE_UNIT)/bad/rtl
-	sed -i 's/ & ~arrive;$$/;/' $(CHANGE_UNIT)/bad/rtl/tile_balancer.sv
-	! cmp -s $(CHANGE_SRC)/rtl/tile_balancer.sv $(CHANGE_UNIT)/bad/rtl/tile_balancer.sv
-	! BUILD=$(abspath $(CHANGE_UNIT)/bad/dispatch) UNIT_RTL=$(abspath $(CHANGE_UNIT)/bad/rtl) \
-		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) $(CHANGE_UNIT)/src/dispatch/run.sh > $(CHANGE_UNIT)/bad/dispatch.log
-	grep "^FAIL  credit_error " $(CHANGE_UNIT)/bad/dispatch.log
+	grep "register 1f reads 0100, expected 0101" build/unit_bad/infra/run.frames.log
+	cp -r rtl build/unit_bad/rtl_pulse
+	sed -i 's/ & ~arrive;$$/;/' build/unit_bad/rtl_pulse/tile_balancer.sv
+	! cmp -s rtl/tile_balancer.sv build/unit_bad/rtl_pulse/tile_balancer.sv
+	! BUILD=$(abspath build/unit_bad/dispatch) UNIT_RTL=$(abspath build/unit_bad/rtl_pulse) UNIT_MACROS=$(abspath macros) \
+		JOBS=$(UNIT_JOBS) tests/unit/dispatch/run.sh > build/unit_bad/dispatch.log
+	grep "^FAIL  credit_error " build/unit_bad/dispatch.log
 
 # continuous integration stages
 ci-function:

@@ -709,7 +709,8 @@ up while the unit benches were brought to the change.
      - serious
      - ``doc/interface_1_3_1.rst``, generated from the change's patch and
        checked against it, and the same page in the package.
-     - ``make change-interface-check`` in CI; its bad input
+     - ``make change-interface-check`` in CI until 1.3.2; from 1.4 the
+       page is ``doc/interface.rst`` itself
    * - SR-44
      - The README's targets and slack gave the base of 1.3 while
        ``make signoff`` builds 1.3.1.
@@ -803,8 +804,9 @@ up while the unit benches were brought to the change.
      - minor
      - The stubs carry every port of their units, a script compares the
        port lists, and the change's bench edits are a second patch
-       (``eco/credit_error_unit.patch``) applied to a copy.
-     - ``make unit`` and ``make change-unit`` in CI; their bad inputs
+       (``eco/credit_error_unit.patch``) applied to a copy. From 1.4 the
+       edits are in the tree.
+     - ``make unit`` and ``make unit-bad-input`` in CI
    * - SR-55
      - The merge bench's vector array held 192 rows, but the vector file
        has 199, so its vector runs stopped at the read.

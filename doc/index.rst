@@ -9,7 +9,6 @@ serving accelerator, in ASAP7 at 900 MHz.
 
    specification
    interface
-   interface_1_3_1
    arithmetic
    integration
    design_review

@@ -96,9 +96,10 @@ to that slot. Set right after a core reset, it means that the array was not
 reset with the tile. It clears at a core reset or BIST run, as ``ITEM_ERROR``
 and ``ROW_ERROR`` do, and a read of ``STATUS`` shows it once the read's command
 word reaches the tile two ring cycles or more after the pulse. Parts of release
-1.3 and earlier read 0 there. The rules are in :doc:`interface_1_3_1`, the
-interface page of parts that read ``VERSION`` 0x0101, which the hand-off
-package of release 1.3.2 holds as ``canopus_ats_interface.rst``.
+1.3 and earlier read 0 there. The rules are in :doc:`interface`, the
+interface page of parts that read ``VERSION`` 0x0101. Parts that read 0x0100
+are described by the interface page at the commit of release 1.3, and each
+hand-off package holds its own part's page as ``canopus_ats_interface.rst``.
 
 Each slot k returns one credit by a one-cycle pulse on ``td_credit[k]`` per
 finished tile, and returns the rows of a tile as described under Returned rows
@@ -203,10 +204,8 @@ in the package or above the pads adds to it.
 Hand-off package
 ----------------
 
-``make handoff`` builds the package of the part as released from a clean
-checkout into ``build/change/handoff`` (``build/grade1000/change/handoff``
-for the 1 GHz grade), and ``make handoff-base`` that of the base into
-``build/handoff``. It runs the flow to GDS, writes the views, runs sign-off's
+``make handoff`` builds the package from a clean checkout into
+``build/handoff`` (``build/grade1000/handoff`` for the 1 GHz grade). It runs the flow to GDS, writes the views, runs sign-off's
 power and IR checks on the result, and draws the IR maps.
 
 .. list-table::
@@ -272,7 +271,7 @@ power and IR checks on the result, and draws the IR maps.
    * - ``canopus_ats_interface.rst``
      - the interface page and register map of the part in the package, from
        release 1.3.2
-     - ``doc/interface_1_3_1.rst`` (``doc/interface.rst`` for the base)
+     - ``doc/interface.rst``
    * - ``ir_drop_vdd.png``, ``ir_drop_vss.png``
      - static IR drop maps of the power-virus window, in mV, with the worst
        point marked

@@ -239,10 +239,13 @@ empty partial.
 
 The array has 8 slots. Each slot takes tiles against credits and finishes them
 in order, returning one credit by a one-cycle pulse on ``td_credit[k]``. The
-tile counts a tile as outstanding on slot k from its transfer on ``td_`` until
-the next credit pulse of slot k; a slot with ``SLOT_CREDITS`` outstanding tiles
-takes no more. A pulse on a slot with no outstanding tile is ignored. Several
-slots may pulse in one cycle.
+tile counts a tile as outstanding on slot k from the cycle after its transfer
+on ``td_`` until the next credit pulse of slot k, and a slot with
+``SLOT_CREDITS`` outstanding tiles takes no more. A pulse on a slot with no
+outstanding tile is ignored and sets the sticky flag ``CREDIT_ERROR`` in
+``STATUS``, unless a tile is transferred to that slot in the same cycle (see
+`Where requests meet`_). Several slots may pulse in one cycle, and each is
+judged on its own.
 
 Each slot also carries a load, the sum over its outstanding tiles of
 ``rows * ceil(KV length / 64)``. A tile's load is added at its dispatch and
@@ -465,7 +468,8 @@ Registers
    * - 0x10
      - ``STATUS``
      - ``[0]`` BIST done, ``[1]`` BIST pass, ``[2]`` BIST refused, ``[3]`` BIST
-       busy, ``[4]`` ``ITEM_ERROR``, ``[5]`` ``ROW_ERROR``
+       busy, ``[4]`` ``ITEM_ERROR``, ``[5]`` ``ROW_ERROR``, ``[6]``
+       ``CREDIT_ERROR``
      - 0
      - read only
    * - 0x11
@@ -476,13 +480,19 @@ Registers
    * - 0x1F
      - ``VERSION``
      - ``[15:0]``
-     - 0x0100
-     - read only
+     - 0x0101
+     - read only, the revision of this register map, with the major number in
+       ``[15:8]`` and the minor in ``[7:0]``
 
 Writes to read-only or unused addresses change nothing; reads of unused
 addresses return 0. The staged registers 0x00 to 0x03 read back their staged
 values. They act on the tile only after an apply frame, within 20 core cycles
 of the ring edge that samples the frame's data word. Send no write between an apply and its response.
+
+The error flags in ``STATUS`` are sticky and cross from the core clock. A read
+whose command word reaches the tile 2 or more ring cycles after the bad item's
+transfer on ``wi_`` or the stray pulse on ``td_credit`` shows ``ITEM_ERROR`` or
+``CREDIT_ERROR`` set. An earlier read may not.
 
 Memory test
 -----------
@@ -496,10 +506,10 @@ pass or fail, and the bits stay until the next start or core reset.
 A BIST frame is refused, and ``STATUS`` shows refused and not busy, if any work
 item has been transferred on ``wi_`` since the last core reset and before the
 start request reaches the core clock domain. Every BIST frame first clears
-done, pass and ``BIST_FAIL``, whether it is refused or not. The tile then
-goes on as before. Start BIST only after a core reset, before traffic, because
-the array keeps its state across a BIST run and the tile would lose track of
-its credits and row framing.
+done, pass and ``BIST_FAIL``, whether it is refused or not, and a refused frame
+clears no error flag. The tile then goes on as before. Start BIST only after a
+core reset, before traffic, because the array keeps its state across a BIST
+run and the tile would lose track of its credits and row framing.
 
 .. list-table::
    :header-rows: 1
@@ -536,9 +546,9 @@ stay low while it is low. ``ring_out_valid`` does likewise with
    * - core reset alone
      - queues, tiles in flight, credits, loads, partial slots, ``STATUS`` and
        ``BIST_FAIL`` are cleared (a BIST run clears the queues and the error
-       flags in the same way). The applied configuration is kept. The array
-       is reset with the core, so no credit or row from before the reset
-       counts after it
+       flags ``ITEM_ERROR``, ``ROW_ERROR`` and ``CREDIT_ERROR`` in the same
+       way). The applied configuration is kept. The array is reset with the
+       core, so no credit or row from before the reset counts after it
    * - ring reset alone
      - staged registers return to their reset values and a frame in progress is
        lost. The applied configuration and the core are unchanged. Frames whose
@@ -549,7 +559,10 @@ stay low while it is low. ``ring_out_valid`` does likewise with
        values of the registers table
 
 The core takes a transfer in the first cycle that its ready is high after
-reset. ``test_mode`` and ``scan_en`` high together hold every clock gate open.
+reset. ``td_credit`` is not sampled while ``core_rst_n`` is low, in the 3 core
+cycles after it rises, or during a BIST run. A pulse there is lost and sets no
+flag. From the first cycle in which ``wi_ready`` can be high, every pulse
+counts. ``test_mode`` and ``scan_en`` high together hold every clock gate open.
 The last stage of each reset synchronizer is on a scan chain, so scan controls
 the internal resets in test mode without a bypass of the synchronizers.
 
@@ -565,8 +578,10 @@ Where requests meet
      - the rule under `Tiles and dispatch`_ decides; order across classes is free
    * - two tiles could take the last credit of one slot
      - one goes; the choice sees every earlier dispatch
-   * - a credit pulse in the cycle of a dispatch to the same slot
-     - both count; the pulse ends the oldest outstanding tile
+   * - a credit pulse in the cycle of a transfer on ``td_`` to the same slot
+     - the pulse ends the oldest tile transferred before that cycle. With no
+       such tile it is ignored and is not an error, and the tile just
+       transferred stays outstanding
    * - two parts of one split sequence
      - merged in arrival order, at least one row time apart
    * - a part for a slot that holds another sequence

@@ -133,7 +133,10 @@ them into tiles and writes tile records into the tile queue. Every second cycle
 it picks one tile and one slot against the credits and loads of the 8 array
 slots. ``causal_gen`` adds the row limits and the descriptor leaves through a
 two-entry skid buffer on ``td_``. Credit pulses on ``td_credit`` return to the
-balancer.
+balancer. A pulse on a slot with no outstanding tile ends nothing and sets the
+sticky flag ``CREDIT_ERROR``, which crosses to the ring with the other status
+bits. The one exception, a pulse in the cycle of a transfer to its own slot, is
+under Where requests meet in :doc:`interface`.
 
 A returned row enters through the ``pr_`` port register, where its header is
 decoded. The slot state is read, and ``merge_scalar`` computes ``g`` and, for
@@ -876,3 +879,10 @@ Status
 RTL freeze is declared. ``LANES`` is 4, set from the first synthesis count
 (55,677 cells against 41,722 at ``LANES`` = 2), and the outline above is fixed.
 A later RTL change needs a reason from a report, a review or a failing test.
+
+The RTL has changed once since freeze, by the change order of release 1.3.1. A
+stray credit pulse used to be dropped without a trace, so an array that
+returned more credits than it had taken tiles went unseen. The change adds
+``CREDIT_ERROR`` to ``STATUS`` and raises ``VERSION`` to 0x0101. Release
+1.3.1 built it from spare cells on the routed base of 1.3 (see Spare cells).
+From release 1.4 the change is in the RTL, and the layout is a new base.

@@ -153,6 +153,7 @@ class Dispatcher:
     long_queue: list = field(default_factory=list)
     passed: int = 0
     item_error: bool = False
+    credit_error: bool = False
 
     def accept(self, item):
         if item.bad():
@@ -178,6 +179,8 @@ class Dispatcher:
         """End the oldest outstanding tile of a slot"""
         if self.slots[index].outstanding:
             self.slots[index].outstanding.pop(0)
+        else:
+            self.credit_error = True
 
     def choose(self):
         """Dispatch one tile; gives (tile, slot) or None when nothing can go"""

@@ -46,6 +46,7 @@ module canopus_ats
   logic [2:0]         slot_credits;
   logic               item_error;
   logic               row_error;
+  logic               credit_error;
 
   logic               bist_start;
   logic               bist_busy;
@@ -130,7 +131,8 @@ module canopus_ats
     .bist_busy(bist_busy),
     .bist_fail(bist_fail),
     .item_error(item_error),
-    .row_error(row_error)
+    .row_error(row_error),
+    .credit_error(credit_error)
   );
 
   // Work items are seen a cycle late, in the queue's port register.
@@ -187,7 +189,8 @@ module canopus_ats
     .tile_waddr(tile_waddr),
     .tile_wdata(tile_wdata),
     .item_error(item_error),
-    .item_arrived(item_arrived)
+    .item_arrived(item_arrived),
+    .credit_error(credit_error)
   );
 
   // merge side

@@ -28,6 +28,6 @@ package canopus_pkg;
   localparam logic [2:0] RESERVED_SLOTS_RESET = 3'd1;
   localparam logic [3:0] LONG_SHARE_RESET = 4'd4;
   localparam logic [2:0] SLOT_CREDITS_RESET = 3'd2;
-  localparam logic [15:0] VERSION = 16'h0100;
+  localparam logic [15:0] VERSION = 16'h0101;
 
 endpackage

@@ -22,7 +22,8 @@ module cfg_ring
   input  logic        bist_busy,
   input  logic [11:0] bist_fail,
   input  logic        item_error,
-  input  logic        row_error
+  input  logic        row_error,
+  input  logic        credit_error
 );
 
   // ring side
@@ -52,8 +53,8 @@ module cfg_ring
   logic [2:0]  slot_credits_staged;
   logic        apply_toggle;
   logic        bist_toggle;
-  logic [5:0]  status_core;
-  logic [5:0]  status_ring;
+  logic [6:0]  status_core;
+  logic [6:0]  status_ring;
   logic [11:0] fail_ring;
 
   // core side
@@ -67,6 +68,7 @@ module cfg_ring
   logic        bist_seen;
   logic        item_error_q;
   logic        row_error_q;
+  logic        credit_error_q;
 
   // land the ring inputs
   always_ff @(posedge ring_clk) begin
@@ -137,7 +139,7 @@ module cfg_ring
       ADDR_RESERVED_SLOTS: read_value = {13'd0, reserved_slots_staged};
       ADDR_LONG_SHARE: read_value = {12'd0, long_share_staged};
       ADDR_SLOT_CREDITS: read_value = {13'd0, slot_credits_staged};
-      ADDR_STATUS: read_value = {10'd0, status_ring};
+      ADDR_STATUS: read_value = {9'd0, status_ring};
       ADDR_BIST_FAIL: read_value = {4'd0, fail_ring};
       ADDR_VERSION: read_value = VERSION;
       default: read_value = 16'd0;
@@ -212,9 +214,9 @@ module cfg_ring
   assign ring_out_valid = out_valid & ring_port_rst_n & ring_rst_n;
 
   // status into the ring domain
-  assign status_core = {row_error_q, item_error_q, bist_busy, bist_refused, bist_pass, bist_done};
+  assign status_core = {credit_error_q, row_error_q, item_error_q, bist_busy, bist_refused, bist_pass, bist_done};
 
-  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : gen_status_sync
+  for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : gen_status_sync
     sync_cell u_sync (
       .clk(ring_clk),
       .d(status_core[bit_index]),
@@ -283,9 +285,11 @@ module cfg_ring
     if (!core_rst_n) begin
       item_error_q <= 1'b0;
       row_error_q <= 1'b0;
+      credit_error_q <= 1'b0;
     end else begin
       item_error_q <= item_error;
       row_error_q <= row_error;
+      credit_error_q <= credit_error;
     end
   end
 

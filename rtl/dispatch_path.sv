@@ -27,7 +27,8 @@ module dispatch_path (
   output logic [5:0]   tile_waddr,
   output logic [63:0]  tile_wdata,
   output logic         item_error,
-  output logic         item_arrived
+  output logic         item_arrived,
+  output logic         credit_error
 );
 
   logic        take_short;
@@ -90,7 +91,8 @@ module dispatch_path (
     .tile_slot(tile_slot),
     .output_queued(output_queued),
     .sent_valid(sent_valid),
-    .sent_slot(sent_slot)
+    .sent_slot(sent_slot),
+    .credit_error(credit_error)
   );
 
   // causal limits and descriptor port

@@ -24,7 +24,8 @@ module tile_balancer (
   output logic [2:0]   tile_slot,
   input  logic [1:0]   output_queued,
   input  logic         sent_valid,
-  input  logic [2:0]   sent_slot
+  input  logic [2:0]   sent_slot,
+  output logic         credit_error
 );
 
   localparam int Slots = 8;
@@ -70,6 +71,7 @@ module tile_balancer (
   logic                fetch_class;
 
   logic [7:0]          credit_register;
+  logic [Slots-1:0]    credit_stray;
   logic [2:0]          limit;
   logic [3:0]          share;
   logic [Slots-1:0]    slot_free;
@@ -383,6 +385,10 @@ module tile_balancer (
     assign arrive = sent_valid & (sent_slot == slot[2:0]);
     assign place = count - {2'd0, pop};
 
+    // A pulse in the cycle of a transfer to its own slot is no error, although it ends nothing, because sent
+    // counts the tile only from the next edge.
+    assign credit_stray[slot] = credit_register[slot] & (sent == 3'd0) & ~arrive;
+
     assign load_kept = load - (pop ? {2'd0, entry[0][14:0]} : 17'd0);
     assign load_pushed = load_kept + {2'd0, tile_load};
 
@@ -424,6 +430,15 @@ module tile_balancer (
     assign slot_free[slot] = count < limit;
     assign slot_long_held[slot] = |held;
     assign slot_load[slot] = load[15:0];
+  end
+
+  // sticky credit error
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_error <= 1'b0;
+    end else if (|credit_stray) begin
+      credit_error <= 1'b1;
+    end
   end
 
   // first cycle of the choice

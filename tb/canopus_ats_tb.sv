@@ -162,6 +162,7 @@ module canopus_ats_tb;
 
   bit item_error_expected = 1'b0;
   bit row_error_expected = 1'b0;
+  bit credit_error_expected = 1'b0;
   int unsigned items_accepted = 0;
   bit count_blocked_short = 1'b0;
   int unsigned short_while_blocked = 0;
@@ -250,6 +251,8 @@ module canopus_ats_tb;
   int unsigned transfer_history[$];
   int unsigned last_transfer_cycle = 0;
   int unsigned last_pulse_cycle = 0;
+  int unsigned stray_pulse_cycle = 0;
+  int unsigned transfer_pulse_cycle = 0;
   int unsigned reset_release_cycle = 0;
   bit descriptor_waiting = 1'b0;
   logic [191:0] waiting_descriptor;
@@ -433,6 +436,9 @@ module canopus_ats_tb;
   bit scan_scramble = 1'b0;
 
   always @(posedge core_clk) begin : dispatch_monitor
+    bit slot_idle[SLOTS];
+    int transfer_slot;
+
     if (core_rst_n && !scan_scramble) begin
       // held descriptor
       if (td_valid) begin
@@ -449,7 +455,13 @@ module canopus_ats_tb;
         descriptor_waiting = 1'b0;
       end
 
+      // A pulse sees only the tiles transferred before its own cycle.
+      for (int k = 0; k < SLOTS; k++)
+        slot_idle[k] = slot_loads[k].size() == 0;
+      transfer_slot = -1;
+
       if (td_valid && td_ready) begin
+        transfer_slot = descriptor_slot(td_data);
         if (trace)
           note($sformatf("td_ slot %0d %s sequence %0d row %0d rows %0d tile %0d", descriptor_slot(td_data),
                          td_data[95] ? "long" : "one-tile", td_data[15:0], td_data[31:16], td_data[84:80],
@@ -463,9 +475,16 @@ module canopus_ats_tb;
         if (td_credit[k]) begin
           last_pulse_cycle = cycle;
           slot_pulses[k].push_back(cycle);
-          if (slot_loads[k].size() > 0) begin
+          if (!slot_idle[k]) begin
             void'(slot_loads[k].pop_front());
             void'(slot_longs[k].pop_front());
+          end else if (k == transfer_slot) begin
+            transfer_pulse_cycle = cycle;
+            note($sformatf("credit pulse on slot %0d in the cycle of its only tile's transfer, ignored", k));
+          end else begin
+            credit_error_expected = 1'b1;
+            stray_pulse_cycle = cycle;
+            note($sformatf("credit pulse on slot %0d with no tile outstanding", k));
           end
         end
       for (int k = 0; k < SLOTS; k++)
@@ -1213,6 +1232,8 @@ module canopus_ats_tb;
       fail($sformatf("STATUS ITEM_ERROR is %0d, expected %0d", value[STATUS_ITEM_ERROR], item_error_expected));
     if (value[STATUS_ROW_ERROR] !== row_error_expected)
       fail($sformatf("STATUS ROW_ERROR is %0d, expected %0d", value[STATUS_ROW_ERROR], row_error_expected));
+    if (value[STATUS_CREDIT_ERROR] !== credit_error_expected)
+      fail($sformatf("STATUS CREDIT_ERROR is %0d, expected %0d", value[STATUS_CREDIT_ERROR], credit_error_expected));
     if (test_name != "bist" && value[3:0] !== 4'd0)
       fail($sformatf("STATUS BIST bits %01x without a BIST run", value[3:0]));
   endtask
@@ -1243,6 +1264,7 @@ module canopus_ats_tb;
     merged_beat = 0;
     item_error_expected = 1'b0;
     row_error_expected = 1'b0;
+    credit_error_expected = 1'b0;
     base_max.delete();
   endtask
 
@@ -1786,7 +1808,7 @@ module canopus_ats_tb;
       end
     join
 
-    // credit pulses on idle slots are ignored
+    // credit pulses on idle slots are ignored and set CREDIT_ERROR
     wait_drained(30000, "stalls");
     for (int k = 0; k < SLOTS; k += 3)
       spurious_credit[k] = 1'b1;
@@ -1795,6 +1817,67 @@ module canopus_ats_tb;
     for (int i = 0; i < 40; i++)
       send_item(random_unsplit($urandom_range(16, 1), 1'b1));
     wait_cycles(300);
+    array_hold = 1'b0;
+    wait_drained(30000, "stalls before the pulses in a transfer cycle");
+    check_status_errors();
+    transfer_cycle_pulses();
+  endtask
+
+  // Pulse an idle slot in the cycle of a transfer, first to that slot and then to another one.
+  task automatic transfer_cycle_pulses();
+    int slot;
+    int other;
+    logic [15:0] value;
+
+    // clear the flag that the pulses before set
+    pulse_core_reset(6, random_unsplit(1, 1'b1), 0);
+    traffic_stop = 1'b0;
+    td_ready_percent = 0;
+    wait_cycles(8);
+    read_status(value);
+    if (value !== 16'h0000)
+      fail($sformatf("stalls: STATUS %04x after the core reset, expected 0000", value));
+
+    // a pulse in the cycle of its slot's only tile's transfer ends nothing and is no error
+    array_hold = 1'b1;
+    send_item(random_unsplit(4, 1'b1));
+    wait (td_valid);
+    slot = descriptor_slot(td_data);
+    td_ready_percent = 100;
+    spurious_credit[slot] = 1'b1;
+    wait_cycles(6);
+    if (transfer_pulse_cycle != last_transfer_cycle)
+      fail($sformatf("bench: pulse on slot %0d not in the cycle of the transfer (cycle %0d)", slot,
+                     last_transfer_cycle));
+    read_status(value);
+    note($sformatf("pulse on slot %0d in cycle %0d, the cycle of its only tile's transfer: STATUS %04x", slot,
+                   transfer_pulse_cycle, value));
+    if (value[STATUS_CREDIT_ERROR])
+      fail("stalls: CREDIT_ERROR set by a pulse in the cycle of the transfer of its slot's only tile");
+
+    // the tile stays outstanding, so the array's own credit for it is no error either
+    array_hold = 1'b0;
+    wait_drained(5000, "stalls after the pulse in the transfer cycle");
+    check_status_errors();
+
+    // a pulse on an idle slot in the cycle of a transfer to another slot is an error
+    td_ready_percent = 0;
+    array_hold = 1'b1;
+    send_item(random_unsplit(4, 1'b1));
+    wait (td_valid);
+    slot = descriptor_slot(td_data);
+    other = (slot + 1) % SLOTS;
+    td_ready_percent = 100;
+    spurious_credit[other] = 1'b1;
+    wait_cycles(6);
+    if (stray_pulse_cycle != last_transfer_cycle)
+      fail($sformatf("bench: pulse on slot %0d not in the cycle of the transfer to slot %0d (cycle %0d)", other, slot,
+                     last_transfer_cycle));
+    read_status(value);
+    note($sformatf("pulse on idle slot %0d in cycle %0d, the cycle of a transfer to slot %0d: STATUS %04x", other,
+                   stray_pulse_cycle, slot, value));
+    if (!value[STATUS_CREDIT_ERROR])
+      fail("stalls: no CREDIT_ERROR for a pulse on an idle slot in the cycle of a transfer to another slot");
     array_hold = 1'b0;
   endtask
 
@@ -1852,6 +1935,7 @@ module canopus_ats_tb;
     ring_configure(0, 2, 2, 3);
     setting = applied;
     send_item(random_bad());
+    spurious_credit[SLOTS - 1] = 1'b1;
 
     // traffic, then every port stalled
     traffic_stop = 1'b0;
@@ -1862,6 +1946,8 @@ module canopus_ats_tb;
     read_status(value);
     if (!value[STATUS_ITEM_ERROR])
       fail("core_reset: ITEM_ERROR not set before the reset");
+    if (!value[STATUS_CREDIT_ERROR])
+      fail("core_reset: CREDIT_ERROR not set before the reset");
     for (int i = 0; i < 40; i++)
       send_item(random_unsplit($urandom_range(16, 1), 1'b1));
     wait_cycles(20);
@@ -1885,7 +1971,7 @@ module canopus_ats_tb;
                      cycle - release_cycle));
     wait_drained(5000, "core_reset probe");
     read_status(value);
-    if (value[5:0] != 6'd0)
+    if (value[6:0] != 7'd0)
       fail($sformatf("core_reset: STATUS %04x after the core reset, expected flags clear", value));
 
     // the applied configuration survives
@@ -1962,6 +2048,7 @@ module canopus_ats_tb;
     int short_before;
     int long_before;
     int waited;
+    logic [15:0] value;
 
     ring_configure(0, 0, share, 2);
     wait_drained(5000, "long share after a reset, before the reset");
@@ -1972,7 +2059,25 @@ module canopus_ats_tb;
     rowless_cycles = 1;
     credit_delay_min = 0;
     credit_delay_max = 1;
+
+    // Pulse an idle slot in the first cycle of wi_ready after the release. The pulse is driven from the edge
+    // before, when wi_ready is still low, so the bench checks both levels.
+    wait_cycles(2);
+    #(period_ns * 0.5);
+    if (wi_ready)
+      fail("core_reset: wi_ready high 2 cycles after the release");
+    spurious_credit[SLOTS - 1] = 1'b1;
+    wait_cycles(1);
+    #(period_ns * 0.5);
+    if (!wi_ready || !td_credit[SLOTS - 1])
+      fail($sformatf("bench: wi_ready %0d and the pulse %0d in the third cycle after the release, expected both",
+                     wi_ready, td_credit[SLOTS - 1]));
     wait_cycles(8);
+    read_status(value);
+    note($sformatf("pulse on slot %0d in the first cycle of wi_ready after the release: STATUS %04x", SLOTS - 1,
+                   value));
+    if (!value[STATUS_CREDIT_ERROR])
+      fail("core_reset: no CREDIT_ERROR for a pulse in the first cycle of wi_ready after a reset");
 
     // hold a one-tile tile in every credit
     array_hold = 1'b1;
@@ -2280,10 +2385,18 @@ module canopus_ats_tb;
     int unsigned start_cycle;
     bit seen_busy;
     logic [11:0] expected_fail;
+    int idle_slot;
 
     expected_fail = fault_bits(sram_fault);
     if (expect_fail && expected_fail == 12'h000)
       fail($sformatf("bist_fault: no fault plusarg that names a macro (+sram_fault=%s)", sram_fault));
+
+    // a stray pulse before the run sets CREDIT_ERROR
+    spurious_credit[2] = 1'b1;
+    wait_cycles(10);
+    read_status(value);
+    if (value !== 16'h0040)
+      fail($sformatf("bist: STATUS %04x after a pulse on an idle slot, expected 0040", value));
 
     // BIST after reset with no traffic
     port_watch = 1'b1;
@@ -2295,8 +2408,10 @@ module canopus_ats_tb;
       sent = $realtime;
       read_status(value);
       if (value[STATUS_BIST_BUSY]) begin
-        if (!seen_busy)
+        if (!seen_busy) begin
           first_busy = $realtime;
+          spurious_credit[5] = 1'b1;
+        end
         seen_busy = 1'b1;
         last_busy_sent = sent;
       end
@@ -2314,6 +2429,11 @@ module canopus_ats_tb;
       fail("bist: busy together with done");
     if (value[STATUS_BIST_PASS] !== !expect_fail)
       fail($sformatf("bist: pass bit %0d, expected %0d", value[STATUS_BIST_PASS], !expect_fail));
+
+    // The run clears the flag, and drops the pulse sent while it was busy.
+    if (value[STATUS_CREDIT_ERROR])
+      fail("bist: CREDIT_ERROR still set after the run");
+    credit_error_expected = 1'b0;
     ring_expect_register(REG_BIST_FAIL, {4'd0, expected_fail}, "BIST_FAIL");
 
     // ports low while BIST ran
@@ -2334,11 +2454,27 @@ module canopus_ats_tb;
       split_traffic(20, 30, 0, 10, 8);
       begin
         wait (rows_out > 6);
+
+        // a stray pulse first, whose flag the refused frame must keep
+        idle_slot = -1;
+        while (idle_slot < 0) begin
+          for (int k = 0; k < SLOTS; k++)
+            if (slot_loads[k].size() == 0)
+              idle_slot = k;
+          if (idle_slot < 0)
+            wait_cycles(1);
+        end
+        spurious_credit[idle_slot] = 1'b1;
+        wait_cycles(4);
         ring_send(make_frame(0, OP_BIST, 8'h00, 16'h0000, 16'h0000, RING_EXACT), unused);
         wait_cycles(100);
         read_status(value);
+        note($sformatf("BIST frame in mid-traffic after a pulse on idle slot %0d: STATUS %04x", idle_slot, value));
         if (value[3:0] != 4'b0100)
           fail($sformatf("bist: STATUS %04x after a BIST frame in mid-traffic, expected refused alone", value));
+        if (value[STATUS_CREDIT_ERROR] !== credit_error_expected)
+          fail($sformatf("bist: CREDIT_ERROR %0d after a refused BIST frame, expected %0d", value[STATUS_CREDIT_ERROR],
+                         credit_error_expected));
         ring_expect_register(REG_BIST_FAIL, 16'd0, "BIST_FAIL after a refused start");
       end
     join

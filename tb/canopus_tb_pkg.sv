@@ -27,7 +27,7 @@ package canopus_tb_pkg;
   localparam logic [7:0] REG_BIST_FAIL = 8'h11;
   localparam logic [7:0] REG_VERSION = 8'h1F;
 
-  localparam logic [15:0] VERSION_VALUE = 16'h0100;
+  localparam logic [15:0] VERSION_VALUE = 16'h0101;
 
   localparam int STATUS_BIST_DONE = 0;
   localparam int STATUS_BIST_PASS = 1;
@@ -35,6 +35,7 @@ package canopus_tb_pkg;
   localparam int STATUS_BIST_BUSY = 3;
   localparam int STATUS_ITEM_ERROR = 4;
   localparam int STATUS_ROW_ERROR = 5;
+  localparam int STATUS_CREDIT_ERROR = 6;
 
   typedef struct packed {
     logic [15:0] control;

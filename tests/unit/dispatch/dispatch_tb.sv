@@ -32,6 +32,7 @@ module dispatch_tb;
   logic [5:0]   tile_waddr;
   logic [63:0]  tile_wdata;
   logic         item_error;
+  logic         credit_error;
 
   dispatch_path dut (
     .clk(clk),
@@ -60,7 +61,8 @@ module dispatch_tb;
     .tile_we(tile_we),
     .tile_waddr(tile_waddr),
     .tile_wdata(tile_wdata),
-    .item_error(item_error)
+    .item_error(item_error),
+    .credit_error(credit_error)
   );
 
   // test selection
@@ -112,6 +114,7 @@ module dispatch_tb;
   bit  hold_all = 1'b0;
   int  long_percent = 50;
   bit  expect_error = 1'b0;
+  bit  expect_credit_error = 1'b0;
   bit  check_share = 1'b0;
 
   // item stimulus, one queue per class
@@ -783,6 +786,10 @@ module dispatch_tb;
     ready_percent = 0;
     add_short(8);
     repeat (100) @(posedge clk);
+    if (credit_error) begin
+      fail("credit_error set before the stray pulses");
+    end
+    expect_credit_error = 1'b1;
     for (int i = 0; i < 8; i++) begin
       @(negedge clk);
       force td_credit = 8'hFF;
@@ -791,6 +798,67 @@ module dispatch_tb;
     end
     ready_percent = 100;
     repeat (100) @(posedge clk);
+    hold_all = 1'b0;
+    drain(20000);
+  endtask
+
+  // Hold td_ready high and pulse one slot in the cycle that the offered tile is transferred.
+  task automatic transfer_with_pulse(input bit own_slot, output int slot, output int pulsed);
+    int waited;
+    waited = 0;
+    @(negedge clk);
+    while (!td_valid && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!td_valid) begin
+      fail("no tile offered for the credit pulse");
+      return;
+    end
+    slot = int'(td_data[179:177]);
+    pulsed = slot;
+    if (!own_slot) begin
+      for (int other = 7; other >= 0; other--) begin
+        if (other != slot && slot_due[other].size() == 0) begin
+          pulsed = other;
+        end
+      end
+    end
+    force td_ready = 1'b1;
+    force td_credit = 8'd1 << pulsed;
+    @(negedge clk);
+    release td_ready;
+    release td_credit;
+  endtask
+
+  task automatic run_credit_error();
+    int slot;
+    int pulsed;
+    slot_credits = 3'd1;
+    reserved_slots = 3'd0;
+    hold_all = 1'b1;
+    ready_percent = 0;
+
+    // own slot, which ends nothing and is no error
+    add_short(1);
+    transfer_with_pulse(1'b1, slot, pulsed);
+    repeat (10) @(posedge clk);
+    $display("pulse on slot %0d in the cycle of its own transfer: credit_error %0d", pulsed, credit_error);
+    if (credit_error) begin
+      fail("credit_error set by a pulse in the cycle of its own slot's transfer");
+    end
+
+    // another slot, which holds no tile
+    add_short(1);
+    transfer_with_pulse(1'b0, slot, pulsed);
+    repeat (10) @(posedge clk);
+    $display("pulse on idle slot %0d in the cycle of a transfer to slot %0d: credit_error %0d", pulsed, slot,
+             credit_error);
+    if (!credit_error) begin
+      fail("credit_error clear after a pulse on an idle slot");
+    end
+    expect_credit_error = 1'b1;
+    ready_percent = 100;
     hold_all = 1'b0;
     drain(20000);
   endtask
@@ -900,6 +968,7 @@ module dispatch_tb;
       "share": run_share();
       "credit_latency": run_credit_latency();
       "stray_credit": run_stray_credit();
+      "credit_error": run_credit_error();
       "bad": run_bad();
       "limits": run_limits();
       "reset": run_reset();
@@ -907,6 +976,9 @@ module dispatch_tb;
     endcase
     if (item_error != expect_error) begin
       fail($sformatf("item_error %0d, expected %0d", item_error, expect_error));
+    end
+    if (credit_error != expect_credit_error) begin
+      fail($sformatf("credit_error %0d, expected %0d", credit_error, expect_credit_error));
     end
     $display("tiles %0d of %0d, choices %0d, most tiles held by one slot %0d", tiles_seen, tiles_expected,
              choices, slot_outstanding_max);

@@ -59,7 +59,7 @@ run() {
     echo "FAIL  $name (exit $status, $log)"
     grep -E 'ERROR|FAIL' "$log" | head -5
   fi
-  grep -E '^FIGURE|^long|^decodes|^LONG_SHARE' "$log" | sed 's/^/      /'
+  grep -E '^FIGURE|^long|^decodes|^LONG_SHARE|^pulse' "$log" | sed 's/^/      /'
 }
 
 # directed scenarios
@@ -73,6 +73,7 @@ run share_0 +test=share +share=0
 run share_2 +test=share +share=2
 run credit_latency +test=credit_latency
 run stray_credit +test=stray_credit
+run credit_error +test=credit_error
 run bad +test=bad
 run reset +test=reset
 

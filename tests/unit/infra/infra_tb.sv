@@ -8,7 +8,7 @@ module infra_tb;
   localparam int RING_LATENCY = 2;
 
   // Check VERSION against the register map, not against the package that the RTL reads.
-  localparam logic [15:0] EXPECTED_VERSION = 16'h0100;
+  localparam logic [15:0] EXPECTED_VERSION = 16'h0101;
 
   logic         core_clk = 1'b0;
   logic         ring_clk = 1'b0;
@@ -620,6 +620,54 @@ module infra_tb;
     check(status == 16'h0003, $sformatf("STATUS %h after BIST", status));
   endtask
 
+  task automatic test_credit_error();
+    int busy_cycles;
+    logic [15:0] status;
+    logic [15:0] fail;
+
+    $display("test credit error: a stray credit pulse sets STATUS[6] until a core reset or BIST");
+    core_rst_n = 1'b0;
+    core_edges(5);
+    core_rst_n = 1'b1;
+    core_edges(10);
+    expect_register(ADDR_STATUS, 16'h0000);
+
+    // pulse a slot that holds no tile
+    @(posedge core_clk);
+    #0.1;
+    td_credit = 8'h20;
+    @(posedge core_clk);
+    #0.1;
+    td_credit = 8'h00;
+    ring_edges(2);
+    expect_register(ADDR_STATUS, 16'h0040);
+
+    // sticky and read only
+    write_register(ADDR_STATUS, 16'h0000, 16'h0040);
+    core_edges(40);
+    expect_register(ADDR_STATUS, 16'h0040);
+
+    // a core reset clears it, and pulses while the pin is low are lost
+    core_rst_n = 1'b0;
+    core_edges(3);
+    td_credit = 8'hff;
+    core_edges(2);
+    td_credit = 8'h00;
+    core_edges(2);
+    core_rst_n = 1'b1;
+    core_edges(10);
+    expect_register(ADDR_STATUS, 16'h0000);
+
+    // a BIST run clears it
+    td_credit = 8'h01;
+    core_edges(1);
+    td_credit = 8'h00;
+    ring_edges(2);
+    expect_register(ADDR_STATUS, 16'h0040);
+    run_bist(busy_cycles, status, fail);
+    check(status == 16'h0003, $sformatf("STATUS %h after BIST", status));
+  endtask
+
   // sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "all";
@@ -640,6 +688,7 @@ module infra_tb;
     if (test_name == "all" || test_name == "core_reset") test_core_reset();
     if (test_name == "all" || test_name == "bist") test_bist();
     if (test_name == "all" || test_name == "refused") test_refused();
+    if (test_name == "all" || test_name == "credit_error") test_credit_error();
     if (test_name == "break_idle") test_break_idle();
 
     ring_edges(4);

@@ -27,10 +27,12 @@ module dispatch_path (
   output logic [5:0]   tile_waddr,
   output logic [63:0]  tile_wdata,
   output logic         item_error,
-  output logic         item_arrived
+  output logic         item_arrived,
+  output logic         credit_error
 );
 
   logic arrived_q;
+  logic credit_error_q;
 
   // The top refuses a memory test after a work item, so the stub reports each transfer a cycle late, as the
   // work queue does.
@@ -42,10 +44,20 @@ module dispatch_path (
     end
   end
 
+  // The stub holds no tile, so every credit pulse is a stray one and sets the sticky error, as in the unit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_error_q <= 1'b0;
+    end else if (|td_credit) begin
+      credit_error_q <= 1'b1;
+    end
+  end
+
   // ready whenever the port is out of reset, as an empty queue is
   assign wi_ready = port_rst_n;
   assign wi_long_ready = port_rst_n;
   assign item_arrived = arrived_q;
+  assign credit_error = credit_error_q;
 
   // idle outputs
   assign td_valid = 1'b0;
