@@ -8,7 +8,7 @@ SCAN_SHIFT_SDC := $(VIEW_DIR)/canopus_ats_shift_ss.sdc
 SCAN_LIBERTY := $(foreach flavour,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
 SCAN_BAD := $(GRADE_BUILD)/scan-bad
 
-# The change's layout has its own list of the spares that it uses; the base has none.
+# A metal change on a base lists the spares that it uses; the base itself has none.
 SCAN_SPARES_USED = $(wildcard $(FLOW_BUILD)/spares_used.txt)
 
 .PHONY: scan-description scan-description-bad-inputs
@@ -40,7 +40,7 @@ endef
 
 # scan DEF and chain description of the final layout, read back over its DEF
 # The targets test for the layout's files in place of depending on them, so that make never rebuilds a layout
-# stage for them, in the change's sub-make or on the base.
+# stage for them.
 scan-description:
 	@for file in $(FINAL_NETLIST) $(FINAL_DEF) $(SCAN_CHAINS) $(SCAN_SHIFT_SDC); do \
 		test -f $$file || { echo "scan-description: FAIL: no $$file; build the layout and its views first"; exit 1; }; \
