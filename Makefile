@@ -121,10 +121,14 @@ clocked-registers:
 	grep -h "^clocked_registers: \(PASS\|FAIL\)" $(CLOCKED_DIR)/*.log; \
 	test $$(grep -l "^clocked_registers: PASS" $(CLOCKED_DIR)/*.log | wc -l) = 6 && test $$status = 0
 
-# the same check seen to fail on the constraints of release 1.0.1, which held scan enable at the port
+# the same check seen to fail on the constraints of release 1.0.1, which held scan enable at the port, and on
+# those of release 1.3.2, which held it at the SE pins
 clocked-registers-bad-input:
 	! $(MAKE) clocked-registers CLOCKED_SDC=tests/cases/clock_gate/port_held.sdc CLOCKED_DIR=$(GRADE_BUILD)/clocked-bad
 	grep -h "^clocked_registers: FAIL" $(GRADE_BUILD)/clocked-bad/*.log
+	! $(MAKE) clocked-registers CLOCKED_SDC=tests/cases/test_timing/release_1_3_2.sdc \
+		CLOCKED_DIR=$(GRADE_BUILD)/clocked-bad-1.3.2
+	grep -h "^clocked_registers: FAIL: shift at FF: .*scan flops with SE held at 1" $(GRADE_BUILD)/clocked-bad-1.3.2/*.log
 
 # the timer's handling of a gate whose enable is held, on two cells
 clock-gate-case:

@@ -48,25 +48,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # hold the test pins
-# The layout's repair from the clock tree on times the functional mode, then switches the session to shift mode and
-# repairs that. The functional mode keeps the scan inputs' checks, so scan paths get hold repair in both.
+# Functional mode holds both test ports low, so the flops take their functional data and the clock gates follow
+# their enables. Shift mode holds test_mode high, which opens the AND gates at the 17 scan_out ports and, with
+# scan_en, the clock gates' test enable. Scan enable itself is timed in shift mode (see the scan ports below), so
+# every SE pin and test enable has setup and hold against the clock of its flop or gate, and every register
+# behind a gate stays clocked.
 if {$SIGNOFF_MODE eq "func"} {
-    # Scan enable and test mode are low in functional mode, where the flops take their functional data and the clock
-    # gates follow their enables.
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 if {$SIGNOFF_MODE eq "shift"} {
-    # Test mode is high in shift mode. Its only load is the clock gates' test enable, through an AND with scan enable.
     set_case_analysis 1 [get_ports test_mode]
-
-    set scan_cells [get_cells -quiet * -filter "ref_name =~ SDFH*"]
-    if {[llength $scan_cells]} {
-        # Scan enable is high in shift mode. It is held at the scan flops' SE pins and not at the port, since there it
-        # would also hold the clock gates' test enable high, and the timer passes no clock edge through a gate whose
-        # test enable or enable is held high. Every register behind a gate would go untimed. Before scan insertion
-        # there is no scan flop to hold.
-        set_case_analysis 1 [get_pins -of_objects $scan_cells -filter "lib_pin_name == SE"]
-    }
 }
 
 # drivers and loads (fF)
@@ -127,11 +118,14 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data[*
 set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
-# Scan ports take a fifth of the period. Chains 0 to 15 shift on the core clock and chain 16 on the ring clock.
+# Scan ports take a fifth of the period. Chains 0 to 15 shift on the core clock and chain 16 on the ring clock, so
+# scan enable has a budget against each. Its paths to the other clock's flops fall under the crossings' bounds below.
 set core_test [expr {$core_period / 5}]
 set ring_test [expr {$ring_period / 5}]
 set_input_delay {*}$core_outside -max $core_test [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$ring_outside -max $ring_test -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$core_outside -max $core_test [get_ports {scan_in[*]} -filter "name !~ *16*"]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]} -filter "name !~ *16*"]
 set_output_delay {*}$core_outside -max $core_test [get_ports {scan_out[*]} -filter "name !~ *16*"]
@@ -142,7 +136,7 @@ set_output_delay {*}$ring_outside -max $ring_test [get_ports {scan_out[16]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
 
 # The core reset is asserted asynchronously, so it is bounded to one core period in place of a port budget. That covers
-# the clear of the reset synchronizer, the reset gates on the ready and valid outputs and the bypass in test mode.
+# the clear of the reset synchronizer and the reset gates on the ready and valid outputs.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 
 # The core reset's assertion has no hold check, since it is asynchronous to both clocks.

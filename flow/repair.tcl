@@ -15,6 +15,11 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [lsearch -all -inline -not $dont_use_cells *_SL]
 
+# build the scan enable tree
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source flow/scan_enable.tcl
+
 # repair slew, load and timing
 estimate_parasitics -placement
 repair_design

@@ -64,6 +64,15 @@ set ring_chains 1
 set chain_balance 0.05
 set scan_out_gate AND2x2_ASAP7_75t_L
 
+# scan enable tree
+# Leaves of up to 48 SE pins (about 50 fF with their wire) and branches of up to 16 leaves give
+# 256 leaves and 16 branches, three levels to every pin.
+set scan_enable_leaf_fanout 48
+set scan_enable_leaf_cell BUFx4_ASAP7_75t_L
+set scan_enable_branch_fanout 16
+set scan_enable_branch_cell BUFx8_ASAP7_75t_L
+set scan_enable_trunk_cell BUFx12f_ASAP7_75t_L
+
 # spares
 # The mix, the share and the spread are derived in the specification's spare-cell section. The kit has no
 # multiplexer cell, so AO22 with a spare inverter on the select serves as the 2:1 select.

@@ -135,8 +135,8 @@ foreach pin [all_registers -clock_pins] {
 puts "clocked_registers: [expr {$registers - [llength $unclocked]}] of $registers registers clocked"
 
 # check the values held at the gates and scan flops
-# A gate whose enable or test enable is held at 1 passes no clock edge in the timer. In shift mode every scan
-# flop's SE must be held at 1, as the scan shift simulation drives it through scan_en and test_mode.
+# A gate whose enable or test enable is held at 1 passes no clock edge in the timer. In shift mode scan enable
+# is a timed input, so no SE pin may be held either.
 set held_gates {}
 foreach gate $gates {
     foreach pin_name {ENA SE} {
@@ -258,7 +258,7 @@ if {[info exists ::env(CLOCKED_PATHS)] && [llength $scan_inputs]} {
 
 # judge
 # Every register must be clocked in both modes, through gates that no constant holds at 1. In shift mode every
-# scan input must be a timed end, selected by an SE held at 1.
+# scan input must be a timed end, and scan enable must switch at every SE pin, so that its own timing is checked.
 set misses {}
 if {[llength $unclocked]} {
     lappend misses "[llength $unclocked] registers unclocked, such as [lrange $unclocked 0 2]"
@@ -269,8 +269,11 @@ if {[llength $held_gates]} {
 if {$mode eq "shift" && [llength $untimed]} {
     lappend misses "[llength $untimed] scan inputs untimed, such as [lrange $untimed 0 2]"
 }
-if {$mode eq "shift" && $selected != [llength $scan_cells]} {
-    lappend misses "[expr {[llength $scan_cells] - $selected}] scan flops without SE held at 1"
+if {$mode eq "shift" && $selected} {
+    lappend misses "$selected scan flops with SE held at 1"
+}
+if {$mode eq "shift" && $scan_enable in {0 1}} {
+    lappend misses "scan_en held at $scan_enable at its port"
 }
 if {[llength $misses]} {
     fail "$mode at $corner: [join $misses {; }]"

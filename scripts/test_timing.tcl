@@ -1,8 +1,8 @@
 # Test timing of the hand-off netlist
 
 # read the settings
-# TEST_TIMING_MEASUREMENT is scan_enable (scan_en into every SE pin, with the constraints' SE case values
-# released) or capture (the cross-clock paths with both clocks on one capture edge). One corner a session, as
+# TEST_TIMING_MEASUREMENT is scan_enable (scan_en into every SE pin of the scan flops and clock gates, with any
+# SE case values of the constraints released) or capture (the cross-clock paths with both clocks on one capture edge). One corner a session, as
 # sign-off times them. TEST_TIMING_HOLD_FLOOR is the sign-off hold floor in ps. The table goes to
 # TEST_TIMING_OUTPUT/MEASUREMENT_CORNER.txt.
 set top canopus_ats
@@ -149,6 +149,13 @@ if {$measurement eq "scan_enable"} {
     if {[llength $se_pins] != [llength $scan_cells]} {
         fail "[llength $scan_cells] scan flops, but [llength $se_pins] SE pins"
     }
+    set gates [get_cells -quiet * -filter "ref_name =~ ICG*"]
+    set gate_pins [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"]
+    if {![llength $gates] || [llength $gate_pins] != [llength $gates]} {
+        fail "[llength $gates] clock gates (ICG*), but [llength $gate_pins] test enable pins"
+    }
+    puts "test_timing: [llength $se_pins] scan flop SE pins and [llength $gate_pins] clock gate test enables"
+    set se_pins [concat $se_pins $gate_pins]
     set held 0
     foreach pin $se_pins {
         if {[sta::pin_sim_logic_value $pin] eq "1"} {
@@ -173,6 +180,37 @@ if {$measurement eq "scan_enable"} {
     set hold [worst_ends -to $se_pins -path_delay min]
     puts "test_timing: [dict size $setup] SE pins with a setup or max delay check, [dict size $hold] with a hold check"
 
+    # read the arrivals of scan enable
+    set earliest {}
+    set latest {}
+    foreach pin $se_pins {
+        foreach property {arrival_min_rise arrival_min_fall} {
+            set value [get_property $pin $property]
+            if {[finite $value] && ($earliest eq "" || $value < [lindex $earliest 0])} {
+                set earliest [list $value [get_full_name $pin]]
+            }
+        }
+        foreach property {arrival_max_rise arrival_max_fall} {
+            set value [get_property $pin $property]
+            if {[finite $value] && ($latest eq "" || $value > [lindex $latest 0])} {
+                set latest [list $value [get_full_name $pin]]
+            }
+        }
+    }
+    if {$earliest eq "" || $latest eq ""} {
+        fail "no arrival of scan_en at the SE pins"
+    }
+    set port_pin [sta::get_port_pin [get_ports scan_en]]
+    set port_early [get_property $port_pin arrival_min_rise]
+    set port_late [get_property $port_pin arrival_max_rise]
+    if {![finite $port_early] || ![finite $port_late]} {
+        fail "no arrival at the scan_en port"
+    }
+    set arrival_line [format "scan_en from its port to the SE pins: earliest %.2f ps at %s, latest %.2f ps at %s" \
+        [expr {[lindex $earliest 0] - $port_early}] [lindex $earliest 1] [expr {[lindex $latest 0] - $port_late}] \
+        [lindex $latest 1]]
+    puts "test_timing: $arrival_line"
+
     # group the pins by the clock of their flop
     set rows {}
     set clock_pins [dict create]
@@ -191,7 +229,7 @@ if {$measurement eq "scan_enable"} {
     # summary by clock
     set lines [list "scan_en to the SE pins in shift mode, SE case values released, test_mode held at 1, $corner" \
         "netlist $netlist" "constraints $sdc_file" \
-        "SE pins held at 1 by the constraints before the release: $held of [llength $se_pins]" "" \
+        "SE pins held at 1 by the constraints before the release: $held of [llength $se_pins]" $arrival_line "" \
         [format "%-9s %8s  %-12s %12s  %-12s %12s  %9s" clock "SE pins" "setup check" "setup (ps)" \
             "hold check" "hold (ps)" "no hold"]]
     set misses {}

@@ -295,7 +295,7 @@ def read_shift_sdc(path):
             case = re.match(r"set_case_analysis (\S+) \[get_(ports|pins) \{(.*)\}\]", line)
             if case:
                 target = held_ports if case.group(2) == "ports" else held_pins
-                target[case.group(3)] = case.group(1)
+                target[unescape(case.group(3))] = case.group(1)
     return periods, held_ports, held_pins
 
 
@@ -558,22 +558,24 @@ def write_description(path, args, chains, table, off_chain, periods, scan_def_na
         "Pulse one clock per capture cycle, core_clk or ring_clk, and never both at one edge, because paths from "
         "ring_clk into core_clk miss hold when both capture together (make test-timing gives them). Hold both "
         "resets high for at least two edges of each clock before the first capture, since the first two stages "
-        "of each reset synchronizer are off the chains. Change scan_en only while the clocks are stopped, because "
-        "the block's constraints do not time scan_en into the SE pins.",
+        "of each reset synchronizer are off the chains. Change scan_en as the other scan inputs, between 0 and a "
+        "fifth of the period after a rising edge of the clocks, which stand in phase. The block's shift "
+        "constraints time scan_en into every SE pin and clock gate test enable against the clock of its cell.",
     ]
     scan_cells = total_on
     lines += [
         "",
         "[shift timing]",
-        "What a top's timing holds in shift, as the block's own shift constraints do. Hold scan enable at the "
-        "scan flops' SE pins and never at the scan_en port. Held at the port, it would also hold the clock gates' "
-        "test enable high, and a timer passes no clock edge through a gate whose enable is held high, so every "
-        "register behind a clock gate would go untimed (the fault of release 1.0.1).",
+        "What a top's timing holds in shift, as the block's own shift constraints do. Hold test_mode at 1 at its "
+        "port, and time scan_en as an input against both clocks with the budget of the other scan ports. Hold "
+        "neither scan_en nor the SE pins. Held, scan enable would leave the SE pins untimed, and held at the port "
+        "it would also hold the clock gates' test enable high, so that a timer passes no clock edge through them "
+        "and every register behind a clock gate goes untimed (the fault of release 1.0.1).",
         "",
         f"{'object':<30} {'held':<10} pins",
         f"{'port test_mode':<30} {'1':<10} 1",
-        f"{'pin SE of every scan cell':<30} {'1':<10} {scan_cells}",
-        f"{'port scan_en':<30} {'not held':<10} 0",
+        f"{'port scan_en':<30} {'timed':<10} 1",
+        f"{'pin SE of every scan cell':<30} {'timed':<10} {scan_cells}",
         "",
         "The shift constraints clock " + " and ".join(f"{clock} at {int(periods[clock])} ps" for clock in clocks) + ".",
     ]
@@ -633,9 +635,10 @@ def main():
         errors.append(f"{args.shift_sdc}: test_mode is not held at 1")
     if "scan_en" in held_ports:
         errors.append(f"{args.shift_sdc}: scan_en is held at its port")
-    unheld = [name for name in on_chain if held_pins.get(f"{name}/{SCAN_ENABLE_PIN}") != "1"]
-    if unheld:
-        errors.append(f"{args.shift_sdc}: SE not held at 1 on {len(unheld)} scan cells, such as {unheld[0]}")
+    held = [name for name in on_chain if f"{name}/{SCAN_ENABLE_PIN}" in held_pins]
+    if held:
+        errors.append(f"{args.shift_sdc}: SE held on {len(held)} scan cells, such as {held[0]}, so scan_en is "
+                      "not timed into them")
 
     if errors:
         for error in errors[:40]:
