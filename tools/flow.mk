@@ -51,11 +51,19 @@ floorplan: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_PLACED)
 
 # synthesis
+# The trial settings default to the release's; tools/synth.tcl describes them.
+SYNTH_GOAL ?= balanced
+SYNTH_POWER ?= 0
+SYNTH_FRACTIONAL ?= 0
+SYNTH_SETTINGS = SYNTH_GOAL=$(SYNTH_GOAL) SYNTH_POWER=$(SYNTH_POWER) SYNTH_FRACTIONAL=$(SYNTH_FRACTIONAL)
+
+$(call stage_signature,synth): SIGNATURE_SETTINGS = $(SYNTH_SETTINGS)
 $(call stage_signature,synth): tools/synth.tcl $(FLOW_SDC) $(FLOW_RTL) FORCE
 	$(write_signature)
 
 $(FLOW_NETLIST): $(call stage_signature,synth)
-	$(call flow_logged,synth,SYNTH_THREADS=$(FLOW_THREADS) $(GATESYN) tools/synth.tcl $(FLOW_BUILD)/synth $(FLOW_SDC) $(FLOW_RTL))
+	$(call flow_logged,synth,$(SYNTH_SETTINGS) SYNTH_THREADS=$(FLOW_THREADS) $(GATESYN) tools/synth.tcl $(FLOW_BUILD)/synth \
+		$(FLOW_SDC) $(FLOW_RTL))
 
 # pin order
 flow/pin_order.txt: scripts/make_pin_order.py
@@ -104,7 +112,7 @@ $(call stage_signature,6_scan_stitch): $(FLOW_BUILD)/5_spares.odb flow/scan_stit
 $(FLOW_BUILD)/6_scan_stitch.odb: $(call stage_signature,6_scan_stitch)
 	$(call flow_logged,6_scan_stitch,$(ROUTER) -threads $(FLOW_THREADS) -exit flow/scan_stitch.tcl)
 
-$(call stage_signature,7_repair): $(FLOW_BUILD)/6_scan_stitch.odb flow/repair.tcl $(FLOW_SETTINGS) FORCE
+$(call stage_signature,7_repair): $(FLOW_BUILD)/6_scan_stitch.odb flow/repair.tcl flow/scan_enable.tcl $(FLOW_SETTINGS) FORCE
 	$(write_signature)
 
 $(FLOW_PLACED): $(call stage_signature,7_repair)

@@ -53,7 +53,8 @@ scan-description:
 
 # each check seen to fail on bad input
 # The writer takes a chain list with two cells swapped, one short of a cell, shift constraints that hold scan_en
-# at its port as release 1.0.1's did, a netlist copy with a scan cell on the wrong clock and enable and a clock
+# at its port as release 1.0.1's did, shift constraints that hold one SE pin as those of 1.3.2 held them all,
+# a netlist copy with a scan cell on the wrong clock and enable and a clock
 # gate whose test enable skips scan_en, and, where a change uses spares, an empty list of them. The read-back
 # takes a scan DEF with an instance and one with a pin that the layout lacks, and the one with two cells swapped,
 # against the chain list. The shift test takes a description with two cells swapped, and one whose chain 5 is a
@@ -69,12 +70,18 @@ scan-description-bad-inputs: scan-description
 	grep -m 1 "FAIL: chain 3: .*/SI comes from .*/QN, not .*/QN" $(SCAN_BAD)/swapped-list/write_scan_def.log
 	grep -m 1 "FAIL: chain 16: scan_out_gate_16/Y takes .*, not .*/QN and test_mode" $(SCAN_BAD)/short-list/write_scan_def.log
 	grep -m 1 "FAIL: off chain: no reason for" $(SCAN_BAD)/short-list/write_scan_def.log
-	grep -m 1 "FAIL: 10240 cells on chains .* but the netlist holds" $(SCAN_BAD)/short-list/write_scan_def.log
+	grep -m 1 "FAIL: [0-9]* cells on chains .* but the netlist holds" $(SCAN_BAD)/short-list/write_scan_def.log
 	mkdir -p $(SCAN_BAD)/port-held
 	{ cat $(SCAN_SHIFT_SDC); echo "set_case_analysis 1 [get_ports {scan_en}]"; } > $(SCAN_BAD)/port-held/shift.sdc
 	! $(call scan_write,$(SCAN_CHAINS),$(SCAN_BAD)/port-held/shift.sdc,$(SCAN_BAD)/port-held) \
 		> $(SCAN_BAD)/port-held/write_scan_def.log 2>&1
 	grep "FAIL: .*scan_en is held at its port" $(SCAN_BAD)/port-held/write_scan_def.log
+	mkdir -p $(SCAN_BAD)/se-held
+	{ cat $(SCAN_SHIFT_SDC); awk '/^chain 5 / { getline; print "set_case_analysis 1 [get_pins {" $$1 "/SE}]"; exit }' \
+		$(SCAN_CHAINS); } > $(SCAN_BAD)/se-held/shift.sdc
+	! $(call scan_write,$(SCAN_CHAINS),$(SCAN_BAD)/se-held/shift.sdc,$(SCAN_BAD)/se-held) \
+		> $(SCAN_BAD)/se-held/write_scan_def.log 2>&1
+	grep "FAIL: .*SE held on 1 scan cells" $(SCAN_BAD)/se-held/write_scan_def.log
 	mkdir -p $(SCAN_BAD)/rewired
 	python3 tests/cases/scan/bad_description.py rewired-netlist --chains $(SCAN_CHAINS) --netlist $(FINAL_NETLIST) \
 		--out-dir $(SCAN_BAD)/rewired
@@ -173,6 +180,7 @@ test-timing: test-timing-report
 # each check seen to fail on bad input
 # scan_enable takes the constraints of release 1.0.1, which hold scan_en at its port, so that no SE pin switches.
 # capture takes constraints that declare the clocks asynchronous, which leaves it no crossing to time.
+# scan_enable also takes the constraints of release 1.3.2, under which chain 16's SE pins have no hold check.
 test-timing-bad-input:
 	rm -rf $(TEST_TIMING_BAD)
 	mkdir -p $(TEST_TIMING_BAD)
@@ -185,3 +193,8 @@ test-timing-bad-input:
 	grep "^test_timing: scan_enable at FF: FAIL," $(TEST_TIMING_BAD)/scan_enable_ff.log
 	grep "^test_timing: FAIL: no path from ring_clk to core_clk" $(TEST_TIMING_BAD)/capture_ff.log
 	! grep "^test_timing: capture at FF:" $(TEST_TIMING_BAD)/capture_ff.log
+	mkdir -p $(TEST_TIMING_BAD)/release_1_3_2
+	$(call test_timing_session,scan_enable_ff,tests/cases/test_timing/release_1_3_2.sdc,$(TEST_TIMING_BAD)/release_1_3_2) wait
+	test $$(cat $(TEST_TIMING_BAD)/release_1_3_2/scan_enable_ff.status) = 1
+	grep "^test_timing: FAIL: scan_enable at FF: ring_clk: [0-9]* SE pins with no hold check" \
+		$(TEST_TIMING_BAD)/release_1_3_2/scan_enable_ff.log

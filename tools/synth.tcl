@@ -26,10 +26,22 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
     read_liberty $lib_dir/$macro.lib
 }
 
+# read the trial settings
+# SYNTH_GOAL is balanced or area, SYNTH_POWER a weight of power over area (0 for none), and SYNTH_FRACTIONAL 1
+# frees the fractional-drive cells (x1p*, xp*). Their defaults are the release's.
+set goal [expr {[info exists ::env(SYNTH_GOAL)] ? $::env(SYNTH_GOAL) : "balanced"}]
+set power [expr {[info exists ::env(SYNTH_POWER)] ? $::env(SYNTH_POWER) : 0}]
+set fractional [expr {[info exists ::env(SYNTH_FRACTIONAL)] ? $::env(SYNTH_FRACTIONAL) : 0}]
+puts "synth: goal $goal, power weight $power, fractional-drive cells [expr {$fractional ? "free" : "barred"}]"
+
 # bar cells
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, which layout swaps for SDFH.
 # Scan flops come only from layout.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHLx* DLLx* SDF*}
+set barred {DFFHQx4* DFFLQ* DHLx* DLLx* SDF*}
+if {!$fractional} {
+    set barred [concat {*x1p*_ASAP7* *xp*_ASAP7*} $barred]
+}
+set_dont_use $barred
 
 # keep register names and polarity
 set_design_rules -same_polarity
@@ -44,7 +56,14 @@ link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # synthesize, keeping the inner stages for the equivalence check
-synthesize -stages $out_dir/stages
+set options {}
+if {$goal ne "balanced"} {
+    lappend options -goal $goal
+}
+if {$power != 0} {
+    lappend options -power $power
+}
+synthesize {*}$options -stages $out_dir/stages
 
 # write netlist and reports
 write_netlist $out_dir/$top.v
