@@ -30,7 +30,7 @@ export REPAIR_HOLD_ARGS
 
 .PHONY: cts route eco final layout-image views views-bad-inputs views-cases backend-checks clock-report clock-report-global utilization vt-check \
 	timing-correlation timing-correlation-bad-input correlation-cases timer-settings-bad-input wide-wires-case stage-power \
-	scan-shift reset-x ir-map power-groups power-groups-bad-input
+	scan-shift reset-x ir-map power-groups power-groups-bad-input power-reading power-reading-bad-input
 
 cts: $(FLOW_BUILD)/8_cts.odb
 
@@ -255,6 +255,34 @@ power-groups:
 	python3 scripts/power_groups.py --instances $(POWER_DIR)/power/instances.tsv --report $(POWER_DIR)/report.json \
 		$(if $(POWER_BEFORE),--before-instances $(POWER_BEFORE)/power/instances.tsv --before-report $(POWER_BEFORE)/report.json) \
 		--output $(BACKEND_BUILD)/power_groups.txt
+
+# reading of the power-virus window: registers by unit and group, the registers clocked on every edge that hold
+# their value, the clock tree, logic by unit and buffers by origin, from a sign-off power run of this layout
+POWER_READING := $(BACKEND_BUILD)/power_reading
+POWER_LEFS := $(CELL_LEFS) $(SRAM_LEFS)
+
+define power_reading_run
+python3 scripts/power_reading.py --instances $(1) --activity $(2) --netlist $(POWER_DIR)/layout/final.v \
+	--signoff-report $(POWER_DIR)/report.json $(foreach lef,$(POWER_LEFS),--lef $(lef)) --rtl rtl --output $(3)
+endef
+
+power-reading:
+	mkdir -p $(POWER_READING)
+	$(call power_reading_run,$(POWER_DIR)/power/instances.tsv,$(POWER_DIR)/activity/activity.tcl,$(POWER_READING)/reading.txt)
+
+# the reading seen to fail on an activity file without one register's output, and a table cut off mid-row
+power-reading-bad-input:
+	rm -rf $(POWER_READING)/bad
+	mkdir -p $(POWER_READING)/bad
+	grep -v 'u_merge.context_tag\\\[0\\\]\\$$_DFFE_PP_.QN' $(POWER_DIR)/activity/activity.tcl > $(POWER_READING)/bad/activity.tcl
+	! cmp -s $(POWER_DIR)/activity/activity.tcl $(POWER_READING)/bad/activity.tcl
+	! $(call power_reading_run,$(POWER_DIR)/power/instances.tsv,$(POWER_READING)/bad/activity.tcl,$(POWER_READING)/bad/activity.txt) \
+		> $(POWER_READING)/bad/activity.log 2>&1
+	grep "^power_reading: FAIL: register u_merge.context_tag\[0\].*has no activity entry" $(POWER_READING)/bad/activity.log
+	head -c 6000000 $(POWER_DIR)/power/instances.tsv > $(POWER_READING)/bad/instances.tsv
+	! $(call power_reading_run,$(POWER_READING)/bad/instances.tsv,$(POWER_DIR)/activity/activity.tcl,$(POWER_READING)/bad/instances.txt) \
+		> $(POWER_READING)/bad/instances.log 2>&1
+	grep "^power_reading: FAIL: .*truncated" $(POWER_READING)/bad/instances.log
 
 # power groups seen to fail on bad input: one SRAM's power doubled, so the rows no longer add up to
 # the report's total, a table cut off in the middle of a row, and a row short of its last two fields
