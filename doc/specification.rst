@@ -434,7 +434,40 @@ hold buffers.
 
 Every pipeline group with an enable, 32 bits wide or more, is clocked through
 ``clock_gate``, which wraps ``ICGx2_ASAP7_75t_L``. Its test enable holds the
-gate open during shift. Narrower groups use a plain enable.
+gate open during shift. Narrower groups use a plain enable. From release 1.4
+the three gathered write-back words of the merge path each have a gate of
+their own. They load only while a partial row is written back, and in the
+power-virus window of release 1.3 their 384 flops were clocked on every edge
+and held their value, for 0.43 mW.
+
+Scan enable reaches 10,244 ``SE`` pins and, through an AND with
+``test_mode``, the test enable of the clock gates. It is distributed as a
+tree of equal depth, built after placement: a leaf buffer (``BUFx4``) over
+each group of up to 48 nearby pins, a branch buffer (``BUFx8``) over each
+group of up to 16 leaves, and one trunk buffer (``BUFx12f``) at the centroid
+of the branches, fed by the port buffer. That gives 256 leaves and 16
+branches. Most of the delay lies in the levels that every pin shares, so the
+earliest pin is not much earlier than the rest, and hold at the ``SE`` pins is
+met with no buffer at any pin. Before release 1.4, repair buffered scan enable
+as a chain of up to 14 levels, and the pins one level from the port met hold
+by 0.63 ps at FF.
+
+The test protocol is as follows.
+
+* Shift pulses both clocks together, in phase, at 10 ns. Scan enable is a
+  synchronous input like the other scan ports: it may change from the rising
+  edge of the shift clocks until a fifth of the period (2 ns) after it, so it
+  settles well before the next edge. The ``shift`` constraints time it into
+  every ``SE`` pin and clock gate test enable against the clock of that cell,
+  ``core_clk`` for chains 0 to 15 and ``ring_clk`` for chain 16.
+* ``test_mode`` is held high through shift and capture.
+* Capture pulses one clock per cycle, ``core_clk`` or ``ring_clk``, never both
+  at one edge. Paths from ``ring_clk`` into ``core_clk`` are asynchronous
+  crossings without a hold check, and with both clocks on one edge 14 of them
+  miss hold (``make test-timing`` gives them).
+* Both resets are held high for at least two edges of each clock before the
+  first capture, since the first two stages of each reset synchronizer are off
+  the chains.
 
 ``mem_bist`` runs March C- on all 12 SRAMs in parallel at the core clock,
 through BIST ports of the wrappers. March C- takes 10 operations per word, so
@@ -502,6 +535,13 @@ outline, whose cells, clock tree, hold buffers and taps took 9,149 um\ :sup:`2`
      - 262.4 x 164.7 um, 43,217 um\ :sup:`2`
    * - Utilization of the final layout
      - 53.0%
+
+The band's lower edge, 52%, sized this outline at RTL freeze. From then on the
+locked die area holds the outline, and the utilization check keeps the frozen
+core (260.23 x 162.54 um) and the band's upper edge of 54%. A layout that needs
+less room falls below the band and is reported, not failed. From release 1.4
+synthesis maps to the kit's fractional-drive cells, and the 900 MHz layout
+stands at 51.1%.
 
 The eight partial-row macros stand in a row along the south edge, in mirrored
 pairs whose pin edges face a shared channel. The row is 8 x 16.72 = 134 um of

@@ -1,3 +1,3 @@
-# sha256 of each grade's base DEF, as release 1.3 built it (run 13)
-900 badff08fc1172de8ee357ae2d61a170d9e1f52bedfa8c9f13c98b9d77ae72e67
-1000 e08bfc3a2fdd79d5f7ae46a2ef00a766f11fa338324e8013ce8535923aa473dd
+# sha256 of each grade's base DEF, as release 1.4 built it (run 15)
+900 6edf32f48ace0647c3d5ae9de40e4d682b4bc440e2a58413e7b4af7fb3af70a7
+1000 5c986578cef5ccb4cb16289b9e2e898ed9cfe11c196706bef547ce2d1e2b4aa2

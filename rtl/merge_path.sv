@@ -464,10 +464,22 @@ module merge_path #(
   assign write_element = stage_valid[11] && context_write_back[stage_row[11]];
   assign row_write     = advance && write_element && stage_index[11][1:0] == 2'd3;
 
-  always_ff @(posedge gclk)
-    if (write_element && stage_index[11][1:0] != 2'd3)
+  // Each gathered word has a gate of its own, because the words hold still while no row is written back.
+  for (genvar word = 0; word < 3; word++) begin : g_gather
+    logic word_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (advance && write_element && stage_index[11][1:0] == word),
+      .test_enable (test_enable),
+      .rst_n       (rst_n),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk)
       for (int lane = 0; lane < LANES; lane++)
-        gathered[lane][stage_index[11][1:0]] <= merged[lane];
+        gathered[lane][word] <= merged[lane];
+  end
 
   always_comb
     for (int lane = 0; lane < LANES; lane++)

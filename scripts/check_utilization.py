@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
     parser.add_argument("--target", type=float, default=53.0, help="planned utilization in percent")
     parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the target in points")
+    parser.add_argument("--frozen-core", default="260.23x162.54", help="core frozen at RTL freeze, WIDTHxHEIGHT in um")
     parser.add_argument("--output", default="build/backend/utilization.txt")
     args = parser.parse_args()
 
@@ -70,8 +71,23 @@ def main():
     with open(args.output, "w") as report:
         report.write("\n".join(lines) + "\n")
 
-    if abs(utilization - args.target) > args.tolerance:
-        print(f"check_utilization: FAIL: {utilization:.1f}% is off the target of {args.target:.1f}%")
+    # judge the core and the band's upper edge
+    # The band's lower edge sized the outline at RTL freeze. From then on the locked die area holds the outline,
+    # so a layout that needs less room is reported below the band but not failed.
+    failed = False
+    frozen = [float(value) for value in args.frozen_core.split("x")]
+    if abs(core[2] - core[0] - frozen[0]) > 0.005 or abs(core[3] - core[1] - frozen[1]) > 0.005:
+        print(f"check_utilization: FAIL: core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um is not the frozen "
+              f"{frozen[0]:.2f} x {frozen[1]:.2f} um")
+        failed = True
+    if utilization > args.target + args.tolerance:
+        print(f"check_utilization: FAIL: {utilization:.1f}% is over the band's upper edge of "
+              f"{args.target + args.tolerance:.1f}%")
+        failed = True
+    elif utilization < args.target - args.tolerance:
+        print(f"check_utilization: {utilization:.1f}% is under the band's lower edge of "
+              f"{args.target - args.tolerance:.1f}%, which sized the frozen outline; not judged")
+    if failed:
         return 1
     print("check_utilization: PASS")
     return 0
