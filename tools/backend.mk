@@ -28,7 +28,7 @@ export CTS_ARGS
 REPAIR_HOLD_ARGS ?= -hold_missed_only
 export REPAIR_HOLD_ARGS
 
-.PHONY: cts route eco final layout-image views views-bad-inputs views-cases backend-checks clock-report clock-report-global utilization vt-check \
+.PHONY: cts route eco final layout-image views views-bad-inputs views-cases backend-checks clock-report clock-report-global utilization utilization-bad-input vt-check \
 	timing-correlation timing-correlation-bad-input correlation-cases timer-settings-bad-input wide-wires-case stage-power \
 	scan-shift reset-x ir-map power-groups power-groups-bad-input power-reading power-reading-bad-input
 
@@ -210,7 +210,7 @@ views-cases:
 		$(STA) -no_splash -exit tests/cases/views/crpr_tags.tcl 2>&1 | grep "^crpr_tags"; done
 
 # checks of the layout that sign-off leaves to the project
-backend-checks: clock-report utilization vt-check scan-shift reset-x
+backend-checks: clock-report utilization utilization-bad-input vt-check scan-shift reset-x
 
 # the clock tree on global routes, ahead of detailed routing
 clock-report-global: $(FLOW_BUILD)/9_route.odb
@@ -229,6 +229,24 @@ clock-report: $(FINAL_DEF) $(FINAL_SPEF)
 utilization: $(FINAL_DEF)
 	python3 scripts/check_utilization.py $(FINAL_DEF) --lef $(CELL_LEFS) $(SRAM_LEFS) \
 		--output $(BACKEND_BUILD)/utilization.txt
+
+# the same check seen to fail on a DEF without its top row of sites, and on one that holds every SRAM twice
+UTILIZATION_BAD := $(BACKEND_BUILD)/utilization-bad
+
+utilization-bad-input: $(FINAL_DEF)
+	rm -rf $(UTILIZATION_BAD)
+	mkdir -p $(UTILIZATION_BAD)
+	awk '/^ROW / && $$5 > top { top = $$5 } { lines[NR] = $$0 } END { for (i = 1; i <= NR; i++) \
+		{ split(lines[i], field, " "); if (!(field[1] == "ROW" && field[5] == top)) print lines[i] } }' \
+		$(FINAL_DEF) > $(UTILIZATION_BAD)/short_core.def
+	! python3 scripts/check_utilization.py $(UTILIZATION_BAD)/short_core.def --lef $(CELL_LEFS) $(SRAM_LEFS) \
+		--output $(UTILIZATION_BAD)/short_core.txt > $(UTILIZATION_BAD)/short_core.log
+	grep "FAIL: core .* is not the frozen" $(UTILIZATION_BAD)/short_core.log
+	awk '{ print } /^ *- [^ ]+ fake(ram|regfile)/ { $$2 = $$2 "_copy"; print }' \
+		$(FINAL_DEF) > $(UTILIZATION_BAD)/twice.def
+	! python3 scripts/check_utilization.py $(UTILIZATION_BAD)/twice.def --lef $(CELL_LEFS) $(SRAM_LEFS) \
+		--output $(UTILIZATION_BAD)/twice.txt > $(UTILIZATION_BAD)/twice.log
+	grep "FAIL: .* is over the band's upper edge" $(UTILIZATION_BAD)/twice.log
 
 vt-check: $(FINAL_DEF)
 	python3 scripts/check_vt.py $(FINAL_DEF) --lef $(CELL_LEFS) $(SRAM_LEFS) --output $(BACKEND_BUILD)/vt.txt

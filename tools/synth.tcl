@@ -27,16 +27,20 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
 }
 
 # read the trial settings
-# SYNTH_GOAL is balanced or area, SYNTH_POWER a weight of power over area (0 for none), and SYNTH_FRACTIONAL 1
-# frees the fractional-drive cells (x1p*, xp*). Their defaults are the release's.
+# SYNTH_GOAL is balanced or area, SYNTH_POWER a weight of power over area (0 for none), SYNTH_FRACTIONAL 1
+# frees the fractional-drive cells (x1p*, xp*), and SYNTH_PERIOD (ps) replaces the constraints' clocks with one
+# period, with their exceptions. Their defaults are the release's.
 set goal [expr {[info exists ::env(SYNTH_GOAL)] ? $::env(SYNTH_GOAL) : "balanced"}]
 set power [expr {[info exists ::env(SYNTH_POWER)] ? $::env(SYNTH_POWER) : 0}]
-set fractional [expr {[info exists ::env(SYNTH_FRACTIONAL)] ? $::env(SYNTH_FRACTIONAL) : 0}]
-puts "synth: goal $goal, power weight $power, fractional-drive cells [expr {$fractional ? "free" : "barred"}]"
+set fractional [expr {[info exists ::env(SYNTH_FRACTIONAL)] ? $::env(SYNTH_FRACTIONAL) : 1}]
+set period [expr {[info exists ::env(SYNTH_PERIOD)] ? $::env(SYNTH_PERIOD) : ""}]
+puts "synth: goal $goal, power weight $power, fractional-drive cells [expr {$fractional ? "free" : "barred"}],\
+    period [expr {$period eq "" ? "of the constraints" : "$period ps"}]"
 
 # bar cells
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, which layout swaps for SDFH.
-# Scan flops come only from layout.
+# Scan flops come only from layout. The fractional-drive cells are free from release 1.4: they took the
+# standard cells from 24.94 to 22.83 mW in the virus window, and routed without a marker.
 set barred {DFFHQx4* DFFLQ* DHLx* DLLx* SDF*}
 if {!$fractional} {
     set barred [concat {*x1p*_ASAP7* *xp*_ASAP7*} $barred]
@@ -62,6 +66,9 @@ if {$goal ne "balanced"} {
 }
 if {$power != 0} {
     lappend options -power $power
+}
+if {$period ne ""} {
+    lappend options -period $period
 }
 synthesize {*}$options -stages $out_dir/stages
 
