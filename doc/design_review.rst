@@ -724,10 +724,12 @@ up while the unit benches were brought to the change.
        900 MHz (``spare_05_scan/SE``), under the 6.0 ps floor, and chain
        16's 87 ``SE`` pins have no hold check.
      - serious
-     - None in this release: the constraints and the layout are frozen. The
-       integration notes give the figures, ``signoff/pending`` lists them,
-       and the fix waits for a release that may change the layout.
-     - ``make test-timing``, which fails on it
+     - Release 1.4: the ``shift`` constraints time ``scan_en`` against both
+       clocks and hold no ``SE`` pin, and repair builds scan enable as a tree
+       of equal depth. Worst ``SE`` hold +128.09 ps at FF at 900 MHz and
+       +110.63 ps at 1 GHz; chain 16 +187.66 and +197.39 ps (run 15).
+     - ``make test-timing``, which fails on the constraints of 1.3.2;
+       ``make clocked-registers``
    * - SR-46
      - With both clocks pulsed at one capture edge, 14 paths from
        ``ring_clk`` into ``core_clk`` miss hold at FF and SS in both grades,
@@ -761,10 +763,13 @@ up while the unit benches were brought to the change.
        the clock latency. Each reset port's worst path goes to an output,
        so the port comparison passes.
      - minor
-     - None yet. The integration notes say that the model's internal reset
-       bound is optimistic by the synchronizer's clock arrival, and a top
-       must time the reset recovery on the netlist.
-     - none; an open item
+     - Release 1.4: the model constraints bound each reset into its
+       synchronizers less their early clock insertion (233.7 ps for the core
+       at SS at 900 MHz), and the comparison has a row for each. The model
+       reads +0.17 to +0.25 ps more than the netlist for ``core_rst_n`` and
+       +0.96 to +1.04 ps for ``ring_rst_n`` (run 15).
+     - ``make handoff``; ``make views-bad-inputs``, where the model without
+       those lines reads +233.84 ps
    * - SR-50
      - The specification kept only the first stages of the reset
        synchronizers off scan, but both stages that the pin clears are off
@@ -788,9 +793,8 @@ up while the unit benches were brought to the change.
        gates, though it also gates the 17 ``scan_out`` ports, and mention a
        bypass of the reset in test mode that the RTL does not have.
      - minor
-     - None in this release, as the constraints are frozen. The chain table
-       states both facts.
-     - none
+     - Corrected in release 1.4. The chain table states both facts.
+     - none; comments
    * - SR-53
      - The integration notes gave 10,211 scan flops, but there are 10,241
        since the spares of 1.3.
@@ -813,3 +817,62 @@ up while the unit benches were brought to the change.
      - minor
      - The array takes 199 rows.
      - ``make unit``
+
+New base of 1.4
+---------------
+
+Release 1.4 makes a new base from RTL that carries the change of 1.3.1. Its
+work was reviewed as it went, and each fault below showed on a run or a
+reading of one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-56
+     - Synthesis with a weight on power used ``scan_en``, which the ``func``
+       constraints hold at 0, as a constant input of a ``NAND2xp33``, so the
+       logic would change whenever scan enable rose.
+     - serious
+     - No weight on power in synthesis. The scan enable tree stops the flow
+       when ``scan_en`` drives anything but an ``SE`` pin or the test
+       enable's AND.
+     - the repair stage (``flow/scan_enable.tcl``); sign-off ``equiv`` and
+       ``rtl``
+   * - SR-57
+     - Timing-driven placement buffered ``scan_en`` for ``func``, where it is
+       held, so the scan enable tree found 36 loads and hung its leaves below
+       placement's buffers.
+     - serious
+     - Placement leaves the net whole, and the tree script counts its loads.
+     - the repair stage's log (10,245 loads); ``make test-timing``
+   * - SR-58
+     - With both clocks on one edge, ``scan_en`` as budgeted from
+       ``ring_clk`` reaches 193 ``SE`` pins of the core at FF at 1 GHz with
+       +1.42 ps, under the 6.0 ps floor.
+     - minor
+     - None: these are crossings under the constraints, and the test
+       protocol pulses one clock per capture cycle, as the specification
+       states.
+     - ``make test-timing`` (capture table)
+   * - SR-59
+     - With the fractional-drive cells the 900 MHz layout needs 51.1% of the
+       frozen core, and the utilization check failed a layout that needs less
+       room than the outline gives.
+     - minor
+     - The check keeps the frozen core and the band's upper edge, and
+       reports the lower figure; the specification says why.
+     - ``make utilization`` and its bad inputs
+   * - SR-60
+     - The power reading of 1.3 found 1,419 registers clocked on every edge,
+       where run 11 gave 6,405: five clock gates of the merge path stand open
+       for the whole virus window, and run 11 counted their registers as
+       clocked on every edge.
+     - minor
+     - The reading gives both counts.
+     - ``make power-reading``

@@ -283,12 +283,13 @@ power and IR checks on the result, and draws the IR maps.
 The kit's SRAM macros come with abstracts and typical timing only, so the
 tile's SRAM timing and power figures, and the IR maps, are estimates.
 
-From release 1.0.2 the ``shift`` constraints hold ``test_mode`` high at its
-port and scan enable high at the SE pin of every scan flop (10,241 from
-release 1.3, with the spares), and leave the ``scan_en`` port free. Those of 1.0 and 1.0.1 held ``scan_en``
-high at the port, which also held the test enable of all 30 clock gates
-high. A stock timer passes no clock edge through such a gate, so with those
-files the 8,851 registers behind the gates had no check in ``shift`` mode.
+From release 1.4 the ``shift`` constraints hold only ``test_mode``, high at
+its port, and time ``scan_en`` as an input against both clocks. Releases
+1.0.2 to 1.3.2 held scan enable high at the ``SE`` pin of every scan flop,
+which left those pins untimed, and 1.0 and 1.0.1 held ``scan_en`` high at the
+port, which also held the test enable of every clock gate high. A stock timer
+passes no clock edge through such a gate, so with those files the 8,851
+registers behind the gates had no check in ``shift`` mode.
 If you restate the tile's ``shift`` constraints at the top, hold the same
 pins, and never hold a gate's ``SE`` or ``ENA`` high. The ``func``
 constraints are unchanged.
@@ -401,11 +402,12 @@ In ``func`` mode, read ``canopus_ats_CORNER.lib`` and restate
 
 In ``shift`` mode, read ``canopus_ats_shift_CORNER.lib`` and restate
 ``canopus_ats_model_shift_CORNER.sdc`` for each instance. Both clocks run at
-10 ns. Hold ``test_mode`` at 1 on the tile's pin and leave ``scan_en`` free.
-The model already holds scan enable at the scan flops inside the tile, and it
-checks ``scan_en`` at the test enable of the tile's clock gates, which is the
-only check of that pin. If you hold ``scan_en`` at the pin, that check goes
-away.
+10 ns. Hold ``test_mode`` at 1 on the tile's pin and time ``scan_en`` as an
+input, as the tile's model constraints do: against ``core_clk`` and, with
+``-add_delay``, against ``ring_clk``, each with the scan ports' budget. The
+model checks ``scan_en`` at every ``SE`` pin and clock gate test enable
+against the clock of its cell. If you hold ``scan_en`` at the pin, those
+checks go away.
 
 .. list-table:: Arcs of the ``shift`` model at each corner
    :header-rows: 1
@@ -426,8 +428,8 @@ away.
      - clock to output
      - ``ring_clk``
    * - ``scan_en``
-     - setup and hold at the clock gates' test enable
-     - ``core_clk``
+     - setup and hold at the ``SE`` pins and the clock gates' test enable
+     - ``core_clk`` and ``ring_clk``
    * - ``test_mode``
      - none, as it is held at 1
      -
@@ -442,21 +444,22 @@ reset is bounded to 10 ns.
 
 If you time the netlist instead of the model, read
 ``canopus_ats_shift_CORNER.sdc``, or the source constraints with
-``SIGNOFF_MODE`` set to ``shift``. Never hold ``scan_en`` at the tile's port,
-as noted above.
+``SIGNOFF_MODE`` set to ``shift``. Never hold ``scan_en`` at the tile's port
+or at the ``SE`` pins, as noted above.
 
 The reset bounds are set without the clock's latency, so on the netlist the
 bound into each reset synchronizer counts from the clock pin. The model's
-check arc at ``core_rst_n`` and ``ring_rst_n`` already holds the latency,
-and reads that bound more optimistically by the synchronizer's clock arrival
-(234.7 ps at SS at 900 MHz, as the review of release 1.3.2 measured it).
-Time the reset recovery into the tile on the netlist with its SPEF. The model's bounds to the outputs are right.
+check arc at ``core_rst_n`` and ``ring_rst_n`` already takes off the
+synchronizer's clock insertion, so from release 1.4 the model constraints
+bound each reset into its clock shorter by that insertion (their header
+gives it, 233.7 ps for ``core_clk`` at SS at 900 MHz). Restate those lines as
+they are. The model then reads the netlist's reset recovery within +1.04 ps
+at every corner (run 15). Releases up to 1.3.2 lacked them, and their models
+read the recovery 234 ps too optimistically.
 
-Neither mode's constraints time ``scan_en`` into the ``SE`` pins of the scan
-flops, since ``func`` holds the port at 0 and ``shift`` holds each ``SE``
-pin at 1. ``make test-timing`` measures that path with the ``SE`` pins
-released, as described under Scan chains and test below. Time it at the chip
-if your test plan changes ``scan_en`` with the clocks running.
+The ``shift`` constraints time ``scan_en`` into every ``SE`` pin and clock
+gate test enable, and ``make test-timing`` reports those checks, as described
+under Scan chains and test below.
 
 You can load the models, or the netlist with its SPEF, as three corners of
 one session: define the corners, and read every library and SPEF with
@@ -587,11 +590,10 @@ run 14).
 Scan chains and test
 --------------------
 
-The tile holds 17 scan chains of SDFH scan flops, 10,241 cells in all. Chains
+The tile holds 17 scan chains of SDFH scan flops, 10,244 cells in all. Chains
 0 to 15 shift on ``core_clk`` and chain 16 on ``ring_clk``, every cell on the
 rising edge. The 30 spare scan flops of release 1.3 are on the chains like any
-other register, including the three that the change order of release 1.3.1
-uses. Each cell passes its ``QN`` to the ``SI`` of the next, so a bit is
+other register. Each cell passes its ``QN`` to the ``SI`` of the next, so a bit is
 inverted once at every cell, and the chains hold no lock-up latch, lock-up
 flop or other inversion. A chain of even length passes a bit from ``scan_in``
 to ``scan_out`` unchanged, and one of odd length inverts it. Each ``scan_out``
@@ -687,8 +689,8 @@ Hold the following pins for as long as you shift. Every other input except
      - ``core_clk`` shifts chains 0 to 15 and ``ring_clk`` shifts chain 16
 
 Pulse both clocks together for 635 cycles a load, the length of the longest
-chain, and lead the shorter chains with fill bits (1 for a 634-cell chain and
-548 for chain 16). No scan path crosses between the two clocks, so you can
+chain, and lead the shorter chains with fill bits (1 for the 634-cell chain and
+547 for chain 16). No scan path crosses between the two clocks, so you can
 also pulse them apart. Change ``scan_in`` while the clocks are low and strobe
 ``scan_out`` before the next rising edge. The scan ports have a fifth of the
 shift period, 2 ns, outside the tile, counted from the same reference arrival
@@ -697,20 +699,26 @@ as the other port budgets.
 Timing a top in shift
 ~~~~~~~~~~~~~~~~~~~~~
 
-Hold ``test_mode`` at 1 at its port and scan enable at 1 at the ``SE`` pin of
-each of the 10,241 scan cells, and leave the ``scan_en`` port free. This is
-what the package's ``shift`` constraints hold. Held at the port, scan enable
-would also hold the test enable of every clock gate high. A timer passes no
-clock edge through a gate whose enable is held high, so every register behind
-a clock gate would go untimed, which was the fault of release 1.0.1. Both
-clocks are 10 ns in the ``shift`` constraints.
+Hold ``test_mode`` at 1 at its port, and time ``scan_en`` as an input against
+both clocks, with 0 to 2 ns after the reference arrival of each, as the
+package's ``shift`` constraints do. Don't hold scan enable at the port or at
+the ``SE`` pins of the 10,244 scan cells. Held, it leaves the ``SE`` pins
+untimed, and held at the port it also holds the test enable of every clock
+gate high. A timer passes no clock edge through a gate whose enable is held
+high, so every register behind a clock gate would go untimed, which was the
+fault of release 1.0.1. Both clocks are 10 ns in the ``shift`` constraints.
+
+Scan enable reaches its pins through a tree of equal depth inside the tile,
+so the top sees one input pin with the ``shift`` model's setup and hold
+arcs. Inside the tile, ``scan_en`` takes 160.6 to 399.8 ps from the port to
+its pins at FF and 279.9 to 644.5 ps at SS at 900 MHz (run 15).
 
 Registers off the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The netlist holds 10,270 registers: the 10,241 scan cells and 29 others. The
-30 clock gates and the SRAM macros are not counted as registers. The
-description names each of the 29 with its reason, and its writer fails if a
+The netlist holds 10,274 registers: the 10,244 scan cells and 30 others. The
+33 clock gates and the SRAM macros are not counted as registers. The
+description names each of the 30 with its reason, and its writer fails if a
 register is neither on a chain nor explained.
 
 .. list-table::
@@ -719,9 +727,9 @@ register is neither on a chain nor explained.
    * - Registers
      - Count
      - Reason
-   * - first stages of the synchronizers into ``ring_clk`` (6 ``STATUS``
-       bits, 12 ``BIST_FAIL`` bits)
-     - 18
+   * - first stages of the synchronizers into ``ring_clk`` (7 ``STATUS``
+       bits, ``CREDIT_ERROR`` among them, and 12 ``BIST_FAIL`` bits)
+     - 19
      - may go metastable, so they stay off the chains; each second stage is
        on chain 16
    * - first stages of the synchronizers into ``core_clk`` (ring reset,
@@ -735,12 +743,9 @@ register is neither on a chain nor explained.
        the internal reset in test mode
    * - spare first stages of release 1.3
      - 4
-     - ``spare_ring_first_0`` is the first stage of the synchronizer that
-       carries ``CREDIT_ERROR`` into ``ring_clk`` from release 1.3.1; the
-       other three are unused, with ``D`` tied and ``QN`` open
-
-On the base layout of release 1.3, without the change order, all four spare
-first stages are unused.
+     - unused, with ``D`` tied and ``QN`` open. From release 1.4
+       ``CREDIT_ERROR`` crosses through a synchronizer of the RTL, so the
+       spare that release 1.3.1 used for it is free again.
 
 Capture and scan enable
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -751,23 +756,23 @@ its SPEF, at SS and FF.
 
 Pulse one clock per capture cycle, ``core_clk`` or ``ring_clk``, never both
 at one edge. With both at one edge, 14 paths from ``ring_clk`` into
-``core_clk`` miss hold in both grades (run 14), by 81.9 to 108.4 ps at FF
-and 115.3 to 170.1 ps at SS at 900 MHz, and by 72.3 to 119.1 ps at FF and
-97.6 to 181.5 ps at SS at 1 GHz:
+``core_clk`` miss hold in both grades (run 15), by 104.6 to 108.5 ps at FF
+and 147.8 to 160.6 ps at SS at 900 MHz, and by 80.2 to 105.7 ps at FF and
+117.4 to 154.6 ps at SS at 1 GHz:
 the first stages of three synchronizers and 11 configuration registers.
 Shift is not affected, since no chain crosses between the clocks. Hold both
 resets high for at least two edges of each clock before the first capture,
 because the first two stages of each reset synchronizer are off the chains.
 
-The path from ``scan_en`` to the ``SE`` pins is timed in neither mode, since
-``func`` holds the port and ``shift`` holds the pins. With the ``SE`` pins
-released in ``shift`` mode, the worst hold at a ``core_clk`` scan flop is
-+0.63 ps at FF at 900 MHz (``spare_05_scan/SE``) and +6.06 ps at 1 GHz,
-against a floor of +6.0 ps. Setup has over 6.6 ns to spare. The 87 ``SE``
-pins of chain 16 have no hold check at all, because ``scan_en`` is budgeted
-against ``core_clk``. Change ``scan_en`` only while the clocks are stopped,
-or allow for these figures at the chip. The constraints can't change without
-a new layout, so this stays open until one.
+Change ``scan_en`` as the other scan inputs, from the rising edge of the
+shift clocks until 2 ns after it. The ``shift`` constraints time it into every
+``SE`` pin and clock gate test enable against the clock of its cell. In run
+15 the worst hold there is +128.09 ps at FF at 900 MHz and +110.63 ps at
+1 GHz, and the 88 ``SE`` pins of chain 16 have +187.66 and +197.39 ps
+against ``ring_clk``. Setup has over 7 ns to spare. With both clocks on one
+capture edge, ``scan_en`` as budgeted from ``ring_clk`` reaches 193 ``SE``
+pins of the core at FF at 1 GHz with under the 6.0 ps floor (+1.42 ps at
+worst). That is one more reason to pulse one clock per capture cycle.
 
 How the description is checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

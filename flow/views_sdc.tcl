@@ -47,8 +47,8 @@ report_worst_slack -max -digits 3
 # write the model's constraints
 # The model has no register to refer a budget to, so each port delay that names a reference pin
 # takes that pin's arrival (late for -max, early for -min), and each bound from a reset port ends at
-# the outputs a reference arrival sooner. Commands on cells and pins inside the tile are left out,
-# among them the shift mode's hold on the scan flops' SE pins, which the shift model already holds.
+# the outputs a reference arrival sooner and at its synchronizer's clock sooner by that clock's
+# insertion delay (see below). Commands on cells and pins inside the tile are left out.
 set source_channel [open $written_sdc]
 set text [string map [list "\\\n" ""] [read $source_channel]]
 close $source_channel
@@ -88,6 +88,40 @@ foreach {port value} $reset_bounds {
             $port [join [dict keys [dict get $outputs $clock]]] [expr {$value - [dict get $sides max]}]]
     }
 }
+
+# bound each reset into its synchronizers
+# The model's recovery arc takes off the tile's own clock insertion delay, which -ignore_clock_latency
+# cannot drop at the top, so the bound to the synchronizer's clock is that much shorter: the early
+# arrival (a recovery check takes the capture clock early) at the worst synchronizer's clock pin, less
+# the arrival at the clock port's loads, which is the top's driving cell that the model lacks.
+set synchronizers {}
+foreach {port value} $reset_bounds {
+    foreach clock [all_clocks] {
+        set async_pins [all_registers -clock $clock -async_pins]
+        if {![llength $async_pins]} continue
+        set path [lindex [find_timing_paths -from [get_ports $port] -to $async_pins -path_delay max \
+            -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path eq ""} continue
+        set register [get_cells -of_objects [get_property $path endpoint]]
+        set clock_pin [get_pins -of_objects $register -filter is_register_clock]
+        set source [lindex [get_property $clock sources] 0]
+        set loads [get_pins -of_objects [get_nets [get_full_name $source]] -filter "direction == input"]
+        if {[llength $clock_pin] != 1 || ![llength $loads]} {
+            error "views_sdc: no clock pin of [get_full_name $register] or no load of [get_full_name $source]"
+        }
+        set driver [tcl::mathfunc::min {*}[lmap load $loads { get_property $load arrival_min_rise }]]
+        set insertion [expr {[get_property $clock_pin arrival_min_rise] - $driver}]
+        dict set synchronizers $port [get_name $clock] [list [get_full_name $clock_pin] $insertion $driver]
+        lappend lines [format "set_max_delay -ignore_clock_latency -from \[get_ports {%s}\] -to \[get_clocks {%s}\] %.4f" \
+            $port [get_name $clock] [expr {$value - $insertion}]]
+        puts [format "views: %s bounded into %s less %.3f ps at %s" $port [get_name $clock] $insertion \
+            [get_full_name $clock_pin]]
+    }
+    if {![dict exists $synchronizers $port]} {
+        error "views_sdc: the bound from $port reaches no asynchronous register pin"
+    }
+}
+
 set model_name [expr {$mode eq "func" ? "${top}_model_$corner_name" : "${top}_model_${mode}_$corner_name"}]
 set channel [open $output_dir/$model_name.sdc w]
 puts $channel "# Constraints of the $top $mode timing model at $corner, for a top that holds one instance"
@@ -95,6 +129,13 @@ puts $channel "# Written by flow/views_sdc.tcl from [file tail $written_sdc]."
 dict for {clock sides} $references {
     puts $channel [format "# reference arrival of %s: early %.3f ps, late %.3f ps" $clock \
         [dict get $sides min] [dict get $sides max]]
+}
+dict for {port clocks} $synchronizers {
+    dict for {clock found} $clocks {
+        lassign $found pin insertion driver
+        puts $channel [format "# insertion delay of %s at %s for %s: early %.3f ps, after %.3f ps of the port's driver" \
+            $clock $pin $port $insertion $driver]
+    }
 }
 puts $channel [join $lines \n]
 close $channel

@@ -24,6 +24,15 @@ TOGETHER_TOLERANCE = 0.05
 SCAN_PORTS = ("scan_in[[]*", "scan_out[[]*", "scan_en")
 MODES = ("func", "shift")
 
+# Rows PORT@CLOCK time a port's checks at one clock's registers, with the checks that must have a path.
+# In shift mode scan_en has a budget against each clock. Each reset is bounded into its synchronizer,
+# where it has a recovery check and, as the constraints make its hold false, no removal.
+RESET_ROWS = {"core_rst_n@core_clk": ("setup",), "ring_rst_n@ring_clk": ("setup",)}
+CLOCK_ROWS = {
+    "func": RESET_ROWS,
+    "shift": {"scan_en@core_clk": CHECKS, "scan_en@ring_clk": CHECKS, **RESET_ROWS},
+}
+
 
 def fail(message):
     print(f"compare_views: FAIL: {message}")
@@ -38,7 +47,7 @@ def run_session(task, args):
     log = args.out / f"{part}_{mode}_{corner}.log"
     environment = dict(os.environ, VIEW_PART=part, VIEW_MODE=mode, VIEW_CORNER=corner,
                        VIEW_DIR=str(args.views), VIEW_OUTPUT=str(pattern),
-                       VIEW_SOURCE_SDC=str(args.source_sdc))
+                       VIEW_SOURCE_SDC=str(args.source_sdc), VIEW_CLOCK_ROWS=" ".join(CLOCK_ROWS[mode]))
     if args.together:
         environment.update(VIEW_SDC_CORNER="ss")
     for output in outputs.values():
@@ -71,6 +80,19 @@ def read_slacks(path):
     if not slacks:
         fail(f"{path} lists no port")
     return slacks
+
+
+def check_clock_rows(key, slacks):
+    """Fail unless the table has each row of its mode's clocks with a slack for each check that needs one.
+
+    A model alone that lacks a check is left to the comparison, which lists it as a miss against the netlist.
+    """
+    for row, checks in CLOCK_ROWS[key[1]].items():
+        if row not in slacks:
+            fail(f"{' '.join(key)}: no row {row}")
+        for check in checks:
+            if key[0] != "model" and not isinstance(slacks[row][check], float):
+                fail(f"{' '.join(key)}: {row} has {check} slack '{slacks[row][check]}'")
 
 
 def compare(name, view, source, low, high, skipped=()):
@@ -160,6 +182,7 @@ def main():
                     fail(f"{' '.join(task)} session ended with status {status}, see {log}")
                 key = (part if corner != "all" else f"together {part}", mode, name)
                 tables[key] = read_slacks(output)
+                check_clock_rows(key, tables[key])
                 print(f"compare_views: {key[0]} {mode} at {name.upper()}, {len(tables[key])} ports")
 
     # compare each view with the source constraints
@@ -200,6 +223,21 @@ def main():
           f"{WRITTEN_TOLERANCE:.0f} ps either way")
     for row in rows:
         print("compare_views: {:<16} {:<3} {:<6} lowest {:>8} {:<20} highest {:>8} {:<20} {}".format(*row))
+
+    # rows of each clock
+    for corner, name, view, reference, low, high, skipped in comparisons:
+        mode = name.split()[1]
+        for row in CLOCK_ROWS[mode]:
+            differences = []
+            for check in CHECKS:
+                a = view[row][check]
+                b = reference[row][check]
+                if isinstance(a, float) and isinstance(b, float):
+                    differences.append(f"{check} {a:.2f} against {b:.2f} ({a - b:+.2f})")
+                else:
+                    differences.append(f"{check} {a} against {b}")
+            print(f"compare_views: {name} {corner.upper()} {row}: {', '.join(differences)}")
+
     if not args.together:
         for mode in args.modes:
             source = tables[("source", mode, args.corners[0])]

@@ -5,13 +5,15 @@
 # with its SPEF and the written constraints) or source (the netlist with its SPEF and the source constraints).
 # VIEW_CORNER is ss, tt, ff or all, which loads the view at the three corners into one session.
 # The written and model constraints are those of VIEW_SDC_CORNER, by default the corner timed, and SS for all
-# three. VIEW_OUTPUT names the table, with CORNER in place of the corner.
+# three. VIEW_OUTPUT names the table, with CORNER in place of the corner. VIEW_CLOCK_ROWS lists the
+# rows PORT@CLOCK that the table adds after the ports.
 set top canopus_ats
 set part $::env(VIEW_PART)
 set corner [string tolower $::env(VIEW_CORNER)]
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set view_dir $::env(VIEW_DIR)
 set output $::env(VIEW_OUTPUT)
+set clock_rows [expr {[info exists ::env(VIEW_CLOCK_ROWS)] ? $::env(VIEW_CLOCK_ROWS) : {}}]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
 
@@ -132,13 +134,21 @@ if {$part ne "model"} {
 puts "port_slack: read [file tail $sdc_file]"
 
 # Return the worst slack of the paths that find_timing_paths finds, none where it finds none.
+# With a clock, only paths to a pin inside the design, launched by that clock or by none, count.
 # Each path's slack is read before the next search, which frees the path.
-proc worst_slack {port args} {
+proc worst_slack {port clock args} {
     if {[catch {find_timing_paths {*}$args} paths]} {
         fail "find_timing_paths [join $args]: $paths"
     }
     set worst {}
     foreach path $paths {
+        if {$clock ne ""} {
+            set launch [get_property $path startpoint_clock]
+            if {[get_property [get_property $path endpoint] is_port]
+                    || ($launch ne "NULL" && [get_name $launch] ne $clock)} {
+                continue
+            }
+        }
         set slack [get_property $path slack]
         if {![string is double -strict $slack] || abs($slack) >= 1e20} {
             fail "slack '$slack' on a path of $port ([join $args])"
@@ -171,13 +181,28 @@ proc port_slack {port scene} {
     foreach delay {max min} {
         set worst none
         foreach end $ends {
-            set slack [worst_slack $port {*}$options $end [get_ports $port] -path_delay $delay \
+            set slack [worst_slack $port {} {*}$options $end [get_ports $port] -path_delay $delay \
                 -group_path_count 1 -endpoint_path_count 1]
             if {$slack ne "none" && ($worst eq "none" || $slack < $worst)} {
                 set worst $slack
             }
         }
         lappend slacks $worst
+    }
+    return $slacks
+}
+
+# Return the setup and hold slack of a port's checks at the registers of one clock, in one scene.
+# Output ports come first at most once each, so one path more than there are outputs reaches a
+# register. The crossings' bounds put the other clock's paths in the path delay group, so they
+# hide none of this clock's own.
+proc clock_slack {port clock scene} {
+    set options [expr {[llength $::corners] > 1 ? [list -scenes $scene] : {}}]
+    set count [expr {[llength [all_outputs]] + 1}]
+    set slacks {}
+    foreach delay {max min} {
+        lappend slacks [worst_slack $port $clock {*}$options -from [get_ports $port] -to [get_clocks $clock] \
+            -path_delay $delay -group_path_count $count -endpoint_path_count 1]
     }
     return $slacks
 }
@@ -204,6 +229,20 @@ foreach name $corners {
             incr timed
         }
         puts $channel "$port,[join $slacks ,]"
+    }
+
+    # slack at each port's registers of one clock
+    foreach row $clock_rows {
+        if {![regexp {^([^@]+)@(\S+)$} $row -> port clock]
+                || ![llength [get_ports -quiet $port]] || ![llength [get_clocks -quiet $clock]]} {
+            fail "no port and clock in the row $row"
+        }
+        if {[sta::pin_sim_logic_value [sta::get_port_pin [get_ports $port]]] in {0 1}} {
+            fail "$port is held in $mode mode, so $row has no check"
+        }
+        set slacks [clock_slack $port $clock $name]
+        puts $channel "$row,[join $slacks ,]"
+        puts "port_slack: $row at $name, setup [lindex $slacks 0], hold [lindex $slacks 1]"
     }
     close $channel
     puts "port_slack: $count ports at $name, $timed with a timed path, written to $path"

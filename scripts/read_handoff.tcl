@@ -131,7 +131,8 @@ if {$part eq "model"} {
 
     # check the scan arcs of the shift model
     # Chains below core_chains shift on core_clk and the others on ring_clk. Scan enable reaches the
-    # clock gates' test enable, and test_mode is held, so it has no arc.
+    # SE pins and clock gates' test enable of both, so it has setup and hold from each clock, and
+    # test_mode is held, so it has no arc.
     if {$mode eq "shift"} {
         set arcs {}
         foreach arc_set [$cell timing_arc_sets] {
@@ -144,19 +145,21 @@ if {$part eq "model"} {
         set found 0
         dict for {name direction} $ports {
             if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> side chain]} {
-                set clock [expr {$chain < $core_chains ? "core_clk" : "ring_clk"}]
+                set clocks [expr {$chain < $core_chains ? "core_clk" : "ring_clk"}]
                 set roles [expr {$side eq "in" ? {setup hold} : {{Reg Clk to Q}}}]
             } elseif {$name eq "scan_en"} {
-                set clock core_clk
+                set clocks {core_clk ring_clk}
                 set roles {setup hold}
             } else {
                 continue
             }
-            foreach role $roles {
-                if {[dict exists $arcs $name $clock $role]} {
-                    incr found
-                } else {
-                    lappend missing "$role of $name from $clock"
+            foreach clock $clocks {
+                foreach role $roles {
+                    if {[dict exists $arcs $name $clock $role]} {
+                        incr found
+                    } else {
+                        lappend missing "$role of $name from $clock"
+                    }
                 }
             }
         }

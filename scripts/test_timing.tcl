@@ -197,18 +197,17 @@ if {$measurement eq "scan_enable"} {
             }
         }
     }
-    if {$earliest eq "" || $latest eq ""} {
-        fail "no arrival of scan_en at the SE pins"
-    }
+    # A held port gives no arrival, which the judgement below counts as a miss.
     set port_pin [sta::get_port_pin [get_ports scan_en]]
     set port_early [get_property $port_pin arrival_min_rise]
     set port_late [get_property $port_pin arrival_max_rise]
-    if {![finite $port_early] || ![finite $port_late]} {
-        fail "no arrival at the scan_en port"
+    if {$earliest eq "" || $latest eq "" || ![finite $port_early] || ![finite $port_late]} {
+        set arrival_line "scan_en from its port to the SE pins: no arrival"
+    } else {
+        set arrival_line [format "scan_en from its port to the SE pins: earliest %.2f ps at %s, latest %.2f ps at %s" \
+            [expr {[lindex $earliest 0] - $port_early}] [lindex $earliest 1] \
+            [expr {[lindex $latest 0] - $port_late}] [lindex $latest 1]]
     }
-    set arrival_line [format "scan_en from its port to the SE pins: earliest %.2f ps at %s, latest %.2f ps at %s" \
-        [expr {[lindex $earliest 0] - $port_early}] [lindex $earliest 1] [expr {[lindex $latest 0] - $port_late}] \
-        [lindex $latest 1]]
     puts "test_timing: $arrival_line"
 
     # group the pins by the clock of their flop
@@ -235,6 +234,8 @@ if {$measurement eq "scan_enable"} {
     set misses {}
     if {$scan_enable in {0 1}} {
         lappend misses "scan_en is held at $scan_enable at its port, so no SE pin can switch"
+    } elseif {[string match "*no arrival" $arrival_line]} {
+        lappend misses "scan_en reaches no SE pin with an arrival"
     }
     foreach clock [lsort [dict keys $clock_pins]] {
         set clock_rows [lsearch -all -inline -index 1 $rows $clock]

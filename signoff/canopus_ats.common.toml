@@ -134,7 +134,8 @@ reason = "apply and BIST start cross from the ring as toggles held until the nex
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.busy", "u_bist.done", "u_bist.fail", "u_bist.pass", "u_bist.refused", "u_ring.item_error_q", "u_ring.row_error_q"]
+from = ["u_bist.busy", "u_bist.done", "u_bist.fail", "u_bist.pass", "u_bist.refused", "u_ring.item_error_q", "u_ring.row_error_q",
+    "u_ring.credit_error_q"]
 reason = "BIST and error status cross to the ring as levels held until the next BIST start or core reset"
 
 [[crossing]]
