@@ -28,7 +28,7 @@ export CTS_ARGS
 REPAIR_HOLD_ARGS ?= -hold_missed_only
 export REPAIR_HOLD_ARGS
 
-.PHONY: cts route eco final layout-image views views-bad-inputs views-cases backend-checks clock-report clock-report-global utilization utilization-bad-input vt-check \
+.PHONY: cts route eco final layout-image views views-bad-inputs views-bad-clock-rows views-cases backend-checks clock-report clock-report-global utilization utilization-bad-input vt-check \
 	timing-correlation timing-correlation-bad-input correlation-cases timer-settings-bad-input wide-wires-case stage-power \
 	scan-shift reset-x ir-map power-groups power-groups-bad-input power-reading power-reading-bad-input
 
@@ -182,7 +182,8 @@ views-bad-inputs: views
 		--source-sdc $(FLOW_SDC) --out $(BAD_VIEWS)/func-as-shift/compare > $(BAD_VIEWS)/func-as-shift.txt 2>&1
 	grep -q "^model shift SS setup scan_out\[" $(BAD_VIEWS)/func-as-shift/compare/misses.txt
 	grep -q "^model shift SS hold scan_en:" $(BAD_VIEWS)/func-as-shift/compare/misses.txt
-	! grep -v "^model shift SS \(setup\|hold\) scan_\(en\|out\[[0-9]*\]\):" $(BAD_VIEWS)/func-as-shift/compare/misses.txt
+	grep -q "^model shift SS setup scan_en@ring_clk: none against " $(BAD_VIEWS)/func-as-shift/compare/misses.txt
+	! grep -v "^model shift SS \(setup\|hold\) scan_\(en\(@[a-z_]*\)\?\|out\[[0-9]*\]\):" $(BAD_VIEWS)/func-as-shift/compare/misses.txt
 	! HANDOFF_DIR=$(BAD_VIEWS)/func-as-shift HANDOFF_PART=model HANDOFF_MODE=shift HANDOFF_CORNER=ss \
 		$(OPENROAD) -threads 1 -exit scripts/read_handoff.tcl > $(BAD_VIEWS)/func-as-shift-read.txt 2>&1
 	grep -q "read_handoff: FAIL: the shift model lacks .* of scan_en from core_clk" $(BAD_VIEWS)/func-as-shift-read.txt
@@ -194,6 +195,52 @@ views-bad-inputs: views
 	grep -h "compare_views: \(model\|written\)\|FAIL" $(BAD_VIEWS)/underated.txt $(BAD_VIEWS)/moved-reference.txt \
 		$(BAD_VIEWS)/func-as-shift.txt $(BAD_VIEWS)/optimistic-scan.txt
 	grep -h "read_handoff: FAIL" $(BAD_VIEWS)/func-as-shift-read.txt
+	$(MAKE) --no-print-directory views-bad-clock-rows
+
+# the per-clock rows seen to fail: scan_en's ring_clk budget made 20 ps optimistic and left out in the shift
+# model constraints, the model's reset bounds into the synchronizers left out, and a shift model without
+# scan_en's ring_clk arcs
+views-bad-clock-rows: views
+	rm -rf $(BAD_VIEWS)/clock-rows
+	mkdir -p $(addprefix $(BAD_VIEWS)/clock-rows/,optimistic-scan-ring no-scan-ring no-reset-bound shift-without-ring-arcs)
+	awk '/^set_input_delay / && index($$0, "get_clocks {ring_clk}") && index($$0, "{scan_en}") \
+		{ $$2 = sprintf("%.4f", $$2 + (/ -max / ? -20 : 20)); changed++ } { print } END { exit changed != 2 }' \
+		$(VIEW_DIR)/canopus_ats_model_shift_tt.sdc > $(BAD_VIEWS)/clock-rows/optimistic-scan-ring/canopus_ats_model_shift_tt.sdc
+	awk '/^set_input_delay / && index($$0, "get_clocks {ring_clk}") && index($$0, "{scan_en}") { changed++; next } \
+		{ print } END { exit changed != 2 }' $(VIEW_DIR)/canopus_ats_model_shift_tt.sdc \
+		> $(BAD_VIEWS)/clock-rows/no-scan-ring/canopus_ats_model_shift_tt.sdc
+	awk '/^set_max_delay -ignore_clock_latency -from \[get_ports \{[a-z]+_rst_n\}\] -to \[get_clocks / { changed++; next } \
+		{ print } END { exit changed != 2 }' $(VIEW_DIR)/canopus_ats_model_ss.sdc \
+		> $(BAD_VIEWS)/clock-rows/no-reset-bound/canopus_ats_model_ss.sdc
+	awk '/^    pin\(/ { in_scan_en = /"scan_en"/ } \
+		in_scan_en && /^      timing\(\) \{/ { group = $$0; held = 1; next } \
+		held { group = group "\n" $$0; if (/related_pin/) ring = /"ring_clk"/; \
+			if (/^      \}/) { held = 0; if (ring) dropped++; else print group }; next } \
+		{ print } END { exit dropped != 2 }' $(VIEW_DIR)/canopus_ats_shift_ss.lib \
+		> $(BAD_VIEWS)/clock-rows/shift-without-ring-arcs/canopus_ats_shift_ss.lib
+	for folder in optimistic-scan-ring no-scan-ring no-reset-bound shift-without-ring-arcs; do for view in $(VIEW_DIR)/canopus_ats*; do \
+		test -e $(BAD_VIEWS)/clock-rows/$$folder/$$(basename $$view) || \
+			ln -s $(abspath $(VIEW_DIR))/$$(basename $$view) $(BAD_VIEWS)/clock-rows/$$folder/; \
+	done; done
+	! python3 scripts/compare_views.py --corners tt --modes shift --views $(BAD_VIEWS)/clock-rows/optimistic-scan-ring \
+		--source-sdc $(FLOW_SDC) --out $(BAD_VIEWS)/clock-rows/optimistic-scan-ring/compare > $(BAD_VIEWS)/clock-rows/optimistic-scan-ring.txt 2>&1
+	test $$(wc -l < $(BAD_VIEWS)/clock-rows/optimistic-scan-ring/compare/misses.txt) = 2
+	grep -q "^model shift TT setup scan_en@ring_clk: .*(+" $(BAD_VIEWS)/clock-rows/optimistic-scan-ring/compare/misses.txt
+	grep -q "^model shift TT hold scan_en@ring_clk: .*(+" $(BAD_VIEWS)/clock-rows/optimistic-scan-ring/compare/misses.txt
+	! python3 scripts/compare_views.py --corners tt --modes shift --views $(BAD_VIEWS)/clock-rows/no-scan-ring \
+		--source-sdc $(FLOW_SDC) --out $(BAD_VIEWS)/clock-rows/no-scan-ring/compare > $(BAD_VIEWS)/clock-rows/no-scan-ring.txt 2>&1
+	grep -q "^model shift TT setup scan_en@ring_clk: none against " $(BAD_VIEWS)/clock-rows/no-scan-ring/compare/misses.txt
+	grep -q "^model shift TT hold scan_en@ring_clk: none against " $(BAD_VIEWS)/clock-rows/no-scan-ring/compare/misses.txt
+	! python3 scripts/compare_views.py --corners ss --modes func --views $(BAD_VIEWS)/clock-rows/no-reset-bound \
+		--source-sdc $(FLOW_SDC) --out $(BAD_VIEWS)/clock-rows/no-reset-bound/compare > $(BAD_VIEWS)/clock-rows/no-reset-bound.txt 2>&1
+	grep -q "^model func SS setup core_rst_n@core_clk: .*(+" $(BAD_VIEWS)/clock-rows/no-reset-bound/compare/misses.txt
+	grep -q "^model func SS setup ring_rst_n@ring_clk: .*(+" $(BAD_VIEWS)/clock-rows/no-reset-bound/compare/misses.txt
+	! HANDOFF_DIR=$(BAD_VIEWS)/clock-rows/shift-without-ring-arcs HANDOFF_PART=model HANDOFF_MODE=shift HANDOFF_CORNER=ss \
+		$(OPENROAD) -threads 1 -exit scripts/read_handoff.tcl > $(BAD_VIEWS)/clock-rows/shift-without-ring-arcs.txt 2>&1
+	grep -q "read_handoff: FAIL: the shift model lacks 2 scan arcs, .* of scan_en from ring_clk" \
+		$(BAD_VIEWS)/clock-rows/shift-without-ring-arcs.txt
+	cat $(BAD_VIEWS)/clock-rows/*/compare/misses.txt
+	grep -h "read_handoff: FAIL" $(BAD_VIEWS)/clock-rows/shift-without-ring-arcs.txt
 
 # smallest cases behind the views: the model writer's derates, two modes in one session, and the arrivals
 # that CRPR keeps apart at a port
