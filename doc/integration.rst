@@ -177,8 +177,8 @@ model constraints carry that grade's period, and the package's
 from the repository instead, set the Tcl or environment variable ``GRADE`` to
 1000 for the 1 GHz part, since they default to 900.
 
-The 1 GHz grade draws more power, 65.0 mW against 58.5 mW in the virus window,
-and its static drop is 1.03% on VDD and 1.28% on VSS at that power (run 12),
+The 1 GHz grade draws more power, 62.4 mW against 55.8 mW in the virus window,
+and its static drop is 1.02% on VDD and 1.27% on VSS at that power (run 15),
 within the same 2.4% per rail.
 
 Each reset is asserted asynchronously and released inside the tile. Keep each
@@ -318,7 +318,7 @@ derates out of them. When you time the model you must therefore apply:
   clock's arrival at the reference register after the ``core_clk`` or
   ``ring_clk`` pin, early for hold and late for setup.
 
-.. list-table:: Reference arrival after the clock pin (ps), release 1.3.1 in run 14
+.. list-table:: Reference arrival after the clock pin (ps), release 1.4 in run 15
    :header-rows: 1
 
    * - Grade and corner
@@ -327,35 +327,35 @@ derates out of them. When you time the model you must therefore apply:
      - ``ring_clk`` early
      - ``ring_clk`` late
    * - 900 MHz, SS
-     - 255.8
-     - 298.4
-     - 74.2
-     - 86.8
+     - 247.1
+     - 289.2
+     - 73.7
+     - 86.4
    * - 900 MHz, TT
-     - 189.6
-     - 220.3
-     - 53.2
-     - 62.2
+     - 187.6
+     - 218.5
+     - 52.9
+     - 61.9
    * - 900 MHz, FF
-     - 148.7
-     - 171.9
-     - 41.5
+     - 148.4
+     - 172.8
+     - 41.3
      - 48.1
    * - 1 GHz, SS
-     - 257.3
-     - 302.2
-     - 75.4
-     - 88.4
+     - 249.2
+     - 292.5
+     - 72.1
+     - 84.8
    * - 1 GHz, TT
-     - 193.0
-     - 223.2
-     - 54.1
-     - 63.3
+     - 186.1
+     - 217.3
+     - 51.9
+     - 60.7
    * - 1 GHz, FF
-     - 155.4
-     - 179.5
-     - 42.1
-     - 48.9
+     - 149.8
+     - 173.9
+     - 40.5
+     - 47.1
 
 The ``shift`` constraints pick the same reference registers, so the
 ``shift`` model's constraints hold the same arrivals.
@@ -791,15 +791,15 @@ swaps differ in at least one load. Every ``scan_out`` bit is compared as well.
 
    * - Input
      - Result
-   * - description of the release 1.3.1 layout
-     - read back, 17 chains and 10,241 cells; shift test passes with 143,374
-       cell states and 151,684 ``scan_out`` bits checked
+   * - description of the release 1.4 layout at 900 MHz (run 15)
+     - read back, 17 chains and 10,244 cells; shift test passes with 143,458
+       cell states and 151,678 ``scan_out`` bits checked
    * - scan DEF with a missing instance, and with a missing pin
      - read-back fails with ODB-0421
    * - description with two neighbouring cells of chain 3 swapped
      - shift test fails on both cells
    * - description with chain 5 a cell short in both files
-     - shift test fails on 1,275 ``scan_out`` bits of chain 5
+     - shift test fails on 1,283 ``scan_out`` bits of chain 5
 
 Spare cells
 -----------
