@@ -134,12 +134,16 @@ clocked-registers-bad-input:
 clock-gate-case:
 	$(STA) -no_splash -exit tests/cases/clock_gate/held_enable.tcl
 
-# the floorplan check's spare items seen to fail on a bad spare list
+# the floorplan check's spare items seen to fail on a bad spare list, and on a list a group short
 spares-bad-input: $(FLOW_PLACED)
 	! python3 scripts/check_floorplan.py $(FLOW_PLACED) --spares tests/cases/spares/logic_as_spares.txt \
 		> $(GRADE_BUILD)/spares-bad.txt
 	grep "FAIL spare inputs: .*scan_out_gate_0/A" $(GRADE_BUILD)/spares-bad.txt
 	grep "FAIL spare clocks: .*spare_ring_first_0" $(GRADE_BUILD)/spares-bad.txt
+	awk '/^group / { groups++ } groups < 28 { print }' $(FLOW_BUILD)/spares.txt > $(GRADE_BUILD)/spares-short.txt
+	! python3 scripts/check_floorplan.py $(FLOW_PLACED) --spares $(GRADE_BUILD)/spares-short.txt \
+		> $(GRADE_BUILD)/spares-short-check.txt
+	grep "FAIL spare cells: .* in 27 groups (planned 454 in 28)" $(GRADE_BUILD)/spares-short-check.txt
 
 # map of the spare cells over the floorplan, with those that a change uses when SPARES_USED names its list
 SPARES_USED ?=

@@ -876,3 +876,12 @@ reading of one.
      - minor
      - The reading gives both counts.
      - ``make power-reading``
+   * - SR-61
+     - The first build of the 1.4 base took 31 spare groups and 502 cells,
+       not the planned 28 and 454, because the second grid followed the
+       balancer's registers, which moved with the new synthesis.
+     - serious
+     - The second grid covers the boxes of the spares' freeze, fixed in the
+       settings, and the floorplan check holds the planned count.
+     - ``make ci-floorplan``; ``make spares-bad-input``, with a list a group
+       short

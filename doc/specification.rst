@@ -541,7 +541,7 @@ locked die area holds the outline, and the utilization check keeps the frozen
 core (260.23 x 162.54 um) and the band's upper edge of 54%. A layout that needs
 less room falls below the band and is reported, not failed. From release 1.4
 synthesis maps to the kit's fractional-drive cells, and the 900 MHz layout
-stands at 51.1%.
+stands at 51.1% and the 1 GHz grade at 51.7% (run 15).
 
 The eight partial-row macros stand in a row along the south edge, in mirrored
 pairs whose pin edges face a shared channel. The row is 8 x 16.72 = 134 um of
@@ -649,8 +649,12 @@ The groups stand on a regular grid of 36 um by 27 um over the whole core. A
 point whose group would land on a macro, or within 4 um of one, is dropped, so
 no group sits in a pin channel. The balancer, the work queue and the ring,
 where late changes are likeliest, get a second grid of half the pitch over
-the middle 80% of their registers. That grid is offset from the first by a
-quarter pitch and fixed to the core, so both grades take the same points. The
+the middle 80% of their registers, as they lay on the 900 MHz layout of
+release 1.3, where the spares were frozen. That grid is offset from the first
+by a quarter pitch and fixed to the core, so every layout takes the same
+points. From release 1.4 the boxes are fixed in the settings, since the
+balancer's registers moved with the new synthesis and would have taken three
+groups more. The
 work queue's box is narrower than the second grid's pitch and takes no point of
 its own, so its groups are the two of the balancer's that lie at its east edge.
 

@@ -1,3 +1,3 @@
 # sha256 of each grade's base DEF, as release 1.4 built it (run 15)
-900 6edf32f48ace0647c3d5ae9de40e4d682b4bc440e2a58413e7b4af7fb3af70a7
-1000 5c986578cef5ccb4cb16289b9e2e898ed9cfe11c196706bef547ce2d1e2b4aa2
+900 7ac55d56d7a8a36a86ffc1b6a5dd0f40523dc94d42a0c065e5ebb4dd07914245
+1000 05a71f5f3ff26b0addcad3d46ad6ca58c3c8bfe623d57b2a7828075111be4e5f

@@ -103,10 +103,13 @@ set spare_ring_flops {
 set spare_pitch {36.0 27.0}
 set spare_row_width 5.3
 set spare_clearance 4.0
+# The second grid covers the boxes that the middle 80% of each unit's registers took at the spares' freeze
+# (release 1.3, 900 MHz), so that each layout puts its spares on the same points. Boxes drawn from each new
+# placement moved with synthesis, and the balancer's took three groups more.
 set spare_dense_units {
-    balancer u_dispatch.u_balancer.*
-    queue u_dispatch.u_queue.*
-    ring u_ring.*
+    balancer u_dispatch.u_balancer.* {20.2 58.8 45.3 138.8}
+    queue u_dispatch.u_queue.* {12.0 81.2 27.0 102.5}
+    ring u_ring.* {1.5 98.4 16.3 108.4}
 }
 
 # speed grade, in MHz

@@ -81,8 +81,8 @@ set grid_groups [llength $points]
 # Each such unit takes the points of a grid of half the pitch, offset from the first grid by a quarter pitch, that
 # lie over the middle of its registers. The grid is fixed to the core, so units placed a little apart in the two
 # grades take the same points.
-foreach {unit pattern} $spare_dense_units {
-    lassign [register_box $pattern] x0 y0 x1 y1
+foreach {unit pattern box} $spare_dense_units {
+    lassign $box x0 y0 x1 y1
     set added 0
     for {set y [expr {$core_ly + $pitch_y / 4.0}]} {$y < $core_uy} {set y [expr {$y + $pitch_y / 2.0}]} {
         for {set centre [expr {$core_lx + $pitch_x / 4.0}]} {$centre < $core_ux} {set centre [expr {$centre + $pitch_x / 2.0}]} {
@@ -101,7 +101,8 @@ foreach {unit pattern} $spare_dense_units {
             incr added
         }
     }
-    puts [format "spares: %s registers lie in %.1f %.1f %.1f %.1f, %d groups added" $unit $x0 $y0 $x1 $y1 $added]
+    puts [format "spares: %s registers lie in %.1f %.1f %.1f %.1f, the frozen box is %.1f %.1f %.1f %.1f, %d groups added" \
+        $unit {*}[register_box $pattern] $x0 $y0 $x1 $y1 $added]
 }
 
 # Return the unit whose registers are most numerous within a radius of a point.

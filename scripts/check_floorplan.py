@@ -452,6 +452,11 @@ def read_spares(path):
     return spares
 
 
+# spares as the specification plans them
+PLANNED_SPARES = 454
+PLANNED_SPARE_GROUPS = 28
+
+
 def check_spares(design, macros, spares, report):
     pin_net, drivers = net_index(design, macros)
     loads = collections.Counter(net for (inst, pin), net in pin_net.items()
@@ -460,9 +465,11 @@ def check_spares(design, macros, spares, report):
                if design["components"].get(name, {}).get("master") != spare["master"]]
     counts = collections.Counter(spare["master"].split("_")[0] for spare in spares.values())
     area = sum(macros[spare["master"]]["size"][0] * macros[spare["master"]]["size"][1] for spare in spares.values())
-    report.result("spare cells", not missing,
-                  f"{len(spares)} in {len(set(spare['group'] for spare in spares.values()))} groups, {area:.1f} um2, "
-                  f"{dict(sorted(counts.items()))}, missing or changed {missing[:5]}")
+    groups = len(set(spare["group"] for spare in spares.values()))
+    planned = len(spares) == PLANNED_SPARES and groups == PLANNED_SPARE_GROUPS
+    report.result("spare cells", not missing and planned,
+                  f"{len(spares)} in {groups} groups (planned {PLANNED_SPARES} in {PLANNED_SPARE_GROUPS}), "
+                  f"{area:.1f} um2, {dict(sorted(counts.items()))}, missing or changed {missing[:5]}")
 
     # inputs tied by tie cells, outputs open
     untied = []
