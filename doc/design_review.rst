@@ -726,8 +726,8 @@ up while the unit benches were brought to the change.
      - serious
      - Release 1.4: the ``shift`` constraints time ``scan_en`` against both
        clocks and hold no ``SE`` pin, and repair builds scan enable as a tree
-       of equal depth. Worst ``SE`` hold +128.09 ps at FF at 900 MHz and
-       +110.63 ps at 1 GHz; chain 16 +187.66 and +197.39 ps (run 15).
+       of equal depth. Worst ``SE`` hold +117.13 ps at FF at 900 MHz and
+       +115.03 ps at 1 GHz; chain 16 +182.99 and +200.20 ps (run 15).
      - ``make test-timing``, which fails on the constraints of 1.3.2;
        ``make clocked-registers``
    * - SR-46
@@ -853,15 +853,15 @@ reading of one.
      - the repair stage's log (10,245 loads); ``make test-timing``
    * - SR-58
      - With both clocks on one edge, ``scan_en`` as budgeted from
-       ``ring_clk`` reaches 193 ``SE`` pins of the core at FF at 1 GHz with
-       +1.42 ps, under the 6.0 ps floor.
+       ``ring_clk`` reaches ``SE`` pins of the core at FF under the 6.0 ps
+       floor: 31 at 900 MHz (+3.15 ps) and 172 at 1 GHz (+0.49 ps).
      - minor
      - None: these are crossings under the constraints, and the test
        protocol pulses one clock per capture cycle, as the specification
        states.
      - ``make test-timing`` (capture table)
    * - SR-59
-     - With the fractional-drive cells the 900 MHz layout needs 51.1% of the
+     - With the fractional-drive cells the 900 MHz layout needs 51.0% of the
        frozen core, and the utilization check failed a layout that needs less
        room than the outline gives.
      - minor
@@ -885,3 +885,11 @@ reading of one.
        settings, and the floorplan check holds the planned count.
      - ``make ci-floorplan``; ``make spares-bad-input``, with a list a group
        short
+   * - SR-62
+     - The merge unit bench's lint stopped on the gathered words, which three
+       blocks now write, one behind each word's clock gate (Verilator's
+       MULTIDRIVEN). Sign-off's design check and the top-level bench passed.
+     - minor
+     - The lint takes the several drivers as expected, with the reason in
+       its Makefile; each block writes its own word.
+     - ``make unit`` in CI
