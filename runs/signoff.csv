@@ -8,27 +8,27 @@ canopus_ats,bench_lanes,4
 canopus_ats,bench_row_cycles,32
 canopus_ats,bench_window_end_ns,7118
 canopus_ats,bench_window_start_ns,4915
-canopus_ats,cell_area_um2,8199.49
-canopus_ats,clock_latency_under_plan_ns,0.0292674
-canopus_ats,clock_skew_under_plan_ns,0.013256
+canopus_ats,cell_area_um2,8173.05
+canopus_ats,clock_latency_under_plan_ns,0.0151651
+canopus_ats,clock_skew_under_plan_ns,0.019851
 canopus_ats,core_area_um2,42297.1
 canopus_ats,die_area_um2,43217.3
-canopus_ats,excepted_endpoints,20732
+canopus_ats,excepted_endpoints,20726
 canopus_ats,exceptions,10
 canopus_ats,grade_period_ns,0
-canopus_ats,hold_over_floor_ns,0.00199
-canopus_ats,hold_slack_ns,0.00799
+canopus_ats,hold_over_floor_ns,0.001521
+canopus_ats,hold_slack_ns,0.007521
 canopus_ats,lane_cycles_per_row,128
 canopus_ats,max_delays_ns,11.111
 canopus_ats,period_ns,1.111
-canopus_ats,port_skew_under_floor_ns,0.0405186
-canopus_ats,power_mw,55.7558
-canopus_ats,setup_over_floor_ns,0.044493
-canopus_ats,setup_slack_ns,0.100093
-canopus_ats,standard_cell_power_mw,22.2952
+canopus_ats,port_skew_under_floor_ns,0.0452549
+canopus_ats,power_mw,55.8675
+canopus_ats,setup_over_floor_ns,0.041022
+canopus_ats,setup_slack_ns,0.096622
+canopus_ats,standard_cell_power_mw,22.4065
 canopus_ats,synth_cells,52901
-canopus_ats,timed_endpoints,54827
-canopus_ats,wire_length_um,433124
+canopus_ats,timed_endpoints,54818
+canopus_ats,wire_length_um,432412
 canopus_ats_1000,bench_beat_latency,21
 canopus_ats_1000,bench_bist_cycles,2655
 canopus_ats_1000,bench_cycles,7393
@@ -38,24 +38,24 @@ canopus_ats_1000,bench_lanes,4
 canopus_ats_1000,bench_row_cycles,32
 canopus_ats_1000,bench_window_end_ns,7118
 canopus_ats_1000,bench_window_start_ns,4915
-canopus_ats_1000,cell_area_um2,8438.63
-canopus_ats_1000,clock_latency_under_plan_ns,0.0257454
-canopus_ats_1000,clock_skew_under_plan_ns,0.01556
+canopus_ats_1000,cell_area_um2,8394.51
+canopus_ats_1000,clock_latency_under_plan_ns,0.0197962
+canopus_ats_1000,clock_skew_under_plan_ns,0.019814
 canopus_ats_1000,core_area_um2,42297.1
 canopus_ats_1000,die_area_um2,43217.3
-canopus_ats_1000,excepted_endpoints,20732
+canopus_ats_1000,excepted_endpoints,20726
 canopus_ats_1000,exceptions,10
 canopus_ats_1000,grade_period_ns,0
-canopus_ats_1000,hold_over_floor_ns,0.002079
-canopus_ats_1000,hold_slack_ns,0.008079
+canopus_ats_1000,hold_over_floor_ns,0.002093
+canopus_ats_1000,hold_slack_ns,0.008093
 canopus_ats_1000,lane_cycles_per_row,128
 canopus_ats_1000,max_delays_ns,11
 canopus_ats_1000,period_ns,1
-canopus_ats_1000,port_skew_under_floor_ns,0.0345716
-canopus_ats_1000,power_mw,62.3828
-canopus_ats_1000,setup_over_floor_ns,0.045757
-canopus_ats_1000,setup_slack_ns,0.095757
-canopus_ats_1000,standard_cell_power_mw,25.3756
+canopus_ats_1000,port_skew_under_floor_ns,0.0389648
+canopus_ats_1000,power_mw,62.623
+canopus_ats_1000,setup_over_floor_ns,0.029958
+canopus_ats_1000,setup_slack_ns,0.079958
+canopus_ats_1000,standard_cell_power_mw,25.6176
 canopus_ats_1000,synth_cells,55282
-canopus_ats_1000,timed_endpoints,54827
-canopus_ats_1000,wire_length_um,440900
+canopus_ats_1000,timed_endpoints,54818
+canopus_ats_1000,wire_length_um,438772
