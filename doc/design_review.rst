@@ -764,12 +764,12 @@ up while the unit benches were brought to the change.
        so the port comparison passes.
      - minor
      - Release 1.4: the model constraints bound each reset into its
-       synchronizers less their early clock insertion (233.7 ps for the core
+       synchronizers less their early clock insertion (244.3 ps for the core
        at SS at 900 MHz), and the comparison has a row for each. The model
-       reads +0.17 to +0.25 ps more than the netlist for ``core_rst_n`` and
-       +0.96 to +1.04 ps for ``ring_rst_n`` (run 15).
+       reads +0.22 to +0.29 ps more than the netlist for ``core_rst_n`` and
+       +1.09 to +1.31 ps for ``ring_rst_n`` (run 15).
      - ``make handoff``; ``make views-bad-inputs``, where the model without
-       those lines reads +233.84 ps
+       those lines reads +244.51 ps
    * - SR-50
      - The specification kept only the first stages of the reset
        synchronizers off scan, but both stages that the pin clears are off

@@ -177,7 +177,7 @@ model constraints carry that grade's period, and the package's
 from the repository instead, set the Tcl or environment variable ``GRADE`` to
 1000 for the 1 GHz part, since they default to 900.
 
-The 1 GHz grade draws more power, 62.4 mW against 55.8 mW in the virus window,
+The 1 GHz grade draws more power, 62.6 mW against 55.9 mW in the virus window,
 and its static drop is 1.02% on VDD and 1.27% on VSS at that power (run 15),
 within the same 2.4% per rail.
 
@@ -327,35 +327,35 @@ derates out of them. When you time the model you must therefore apply:
      - ``ring_clk`` early
      - ``ring_clk`` late
    * - 900 MHz, SS
-     - 247.1
-     - 289.2
-     - 73.7
-     - 86.4
+     - 265.9
+     - 311.7
+     - 71.8
+     - 84.3
    * - 900 MHz, TT
-     - 187.6
-     - 218.5
-     - 52.9
-     - 61.9
+     - 193.7
+     - 225.1
+     - 51.4
+     - 60.1
    * - 900 MHz, FF
-     - 148.4
-     - 172.8
-     - 41.3
-     - 48.1
+     - 154.0
+     - 178.3
+     - 40.0
+     - 46.6
    * - 1 GHz, SS
-     - 249.2
-     - 292.5
-     - 72.1
-     - 84.8
+     - 263.6
+     - 306.6
+     - 73.0
+     - 85.8
    * - 1 GHz, TT
-     - 186.1
-     - 217.3
-     - 51.9
-     - 60.7
+     - 194.4
+     - 225.5
+     - 52.4
+     - 61.5
    * - 1 GHz, FF
-     - 149.8
-     - 173.9
-     - 40.5
-     - 47.1
+     - 155.5
+     - 179.4
+     - 41.0
+     - 47.8
 
 The ``shift`` constraints pick the same reference registers, so the
 ``shift`` model's constraints hold the same arrivals.
@@ -452,8 +452,8 @@ bound into each reset synchronizer counts from the clock pin. The model's
 check arc at ``core_rst_n`` and ``ring_rst_n`` already takes off the
 synchronizer's clock insertion, so from release 1.4 the model constraints
 bound each reset into its clock shorter by that insertion (their header
-gives it, 233.7 ps for ``core_clk`` at SS at 900 MHz). Restate those lines as
-they are. The model then reads the netlist's reset recovery within +1.04 ps
+gives it, 244.3 ps for ``core_clk`` at SS at 900 MHz). Restate those lines as
+they are. The model then reads the netlist's reset recovery within +1.31 ps
 at every corner (run 15). Releases up to 1.3.2 lacked them, and their models
 read the recovery 234 ps too optimistically.
 
@@ -523,7 +523,7 @@ fails where a ``shift`` model lacks a scan arc or has one at ``test_mode``.
 A port that a mode holds constant counts as one without a path,
 and a slack that can't be read fails the comparison.
 
-.. list-table:: Worst difference of the models from the source constraints (ps), run 14
+.. list-table:: Worst difference of the models from the source constraints (ps), run 15
    :header-rows: 1
 
    * - Grade and corner
@@ -532,49 +532,51 @@ and a slack that can't be read fails the comparison.
      - ``shift`` setup
      - ``shift`` hold
    * - 900 MHz, SS
-     - -0.55 to +0.26
-     - -0.49 to +0.31
-     - -0.55 to +0.26
-     - -0.49 to +0.31
+     - -0.63 to +1.15
+     - -0.64 to +0.29
+     - -0.67 to +1.15
+     - -0.64 to +0.29
    * - 900 MHz, TT
-     - -0.63 to +0.13
-     - -0.30 to +0.21
-     - -0.73 to +0.13
-     - -0.30 to +0.30
+     - -0.59 to +1.09
+     - -0.38 to +0.23
+     - -0.61 to +1.09
+     - -0.38 to +0.23
    * - 900 MHz, FF
-     - -0.50 to +0.15
-     - -0.32 to +0.17
-     - -0.67 to +0.15
-     - -0.32 to +0.22
+     - -0.33 to +1.15
+     - -0.33 to +0.19
+     - -0.56 to +1.15
+     - -0.33 to +0.33
    * - 1 GHz, SS
-     - -0.46 to +0.20
-     - -0.49 to +0.41
-     - -0.46 to +0.61
-     - -0.49 to +0.41
+     - -0.64 to +1.29
+     - -0.48 to +0.22
+     - -0.71 to +1.29
+     - -0.48 to +0.24
    * - 1 GHz, TT
-     - -0.57 to +0.13
-     - -0.36 to +0.20
-     - -0.77 to +0.34
-     - -0.36 to +0.21
+     - -0.61 to +1.22
+     - -0.51 to +0.18
+     - -0.69 to +1.22
+     - -0.51 to +0.30
    * - 1 GHz, FF
-     - -0.53 to +0.15
-     - -0.32 to +0.15
-     - -0.73 to +0.36
-     - -0.32 to +0.34
+     - -0.43 to +1.31
+     - -0.34 to +0.12
+     - -0.66 to +1.31
+     - -0.34 to +0.15
 
 The written constraints of both modes read exactly the source constraints'
-slack (0.00 ps) at every port and corner in run 14.
+slack (0.00 ps) at every port and corner in run 15.
 
-In run 14 the models read less slack than the netlist at ``mo_valid`` and
-the ``mo_data`` outputs in ``func``, and the ``shift`` models also at
-``scan_out`` in setup at TT and FF. The most optimistic port was
-``scan_out[16]`` in ``shift`` setup at SS at 1 GHz (+0.61 ps). In run 10 the
+The rows include one for ``scan_en`` against each clock and one for each
+reset into its synchronizers. In run 15 ``scan_en`` read -0.27 to +0.37 ps
+from the netlist, ``core_rst_n`` +0.22 to +0.29 ps and ``ring_rst_n`` +1.09 to
++1.31 ps, the most optimistic row. The models read less slack than the
+netlist at the ``mo_`` outputs in ``func`` and at ``scan_out`` in ``shift``
+setup. In run 10 the
 model read up to 4.85 ps less hold at ``mo_ready``, with the router's own
 extraction in the views.
 
 It then loads the models and the netlist under the SS constraints as three
 corners of one session, and fails where a corner differs by more than
-0.05 ps from that corner alone under the same constraints. In run 14 every
+0.05 ps from that corner alone under the same constraints. In run 15 every
 port of both modes agreed exactly in both grades.
 
 ``make views-bad-inputs`` shows the comparison failing on a model written
@@ -710,8 +712,8 @@ fault of release 1.0.1. Both clocks are 10 ns in the ``shift`` constraints.
 
 Scan enable reaches its pins through a tree of equal depth inside the tile,
 so the top sees one input pin with the ``shift`` model's setup and hold
-arcs. Inside the tile, ``scan_en`` takes 160.6 to 399.8 ps from the port to
-its pins at FF and 279.9 to 644.5 ps at SS at 900 MHz (run 15).
+arcs. Inside the tile, ``scan_en`` takes 156.4 to 398.1 ps from the port to
+its pins at FF and 274.2 to 638.4 ps at SS at 900 MHz (run 15).
 
 Registers off the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -756,9 +758,9 @@ its SPEF, at SS and FF.
 
 Pulse one clock per capture cycle, ``core_clk`` or ``ring_clk``, never both
 at one edge. With both at one edge, 14 paths from ``ring_clk`` into
-``core_clk`` miss hold in both grades (run 15), by 104.6 to 108.5 ps at FF
-and 147.8 to 160.6 ps at SS at 900 MHz, and by 80.2 to 105.7 ps at FF and
-117.4 to 154.6 ps at SS at 1 GHz:
+``core_clk`` miss hold in both grades (run 15), by 105.4 to 109.0 ps at FF
+and 154.4 to 168.3 ps at SS at 900 MHz, and by 80.7 to 105.1 ps at FF and
+123.9 to 162.8 ps at SS at 1 GHz:
 the first stages of three synchronizers and 11 configuration registers.
 Shift is not affected, since no chain crosses between the clocks. Hold both
 resets high for at least two edges of each clock before the first capture,
@@ -767,12 +769,13 @@ because the first two stages of each reset synchronizer are off the chains.
 Change ``scan_en`` as the other scan inputs, from the rising edge of the
 shift clocks until 2 ns after it. The ``shift`` constraints time it into every
 ``SE`` pin and clock gate test enable against the clock of its cell. In run
-15 the worst hold there is +128.09 ps at FF at 900 MHz and +110.63 ps at
-1 GHz, and the 88 ``SE`` pins of chain 16 have +187.66 and +197.39 ps
+15 the worst hold there is +117.13 ps at FF at 900 MHz and +115.03 ps at
+1 GHz, and the 88 ``SE`` pins of chain 16 have +182.99 and +200.20 ps
 against ``ring_clk``. Setup has over 7 ns to spare. With both clocks on one
-capture edge, ``scan_en`` as budgeted from ``ring_clk`` reaches 193 ``SE``
-pins of the core at FF at 1 GHz with under the 6.0 ps floor (+1.42 ps at
-worst). That is one more reason to pulse one clock per capture cycle.
+capture edge, ``scan_en`` as budgeted from ``ring_clk`` reaches ``SE`` pins of
+the core at FF under the 6.0 ps floor (31 pins and +3.15 ps at worst at
+900 MHz, 172 and +0.49 ps at 1 GHz). That is one more reason to pulse one
+clock per capture cycle.
 
 How the description is checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -792,8 +795,8 @@ swaps differ in at least one load. Every ``scan_out`` bit is compared as well.
    * - Input
      - Result
    * - description of the release 1.4 layout at 900 MHz (run 15)
-     - read back, 17 chains and 10,244 cells; shift test passes with 143,458
-       cell states and 151,678 ``scan_out`` bits checked
+     - read back, 17 chains and 10,244 cells; shift test passes with 143,416
+       cell states and 151,681 ``scan_out`` bits checked
    * - scan DEF with a missing instance, and with a missing pin
      - read-back fails with ODB-0421
    * - description with two neighbouring cells of chain 3 swapped

@@ -541,7 +541,7 @@ locked die area holds the outline, and the utilization check keeps the frozen
 core (260.23 x 162.54 um) and the band's upper edge of 54%. A layout that needs
 less room falls below the band and is reported, not failed. From release 1.4
 synthesis maps to the kit's fractional-drive cells, and the 900 MHz layout
-stands at 51.0% and the 1 GHz grade at 51.7% (run 15).
+stands at 51.0% and the 1 GHz grade at 51.6% (run 15).
 
 The eight partial-row macros stand in a row along the south edge, in mirrored
 pairs whose pin edges face a shared channel. The row is 8 x 16.72 = 134 um of

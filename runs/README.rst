@@ -192,6 +192,15 @@ fix.
      - 0
      - 0
      - 9,065 and 8,925
+   * - 15 release 1.4
+     - a new base in both grades: the change of 1.3.1 in the RTL, a scan
+       enable tree, fractional-drive cells and gates on the gathered words
+     - +80.0 at 1 GHz, +96.6 at 900 MHz (sign-off)
+     - 0
+     - +8.09 and +7.52 (sign-off)
+     - 0
+     - 0
+     - 8,395 and 8,173
 
 Releases
 --------
@@ -314,6 +323,23 @@ whose register map is that of 1.0, and 0x0101 from release 1.3.1.
        table, and the 1.3.1 interface page in the package; the unit benches
        brought to the change
      - as 1.3; ``scan_en`` into the ``SE`` pins untimed in both modes
+   * - 1.4
+     - this commit
+     - 0x0101
+     - run 15: ``make signoff`` with ``SIGNOFF_ARGS=--release`` and ``make
+       handoff`` of both grades from a clean checkout beside the lock,
+       SIGNOFF PASS on 29 checks with figures equal to the record's, make
+       handoff passed; release 1.3.2 rebuilt from ``596816c`` and 1.2 from
+       ``f0dac3d`` to their DEFs
+     - a new base: the change of 1.3.1 in the RTL, ``scan_en`` timed in
+       ``shift`` through a tree of equal depth, the fractional-drive cells in
+       synthesis and a clock gate on each gathered word; pins, outline,
+       macros and power grid as 1.3
+     - the extraction row; capture pulses one clock at a time
+
+Release 1.4 removed the change order's files, so a clean checkout of a commit
+from 1.4 on builds the new base, and ``eco/base.sha256`` holds its DEFs.
+Releases 1.3.1 and 1.3.2 build from their own commits.
 
 Commits after 1.3 add the change order's files beside the base's (``eco/``,
 ``flow/change_*.tcl``, ``tools/change.mk``, the change configurations and
@@ -351,3 +377,4 @@ Records:
    12-speed-grade
    13-spares-and-change-order
    14-views-and-test
+   15-new-base
