@@ -324,7 +324,7 @@ whose register map is that of 1.0, and 0x0101 from release 1.3.1.
        brought to the change
      - as 1.3; ``scan_en`` into the ``SE`` pins untimed in both modes
    * - 1.4
-     - this commit
+     - ``d2f2d03``
      - 0x0101
      - run 15: ``make signoff`` with ``SIGNOFF_ARGS=--release`` and ``make
        handoff`` of both grades from a clean checkout beside the lock,
