@@ -413,7 +413,8 @@ ran again. Later commits change only documents, records and pictures.
 * ``make handoff`` and ``make handoff GRADE=1000``: passed in 22 and 20
   minutes. Each package reads back, the scan DEF reads back over the layout,
   and the views compare as given under Views.
-* Both DEFs equal ``eco/base.sha256``.
+* Both DEFs equal ``eco/base.sha256``, and a second clean checkout of the
+  release commit ``d2f2d03`` rebuilt both to them (``make base-check``).
 
 From the 900 MHz release run (the 1 GHz one reads the same but for its
 figures)::
