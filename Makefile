@@ -4,9 +4,25 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 # speed grade in MHz: the 900 MHz part by default, GRADE=1000 for the 1 GHz part
-# Each grade has its own build folder, sign-off configuration and sign-off reports.
+# OUTLINE=compact builds the compact part, the 900 MHz logic in its own shorter outline.
+# Each part has its own build folder, sign-off configuration and sign-off reports.
 GRADE ?= 900
-ifeq ($(GRADE),900)
+OUTLINE ?= standard
+ifeq ($(OUTLINE),compact)
+ifneq ($(GRADE),900)
+$(error the compact part runs at 900 MHz, not GRADE=$(GRADE))
+endif
+GRADE_BUILD := build/compact
+SIGNOFF_NAME := canopus_ats_compact
+IMAGE_DIR := doc/images/compact
+# core of the compact outline, and the utilization band that sized it
+FROZEN_CORE := 260.23x156.60
+UTILIZATION_ARGS := --frozen-core $(FROZEN_CORE) --judge-lower
+BUMPS_FILE := signoff/canopus_ats_compact.bumps.toml
+BUMPS_PART := the compact part
+else ifneq ($(OUTLINE),standard)
+$(error OUTLINE is standard or compact, not $(OUTLINE))
+else ifeq ($(GRADE),900)
 GRADE_BUILD := build
 SIGNOFF_NAME := canopus_ats
 IMAGE_DIR := doc/images
@@ -17,7 +33,11 @@ IMAGE_DIR := doc/images/grade1000
 else
 $(error GRADE is 900 or 1000, not $(GRADE))
 endif
-export GRADE
+FROZEN_CORE ?= 260.23x162.54
+BUMPS_FILE ?= signoff/canopus_ats.bumps.toml
+BUMPS_PART ?= both speed grades
+UTILIZATION_ARGS ?= --frozen-core $(FROZEN_CORE)
+export GRADE OUTLINE
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
 FLOW_BUILD := $(GRADE_BUILD)/flow
@@ -28,7 +48,7 @@ include tools/backend.mk
 include tools/checks.mk
 include tools/scan.mk
 
-.PHONY: prerequisites model-test vectors bench signoff base-check handoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean \
+.PHONY: prerequisites model-test vectors bench signoff bumps base-check base-check-bad-input handoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean \
 	clocked-registers clocked-registers-bad-input clock-gate-case spares-bad-input spare-map
 
 # Python packages and tools, checked before a long build starts; it comes first among the
@@ -54,12 +74,27 @@ signoff: prerequisites final views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) backend-checks clocked-registers ir-map timing-correlation power-groups test-timing-report
 
-# the layout against the DEF checksum that eco/base.sha256 records for this grade
+# bump feed points of sign-off's power configuration, written from the final DEF
+bumps: $(FINAL_DEF)
+	python3 scripts/bump_sources.py $(FINAL_DEF) --part "$(BUMPS_PART)" --output $(BUMPS_FILE)
+
+# the layout against the DEF checksum that eco/base.sha256 records for this part
+BASE_SUMS ?= eco/base.sha256
+
 base-check: $(FINAL_DEF)
-	@expected=$$(awk '$$1 == "$(GRADE)" { print $$2 }' eco/base.sha256); actual=$$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1); \
-	if [ -z "$$expected" ]; then echo "base-check: FAIL no checksum for grade $(GRADE) in eco/base.sha256"; exit 1; fi; \
+	@expected=$$(awk '$$1 == "$(SIGNOFF_NAME)" { print $$2 }' $(BASE_SUMS)); actual=$$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1); \
+	if [ -z "$$expected" ]; then echo "base-check: FAIL no checksum for part $(SIGNOFF_NAME) in $(BASE_SUMS)"; exit 1; fi; \
 	if [ "$$expected" != "$$actual" ]; then echo "base-check: FAIL $(FINAL_DEF) is $$actual, recorded $$expected"; exit 1; fi; \
 	echo "base-check: $(FINAL_DEF) is the recorded base ($$actual)"
+
+# the same check seen to fail on a copy of the checksums with this part's row changed
+base-check-bad-input: $(FINAL_DEF)
+	mkdir -p $(GRADE_BUILD)/base-check-bad
+	awk '$$1 == "$(SIGNOFF_NAME)" { $$2 = "0" substr($$2, 2); changed++ } { print } END { exit changed != 1 }' \
+		$(BASE_SUMS) > $(GRADE_BUILD)/base-check-bad/base.sha256
+	! $(MAKE) --no-print-directory base-check BASE_SUMS=$(GRADE_BUILD)/base-check-bad/base.sha256 \
+		> $(GRADE_BUILD)/base-check-bad/base-check.log 2>&1
+	grep "base-check: FAIL $(FINAL_DEF) is .*, recorded 0" $(GRADE_BUILD)/base-check-bad/base-check.log
 
 # hand-off package
 # The IR maps need sign-off's power and drop analysis of this layout, so the package runs those two checks
@@ -170,7 +205,8 @@ unit:
 		CASES=$(abspath tests/cases) JOBS=$(UNIT_JOBS) COUNT=$(UNIT_FP_COUNT) ROWS=$(UNIT_MERGE_ROWS)
 
 # the stub check on a stub without one of its unit's ports, the VERSION check on a copy of the RTL that reads
-# 0x0100, and the dispatch bench on a copy that counts a pulse in the cycle of its own slot's transfer as an error
+# 0x0100, the dispatch bench on a copy that counts a pulse in the cycle of its own slot's transfer as an error,
+# and the STATUS read in a core reset on a copy whose credit_error_q has no reset
 unit-bad-input:
 	rm -rf build/unit_bad
 	mkdir -p build/unit_bad/stub
@@ -190,6 +226,14 @@ unit-bad-input:
 	! BUILD=$(abspath build/unit_bad/dispatch) UNIT_RTL=$(abspath build/unit_bad/rtl_pulse) UNIT_MACROS=$(abspath macros) \
 		JOBS=$(UNIT_JOBS) tests/unit/dispatch/run.sh > build/unit_bad/dispatch.log
 	grep "^FAIL  credit_error " build/unit_bad/dispatch.log
+	cp -r rtl build/unit_bad/rtl_credit_reset
+	sed -i "s/credit_error_q <= 1'b0;/credit_error_q <= credit_error;/" build/unit_bad/rtl_credit_reset/cfg_ring.sv
+	! cmp -s rtl/cfg_ring.sv build/unit_bad/rtl_credit_reset/cfg_ring.sv
+	! BUILD=$(abspath build/unit_bad/infra_credit_reset) UNIT_RTL=$(abspath build/unit_bad/rtl_credit_reset) \
+		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_credit_reset.log
+	grep "^FAIL status_clear " build/unit_bad/infra_credit_reset.log
+	grep "STATUS read two core edges after core_rst_n fell reads 0040, expected 0000" \
+		build/unit_bad/infra_credit_reset/run.status_clear.log
 
 # continuous integration stages
 ci-function:
@@ -200,7 +244,7 @@ ci-flow: place place-gate
 ci-equiv: place-equiv
 
 ci-early: $(FLOW_PLACED)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED) --out $(SIGNOFF_OUT)_early
 
 ci-floorplan: place-check
 

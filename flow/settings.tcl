@@ -35,7 +35,24 @@ set sram_libs [lmap master $sram_masters { string cat $lib_dir/$master.lib }]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHLx* DLLx* SDF* ICG* *_ASAP7_75t_SL}
 
 # floorplan
-set die_area {0 0 262.4 164.7}
+# The compact part keeps the width, so the north pins stand where they are, and takes 22 rows off the height.
+if {[info exists ::env(OUTLINE)]} {
+    set outline $::env(OUTLINE)
+} else {
+    set outline standard
+}
+switch -- $outline {
+    standard {
+        set die_height 164.7
+    }
+    compact {
+        set die_height 158.76
+    }
+    default {
+        error "settings: unknown outline $outline"
+    }
+}
+set die_area [list 0 0 262.4 $die_height]
 set core_margin 1.08
 set site asap7sc7p5t
 set macro_halo 2.0

@@ -62,6 +62,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--part", default="both speed grades", help="parts that the file serves, for its title")
     args = parser.parse_args()
 
     # read the die and the M9 straps
@@ -93,8 +94,15 @@ def main():
         return 1
 
     # write the sources table
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    first = bump_array(die)[0]
     with open(args.output, "w") as handle:
-        handle.write("# Bump feed points, written by scripts/bump_sources.py from the final DEF\n")
+        handle.write(f"# Canopus-ATS bump feed points of the {width:.1f} x {height:.2f} um die, {args.part}\n")
+        handle.write(f"# Written by scripts/bump_sources.py from the final DEF (make bumps). One 50 um bump array is\n"
+                     f"# centred on the die, its south-west bump at ({first[1]:.2f}, {first[2]:.2f}) um, VDD and VSS\n"
+                     f"# alternating. A feed point is where an M9 strap crosses a 16 um pad.\n")
+        handle.write("[power]\n")
         for net in ("VDD", "VSS"):
             cells = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points[net])
             handle.write(f"sources.{net} = [{cells}]\n")

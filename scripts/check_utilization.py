@@ -17,6 +17,8 @@ def main():
     parser.add_argument("--target", type=float, default=53.0, help="planned utilization in percent")
     parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the target in points")
     parser.add_argument("--frozen-core", default="260.23x162.54", help="core frozen at RTL freeze, WIDTHxHEIGHT in um")
+    parser.add_argument("--judge-lower", action="store_true",
+                        help="fail under the band's lower edge too, for an outline sized from this logic")
     parser.add_argument("--output", default="build/backend/utilization.txt")
     args = parser.parse_args()
 
@@ -71,9 +73,10 @@ def main():
     with open(args.output, "w") as report:
         report.write("\n".join(lines) + "\n")
 
-    # judge the core and the band's upper edge
-    # The band's lower edge sized the outline at RTL freeze. From then on the locked die area holds the outline,
-    # so a layout that needs less room is reported below the band but not failed.
+    # judge the core and the band
+    # The band's lower edge sized the standard outline at RTL freeze. From then on the locked die area holds that
+    # outline, so a layout that needs less room is reported below the band but not failed. The compact outline
+    # was sized from the logic that it holds, so it is judged on the whole band.
     failed = False
     frozen = [float(value) for value in args.frozen_core.split("x")]
     if abs(core[2] - core[0] - frozen[0]) > 0.005 or abs(core[3] - core[1] - frozen[1]) > 0.005:
@@ -83,6 +86,10 @@ def main():
     if utilization > args.target + args.tolerance:
         print(f"check_utilization: FAIL: {utilization:.1f}% is over the band's upper edge of "
               f"{args.target + args.tolerance:.1f}%")
+        failed = True
+    elif utilization < args.target - args.tolerance and args.judge_lower:
+        print(f"check_utilization: FAIL: {utilization:.1f}% is under the band's lower edge of "
+              f"{args.target - args.tolerance:.1f}%")
         failed = True
     elif utilization < args.target - args.tolerance:
         print(f"check_utilization: {utilization:.1f}% is under the band's lower edge of "

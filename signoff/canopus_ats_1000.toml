@@ -1,5 +1,5 @@
 # Canopus-ATS sign-off, 1 GHz grade
-include = ["signoff/canopus_ats.limits.toml", "signoff/canopus_ats.common.toml"]
+include = ["signoff/canopus_ats.limits.toml", "signoff/canopus_ats.common.toml", "signoff/canopus_ats.bumps.toml"]
 
 # The workload runs at the grade's period, since sign-off's power check holds it to the constraints'.
 # The floors are setup at 5% of the period at SS, hold at every corner, the clock tree's plan of 300 ps
