@@ -274,10 +274,11 @@ clock-report: $(FINAL_DEF) $(FINAL_SPEF)
 	$(call flow_logged,clock_ff,CLOCK_CORNER=FF CLOCK_REPORT_DIR=$(BACKEND_BUILD) $(ROUTER) -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl)
 
 utilization: $(FINAL_DEF)
-	python3 scripts/check_utilization.py $(FINAL_DEF) --lef $(CELL_LEFS) $(SRAM_LEFS) \
+	python3 scripts/check_utilization.py $(FINAL_DEF) --lef $(CELL_LEFS) $(SRAM_LEFS) $(UTILIZATION_ARGS) \
 		--output $(BACKEND_BUILD)/utilization.txt
 
-# the same check seen to fail on a DEF without its top row of sites, and on one that holds every SRAM twice
+# the same check seen to fail on a DEF without its top row of sites, and on one that holds every SRAM twice; the
+# compact part's also on its DEF with the standard core's 22 rows more, under the band
 UTILIZATION_BAD := $(BACKEND_BUILD)/utilization-bad
 
 utilization-bad-input: $(FINAL_DEF)
@@ -286,14 +287,24 @@ utilization-bad-input: $(FINAL_DEF)
 	awk '/^ROW / && $$5 > top { top = $$5 } { lines[NR] = $$0 } END { for (i = 1; i <= NR; i++) \
 		{ split(lines[i], field, " "); if (!(field[1] == "ROW" && field[5] == top)) print lines[i] } }' \
 		$(FINAL_DEF) > $(UTILIZATION_BAD)/short_core.def
-	! python3 scripts/check_utilization.py $(UTILIZATION_BAD)/short_core.def --lef $(CELL_LEFS) $(SRAM_LEFS) \
+	! python3 scripts/check_utilization.py $(UTILIZATION_BAD)/short_core.def --lef $(CELL_LEFS) $(SRAM_LEFS) $(UTILIZATION_ARGS) \
 		--output $(UTILIZATION_BAD)/short_core.txt > $(UTILIZATION_BAD)/short_core.log
 	grep "FAIL: core .* is not the frozen" $(UTILIZATION_BAD)/short_core.log
 	awk '{ print } /^ *- [^ ]+ fake(ram|regfile)/ { $$2 = $$2 "_copy"; print }' \
 		$(FINAL_DEF) > $(UTILIZATION_BAD)/twice.def
-	! python3 scripts/check_utilization.py $(UTILIZATION_BAD)/twice.def --lef $(CELL_LEFS) $(SRAM_LEFS) \
+	! python3 scripts/check_utilization.py $(UTILIZATION_BAD)/twice.def --lef $(CELL_LEFS) $(SRAM_LEFS) $(UTILIZATION_ARGS) \
 		--output $(UTILIZATION_BAD)/twice.txt > $(UTILIZATION_BAD)/twice.log
 	grep "FAIL: .* is over the band's upper edge" $(UTILIZATION_BAD)/twice.log
+ifeq ($(OUTLINE),compact)
+	awk '/^ROW / { if ($$5 > top) { top = $$5; last = $$0 } } { print } END { split(last, field, " "); name = field[2]; \
+		for (row = 1; row <= 22; row++) { field[2] = name "_added_" row; field[5] = top + 270 * row; \
+		field[6] = (field[6] == "N") ? "FS" : "N"; line = field[1]; for (i = 2; i <= length(field); i++) line = line " " field[i]; \
+		print line } }' $(FINAL_DEF) > $(UTILIZATION_BAD)/standard_core.def
+	! python3 scripts/check_utilization.py $(UTILIZATION_BAD)/standard_core.def --lef $(CELL_LEFS) $(SRAM_LEFS) \
+		$(UTILIZATION_ARGS) --output $(UTILIZATION_BAD)/standard_core.txt > $(UTILIZATION_BAD)/standard_core.log
+	grep "FAIL: core 260.23 x 162.54 um is not the frozen 260.23 x 156.60 um" $(UTILIZATION_BAD)/standard_core.log
+	grep "FAIL: .* is under the band's lower edge of 52.0%" $(UTILIZATION_BAD)/standard_core.log
+endif
 
 vt-check: $(FINAL_DEF)
 	python3 scripts/check_vt.py $(FINAL_DEF) --lef $(CELL_LEFS) $(SRAM_LEFS) --output $(BACKEND_BUILD)/vt.txt

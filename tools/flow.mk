@@ -31,7 +31,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_SIGNATURES := $(FLOW_BUILD)/signatures
 stage_signature = $(FLOW_SIGNATURES)/$(1).sig
 define write_signature
-	@mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo "GRADE=$(GRADE) $(SIGNATURE_SETTINGS)"; } > $@.new; \
+	@mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo "GRADE=$(GRADE)$(if $(filter compact,$(OUTLINE)), OUTLINE=compact) $(SIGNATURE_SETTINGS)"; } > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "signature: $(@F) changed"; fi
 endef
 
@@ -63,9 +63,19 @@ $(call stage_signature,synth): SIGNATURE_SETTINGS = $(SYNTH_SETTINGS)
 $(call stage_signature,synth): tools/synth.tcl $(FLOW_SDC) $(FLOW_RTL) FORCE
 	$(write_signature)
 
+ifeq ($(OUTLINE),compact)
+# The compact part takes the 900 MHz part's netlist and synthesis stages, so both parts hold one netlist.
+STANDARD_SYNTH := build/flow/synth
+
+$(FLOW_NETLIST): FORCE
+	$(MAKE) --no-print-directory OUTLINE=standard GRADE=900 synth
+	mkdir -p $(FLOW_BUILD)/synth
+	rsync -a --delete $(STANDARD_SYNTH)/ $(FLOW_BUILD)/synth/
+else
 $(FLOW_NETLIST): $(call stage_signature,synth)
 	$(call flow_logged,synth,$(SYNTH_SETTINGS) SYNTH_THREADS=$(FLOW_THREADS) $(GATESYN) tools/synth.tcl $(FLOW_BUILD)/synth \
 		$(FLOW_SDC) $(FLOW_RTL))
+endif
 
 # pin order
 flow/pin_order.txt: scripts/make_pin_order.py
