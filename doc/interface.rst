@@ -558,6 +558,9 @@ stay low while it is low. ``ring_out_valid`` does likewise with
      - as both of the above, and the applied configuration returns to the reset
        values of the registers table
 
+A ``STATUS`` read whose command word is sampled more than 2 core cycles after
+``core_rst_n`` falls, while it is still low, reads every bit clear.
+
 The core takes a transfer in the first cycle that its ready is high after
 reset. ``td_credit`` is not sampled while ``core_rst_n`` is low, in the 3 core
 cycles after it rises, or during a BIST run. A pulse there is lost and sets no

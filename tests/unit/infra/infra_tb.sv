@@ -81,8 +81,17 @@ module infra_tb;
     forever #5 ring_clk = ~ring_clk;
   end
 
-  // count edges and log ring output words
-  always @(posedge core_clk) core_cycle++;
+  // count and time edges, and log ring output words
+  realtime      core_edge_time = 0;
+  realtime      core_period = 0;
+  realtime      ring_edge_time = 0;
+  realtime      ring_period = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    core_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
 
   // time each BIST run
   int busy_start = 0;
@@ -98,6 +107,8 @@ module infra_tb;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
+    ring_period = $realtime - ring_edge_time;
+    ring_edge_time = $realtime;
     if (ring_out_valid) out_word[ring_cycle] = ring_out_data;
   end
 
@@ -668,6 +679,90 @@ module infra_tb;
     check(status == 16'h0003, $sformatf("STATUS %h after BIST", status));
   endtask
 
+  task automatic test_status_clear();
+    // keep the sampling ring edge this far from every core edge
+    localparam realtime MARGIN = 0.35;
+    realtime read_edge;
+    realtime read_time;
+    realtime offset;
+    realtime fall_time;
+    int fall_cycle;
+    int read_cycle;
+    int arrival;
+    int tries;
+    realtime after_second;
+    realtime before_third;
+
+    $display("test status clear: a read two core edges into a core reset shows the flags clear");
+    core_rst_n = 1'b0;
+    core_edges(5);
+    core_rst_n = 1'b1;
+    core_edges(10);
+    expect_register(ADDR_STATUS, 16'h0000);
+
+    // set CREDIT_ERROR with a stray pulse
+    @(posedge core_clk);
+    #0.1;
+    td_credit = 8'h20;
+    @(posedge core_clk);
+    #0.1;
+    td_credit = 8'h00;
+    ring_edges(2);
+    expect_register(ADDR_STATUS, 16'h0040);
+
+    // wait for a ring edge that falls well inside a core cycle
+    tries = 0;
+    do begin
+      @(posedge ring_clk);
+      #1;
+      read_edge = ring_edge_time + ring_period;
+      offset = read_edge - core_edge_time;
+      offset = offset - core_period * $floor(offset / core_period);
+      tries++;
+    end while ((offset < MARGIN || offset > core_period - MARGIN) && tries < 400);
+    check(tries < 400, "no ring edge clear of the core edges");
+
+    // The pin falls just after the core edge two cycles before the read's
+    // edge, so the synchronized reset clears the flags one cycle before the
+    // read samples them.
+    arrival = ring_cycle + 1;
+    ring_in_valid = 1'b1;
+    ring_in_data = command(0, OP_READ, ADDR_STATUS);
+    fall_time = read_edge - offset - 2.0 * core_period + 0.1;
+    #(fall_time - $realtime);
+    core_rst_n = 1'b0;
+    fall_cycle = core_cycle;
+    @(posedge ring_clk);
+    read_time = $realtime;
+    read_cycle = core_cycle;
+    after_second = read_time - core_edge_time;
+    @(posedge core_clk);
+    before_third = $realtime - read_time;
+    #(read_time + 1 - $realtime);
+    ring_in_data = 16'h0000;
+    @(posedge ring_clk);
+    #1;
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'hxxxx;
+    $display("  command word sampled %0.3f ns after the second core edge since core_rst_n fell and %0.3f ns before the third",
+             after_second, before_third);
+    check(read_cycle - fall_cycle == 2 && after_second >= MARGIN - 0.01 && before_third >= MARGIN - 0.01,
+          $sformatf("read edge after %0d core edges since core_rst_n fell, %0.3f ns after the last", read_cycle - fall_cycle,
+                    after_second));
+
+    // release the reset and take the response
+    core_edges(6);
+    core_rst_n = 1'b1;
+    ring_edges(RING_LATENCY + 2);
+    check(out_word.exists(arrival + RING_LATENCY) && out_word[arrival + RING_LATENCY] == command(0, OP_RESPONSE, ADDR_STATUS),
+          "response command of the read in reset");
+    check(out_word.exists(arrival + RING_LATENCY + 1) && out_word[arrival + RING_LATENCY + 1] == 16'h0000,
+          $sformatf("STATUS read two core edges after core_rst_n fell reads %h, expected 0000",
+                    out_word.exists(arrival + RING_LATENCY + 1) ? out_word[arrival + RING_LATENCY + 1] : 16'hdead));
+    core_edges(10);
+    expect_register(ADDR_STATUS, 16'h0000);
+  endtask
+
   // sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "all";
@@ -689,6 +784,7 @@ module infra_tb;
     if (test_name == "all" || test_name == "bist") test_bist();
     if (test_name == "all" || test_name == "refused") test_refused();
     if (test_name == "all" || test_name == "credit_error") test_credit_error();
+    if (test_name == "all" || test_name == "status_clear") test_status_clear();
     if (test_name == "break_idle") test_break_idle();
 
     ring_edges(4);

@@ -93,6 +93,7 @@ run core_reset pass infra_tb +test=core_reset
 run bist pass infra_tb +test=bist
 run refused pass infra_tb +test=refused
 run credit_error pass infra_tb +test=credit_error
+run status_clear pass infra_tb +test=status_clear
 run fault_queue pass infra_tb +test=bist +sram_fault=fakeram_256x64 +expect_fail=003
 run fault_tile pass infra_tb +test=bist +sram_fault=fakeregfile_64x64 +expect_fail=004
 run fault_slot pass infra_tb +test=bist +sram_fault=fakeram7_128x64 +expect_fail=008
