@@ -206,7 +206,7 @@ unit:
 
 # the stub check on a stub without one of its unit's ports, the VERSION check on a copy of the RTL that reads
 # 0x0100, the dispatch bench on a copy that counts a pulse in the cycle of its own slot's transfer as an error,
-# and the STATUS read in a core reset on a copy whose credit_error_q has no reset
+# and the STATUS read in a core reset on copies whose credit_error_q, item_error_q and row_error_q have no reset
 unit-bad-input:
 	rm -rf build/unit_bad
 	mkdir -p build/unit_bad/stub
@@ -234,6 +234,22 @@ unit-bad-input:
 	grep "^FAIL status_clear " build/unit_bad/infra_credit_reset.log
 	grep "STATUS read two core edges after core_rst_n fell reads 0040, expected 0000" \
 		build/unit_bad/infra_credit_reset/run.status_clear.log
+	cp -r rtl build/unit_bad/rtl_item_reset
+	sed -i "s/item_error_q <= 1'b0;/item_error_q <= item_error;/" build/unit_bad/rtl_item_reset/cfg_ring.sv
+	! cmp -s rtl/cfg_ring.sv build/unit_bad/rtl_item_reset/cfg_ring.sv
+	! BUILD=$(abspath build/unit_bad/infra_item_reset) UNIT_RTL=$(abspath build/unit_bad/rtl_item_reset) \
+		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_item_reset.log
+	grep "^FAIL status_clear_item " build/unit_bad/infra_item_reset.log
+	grep "STATUS read two core edges after core_rst_n fell reads 0010, expected 0000" \
+		build/unit_bad/infra_item_reset/run.status_clear_item.log
+	cp -r rtl build/unit_bad/rtl_row_reset
+	sed -i "s/row_error_q <= 1'b0;/row_error_q <= row_error;/" build/unit_bad/rtl_row_reset/cfg_ring.sv
+	! cmp -s rtl/cfg_ring.sv build/unit_bad/rtl_row_reset/cfg_ring.sv
+	! BUILD=$(abspath build/unit_bad/infra_row_reset) UNIT_RTL=$(abspath build/unit_bad/rtl_row_reset) \
+		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_row_reset.log
+	grep "^FAIL status_clear_row " build/unit_bad/infra_row_reset.log
+	grep "STATUS read two core edges after core_rst_n fell reads 0020, expected 0000" \
+		build/unit_bad/infra_row_reset/run.status_clear_row.log
 
 # continuous integration stages
 ci-function:

@@ -679,7 +679,48 @@ module infra_tb;
     check(status == 16'h0003, $sformatf("STATUS %h after BIST", status));
   endtask
 
-  task automatic test_status_clear();
+  // send one returned row, its header beat and 16 data beats of zeros
+  task automatic send_row(input logic [15:0] sequence_number, input logic [15:0] position, input logic [5:0] slot,
+                          input logic split, input logic [2:0] parts);
+    logic [255:0] header;
+    logic taken;
+    header = 256'd0;
+    header[31:0] = 32'h3f800000;
+    header[63:32] = 32'h3f800000;
+    header[79:64] = sequence_number;
+    header[95:80] = position;
+    header[101:96] = slot;
+    header[102] = split;
+    header[105:103] = parts;
+    @(posedge core_clk);
+    #0.1;
+    for (int beat = 0; beat < 17; beat++) begin
+      pr_valid = 1'b1;
+      pr_data = beat == 0 ? header : 256'd0;
+      do begin
+        @(negedge core_clk);
+        taken = pr_ready;
+        @(posedge core_clk);
+        #0.1;
+      end while (!taken);
+    end
+    pr_valid = 1'b0;
+    pr_data = 256'd0;
+  endtask
+
+  // reset the core alone and check that STATUS reads clear
+  task automatic reset_core();
+    core_rst_n = 1'b0;
+    core_edges(5);
+    core_rst_n = 1'b1;
+    core_edges(10);
+    expect_register(ADDR_STATUS, 16'h0000);
+  endtask
+
+  // Sample a STATUS read's command word between the second and third core
+  // edges after core_rst_n falls and expect every bit clear. That is the one
+  // cycle in which a flag's copy in the ring without its reset still reads set.
+  task automatic read_status_in_reset();
     // keep the sampling ring edge this far from every core edge
     localparam realtime MARGIN = 0.35;
     realtime read_edge;
@@ -692,23 +733,6 @@ module infra_tb;
     int tries;
     realtime after_second;
     realtime before_third;
-
-    $display("test status clear: a read two core edges into a core reset shows the flags clear");
-    core_rst_n = 1'b0;
-    core_edges(5);
-    core_rst_n = 1'b1;
-    core_edges(10);
-    expect_register(ADDR_STATUS, 16'h0000);
-
-    // set CREDIT_ERROR with a stray pulse
-    @(posedge core_clk);
-    #0.1;
-    td_credit = 8'h20;
-    @(posedge core_clk);
-    #0.1;
-    td_credit = 8'h00;
-    ring_edges(2);
-    expect_register(ADDR_STATUS, 16'h0040);
 
     // wait for a ring edge that falls well inside a core cycle
     tries = 0;
@@ -763,6 +787,58 @@ module infra_tb;
     expect_register(ADDR_STATUS, 16'h0000);
   endtask
 
+  task automatic test_status_clear();
+    $display("test status clear: a read two core edges into a core reset shows the flags clear");
+    reset_core();
+
+    // set CREDIT_ERROR with a stray pulse
+    @(posedge core_clk);
+    #0.1;
+    td_credit = 8'h20;
+    @(posedge core_clk);
+    #0.1;
+    td_credit = 8'h00;
+    ring_edges(2);
+    expect_register(ADDR_STATUS, 16'h0040);
+    read_status_in_reset();
+  endtask
+
+  task automatic test_status_clear_item();
+    $display("test status clear item: ITEM_ERROR reads clear two core edges into a core reset");
+    reset_core();
+
+    // set ITEM_ERROR with an item of chunk length 0
+    expect_ports_high("before the bad item");
+    @(posedge core_clk);
+    #0.1;
+    wi_data[47:32] = 16'd0;
+    wi_valid = 1'b1;
+    @(posedge core_clk);
+    #0.1;
+    wi_valid = 1'b0;
+    wi_data[47:32] = 16'd1;
+    ring_edges(2);
+    expect_register(ADDR_STATUS, 16'h0010);
+    check(td_valid === 1'b0, "bad item gave a tile");
+    read_status_in_reset();
+  endtask
+
+  task automatic test_status_clear_row();
+    $display("test status clear row: ROW_ERROR reads clear two core edges into a core reset");
+    reset_core();
+
+    // store a split row in slot 3, then send another sequence's row to it
+    send_row(16'd7, 16'd0, 6'd3, 1'b1, 3'd2);
+    core_edges(20);
+    expect_register(ADDR_STATUS, 16'h0000);
+    send_row(16'd8, 16'd0, 6'd3, 1'b1, 3'd2);
+    core_edges(20);
+    ring_edges(2);
+    expect_register(ADDR_STATUS, 16'h0020);
+    check(mo_valid === 1'b0, "merged row from a stored or dropped part");
+    read_status_in_reset();
+  endtask
+
   // sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "all";
@@ -785,6 +861,8 @@ module infra_tb;
     if (test_name == "all" || test_name == "refused") test_refused();
     if (test_name == "all" || test_name == "credit_error") test_credit_error();
     if (test_name == "all" || test_name == "status_clear") test_status_clear();
+    if (test_name == "status_clear_item") test_status_clear_item();
+    if (test_name == "status_clear_row") test_status_clear_row();
     if (test_name == "break_idle") test_break_idle();
 
     ring_edges(4);

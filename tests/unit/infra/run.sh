@@ -94,6 +94,15 @@ run bist pass infra_tb +test=bist
 run refused pass infra_tb +test=refused
 run credit_error pass infra_tb +test=credit_error
 run status_clear pass infra_tb +test=status_clear
+
+# Run these two on the real units only, because the stubs hold ITEM_ERROR and ROW_ERROR at 0.
+if [ "${STUBS:-0}" = 1 ]; then
+  echo "stubs: status_clear_item and status_clear_row run on the real units only"
+else
+  run status_clear_item pass infra_tb +test=status_clear_item
+  run status_clear_row pass infra_tb +test=status_clear_row
+fi
+
 run fault_queue pass infra_tb +test=bist +sram_fault=fakeram_256x64 +expect_fail=003
 run fault_tile pass infra_tb +test=bist +sram_fault=fakeregfile_64x64 +expect_fail=004
 run fault_slot pass infra_tb +test=bist +sram_fault=fakeram7_128x64 +expect_fail=008
