@@ -48,7 +48,7 @@ include tools/backend.mk
 include tools/checks.mk
 include tools/scan.mk
 
-.PHONY: prerequisites model-test vectors bench signoff bumps base-check base-check-bad-input handoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean \
+.PHONY: prerequisites model-test vectors bench signoff bumps congestion-map base-check base-check-bad-input handoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan clean \
 	clocked-registers clocked-registers-bad-input clock-gate-case spares-bad-input spare-map
 
 # Python packages and tools, checked before a long build starts; it comes first among the
@@ -77,6 +77,14 @@ signoff: prerequisites final views
 # bump feed points of sign-off's power configuration, written from the final DEF
 bumps: $(FINAL_DEF)
 	python3 scripts/bump_sources.py $(FINAL_DEF) --part "$(BUMPS_PART)" --output $(BUMPS_FILE)
+
+# map of wire demand on the global routes, from the router's guides
+congestion-map: $(FLOW_BUILD)/9_route.odb
+	GUIDE_LAYOUT=$(FLOW_BUILD)/9_1_global.odb GUIDE_FILE=$(BACKEND_BUILD)/9_global.guide \
+		$(ROUTER) -threads $(FLOW_THREADS) -exit scripts/write_guides.tcl
+	python3 scripts/congestion_map.py $(BACKEND_BUILD)/9_global.guide $(FLOW_BUILD)/9_route.def \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --title "Wire demand on global routes, $(SIGNOFF_NAME)" \
+		--image $(IMAGE_DIR)/congestion.png --output $(BACKEND_BUILD)/congestion.txt
 
 # the layout against the DEF checksum that eco/base.sha256 records for this part
 BASE_SUMS ?= eco/base.sha256
