@@ -20,6 +20,8 @@ FROZEN_CORE := 260.23x156.60
 UTILIZATION_ARGS := --frozen-core $(FROZEN_CORE) --judge-lower
 BUMPS_FILE := signoff/canopus_ats_compact.bumps.toml
 BUMPS_PART := the compact part
+# The bump rows keep the standard die's distance from the north edge, which a chip keeps on one line for both parts.
+BUMPS_ARGS := --north-offset 32.35
 else ifneq ($(OUTLINE),standard)
 $(error OUTLINE is standard or compact, not $(OUTLINE))
 else ifeq ($(GRADE),900)
@@ -76,10 +78,11 @@ signoff: prerequisites final views
 
 # bump feed points of sign-off's power configuration, written from the final DEF
 bumps: $(FINAL_DEF)
-	python3 scripts/bump_sources.py $(FINAL_DEF) --part "$(BUMPS_PART)" --output $(BUMPS_FILE)
+	python3 scripts/bump_sources.py $(FINAL_DEF) --part "$(BUMPS_PART)" $(BUMPS_ARGS) --output $(BUMPS_FILE)
 
 # map of wire demand on the global routes, from the router's guides
 congestion-map: $(FLOW_BUILD)/9_route.odb
+	mkdir -p $(BACKEND_BUILD)
 	GUIDE_LAYOUT=$(FLOW_BUILD)/9_1_global.odb GUIDE_FILE=$(BACKEND_BUILD)/9_global.guide \
 		$(ROUTER) -threads $(FLOW_THREADS) -exit scripts/write_guides.tcl
 	python3 scripts/congestion_map.py $(BACKEND_BUILD)/9_global.guide $(FLOW_BUILD)/9_route.def \
@@ -98,11 +101,12 @@ base-check: $(FINAL_DEF)
 # the same check seen to fail on a copy of the checksums with this part's row changed
 base-check-bad-input: $(FINAL_DEF)
 	mkdir -p $(GRADE_BUILD)/base-check-bad
-	awk '$$1 == "$(SIGNOFF_NAME)" { $$2 = "0" substr($$2, 2); changed++ } { print } END { exit changed != 1 }' \
+	awk '$$1 == "$(SIGNOFF_NAME)" { $$2 = (substr($$2, 1, 1) == "0" ? "1" : "0") substr($$2, 2); changed++ } { print } \
+		END { exit changed != 1 }' \
 		$(BASE_SUMS) > $(GRADE_BUILD)/base-check-bad/base.sha256
 	! $(MAKE) --no-print-directory base-check BASE_SUMS=$(GRADE_BUILD)/base-check-bad/base.sha256 \
 		> $(GRADE_BUILD)/base-check-bad/base-check.log 2>&1
-	grep "base-check: FAIL $(FINAL_DEF) is .*, recorded 0" $(GRADE_BUILD)/base-check-bad/base-check.log
+	grep "base-check: FAIL $(FINAL_DEF) is .*, recorded [01]" $(GRADE_BUILD)/base-check-bad/base-check.log
 
 # hand-off package
 # The IR maps need sign-off's power and drop analysis of this layout, so the package runs those two checks

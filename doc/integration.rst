@@ -188,6 +188,48 @@ clock. Release takes 3 cycles of the domain's clock. A core reset alone keeps
 the applied configuration. To return it to its reset values, as at power-up,
 hold both resets low together for at least 4 ring cycles.
 
+Compact part
+~~~~~~~~~~~~
+
+The compact part is the 900 MHz part's netlist in a shorter outline, for a
+chip that has no room for the standard one. It is built with ``OUTLINE=compact``
+(for example ``make handoff OUTLINE=compact``, into ``build/compact/handoff``),
+and its package holds the same files under the same names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Standard 900 MHz part
+     - Compact part
+   * - Die
+     - 262.4 x 164.7 um
+     - 262.4 x 158.76 um
+   * - West pins, south to north
+     - y = 3.1 to 161.6 um, ``core_clk`` at 120.3 um
+     - y = 3.0 to 155.7 um, ``core_clk`` at 116.0 um
+   * - Bump array assumed by the IR run
+     - centred, south-west bump at (31.2, 32.35) um, the north row 32.35 um
+       below the north edge
+     - the north row 32.35 um below the north edge, south-west bump at
+       (31.2, 26.41) um
+   * - LEF abstract, GDS, DEF, netlist, SPEF, models, written constraints,
+       scan chains
+     - of its own layout
+     - of its own layout
+
+Everything else is the same in both parts: the pin order and the position of
+every north pin, the register map and ``VERSION`` (0x0101), every port
+budget, the clocks and resets, and the test protocol (16 core chains and one
+ring chain, shifted at 100 MHz with ``test_mode`` and ``scan_en`` high). The
+chains are stitched by placement, so the order of the registers on each chain
+differs, and you must take the scan DEF and chain table of the part that you
+place. Both parts face the array with their north edge, so a floorplan that
+takes either part keeps that edge on one line. The compact part's IR run
+therefore hangs the bump rows from the north edge at the standard part's
+distance, and either part sees the same bumps where the standard part's north
+edge would lie.
+
 Power
 -----
 

@@ -543,6 +543,47 @@ less room falls below the band and is reported, not failed. From release 1.4
 synthesis maps to the kit's fractional-drive cells, and the 900 MHz layout
 stands at 51.0% and the 1 GHz grade at 51.6% (run 15).
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact part is the 900 MHz netlist of release 1.4 in an outline of its
+own, sized at 53% for that logic. It keeps the width of 262.4 um, so every
+north pin stands where the standard outline puts it, and the array's side of
+a chip floorplan is the same for both parts. The width is also what the
+macro row needs, because the eight partial-row macros and the work queue span
+it from 3.1 to 259.3 um. The area comes out of the height, which the lane band
+above the macros gives up. The figures are those of the 900 MHz layout of
+release 1.4 (run 15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Cells, clock tree and hold buffers
+     - 8,173.1 um\ :sup:`2`
+   * - Taps
+     - 183 um\ :sup:`2`
+   * - Macros
+     - 13,236 um\ :sup:`2`
+   * - Cells, taps and macros
+     - 21,592 um\ :sup:`2`
+   * - Core at 53%
+     - 21,592 / 0.53 = 40,740 um\ :sup:`2`
+   * - Core height at the standard core's width of 4,819 sites (260.23 um)
+     - 40,740 / 260.23 = 156.55 um, or 579.8 rows of 0.27 um
+   * - Core on the row grid
+     - 580 rows, 260.23 x 156.60 um, 40,751 um\ :sup:`2`, 52.99%
+   * - Die, with the 1.08 um margin
+     - 262.4 x 158.76 um, 41,659 um\ :sup:`2`, about 1.65:1
+
+579 rows would give 53.08%, and 580 comes nearer the aim. The core keeps its
+origin, width and macro row, so every macro stands where it stands in the
+standard outline, and the lane band above the partial-row macros is 6 um
+shorter (68 um instead of 74). The west pins keep their order and spread over
+the shorter edge. The compact part's utilization check keeps its own frozen
+core (260.23 x 156.60 um) and the whole band of 52 to 54%.
+
 The eight partial-row macros stand in a row along the south edge, in mirrored
 pairs whose pin edges face a shared channel. The row is 8 x 16.72 = 134 um of
 macro, 166 um with 2 um halos, plus the four pin channels. This leaves about
@@ -670,6 +711,13 @@ its own, so its groups are the two of the balancer's that lie at its east edge.
    * - West edge: ring
      - 2, one on the second grid and one with the ring's flip-flops
 
+The compact part keeps this plan. Its core has the same origin, width and
+macro row, and the grid's top row of points (y = 149.58 um) lies under its
+core's top edge, so all 27 points of the two grids stand where the boxes of
+the freeze put them in the standard outline, and none moved. The ring's group
+is placed at the middle of the ring's registers in each layout, as in both
+grades of 1.4, and lies at (10.57, 101.97) um in the compact part.
+
 Every input of a spare is tied to its group's ``TIELOx1`` and not to a rail,
 so a metal edit can free it, and every output is left open. The spare
 flip-flops are connected to their clock's root before the tree is built, so
@@ -777,6 +825,16 @@ deck's width limits, and the SRAM grid's M5 straps reach M8 by stacked vias.
 The mesh is uniform, because the SRAMs on the west edge, not the lanes, set
 the worst drop. The wider M5 straps cost about 24 ps of setup slack through
 the tracks they take.
+
+The compact part keeps the layers, widths and pitches, and its own feed points
+stand in a file of their own. Its die is 5.94 um shorter, so an array
+centred on it would stand 2.97 um lower against its north edge than the
+standard part's. A chip floorplan keeps the north edge, which faces the array,
+on one line for either part, so the compact part's analysis hangs the rows
+from the north edge at the standard part's distance of 32.35 um. Its bumps
+then stand at y = 26.41, 76.41 and 126.41 um, the south pads 18.4 um inside
+the die, at the same places from the north edge as over the standard part.
+The feed points of the standard outline are unchanged.
 
 The static drop limit of the specification is 3% per rail at 1.25 times the
 power of the power-virus run. Static drop scales with power, so the run's own

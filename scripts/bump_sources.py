@@ -43,13 +43,18 @@ def read_def(path):
     return die, straps
 
 
-def bump_array(die):
+def bump_array(die, north_offset=None):
     width = die[2] - die[0]
     height = die[3] - die[1]
     columns = int(width // PITCH_UM)
     rows = int(height // PITCH_UM)
     x0 = die[0] + (width - PITCH_UM * (columns - 1)) / 2
     y0 = die[1] + (height - PITCH_UM * (rows - 1)) / 2
+    # hang the rows from the north edge, at the distance that another die of the same width puts them
+    if north_offset is not None:
+        y0 = die[3] - north_offset - PITCH_UM * (rows - 1)
+        if y0 - PAD_UM / 2 < die[1]:
+            raise SystemExit(f"bump_sources: FAIL: a north offset of {north_offset} um puts the south pads off the die")
     bumps = []
     for row in range(rows):
         for column in range(columns):
@@ -63,6 +68,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--output", required=True)
     parser.add_argument("--part", default="both speed grades", help="parts that the file serves, for its title")
+    parser.add_argument("--north-offset", type=float,
+                        help="distance of the north bump row below the die's north edge in um; centred if left out")
     args = parser.parse_args()
 
     # read the die and the M9 straps
@@ -77,7 +84,7 @@ def main():
     # find each bump's straps under its pad
     points = {"VDD": [], "VSS": []}
     failed = False
-    for net, bx, by in bump_array(die):
+    for net, bx, by in bump_array(die, args.north_offset):
         half = PAD_UM / 2
         under = [strap for strap in straps[net]
                  if bx - half <= strap[0] <= bx + half and strap[1] <= by - half and strap[3] >= by + half]
@@ -96,12 +103,15 @@ def main():
     # write the sources table
     width = die[2] - die[0]
     height = die[3] - die[1]
-    first = bump_array(die)[0]
+    bumps = bump_array(die, args.north_offset)
+    first = bumps[0]
     with open(args.output, "w") as handle:
         handle.write(f"# Canopus-ATS bump feed points of the {width:.1f} x {height:.2f} um die, {args.part}\n")
-        handle.write(f"# Written by scripts/bump_sources.py from the final DEF (make bumps). One 50 um bump array is\n"
-                     f"# centred on the die, its south-west bump at ({first[1]:.2f}, {first[2]:.2f}) um, VDD and VSS\n"
-                     f"# alternating. A feed point is where an M9 strap crosses a 16 um pad.\n")
+        placement = "centred on the die" if args.north_offset is None else \
+            f"centred across, {args.north_offset:.2f} um below the north edge"
+        handle.write(f"# Written by scripts/bump_sources.py from the final DEF (make bumps). One 50 um bump array\n"
+                     f"# {placement}, its south-west bump at ({first[1]:.2f}, {first[2]:.2f}) um,\n"
+                     f"# VDD and VSS alternating. A feed point is where an M9 strap crosses a 16 um pad.\n")
         handle.write("[power]\n")
         for net in ("VDD", "VSS"):
             cells = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points[net])
