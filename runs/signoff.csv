@@ -59,3 +59,33 @@ canopus_ats_1000,standard_cell_power_mw,25.6176
 canopus_ats_1000,synth_cells,55282
 canopus_ats_1000,timed_endpoints,54818
 canopus_ats_1000,wire_length_um,438772
+canopus_ats_compact,bench_beat_latency,21
+canopus_ats_compact,bench_bist_cycles,2655
+canopus_ats_compact,bench_cycles,7393
+canopus_ats_compact,bench_decode_wait_cycles,93
+canopus_ats_compact,bench_issue_cycles,2
+canopus_ats_compact,bench_lanes,4
+canopus_ats_compact,bench_row_cycles,32
+canopus_ats_compact,bench_window_end_ns,7118
+canopus_ats_compact,bench_window_start_ns,4915
+canopus_ats_compact,cell_area_um2,8164.7
+canopus_ats_compact,clock_latency_under_plan_ns,0.0206968
+canopus_ats_compact,clock_skew_under_plan_ns,0.023145
+canopus_ats_compact,core_area_um2,40751.4
+canopus_ats_compact,die_area_um2,41658.6
+canopus_ats_compact,excepted_endpoints,20726
+canopus_ats_compact,exceptions,10
+canopus_ats_compact,grade_period_ns,0
+canopus_ats_compact,hold_over_floor_ns,0.00204
+canopus_ats_compact,hold_slack_ns,0.00804
+canopus_ats_compact,lane_cycles_per_row,128
+canopus_ats_compact,max_delays_ns,11.111
+canopus_ats_compact,period_ns,1.111
+canopus_ats_compact,port_skew_under_floor_ns,0.0452018
+canopus_ats_compact,power_mw,55.7902
+canopus_ats_compact,setup_over_floor_ns,0.039128
+canopus_ats_compact,setup_slack_ns,0.094728
+canopus_ats_compact,standard_cell_power_mw,22.3186
+canopus_ats_compact,synth_cells,52901
+canopus_ats_compact,timed_endpoints,54818
+canopus_ats_compact,wire_length_um,429601
