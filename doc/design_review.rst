@@ -893,3 +893,48 @@ reading of one.
      - The lint takes the several drivers as expected, with the reason in
        its Makefile; each block writes its own word.
      - ``make unit`` in CI
+
+Compact part of 1.5
+-------------------
+
+Release 1.5 adds a compact part, the 900 MHz netlist of 1.4 in a shorter
+outline, and closes two open items of 1.4. Each fault below showed on a run,
+a probe or a reading of one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-63
+     - The bump feed points of sign-off's power configuration stood in the
+       file that every part includes, as numbers for the 164.7 um die. A
+       compact part that kept that file would have fed its grid at bump rows
+       5.94 um higher against its own north edge than any chip places them.
+     - serious
+     - One feed-point file per die, written by ``make bumps``. The compact
+       part's rows hang from its north edge at the standard part's 32.35 um,
+       because a chip keeps that edge on one line for either part.
+     - compact sign-off ``ir``, 0.95% and 1.14% (run 16)
+   * - SR-64
+     - ``u_ring.credit_error_q`` built without its reset passed every run of
+       the testbench. It differs only between the second and third core edges
+       of a core reset, and a ``STATUS`` read sampled there shows it. The same
+       held for ``item_error_q`` and ``row_error_q``.
+     - minor
+     - None in the RTL, which clears the flags at the second edge. The
+       interface states the rule, and the infrastructure bench reads
+       ``STATUS`` in that cycle after setting each flag.
+     - ``make unit`` (``status_clear``, ``status_clear_item``,
+       ``status_clear_row``), each seen failing in ``make unit-bad-input``
+   * - SR-65
+     - The first bad input of ``make base-check`` wrote a 0 over the first
+       digit of the part's checksum, which left the 1 GHz grade's
+       (``05a71f...``) unchanged, so the check passed on it.
+     - minor
+     - The bad input flips the first digit.
+     - ``make base-check-bad-input`` for all three parts
