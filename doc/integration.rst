@@ -499,6 +499,50 @@ they are. The model then reads the netlist's reset recovery within +1.31 ps
 at every corner (run 15). Releases up to 1.3.2 lacked them, and their models
 read the recovery 234 ps too optimistically.
 
+``scan_en`` meets the same hazard between the clocks. Its budget against
+``ring_clk`` also reaches the ``SE`` pins and test enables of the ``core_clk``
+cells, and its budget against ``core_clk`` the ``SE`` pins of chain 16. These
+paths fall under the crossings' bounds, which drop the capture clock's
+latency, while the model's setup arcs at ``scan_en`` have already taken off
+each cell's clock insertion. The ``shift`` model constraints therefore bound
+each of the two paths on its own, launched by one clock, through ``scan_en``
+and into the other clock, shorter than the crossing's bound. Because the
+model keeps only its worst cell's arc, the amount is taken over every cell of
+the capture clock, as the least slack plus early insertion less the least
+slack. Their header gives it with the cells that set it:
+
+.. list-table:: Shortening of ``scan_en``'s bounds in the ``shift`` model constraints (ps)
+   :header-rows: 1
+
+   * - Grade and corner
+     - ``ring_clk`` into ``core_clk``
+     - ``core_clk`` into ``ring_clk``
+   * - 900 MHz, SS
+     - 139.0
+     - 53.1
+   * - 900 MHz, TT
+     - 108.7
+     - 38.8
+   * - 900 MHz, FF
+     - 89.8
+     - 31.0
+   * - 1 GHz, SS
+     - 131.4
+     - 52.8
+   * - 1 GHz, TT
+     - 102.2
+     - 38.5
+   * - 1 GHz, FF
+     - 83.6
+     - 30.5
+
+Restate those two lines with your instance's ``scan_en`` pin in place of the
+port, for example ``-through [get_pins u_tile/scan_en]``. The model then reads
+both paths within +1.39 ps of the netlist. The model constraints of release
+1.4 lack them, and with those the model reads the paths up to 139.6 ps
+(``ring_clk`` into ``core_clk``) and 54.3 ps (the other way) too
+optimistically at SS.
+
 The ``shift`` constraints time ``scan_en`` into every ``SE`` pin and clock
 gate test enable, and ``make test-timing`` reports those checks, as described
 under Scan chains and test below.
@@ -607,8 +651,12 @@ and a slack that can't be read fails the comparison.
 The written constraints of both modes read exactly the source constraints'
 slack (0.00 ps) at every port and corner in run 15.
 
-The rows include one for ``scan_en`` against each clock and one for each
-reset into its synchronizers. In run 15 ``scan_en`` read -0.27 to +0.37 ps
+The rows include one for ``scan_en`` against each clock, one for each of its
+budgets into the other clock's cells (``scan_en@ring_clk>core_clk`` and
+``scan_en@core_clk>ring_clk``, setup alone, since the crossings have no hold
+check), and one for each reset into its synchronizers. The two crossing rows
+read +0.04 to +0.54 ps and +1.16 to +1.39 ps from the netlist at every corner
+of both grades with the bounds above. In run 15 ``scan_en`` read -0.27 to +0.37 ps
 from the netlist, ``core_rst_n`` +0.22 to +0.29 ps and ``ring_rst_n`` +1.09 to
 +1.31 ps, the most optimistic row. The models read less slack than the
 netlist at the ``mo_`` outputs in ``func`` and at ``scan_out`` in ``shift``
@@ -629,7 +677,12 @@ in setup and 14.46 ps in hold at FF), on the ``func`` model served as the
 ``shift`` model (36 misses at ``scan_en`` and the ``scan_out`` ports, run 14)
 and on ``shift`` model constraints with chain 3's budget made 20 ps
 optimistic (``scan_in[3]`` 20.02 ps over in setup and 20.10 ps in hold,
-run 14).
+run 14). It fails as well at TT on ``shift`` model constraints without
+``scan_en``'s bound from ``ring_clk`` into ``core_clk`` (+109.02 ps) and with
+its bound the other way 20 ps longer (+21.19 ps), on ``scan_en``'s
+``ring_clk`` budget made 20 ps optimistic, which the row into ``core_clk``
+also reads (+20.28 ps), and on written constraints that make ``scan_en``'s
+paths from ``ring_clk`` into ``core_clk`` false, where that row has no slack.
 
 Scan chains and test
 --------------------

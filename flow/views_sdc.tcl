@@ -55,6 +55,8 @@ close $source_channel
 set lines {}
 set references {}
 set reset_bounds {}
+set crossing_bounds {}
+set input_clocks {}
 foreach line [split $text \n] {
     if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
             $line -> command direction value options pin port]} {
@@ -64,6 +66,8 @@ foreach line [split $text \n] {
         dict set references $clock $side $arrival
         if {$direction eq "output"} {
             dict set outputs $clock $port 1
+        } else {
+            dict set input_clocks $port $clock 1
         }
         set shift [expr {$direction eq "input" ? $arrival : -$arrival}]
         lappend lines [format "%s %.4f %s \[get_ports {%s}\]" $command [expr {$value + $shift}] $options $port]
@@ -75,6 +79,10 @@ foreach line [split $text \n] {
         foreach {-> port} [regexp -all -inline {get_ports \{([^\}]+)\}} $from] {
             lappend reset_bounds $port $value
         }
+        lappend lines $line
+    } elseif {[regexp {^set_max_delay -ignore_clock_latency\s+-from \[get_clocks \{([^\}]+)\}\]\s+-to \[get_clocks \{([^\}]+)\}\] (\S+)$} \
+            $line -> launch capture value]} {
+        lappend crossing_bounds $launch $capture $value
         lappend lines $line
     } elseif {[regexp {^set_max_delay .*get_ports} $line]} {
         error "views_sdc: port bound not understood: $line"
@@ -122,6 +130,65 @@ foreach {port value} $reset_bounds {
     }
 }
 
+# bound each port's budget into the other clock's registers
+# A port with a budget against both clocks reaches each clock's registers under the other's budget
+# too, where the crossing's bound drops the capture clock's latency. The model's setup arc has
+# already taken off the insertion delay of each capturing register, so its worst register need not
+# be the netlist's. The model's bound is therefore shorter by the least slack plus insertion over
+# the registers less the least slack, with each insertion taken early and less the clock port's
+# driver, as for the resets. The bound names the port as a through point, since a launch clock and
+# a port can't both be its start.
+set crossings {}
+foreach {launch capture value} $crossing_bounds {
+    set source [lindex [get_property [get_clocks $capture] sources] 0]
+    set loads [get_pins -of_objects [get_nets [get_full_name $source]] -filter "direction == input"]
+    if {![llength $loads]} {
+        error "views_sdc: no load of [get_full_name $source]"
+    }
+    set driver [tcl::mathfunc::min {*}[lmap load $loads { get_property $load arrival_min_rise }]]
+    dict for {port clocks} $input_clocks {
+        if {![dict exists $clocks $launch] || ![dict exists $clocks $capture]
+                || [sta::pin_sim_logic_value [sta::get_port_pin [get_ports $port]]] in {0 1}} continue
+        # Reading a pin's arrival frees the paths found, so their slacks are read first.
+        set ends {}
+        set count [expr {[llength [all_registers]] + [llength [all_outputs]] + 1}]
+        foreach path [find_timing_paths -from [get_ports $port] -to [get_clocks $capture] -path_delay max \
+                -group_path_count $count -endpoint_path_count 1] {
+            set start_clock [get_property $path startpoint_clock]
+            set endpoint [get_property $path endpoint]
+            if {$start_clock eq "NULL" || [get_name $start_clock] ne $launch || [get_property $endpoint is_port]} continue
+            lappend ends [get_full_name $endpoint] [get_property $path slack]
+        }
+        set netlist_worst {}
+        set model_worst {}
+        foreach {endpoint slack} $ends {
+            set clock_pin [lmap pin [get_pins -of_objects [get_cells -of_objects [get_pins $endpoint]] -filter "direction == input"] {
+                if {![sta::is_clock $pin]} continue
+                set pin
+            }]
+            if {[llength $clock_pin] != 1} {
+                error "views_sdc: no clock pin at $endpoint"
+            }
+            set insertion [expr {[get_property $clock_pin arrival_min_rise] - $driver}]
+            if {$netlist_worst eq "" || $slack < [lindex $netlist_worst 0]} {
+                set netlist_worst [list $slack $endpoint]
+            }
+            if {$model_worst eq "" || $slack + $insertion < [lindex $model_worst 0]} {
+                set model_worst [list [expr {$slack + $insertion}] $endpoint $insertion]
+            }
+        }
+        if {$netlist_worst eq ""} {
+            error "views_sdc: $port reaches no register of $capture from its $launch budget"
+        }
+        set shorter [expr {[lindex $model_worst 0] - [lindex $netlist_worst 0]}]
+        dict set crossings $port $launch $capture [list $shorter [lindex $netlist_worst 1] {*}[lrange $model_worst 1 2] $driver]
+        lappend lines [format "set_max_delay -ignore_clock_latency -from \[get_clocks {%s}\] -through \[get_ports {%s}\] -to \[get_clocks {%s}\] %.4f" \
+            $launch $port $capture [expr {$value - $shorter}]]
+        puts [format "views: %s from %s bounded into %s less %.3f ps, worst at %s, with insertion at %s" $port $launch \
+            $capture $shorter [lindex $netlist_worst 1] [lindex $model_worst 1]]
+    }
+}
+
 set model_name [expr {$mode eq "func" ? "${top}_model_$corner_name" : "${top}_model_${mode}_$corner_name"}]
 set channel [open $output_dir/$model_name.sdc w]
 puts $channel "# Constraints of the $top $mode timing model at $corner, for a top that holds one instance"
@@ -135,6 +202,15 @@ dict for {port clocks} $synchronizers {
         lassign $found pin insertion driver
         puts $channel [format "# insertion delay of %s at %s for %s: early %.3f ps, after %.3f ps of the port's driver" \
             $clock $pin $port $insertion $driver]
+    }
+}
+dict for {port launches} $crossings {
+    dict for {launch captures} $launches {
+        dict for {capture found} $captures {
+            lassign $found shorter netlist_pin model_pin insertion driver
+            puts $channel [format "# %s from %s into %s: %.3f ps shorter, worst at %s, with insertion at %s (early %.3f ps, after %.3f ps of the port's driver)" \
+                $port $launch $capture $shorter $netlist_pin $model_pin $insertion $driver]
+        }
     }
 }
 puts $channel [join $lines \n]

@@ -27,10 +27,13 @@ MODES = ("func", "shift")
 # Rows PORT@CLOCK time a port's checks at one clock's registers, with the checks that must have a path.
 # In shift mode scan_en has a budget against each clock. Each reset is bounded into its synchronizer,
 # where it has a recovery check and, as the constraints make its hold false, no removal.
+# Rows PORT@LAUNCH>CAPTURE time the budget against one clock into the other clock's registers. Those
+# paths fall under the crossings' bounds, which leave them no hold check.
 RESET_ROWS = {"core_rst_n@core_clk": ("setup",), "ring_rst_n@ring_clk": ("setup",)}
 CLOCK_ROWS = {
     "func": RESET_ROWS,
-    "shift": {"scan_en@core_clk": CHECKS, "scan_en@ring_clk": CHECKS, **RESET_ROWS},
+    "shift": {"scan_en@core_clk": CHECKS, "scan_en@ring_clk": CHECKS, "scan_en@ring_clk>core_clk": ("setup",),
+              "scan_en@core_clk>ring_clk": ("setup",), **RESET_ROWS},
 }
 
 

@@ -6,7 +6,7 @@
 # VIEW_CORNER is ss, tt, ff or all, which loads the view at the three corners into one session.
 # The written and model constraints are those of VIEW_SDC_CORNER, by default the corner timed, and SS for all
 # three. VIEW_OUTPUT names the table, with CORNER in place of the corner. VIEW_CLOCK_ROWS lists the
-# rows PORT@CLOCK that the table adds after the ports.
+# rows PORT@CLOCK and PORT@LAUNCH>CAPTURE that the table adds after the ports.
 set top canopus_ats
 set part $::env(VIEW_PART)
 set corner [string tolower $::env(VIEW_CORNER)]
@@ -134,18 +134,21 @@ if {$part ne "model"} {
 puts "port_slack: read [file tail $sdc_file]"
 
 # Return the worst slack of the paths that find_timing_paths finds, none where it finds none.
-# With a clock, only paths to a pin inside the design, launched by that clock or by none, count.
+# With launch clocks, only paths to a pin inside the design launched by one of them count, NULL
+# standing for a path launched by no clock.
 # Each path's slack is read before the next search, which frees the path.
-proc worst_slack {port clock args} {
+proc worst_slack {port launches args} {
     if {[catch {find_timing_paths {*}$args} paths]} {
         fail "find_timing_paths [join $args]: $paths"
     }
     set worst {}
     foreach path $paths {
-        if {$clock ne ""} {
+        if {[llength $launches]} {
             set launch [get_property $path startpoint_clock]
-            if {[get_property [get_property $path endpoint] is_port]
-                    || ($launch ne "NULL" && [get_name $launch] ne $clock)} {
+            if {$launch ne "NULL"} {
+                set launch [get_name $launch]
+            }
+            if {[get_property [get_property $path endpoint] is_port] || $launch ni $launches} {
                 continue
             }
         }
@@ -192,16 +195,17 @@ proc port_slack {port scene} {
     return $slacks
 }
 
-# Return the setup and hold slack of a port's checks at the registers of one clock, in one scene.
+# Return the setup and hold slack of a port's checks at the registers of one clock, in one scene,
+# from the budgets of the launch clocks given.
 # Output ports come first at most once each, so one path more than there are outputs reaches a
 # register. The crossings' bounds put the other clock's paths in the path delay group, so they
-# hide none of this clock's own.
-proc clock_slack {port clock scene} {
+# hide none of this clock's own, and a crossing row finds its paths in that group alone.
+proc clock_slack {port launches clock scene} {
     set options [expr {[llength $::corners] > 1 ? [list -scenes $scene] : {}}]
     set count [expr {[llength [all_outputs]] + 1}]
     set slacks {}
     foreach delay {max min} {
-        lappend slacks [worst_slack $port $clock {*}$options -from [get_ports $port] -to [get_clocks $clock] \
+        lappend slacks [worst_slack $port $launches {*}$options -from [get_ports $port] -to [get_clocks $clock] \
             -path_delay $delay -group_path_count $count -endpoint_path_count 1]
     }
     return $slacks
@@ -232,15 +236,24 @@ foreach name $corners {
     }
 
     # slack at each port's registers of one clock
+    # A row PORT@CLOCK takes the port's own budget against that clock, or none, and a row
+    # PORT@LAUNCH>CAPTURE the budget against LAUNCH alone into the registers of CAPTURE.
     foreach row $clock_rows {
-        if {![regexp {^([^@]+)@(\S+)$} $row -> port clock]
-                || ![llength [get_ports -quiet $port]] || ![llength [get_clocks -quiet $clock]]} {
+        if {[regexp {^([^@>]+)@([^@>\s]+)>([^@>\s]+)$} $row -> port launch clock]} {
+            set launches [list $launch]
+        } elseif {[regexp {^([^@>]+)@([^@>\s]+)$} $row -> port clock]} {
+            set launches [list $clock NULL]
+        } else {
+            fail "no port and clock in the row $row"
+        }
+        if {![llength [get_ports -quiet $port]] || ![llength [get_clocks -quiet $clock]]
+                || ![llength [get_clocks -quiet [lindex $launches 0]]]} {
             fail "no port and clock in the row $row"
         }
         if {[sta::pin_sim_logic_value [sta::get_port_pin [get_ports $port]]] in {0 1}} {
             fail "$port is held in $mode mode, so $row has no check"
         }
-        set slacks [clock_slack $port $clock $name]
+        set slacks [clock_slack $port $launches $clock $name]
         puts $channel "$row,[join $slacks ,]"
         puts "port_slack: $row at $name, setup [lindex $slacks 0], hold [lindex $slacks 1]"
     }
