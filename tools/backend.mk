@@ -183,7 +183,7 @@ views-bad-inputs: views
 	grep -q "^model shift SS setup scan_out\[" $(BAD_VIEWS)/func-as-shift/compare/misses.txt
 	grep -q "^model shift SS hold scan_en:" $(BAD_VIEWS)/func-as-shift/compare/misses.txt
 	grep -q "^model shift SS setup scan_en@ring_clk: none against " $(BAD_VIEWS)/func-as-shift/compare/misses.txt
-	! grep -v "^model shift SS \(setup\|hold\) scan_\(en\(@[a-z_]*\)\?\|out\[[0-9]*\]\):" $(BAD_VIEWS)/func-as-shift/compare/misses.txt
+	! grep -v "^model shift SS \(setup\|hold\) scan_\(en\(@[a-z_>]*\)\?\|out\[[0-9]*\]\):" $(BAD_VIEWS)/func-as-shift/compare/misses.txt
 	! HANDOFF_DIR=$(BAD_VIEWS)/func-as-shift HANDOFF_PART=model HANDOFF_MODE=shift HANDOFF_CORNER=ss \
 		$(OPENROAD) -threads 1 -exit scripts/read_handoff.tcl > $(BAD_VIEWS)/func-as-shift-read.txt 2>&1
 	grep -q "read_handoff: FAIL: the shift model lacks .* of scan_en from core_clk" $(BAD_VIEWS)/func-as-shift-read.txt
@@ -197,12 +197,15 @@ views-bad-inputs: views
 	grep -h "read_handoff: FAIL" $(BAD_VIEWS)/func-as-shift-read.txt
 	$(MAKE) --no-print-directory views-bad-clock-rows
 
-# the per-clock rows seen to fail: scan_en's ring_clk budget made 20 ps optimistic and left out in the shift
-# model constraints, the model's reset bounds into the synchronizers left out, and a shift model without
-# scan_en's ring_clk arcs
+# the per-clock rows seen to fail: scan_en's ring_clk budget made 20 ps optimistic, which the row of its paths
+# into core_clk's registers reads as well, and left out in the shift model constraints, the model's reset bounds into the synchronizers left out, a shift model without
+# scan_en's ring_clk arcs, the shift model constraints with scan_en's bound from ring_clk into core_clk
+# left out, as release 1.4 wrote them, and its bound the other way made 20 ps longer, and written shift
+# constraints that make scan_en's paths from ring_clk into core_clk false
 views-bad-clock-rows: views
 	rm -rf $(BAD_VIEWS)/clock-rows
-	mkdir -p $(addprefix $(BAD_VIEWS)/clock-rows/,optimistic-scan-ring no-scan-ring no-reset-bound shift-without-ring-arcs)
+	mkdir -p $(addprefix $(BAD_VIEWS)/clock-rows/,optimistic-scan-ring no-scan-ring no-reset-bound shift-without-ring-arcs \
+		scan-en-crossings scan-en-crossing-false)
 	awk '/^set_input_delay / && index($$0, "get_clocks {ring_clk}") && index($$0, "{scan_en}") \
 		{ $$2 = sprintf("%.4f", $$2 + (/ -max / ? -20 : 20)); changed++ } { print } END { exit changed != 2 }' \
 		$(VIEW_DIR)/canopus_ats_model_shift_tt.sdc > $(BAD_VIEWS)/clock-rows/optimistic-scan-ring/canopus_ats_model_shift_tt.sdc
@@ -218,15 +221,24 @@ views-bad-clock-rows: views
 			if (/^      \}/) { held = 0; if (ring) dropped++; else print group }; next } \
 		{ print } END { exit dropped != 2 }' $(VIEW_DIR)/canopus_ats_shift_ss.lib \
 		> $(BAD_VIEWS)/clock-rows/shift-without-ring-arcs/canopus_ats_shift_ss.lib
-	for folder in optimistic-scan-ring no-scan-ring no-reset-bound shift-without-ring-arcs; do for view in $(VIEW_DIR)/canopus_ats*; do \
+	awk '/^set_max_delay .* -through \[get_ports \{scan_en\}\] / && index($$0, "-from [get_clocks {ring_clk}]") { changed++; next } \
+		/^set_max_delay .* -through \[get_ports \{scan_en\}\] / && index($$0, "-from [get_clocks {core_clk}]") \
+		{ $$NF = sprintf("%.4f", $$NF + 20); changed++ } { print } END { exit changed != 2 }' \
+		$(VIEW_DIR)/canopus_ats_model_shift_tt.sdc > $(BAD_VIEWS)/clock-rows/scan-en-crossings/canopus_ats_model_shift_tt.sdc
+	{ cat $(VIEW_DIR)/canopus_ats_shift_tt.sdc; echo "set_false_path -setup -from [get_clocks {ring_clk}]" \
+		"-through [get_ports {scan_en}] -to [get_clocks {core_clk}]"; } \
+		> $(BAD_VIEWS)/clock-rows/scan-en-crossing-false/canopus_ats_shift_tt.sdc
+	for folder in optimistic-scan-ring no-scan-ring no-reset-bound shift-without-ring-arcs scan-en-crossings \
+			scan-en-crossing-false; do for view in $(VIEW_DIR)/canopus_ats*; do \
 		test -e $(BAD_VIEWS)/clock-rows/$$folder/$$(basename $$view) || \
 			ln -s $(abspath $(VIEW_DIR))/$$(basename $$view) $(BAD_VIEWS)/clock-rows/$$folder/; \
 	done; done
 	! python3 scripts/compare_views.py --corners tt --modes shift --views $(BAD_VIEWS)/clock-rows/optimistic-scan-ring \
 		--source-sdc $(FLOW_SDC) --out $(BAD_VIEWS)/clock-rows/optimistic-scan-ring/compare > $(BAD_VIEWS)/clock-rows/optimistic-scan-ring.txt 2>&1
-	test $$(wc -l < $(BAD_VIEWS)/clock-rows/optimistic-scan-ring/compare/misses.txt) = 2
+	test $$(wc -l < $(BAD_VIEWS)/clock-rows/optimistic-scan-ring/compare/misses.txt) = 3
 	grep -q "^model shift TT setup scan_en@ring_clk: .*(+" $(BAD_VIEWS)/clock-rows/optimistic-scan-ring/compare/misses.txt
 	grep -q "^model shift TT hold scan_en@ring_clk: .*(+" $(BAD_VIEWS)/clock-rows/optimistic-scan-ring/compare/misses.txt
+	grep -q "^model shift TT setup scan_en@ring_clk>core_clk: .*(+" $(BAD_VIEWS)/clock-rows/optimistic-scan-ring/compare/misses.txt
 	! python3 scripts/compare_views.py --corners tt --modes shift --views $(BAD_VIEWS)/clock-rows/no-scan-ring \
 		--source-sdc $(FLOW_SDC) --out $(BAD_VIEWS)/clock-rows/no-scan-ring/compare > $(BAD_VIEWS)/clock-rows/no-scan-ring.txt 2>&1
 	grep -q "^model shift TT setup scan_en@ring_clk: none against " $(BAD_VIEWS)/clock-rows/no-scan-ring/compare/misses.txt
@@ -239,8 +251,19 @@ views-bad-clock-rows: views
 		$(OPENROAD) -threads 1 -exit scripts/read_handoff.tcl > $(BAD_VIEWS)/clock-rows/shift-without-ring-arcs.txt 2>&1
 	grep -q "read_handoff: FAIL: the shift model lacks 2 scan arcs, .* of scan_en from ring_clk" \
 		$(BAD_VIEWS)/clock-rows/shift-without-ring-arcs.txt
+	! python3 scripts/compare_views.py --corners tt --modes shift --views $(BAD_VIEWS)/clock-rows/scan-en-crossings \
+		--source-sdc $(FLOW_SDC) --out $(BAD_VIEWS)/clock-rows/scan-en-crossings/compare > $(BAD_VIEWS)/clock-rows/scan-en-crossings.txt 2>&1
+	test $$(wc -l < $(BAD_VIEWS)/clock-rows/scan-en-crossings/compare/misses.txt) = 2
+	grep -q "^model shift TT setup scan_en@ring_clk>core_clk: .*(+" $(BAD_VIEWS)/clock-rows/scan-en-crossings/compare/misses.txt
+	grep -q "^model shift TT setup scan_en@core_clk>ring_clk: .*(+" $(BAD_VIEWS)/clock-rows/scan-en-crossings/compare/misses.txt
+	! python3 scripts/compare_views.py --corners tt --modes shift --views $(BAD_VIEWS)/clock-rows/scan-en-crossing-false \
+		--source-sdc $(FLOW_SDC) --out $(BAD_VIEWS)/clock-rows/scan-en-crossing-false/compare \
+		> $(BAD_VIEWS)/clock-rows/scan-en-crossing-false.txt 2>&1
+	grep -q "^compare_views: FAIL: written shift tt: scan_en@ring_clk>core_clk has setup slack 'none'" \
+		$(BAD_VIEWS)/clock-rows/scan-en-crossing-false.txt
 	cat $(BAD_VIEWS)/clock-rows/*/compare/misses.txt
 	grep -h "read_handoff: FAIL" $(BAD_VIEWS)/clock-rows/shift-without-ring-arcs.txt
+	grep -h "compare_views: FAIL" $(BAD_VIEWS)/clock-rows/scan-en-crossing-false.txt
 
 # smallest cases behind the views: the model writer's derates, two modes in one session, and the arrivals
 # that CRPR keeps apart at a port
