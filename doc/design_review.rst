@@ -938,3 +938,16 @@ a probe or a reading of one.
      - minor
      - The bad input flips the first digit.
      - ``make base-check-bad-input`` for all three parts
+   * - SR-66
+     - The ``shift`` model read ``scan_en``'s cross-clock setup up to 139.6 ps
+       (``ring_clk`` budget into core registers) and 54.3 ps (``core_clk``
+       budget into the ring's) more optimistically than the netlist at SS at
+       900 MHz. The crossings' bounds drop the capture latency that the
+       model's arcs have already taken off, and no comparison row held these
+       paths.
+     - serious
+     - The model constraints bound each path through ``scan_en``, shorter by
+       the insertion worked out over its capturing registers, and a top
+       restates them with its instance pin.
+     - ``make handoff`` rows ``scan_en@ring_clk>core_clk`` and
+       ``scan_en@core_clk>ring_clk``; ``make views-bad-clock-rows``

@@ -194,6 +194,58 @@ The layout's DEF, recorded in ``eco/base.sha256`` as ``canopus_ats_compact``::
    :width: 420
    :alt: routed layout of the compact part
 
+Open items of 1.4
+-----------------
+
+``scan_en``'s cross-clock paths. The crossings' ``set_max_delay
+-ignore_clock_latency`` drops the capture clock's latency from the netlist's
+check, while the model's setup arc at ``scan_en`` has already taken off each
+capturing register's insertion. The worst register of one need not be the
+worst of the other, so one insertion figure would not do (27.7 ps
+pessimistic at 900 MHz and TT). ``flow/views_sdc.tcl`` now works out, over
+every capturing register, the least of slack plus early insertion less the
+least slack, and writes a bound through ``scan_en`` shorter by that amount.
+The rows ``scan_en@ring_clk>core_clk`` and ``scan_en@core_clk>ring_clk``
+compare both paths in every package. Written constraints read +0.00 on both.
+Hold has no check in any view, because the crossings' false path removes it.
+
+.. list-table:: Model less source on the new rows, setup, ps (1.4 layouts)
+   :header-rows: 1
+
+   * - Grade and corner
+     - ring into core, 1.4 constraints
+     - ring into core, bounded
+     - core into ring, 1.4 constraints
+     - core into ring, bounded
+   * - 900 MHz SS, TT, FF
+     - +139.57, +109.02, +90.06
+     - +0.54, +0.28, +0.30
+     - +54.27, +39.96, +32.19
+     - +1.16, +1.19, +1.23
+   * - 1 GHz SS, TT, FF
+     - +131.56, +102.29, +84.10
+     - +0.19, +0.04, +0.52
+     - +54.19, +39.67, +31.88
+     - +1.39, +1.19, +1.33
+
+``make views-bad-clock-rows`` sees the rows fail on the 1.4 model
+constraints with the core bound 20 ps longer (+109.02 and +21.19 ps), on the
+ring budget made 20 ps optimistic (+20.28 ps on the new row), and on written
+constraints that make the ring-to-core paths false (no slack).
+
+``credit_error_q`` without its reset. The probe's claim holds in part. The
+flag and its copy in the ring clear at the second core edge after
+``core_rst_n`` falls (the first edge takes the synchronizer's last stage low),
+and a copy without the reset keeps the old value one core cycle longer. The
+status crosses to the ring through two stages, and a read returns the value
+that stood when its command word was sampled, so a read sampled between the
+second and third core edges tells the two apart. The infrastructure bench's
+``status_clear`` run takes that phase (0.76 ns after the second edge and
+0.35 ns before the third), and fails on the copy (``reads 0040, expected
+0000``). ``ITEM_ERROR`` and ``ROW_ERROR`` had the same gap, since no run set
+them before a core reset, and ``status_clear_item`` and ``status_clear_row``
+now cover them on the real units. The interface states the rule (Resets).
+
 Checks added and seen to fail
 -----------------------------
 

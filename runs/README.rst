@@ -201,6 +201,16 @@ fix.
      - 0
      - 0
      - 8,395 and 8,173
+   * - 16 release 1.5
+     - the compact part, 262.4 x 158.76 um, GDS and sign-off on the first
+       attempt; ``scan_en``'s cross-clock paths bounded in the ``shift``
+       model
+     - +94.7 (sign-off)
+     - 0
+     - +8.04 (sign-off)
+     - 0
+     - 0
+     - 8,165
 
 Releases
 --------
@@ -336,6 +346,16 @@ whose register map is that of 1.0, and 0x0101 from release 1.3.1.
        synthesis and a clock gate on each gathered word; pins, outline,
        macros and power grid as 1.3
      - the extraction row; capture pulses one clock at a time
+   * - 1.5
+     - named after the release runs
+     - 0x0101
+     - run 16: ``signoff run --record`` of the compact part; RELEASE_RUNS
+     - the compact part (``OUTLINE=compact``), the 900 MHz netlist in a die
+       sized at 53% for it, beside the unchanged 1.4 parts; ``scan_en``'s
+       cross-clock paths bounded in the ``shift`` model and compared in every
+       package; the error flags read in a core reset's first cycle
+     - the extraction row; capture pulses one clock at a time; the 900 MHz
+       part's power aim
 
 Release 1.4 removed the change order's files, so a clean checkout of a commit
 from 1.4 on builds the new base, and ``eco/base.sha256`` holds its DEFs.
@@ -378,3 +398,4 @@ Records:
    13-spares-and-change-order
    14-views-and-test
    15-new-base
+   16-compact-part
