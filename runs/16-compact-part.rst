@@ -194,6 +194,19 @@ The layout's DEF, recorded in ``eco/base.sha256`` as ``canopus_ats_compact``::
    :width: 420
    :alt: routed layout of the compact part
 
+Hand-off
+--------
+
+``make handoff OUTLINE=compact`` built the compact part's package in
+``build/compact/handoff`` and passed. Its read-back found every file, and its
+models read the netlist within -0.76 to +1.51 ps at every port and row in both
+modes and at every corner, the highest on the new ``scan_en@core_clk>ring_clk``
+row at FF. The written constraints read +0.00, and the three corners of one
+session read each alone within 0.05 ps. The package differs from the 900 MHz
+part's in its outline, its west pin places, its abstract and every view made
+from its layout, and the integration notes (Compact part) list what stays the
+same.
+
 Open items of 1.4
 -----------------
 
