@@ -259,6 +259,46 @@ second and third core edges tells the two apart. The infrastructure bench's
 them before a core reset, and ``status_clear_item`` and ``status_clear_row``
 now cover them on the real units. The interface states the rule (Resets).
 
+Continuous integration
+----------------------
+
+CI now places the compact part after the 900 MHz part and runs its
+equivalence, early sign-off and floorplan check. ``.ci/run`` prints each
+stage's time. On a fresh clone with an empty home, at commit ``9cf8b3b``, it
+passed in 625 s:
+
+.. list-table:: CI time by stage, seconds
+   :header-rows: 1
+
+   * - Stage
+     - 900 MHz part
+     - Compact part
+   * - ``model-test``
+     - 3
+     -
+   * - ``ci-function``
+     - 132
+     -
+   * - ``unit``, ``unit-bad-input``
+     - 134, 104
+     -
+   * - ``ci-flow``
+     - 28
+     - 16
+   * - ``ci-equiv``
+     - 16
+     - 15
+   * - ``ci-early``
+     - 92
+     - 79
+   * - ``ci-floorplan``
+     - 3
+     - 3
+
+The compact part's stages take 113 s, since its synthesis is the 900 MHz
+part's, so nothing is left out of CI. At the release commit ``dc5b724`` CI
+passed again in 510 s on a fresh clone with an empty home.
+
 Checks added and seen to fail
 -----------------------------
 
@@ -277,6 +317,29 @@ Checks added and seen to fail
   its grid at the standard die's bump rows, 5.94 um too high against its own
   north edge. ``scripts/bump_sources.py`` fails when the rows would put a pad
   off the die.
+
+Release runs
+------------
+
+Release 1.5 is commit ``dc5b724``. Two clean checkouts of it beside the
+specification's limits, each with ``build`` linked to an empty folder, ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make signoff OUTLINE=compact SIGNOFF_ARGS=--release``
+     - SIGNOFF PASS on 29 checks, figures equal to the record's; the
+       project's own checks passed
+   * - ``make handoff OUTLINE=compact``
+     - passed, models -0.76 to +1.51 ps
+   * - ``make handoff``
+     - passed, models -0.67 to +1.23 ps
+   * - ``make handoff GRADE=1000``
+     - passed, models -0.71 to +1.39 ps
+   * - ``make base-check`` for the three parts
+     - each DEF equals ``eco/base.sha256``
 
 Not run, or open
 ----------------

@@ -347,9 +347,13 @@ whose register map is that of 1.0, and 0x0101 from release 1.3.1.
        macros and power grid as 1.3
      - the extraction row; capture pulses one clock at a time
    * - 1.5
-     - named after the release runs
+     - ``dc5b724``
      - 0x0101
-     - run 16: ``signoff run --record`` of the compact part; RELEASE_RUNS
+     - run 16: ``signoff run --record`` of the compact part; from clean
+       checkouts beside the lock, ``make signoff`` of the compact part with
+       ``SIGNOFF_ARGS=--release``, SIGNOFF PASS on 29 checks with figures
+       equal to the record's, and ``make handoff`` of all three parts, which
+       passed; every DEF equal to ``eco/base.sha256``
      - the compact part (``OUTLINE=compact``), the 900 MHz netlist in a die
        sized at 53% for it, beside the unchanged 1.4 parts; ``scan_en``'s
        cross-clock paths bounded in the ``shift`` model and compared in every
