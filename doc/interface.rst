@@ -497,8 +497,8 @@ transfer on ``wi_`` or the stray pulse on ``td_credit`` shows ``ITEM_ERROR`` or
 Memory test
 -----------
 
-A BIST frame runs March C- on all 12 SRAMs at once, at the core clock, in
-about 2,600 core cycles. While it runs the functional units are held in reset,
+A BIST frame runs March C- on all SRAMs at once (12, or 8 in the wide-memory
+part), at the core clock, in about 2,600 core cycles. While it runs the functional units are held in reset,
 so ``wi_ready``, ``wi_long_ready``, ``pr_ready``, ``td_valid`` and ``mo_valid``
 stay low, and they come out of it empty. ``STATUS`` shows busy, then done with
 pass or fail, and the bits stay until the next start or core reset.
@@ -524,6 +524,27 @@ run and the tile would lose track of its credits and row framing.
      - slot state
    * - 4 to 11
      - partial rows 0 to 7
+
+The wide-memory part has four wide partial-row macros, and bits 4 to 11 name
+their halves. Half h of wide macro j holds what partial-row macro 2j + h holds
+in the other parts, so each bit covers the same words of the store in every
+part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BIST_FAIL`` bit
+     - SRAM in the wide-memory part
+   * - 0 to 3
+     - as in the other parts
+   * - 4, 5
+     - wide partial rows 0 (lane 0), bits 127 to 0 and 255 to 128
+   * - 6, 7
+     - wide partial rows 1 (lane 1), bits 127 to 0 and 255 to 128
+   * - 8, 9
+     - wide partial rows 2 (lane 2), bits 127 to 0 and 255 to 128
+   * - 10, 11
+     - wide partial rows 3 (lane 3), bits 127 to 0 and 255 to 128
 
 Resets
 ------

@@ -621,6 +621,278 @@ Port registers are placed within 20 um of their pins. Macros keep 2 um halos.
 Their pin channels carry soft blockages, so logic does not crowd them, and
 keep room for about five hold buffers on each SRAM input.
 
+Wide-memory part
+----------------
+
+The wide-memory part holds the partial rows in four ``fakeram7_256x256``
+macros (33.25 x 84.0 um) in place of eight ``fakeram_256x128``. A 256x256
+macro holds what two 256x128 macros hold in about the same area, so the tile
+has 8 SRAMs instead of 12 and half as many macro edges in the south row. The
+part is a drop-in for the compact part. Its pins, their order and places,
+the register map, ``VERSION``, the port budgets, the test protocol, the outline
+and the 900 MHz clock are the compact part's, at LANES = 4. What changes is
+the partial-row store, the memory test behind it, the macro row and what
+follows from them.
+
+You build it with ``MEMORY=wide``, which implies the compact outline and
+900 MHz and builds in ``build/wide``. The RTL selects the organization with
+the define ``CANOPUS_WIDE_MEMORY``, which ``design_wide.json`` names and which
+synthesis, equivalence, mutants and this part's unit benches are given.
+Without the define the RTL elaborates exactly as in release 1.4, instance
+names included, and the synthesized netlist of the other parts is unchanged
+to the byte.
+
+Store organization
+~~~~~~~~~~~~~~~~~~
+
+A lane reads and writes its slice of a row as words of 4 elements, word w
+holding elements 4w to 4w + 3 of the slice, as in the other parts. A 256-bit
+macro word holds two of them. Word w lies in half w mod 2 of wide word
+v = w / 2, the low half in bits 127 to 0, and element k of a half in bits
+32k + 31 to 32k. The wide words of a lane are spread over its macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Macros of lane i
+     - Words of a slot
+     - Wide word v of slot s
+   * - 4
+     - macro i
+     - 8, in wide words 0 to 3
+     - macro i, address 4s + v
+   * - 2
+     - macros 2i and 2i + 1
+     - 16, in wide words 0 to 7
+     - macro 2i + (v mod 2), address 4s + v / 2
+
+Each slot takes 4 addresses of each macro, 256 in all, at either lane count.
+Half h of wide macro j holds exactly what partial-row macro 2j + h holds in
+the compact part, at both lane counts, so the memory test names the halves by
+the compact part's macro numbers.
+
+Read and write-back schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane merges one element per cycle. As in the other parts, the store
+reads one word of each lane at stage 2 of the lane pipeline when the word's
+first element is there, and captures it in the cycle after the read, into the
+half of the lane's two-word read register that matches the word's parity. The
+lane picks its stored element from that register at stage 6.
+
+In this part every such read is a 256-bit read of the wide word, and only
+the half that holds the word is captured. Each wide word is therefore read
+twice in a row, once for each half. One read per wide word would need a third
+word of read register per lane, because the capture lands while the first
+element of the new wide word is at stage 3 or 4, and the last four elements of
+the previous wide word, which the lane takes from the other half of the
+register, are then still at stages 4 to 7. Reading twice keeps the read
+register at two words per lane for one more macro access per 8 elements.
+
+The wide macro has no write mask, so a write-back is a whole 256-bit word. Each
+lane gathers the first seven merged elements of a wide word in registers as
+they leave stage 11 and writes all eight in the cycle that the eighth is at
+stage 11. A macro then sees two reads and one write in each 8 elements of its
+lane.
+
+Reads take the elements whose index is 0 mod 4 at stage 2, and write-backs
+those whose index is 7 mod 8 at stage 11. Without gaps stage 11 is 9 elements
+behind stage 2, so a write-back of wide word v meets the read of wide word
+v + 2 in the same cycle. That word lies in the same macro at either lane
+count, so in steady flow every write-back meets a read on its macro. Gaps on
+``pr_valid`` and stalls from ``mo_ready`` freeze or spread both stages and
+move the meetings, but never put two reads closer than 4 cycles or two
+write-backs closer than 8, because at most one element a cycle enters each
+stage.
+
+A write-back yields to a read. When a read takes its macro in the same cycle,
+the write goes to the macro on the next cycle from a one-word write buffer.
+The buffer holds the macro, the address and the eighth element of each lane,
+because the merged output moves on. The seven gathered elements stay in their
+registers for that cycle, since the next element can overwrite the first of
+them only at the end of it. A deferred write cannot meet a read, because reads
+are at least 4 cycles apart, nor another write-back, which is at least 8
+cycles later. An assertion in the store checks both, so one entry is enough
+and a write is never delayed by more than one cycle.
+
+The two reads of wide word v in a row take place when elements 8v and 8v + 4
+are at stage 2, before its write-back when element 8v + 7 is at stage 11. The
+write-back lands at most 7 + 9 + 1 = 17 cycles after the first read of its
+word, and two rows for one slot are at least a row time apart (32 cycles at
+LANES = 4, 64 at LANES = 2), so the next row for the slot reads merged data
+and no forwarding is needed. The beat latency and the row rate are those of
+the other parts, because the read stage and the lane stages are unchanged and
+the write-back is off the path to ``mo_``.
+
+A core reset clears the buffer's valid flag, so a deferred write of a row in
+flight is dropped with the rest of the row. The slot table starts empty after
+the reset, and no stored word of an earlier row is read again.
+
+The organization changes these registers at LANES = 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Compact part
+     - Wide-memory part
+     - Change
+   * - gathered elements
+     - 4 lanes x 3 x 32 = 384
+     - 4 lanes x 7 x 32 = 896
+     - +512
+   * - write buffer data
+     - 4 lanes x 128 = 512
+     - 4 lanes x 32 = 128
+     - -384
+   * - write buffer address, macro and valid
+     - 10
+     - 10
+     - 0
+   * - all
+     -
+     -
+     - +128
+
+Trial synthesis of the wide RTL gave 53,021 cells and 10,368 registers, 108
+cells and 128 registers more than the same synthesis of the compact part's
+RTL (52,913 cells). Its standard cells took 131 um\ :sup:`2` more as
+synthesized, about 35 um\ :sup:`2` of it in the new registers and the rest in
+the selects of the gathered words.
+
+Memory test
+~~~~~~~~~~~
+
+March C- runs on the wide macros with the same sweep of 256 addresses, each
+a 256-bit word of all zeros or all ones, so BIST takes as long as in the
+other parts. The two halves of each read word are compared apart, and
+``BIST_FAIL`` keeps its 12 bits. Bits 0 to 3 keep their macros, and bit
+4 + 2j + h is set when half h of wide macro j reads wrong, so a stuck bit in
+either half of any wide macro shows. The table is under Memory test in
+:doc:`interface`.
+
+Macro row and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+A ``fakeram7_256x256`` has all 523 signal pins (256 data inputs, 256 data
+outputs, 8 address bits, write enable, chip enable and clock) on its left
+edge on M4, at a pitch of 0.144 um over its 84 um height. A
+``fakeram_256x128`` has 267 on the same edge at 0.288 um. M1 to M4 are blocked
+over the macro, so every net leaves the edge on M4 and must turn to a vertical
+layer beside it, in the channel, before it can run north to the lanes over
+the macros on M5 and M7 or in the channel.
+
+The routing layers give these tracks across a 12 um channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch
+     - Tracks in 12 um
+   * - M4
+     - horizontal
+     - 0.048 um
+     - (pin layer, one pin on every third track)
+   * - M3
+     - vertical
+     - 0.036 um
+     - 333
+   * - M5
+     - vertical
+     - 0.048 um
+     - 250
+   * - M6
+     - horizontal
+     - 0.064 um
+     - (over the macro)
+   * - M7
+     - vertical
+     - 0.064 um
+     - 187
+
+That is 770 vertical tracks, less those of the M5 power straps. In the compact
+part two 256x128 macros face a shared 12 um channel with 534 pins, 69% of its
+vertical tracks, and that row routed with no overflow. One wide macro edge has
+523 pins, so a wide macro with a 12 um channel of its own loads it as the
+compact part loads a shared one. Two wide edges facing one channel would put
+1,046 pins on it and need about 24 um to keep the same load. That takes the
+same width of the row as two channels of 12 um, but it doubles the via stacks
+and pin stubs in one place, where the M4 track at each pin height carries a
+pin from either side and the hold buffers of both macros' inputs compete for
+one strip. Each wide macro therefore has a channel of its own.
+
+All four wide macros are placed in orientation R0, pins to the west, each with
+its 12 um channel on its west side, in lane order from west to east. The
+channel of lane 0 faces the work queue's east edge, which has no pins. The four
+units of channel and macro take 4 x (12 + 33.25) = 181.0 um, against
+4 x 45.44 = 181.8 um for the compact part's four pairs, so the units stand
+where the pairs stand, with equal gaps between them, and lane i's logic sits
+above its macro and channel under the ``pr_`` and ``mo_`` pins. The slot-state
+macro stays between the lane halves, above the gap between units 1 and 2. Each
+channel carries a soft blockage, as in the other parts.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The part keeps the compact die (262.4 x 158.76 um) and core
+(260.23 x 156.60 um, 40,751 um\ :sup:`2`). Its macros take
+2 x 702.2 + 234.1 + 361.2 + 4 x 2,793.0 = 13,171.7 um\ :sup:`2`, about 64 um\ :sup:`2`
+less than the compact part's 13,236 um\ :sup:`2`. The synthesized standard
+cells take 131 um\ :sup:`2` more, so the estimate from the compact part's
+layout (run 16) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Cells, clock tree and hold buffers of run 16, and the added cells
+     - 8,164.7 + 131 = 8,296 um\ :sup:`2`
+   * - Taps
+     - 183 um\ :sup:`2`
+   * - Macros
+     - 13,171.7 um\ :sup:`2`
+   * - Cells, taps and macros
+     - 21,651 um\ :sup:`2`
+   * - Utilization of the compact core
+     - 21,651 / 40,751 = 53.1%
+
+The part is held to the band of 52 to 54% of the compact core by ``make
+utilization``, and its layout's own figure is in the record of run 17.
+
+Power
+~~~~~
+
+A 256x256 access moves twice the bits of a 256x128 access, so the
+specification's estimate for the IR analysis is twice the 2.5 mW of the
+256x128, 5.0 mW a wide macro. Its views charge 2.55 mW at 900 MHz, and the
+sign-off configuration adds the other 2.45 mW to each. The smaller macros keep
+the views' power, which covers their estimate of 1.2 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Compact part
+     - Wide-memory part
+   * - partial rows
+     - 8 x 2.55 = 20.4 mW
+     - 4 x 5.0 = 20.0 mW
+   * - work queue, slot state, tile queue
+     - 3 x 2.55 + 5.0 = 12.7 mW
+     - 12.7 mW
+   * - all
+     - 33.1 mW
+     - 32.7 mW
+
+The grid keeps its layers, widths and pitches, and the die is the compact
+part's, so the feed points are the compact part's, from the same file. The
+static drop is held to 2.4% per rail at the virus window's power, as in the
+other parts.
+
 Spare cells
 -----------
 
