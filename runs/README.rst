@@ -345,7 +345,8 @@ whose register map is that of 1.0, and 0x0101 from release 1.3.1.
        ``shift`` through a tree of equal depth, the fractional-drive cells in
        synthesis and a clock gate on each gathered word; pins, outline,
        macros and power grid as 1.3
-     - the extraction row; capture pulses one clock at a time
+     - the extraction row; capture pulses one clock at a time; the 900 MHz
+       part's power aim
    * - 1.5
      - ``dc5b724``
      - 0x0101
@@ -356,10 +357,28 @@ whose register map is that of 1.0, and 0x0101 from release 1.3.1.
        passed; every DEF equal to ``eco/base.sha256``
      - the compact part (``OUTLINE=compact``), the 900 MHz netlist in a die
        sized at 53% for it, beside the unchanged 1.4 parts; ``scan_en``'s
-       cross-clock paths bounded in the ``shift`` model and compared in every
-       package; the error flags read in a core reset's first cycle
+       cross-clock paths bounded in the ``shift`` model's constraints and
+       compared in rows of their own in every package; the error flags read in
+       a core reset's first cycle
      - the extraction row; capture pulses one clock at a time; the 900 MHz
        part's power aim
+
+Release 1.4 (run 15) carries the change of 1.3.1 in its RTL, so ``VERSION``
+reads 0x0101 and the register map is that of 1.3.1. Its pins, pin order,
+outline, macro placement and power grid are those of 1.3, so a chip's
+floorplan needs no change. ``scan_en`` is timed in ``shift`` against both
+clocks at every ``SE`` pin and clock gate test enable, and reaches them
+through a tree of equal depth, so hold there is over +110 ps at FF in both
+grades with no buffer at any pin. Synthesis maps to the kit's fractional-drive
+cells, and each of the merge path's gathered words has its own clock gate. The
+900 MHz part's standard cells and clock tree take 22.41 mW in the virus
+window, down from 25.00 mW in 1.3.1 but 0.01 mW over the aim of 22.4 mW, and
+its logic takes 8,121.4 um2, under the aim of 8,500 um2. The layout then needs
+51.0% of the frozen core, which ``make utilization`` reports and does not
+fail. The spares stand as planned in both grades, 454 cells in 28 groups on
+their trees and chains. The models bound each reset into its synchronizers as
+the netlist does, and the ``shift`` model's ``scan_en`` checks are compared
+per clock.
 
 Release 1.4 removed the change order's files, so a clean checkout of a commit
 from 1.4 on builds the new base, and ``eco/base.sha256`` holds its DEFs.
