@@ -951,3 +951,82 @@ a probe or a reading of one.
        restates them with its instance pin.
      - ``make handoff`` rows ``scan_en@ring_clk>core_clk`` and
        ``scan_en@core_clk>ring_clk``; ``make views-bad-clock-rows``
+
+Wide-memory part of 1.6
+-----------------------
+
+Release 1.6 adds the wide-memory part, whose partial rows stand in four
+256x256 SRAMs. Its plan (the specification's Wide-memory part) was reviewed
+before the RTL changed, from the requirements and the plan alone, by working
+cases through it: a read and a write-back on one macro in one cycle at both
+lane counts, gaps on ``pr_valid`` and stalls from ``mo_ready`` in a cycle
+model of the schedule over 30 random seeds at each lane count, a row that
+follows a row of the same slot, a core reset in mid-row, BIST with a stuck
+bit in either half, idle reads, the pin escape of one macro edge, and the
+area, register and power figures. The schedule held in every case. The faults
+below were fixed in the plan before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - WR-1
+     - With the units of channel and macro in place of the pairs, the gap
+       between units 1 and 2 is 8.6 um. The slot-state macro, placed by the
+       other parts' rule at the middle of that gap, would cover the west
+       4 um of channel 2 from y = 91 um and take 113 of its 770 vertical
+       tracks, putting 80% of them under load against the plan's 68%.
+     - serious
+     - The slot-state macro stands with its east edge and halo west of
+       channel 2, over the pinless east part of wide macro 1, and so does its
+       own pin channel.
+     - ``make MEMORY=wide place-check``; global route of run 17
+   * - WR-2
+     - The spare grid drops a point only on a macro or within 4 um of one. In
+       the wide row, points at x = 160.43 um (y = 14.58, 41.58, 68.58 um) and
+       (52.43, 68.58) um land in channels 2 and 0, among the data-input pins
+       where the hold buffers go, and the part would have 32 groups.
+     - minor
+     - A point is also dropped when its group would land in a pin channel's
+       blockage, and the floorplan check holds the part to 454 cells in 28
+       groups.
+     - ``make MEMORY=wide spares-bad-input``; floorplan check of run 17
+   * - WR-3
+     - The plan bounded a write-back at 17 cycles after the first read of
+       its word and compared that with a row time. A gap of 40 cycles on
+       ``pr_valid`` after the beat that holds the word's first element makes
+       it 57 cycles or more. The conclusion holds, the argument did not.
+     - minor
+     - The plan argues by places in the pipeline. The next row for a slot
+       trails by at least 128 / LANES - 7 places, so it reaches stage 2 only
+       after the earlier write-back has passed stage 11 and its deferred cycle.
+     - merge unit bench at ``LANES`` 4 and 2 with gaps, stalls and slot reuse
+   * - WR-4
+     - A write deferred in the cycle in which ``core_rst_n`` falls lands in
+       the first cycle of the reset, since the synchronized reset reaches the
+       store one edge later. The plan said that it was dropped.
+     - minor
+     - The plan says that it may land. Its word is complete and is never
+       read, because the slot table starts empty.
+     - ``+test=core_reset`` on the wide RTL
+   * - WR-5
+     - The wide ``BIST_FAIL`` table named lanes by macro, true only at
+       ``LANES`` = 4.
+     - minor
+     - The table names the wide macros alone.
+     - :doc:`interface`, Memory test
+   * - WR-6
+     - The trial synthesis figures gave 52,913 cells for the compact part's
+       RTL, against 52,901 in the release, and put 96 um\ :sup:`2` down to
+       selects of the gathered words, which are loaded through clock gates
+       with no select.
+     - minor
+     - The 12 macros were counted among the cells. The plan gives standard
+       cells alone and names the select of the deferred element, and the
+       layout's own area is in the record of run 17.
+     - synthesis and ``make MEMORY=wide utilization`` in run 17

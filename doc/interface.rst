@@ -538,13 +538,13 @@ part.
    * - 0 to 3
      - as in the other parts
    * - 4, 5
-     - wide partial rows 0 (lane 0), bits 127 to 0 and 255 to 128
+     - wide partial-row macro 0, bits 127 to 0 and 255 to 128
    * - 6, 7
-     - wide partial rows 1 (lane 1), bits 127 to 0 and 255 to 128
+     - wide partial-row macro 1, bits 127 to 0 and 255 to 128
    * - 8, 9
-     - wide partial rows 2 (lane 2), bits 127 to 0 and 255 to 128
+     - wide partial-row macro 2, bits 127 to 0 and 255 to 128
    * - 10, 11
-     - wide partial rows 3 (lane 3), bits 127 to 0 and 255 to 128
+     - wide partial-row macro 3, bits 127 to 0 and 255 to 128
 
 Resets
 ------

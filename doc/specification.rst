@@ -718,16 +718,20 @@ and a write is never delayed by more than one cycle.
 
 The two reads of wide word v in a row take place when elements 8v and 8v + 4
 are at stage 2, before its write-back when element 8v + 7 is at stage 11. The
-write-back lands at most 7 + 9 + 1 = 17 cycles after the first read of its
-word, and two rows for one slot are at least a row time apart (32 cycles at
-LANES = 4, 64 at LANES = 2), so the next row for the slot reads merged data
-and no forwarding is needed. The beat latency and the row rate are those of
+next row for the same slot follows at least a whole row behind, so its element
+8v trails element 8v + 7 of the earlier row by at least 128 / LANES - 7
+places in the pipeline (25 at LANES = 4). When it reaches stage 2 the earlier
+element is at stage 27 or later, past stage 11 and the one cycle of a deferred write,
+whatever the gaps and stalls between them. The next row therefore reads merged
+data, and no forwarding is needed. The beat latency and the row rate are those of
 the other parts, because the read stage and the lane stages are unchanged and
 the write-back is off the path to ``mo_``.
 
-A core reset clears the buffer's valid flag, so a deferred write of a row in
-flight is dropped with the rest of the row. The slot table starts empty after
-the reset, and no stored word of an earlier row is read again.
+A core reset clears the buffer's valid flag. A write deferred in the cycle in
+which ``core_rst_n`` falls can still land in the first cycle of the reset,
+because the synchronized reset reaches the store one edge later. Its word is
+complete, and it is never read, because the slot table starts empty after the
+reset and no stored word of an earlier row is read again.
 
 The organization changes these registers at LANES = 4:
 
@@ -755,11 +759,12 @@ The organization changes these registers at LANES = 4:
      -
      - +128
 
-Trial synthesis of the wide RTL gave 53,021 cells and 10,368 registers, 108
-cells and 128 registers more than the same synthesis of the compact part's
-RTL (52,913 cells). Its standard cells took 131 um\ :sup:`2` more as
-synthesized, about 35 um\ :sup:`2` of it in the new registers and the rest in
-the selects of the gathered words.
+Trial synthesis of the wide RTL, with the settings of the release, gave
+53,013 standard cells and 10,368 registers, 112 cells and 128 registers more
+than the compact part's netlist (52,901 cells), and 131 um\ :sup:`2` more of
+standard cells. The new registers take about 37 um\ :sup:`2` as synthesized
+and 47 um\ :sup:`2` once scan replaces them. The rest is the select of the
+deferred element and a different mapping of the write-back logic.
 
 Memory test
 ~~~~~~~~~~~
@@ -830,9 +835,21 @@ channel of lane 0 faces the work queue's east edge, which has no pins. The four
 units of channel and macro take 4 x (12 + 33.25) = 181.0 um, against
 4 x 45.44 = 181.8 um for the compact part's four pairs, so the units stand
 where the pairs stand, with equal gaps between them, and lane i's logic sits
-above its macro and channel under the ``pr_`` and ``mo_`` pins. The slot-state
-macro stays between the lane halves, above the gap between units 1 and 2. Each
-channel carries a soft blockage, as in the other parts.
+above its macro and channel under the ``pr_`` and ``mo_`` pins. Each channel
+carries a soft blockage, as in the other parts.
+
+The slot-state macro stays between the lane halves, but not where the other
+parts put it. There it is centred on the gap between pairs 1 and 2 and stands
+over the back of a mirrored macro, which has no pins. In this part that gap is
+8.6 um, narrower than the 16.72 um macro, and the same place would cover the
+west 4 um of channel 2 from y = 91 um, taking 113 of its M3 tracks. The
+slot-state macro is therefore placed with its east edge and halo west of
+channel 2, over the east part of wide macro 1, whose east edge has no pins,
+and its own pin channel lies over wide macro 1 too.
+
+The spare groups keep their grid. A grid point is dropped when its group would
+land on a macro, within 4 um of one, or in a pin channel's blockage, so no group
+sits among the SRAM pins where the hold buffers go.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
