@@ -288,6 +288,27 @@ module canopus_ats
     .rdata(slot_rdata)
   );
 
+`ifdef CANOPUS_WIDE_MEMORY
+  // partial rows, each wide macro holding the store's words 2i and 2i + 1
+  for (genvar row = 0; row < ROW_RAMS / 2; row++) begin : gen_row
+    sram_256x256 u_row_ram (
+      .clk(core_clk),
+      .rst_n(core_sync_rst_n),
+      .idle_read(idle_read),
+      .bist_enable(bist_busy),
+      .bist_ce(bist_ce[4 + 2 * row]),
+      .bist_we(bist_we),
+      .bist_addr(bist_addr),
+      .bist_wdata({256{bist_data}}),
+      .ce(row_ce[2 * row]),
+      .we(row_we[2 * row]),
+      .addr(row_addr[2 * row]),
+      .wdata({row_wdata[2 * row + 1], row_wdata[2 * row]}),
+      .rdata({row_rdata[2 * row + 1], row_rdata[2 * row]})
+    );
+  end
+
+`else
   // partial rows
   for (genvar row = 0; row < ROW_RAMS; row++) begin : gen_row
     sram_256x128 u_row_ram (
@@ -307,4 +328,5 @@ module canopus_ats
     );
   end
 
+`endif
 endmodule

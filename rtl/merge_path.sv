@@ -451,12 +451,46 @@ module merge_path #(
   logic                        row_read;
   logic                        row_write;
   logic [LANES-1:0][1:0][127:0] stored;
+`ifdef CANOPUS_WIDE_MEMORY
+  logic [LANES-1:0][255:0]     write_data;
+`else
   logic [LANES-1:0][127:0]     write_data;
+`endif
   logic [LANES-1:0][31:0]      merged;
   logic [LANES-1:0][31:0]      result;
 
   assign row_read = advance && stage_valid[2] && stage_index[2][1:0] == 2'd0 && context_read[stage_row[2]];
 
+`ifdef CANOPUS_WIDE_MEMORY
+  // gather write-back words at stage 11, both halves of a wide word
+  // The wide macros have no write mask, so a lane holds seven elements and writes all eight with the last.
+  logic [LANES-1:0][6:0][31:0] gathered;
+  logic                        write_element;
+
+  assign write_element = stage_valid[11] && context_write_back[stage_row[11]];
+  assign row_write     = advance && write_element && stage_index[11][2:0] == 3'd7;
+
+  for (genvar word = 0; word < 7; word++) begin : g_gather
+    logic word_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (advance && write_element && stage_index[11][2:0] == word),
+      .test_enable (test_enable),
+      .rst_n       (rst_n),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk)
+      for (int lane = 0; lane < LANES; lane++)
+        gathered[lane][word] <= merged[lane];
+  end
+
+  always_comb
+    for (int lane = 0; lane < LANES; lane++)
+      write_data[lane] = {merged[lane], gathered[lane]};
+
+`else
   // gather write-back words at stage 11
   logic [LANES-1:0][2:0][31:0] gathered;
   logic                        write_element;
@@ -485,6 +519,7 @@ module merge_path #(
     for (int lane = 0; lane < LANES; lane++)
       write_data[lane] = {merged[lane], gathered[lane][2], gathered[lane][1], gathered[lane][0]};
 
+`endif
   partial_store #(.LANES(LANES)) u_store (
     .clk         (clk),
     .rst_n       (rst_n),
