@@ -173,9 +173,11 @@ module partial_store #(
         stored[lane][pending_half] <= row_rdata[2*(lane*MACROS + int'(pending_macro)) + int'(pending_half)];
   end
 
-  // check that a deferred write meets no read and no new write
-  always_ff @(posedge clk)
+  // check that a deferred write meets no read and no new write, and that a write-back ends a wide word
+  always_ff @(posedge clk) begin
     assert (!(rst_n && deferred && (row_write || (row_read && read_macro == deferred_macro))));
+    assert (!(rst_n && row_write && !write_word[0]));
+  end
 
 `else
   // place word w of a lane in macro w mod MACROS at {slot, w / MACROS}
