@@ -16,6 +16,7 @@ module canopus_ats_tb;
   int unsigned seed = 1;
   real period_ns = 1.111;
   string sram_fault = "";
+  string sram_fault_half = "";
   bit trace = 1'b0;
   bit options_ready = 1'b0;
 
@@ -85,6 +86,7 @@ module canopus_ats_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("sram_fault=%s", sram_fault));
+    void'($value$plusargs("sram_fault_half=%s", sram_fault_half));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     $timeformat(-9, 3, " ns", 0);
@@ -2373,6 +2375,15 @@ module canopus_ats_tb;
       return 12'h008;
     if (macro == "fakeram_256x128")
       return 12'hFF0;
+    // bit 4 + 2j + h is half h of wide macro j
+    if (macro == "fakeram7_256x256") begin
+      if (sram_fault_half == "")
+        return 12'hFF0;
+      if (sram_fault_half == "low")
+        return 12'h550;
+      if (sram_fault_half == "high")
+        return 12'hAA0;
+    end
     return 12'h000;
   endfunction
 
@@ -2388,6 +2399,8 @@ module canopus_ats_tb;
     int idle_slot;
 
     expected_fail = fault_bits(sram_fault);
+    if (sram_fault_half != "" && sram_fault_half != "low" && sram_fault_half != "high")
+      fail($sformatf("bist_fault: +sram_fault_half=%s names no half, expected low or high", sram_fault_half));
     if (expect_fail && expected_fail == 12'h000)
       fail($sformatf("bist_fault: no fault plusarg that names a macro (+sram_fault=%s)", sram_fault));
 

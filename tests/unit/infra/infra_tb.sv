@@ -394,11 +394,21 @@ module infra_tb;
     execute(OP_APPLY, 8'h00, 16'h0000, response);
     core_edges(10);
     idle_errors = 0;
+`ifdef CANOPUS_WIDE_MEMORY
+    // all 8 SRAMs of the wide-memory part
+    repeat (50) begin
+      @(negedge core_clk);
+      if (!dut.u_queue_ram_low.macro_ce || !dut.u_queue_ram_high.macro_ce || !dut.u_tile_ram.macro_re ||
+          !dut.u_slot_ram.macro_ce || !dut.gen_row[0].u_row_ram.macro_ce || !dut.gen_row[1].u_row_ram.macro_ce ||
+          !dut.gen_row[2].u_row_ram.macro_ce || !dut.gen_row[3].u_row_ram.macro_ce) idle_errors++;
+    end
+`else
     repeat (50) begin
       @(negedge core_clk);
       if (!dut.u_queue_ram_low.macro_ce || !dut.u_queue_ram_high.macro_ce || !dut.u_tile_ram.macro_re ||
           !dut.u_slot_ram.macro_ce || !dut.gen_row[0].u_row_ram.macro_ce || !dut.gen_row[7].u_row_ram.macro_ce) idle_errors++;
     end
+`endif
     check(idle_errors == 0, $sformatf("idle reads missing in %0d cycles", idle_errors));
 
     // no access with idle reads off
@@ -406,10 +416,19 @@ module infra_tb;
     execute(OP_APPLY, 8'h00, 16'h0000, response);
     core_edges(10);
     idle_errors = 0;
+`ifdef CANOPUS_WIDE_MEMORY
+    repeat (50) begin
+      @(negedge core_clk);
+      if (dut.u_queue_ram_low.macro_ce || dut.u_queue_ram_high.macro_ce || dut.u_tile_ram.macro_re ||
+          dut.u_slot_ram.macro_ce || dut.gen_row[0].u_row_ram.macro_ce || dut.gen_row[1].u_row_ram.macro_ce ||
+          dut.gen_row[2].u_row_ram.macro_ce || dut.gen_row[3].u_row_ram.macro_ce) idle_errors++;
+    end
+`else
     repeat (50) begin
       @(negedge core_clk);
       if (dut.u_queue_ram_low.macro_ce || dut.u_tile_ram.macro_re || dut.u_slot_ram.macro_ce || dut.gen_row[3].u_row_ram.macro_ce) idle_errors++;
     end
+`endif
     check(idle_errors == 0, $sformatf("accesses while idle reads are off in %0d cycles", idle_errors));
   endtask
 
@@ -555,7 +574,11 @@ module infra_tb;
     logic [15:0] fail;
     logic [15:0] expected_fail;
 
+`ifdef CANOPUS_WIDE_MEMORY
+    $display("test bist: March C- on all 8 SRAMs");
+`else
     $display("test bist: March C- on all 12 SRAMs");
+`endif
     if (!$value$plusargs("expect_fail=%h", expected_fail)) expected_fail = 16'h0000;
     expect_ports_high("before BIST");
     run_bist(busy_cycles, status, fail);

@@ -10,15 +10,30 @@ jobs=${JOBS:-4}
 mkdir -p "$build"
 echo "infra tests: RTL from $rtl_dir, building in $build"
 
+# partial-row memories, eight 256x128 or with WIDE=1 four 256x256
+if [ "${WIDE:-0}" = 1 ]; then
+  row_wrapper=sram_256x256
+  row_macro=fakeram7_256x256
+  defines=-DCANOPUS_WIDE_MEMORY
+  echo "memories: wide partial rows ($row_macro)"
+else
+  row_wrapper=sram_256x128
+  row_macro=fakeram_256x128
+  defines=""
+fi
+
 rtl=""
-for name in canopus_pkg sync_cell reset_sync clock_gate sram_256x64 sram_64x64 sram_128x64 sram_256x128 mem_bist \
+for name in canopus_pkg sync_cell reset_sync clock_gate sram_256x64 sram_64x64 sram_128x64 $row_wrapper mem_bist \
     cfg_ring canopus_ats; do
   rtl="$rtl $rtl_dir/$name.sv"
 done
 models=""
-for name in fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeregfile_64x64 ICGx2_ASAP7_75t_L; do
+for name in fakeram_256x64 $row_macro fakeram7_128x64 fakeregfile_64x64 ICGx2_ASAP7_75t_L; do
   models="$models $macros_dir/$name.v"
 done
+
+# the wrapper of the other organization is no unit
+unused="$rtl_dir/sram_256x128.sv $rtl_dir/sram_256x256.sv"
 
 # the real units, or with STUBS=1 stubs checked against the units' ports
 stubs="$here/stub_dispatch_path.sv $here/stub_merge_path.sv"
@@ -35,7 +50,7 @@ if [ "${STUBS:-0}" = 1 ]; then
 else
   units=""
   for file in "$rtl_dir"/*.sv; do
-    case " $rtl " in
+    case " $rtl $unused " in
       *" $file "*) ;;
       *) units="$units $file" ;;
     esac
@@ -49,7 +64,7 @@ build_bench() {
   shift
   echo "build $top"
   verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --x-initial unique --x-assign unique -I"$rtl_dir" \
+    --x-initial unique --x-assign unique $defines -I"$rtl_dir" \
     --Mdir "$build/$top" --top-module "$top" -o "$top" "$@" > "$build/$top.build.log" 2>&1 \
     || { echo "FAIL build $top (see $build/$top.build.log)"; tail -20 "$build/$top.build.log"; exit 1; }
 }
@@ -106,8 +121,12 @@ fi
 run fault_queue pass infra_tb +test=bist +sram_fault=fakeram_256x64 +expect_fail=003
 run fault_tile pass infra_tb +test=bist +sram_fault=fakeregfile_64x64 +expect_fail=004
 run fault_slot pass infra_tb +test=bist +sram_fault=fakeram7_128x64 +expect_fail=008
-run fault_rows pass infra_tb +test=bist +sram_fault=fakeram_256x128 +expect_fail=ff0
-run fault_unexpected fail infra_tb +test=bist +sram_fault=fakeram_256x128
+run fault_rows pass infra_tb +test=bist +sram_fault=$row_macro +expect_fail=ff0
+if [ "${WIDE:-0}" = 1 ]; then
+  run fault_rows_low pass infra_tb +test=bist +sram_fault=$row_macro +sram_fault_half=low +expect_fail=550
+  run fault_rows_high pass infra_tb +test=bist +sram_fault=$row_macro +sram_fault_half=high +expect_fail=aa0
+fi
+run fault_unexpected fail infra_tb +test=bist +sram_fault=$row_macro
 run break_idle fail infra_tb +test=break_idle
 SEED=7 run all_seed7 pass infra_tb +test=all
 

@@ -53,8 +53,24 @@ module tb_merge_path;
   always #5 clk = ~clk;
 
   // SRAM models: plain write, read data for one cycle only, noise otherwise
-  logic [127:0] row_memory[8][256];
   logic [63:0]  slot_memory[128];
+
+`ifdef CANOPUS_WIDE_MEMORY
+  // Wide macro j is row ports 2j and 2j + 1 and takes the controls of port 2j, as the top connects it.
+  logic [255:0] row_memory[4][256];
+
+  always @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (row_ce[2*j] && row_we[2*j])
+        row_memory[j][row_addr[2*j]] <= {row_wdata[2*j+1], row_wdata[2*j]};
+      if (row_ce[2*j] && !row_we[2*j])
+        {row_rdata[2*j+1], row_rdata[2*j]} <= row_memory[j][row_addr[2*j]];
+      else
+        {row_rdata[2*j+1], row_rdata[2*j]} <= {$urandom, $urandom, $urandom, $urandom,
+                                                $urandom, $urandom, $urandom, $urandom};
+    end
+`else
+  logic [127:0] row_memory[8][256];
 
   always @(posedge clk) begin
     for (int m = 0; m < 8; m++) begin
@@ -65,6 +81,7 @@ module tb_merge_path;
       else
         row_rdata[m] <= {$urandom, $urandom, $urandom, $urandom};
     end
+`endif
     if (slot_ce && slot_we)
       slot_memory[slot_addr] <= slot_wdata;
     if (slot_ce && !slot_we)
@@ -411,6 +428,19 @@ module tb_merge_path;
     end
   end
 
+`ifdef CANOPUS_WIDE_MEMORY
+  // count write-backs, and those deferred because a read took their macro
+  int write_backs = 0;
+  int deferred_writes = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_store.row_write)
+      write_backs++;
+    if (rst_n && dut.u_store.defer)
+      deferred_writes++;
+  end
+
+`endif
   // run until every row is sent and every merged row is back
   task automatic drain(input string phase);
     longint start;
@@ -462,8 +492,13 @@ module tb_merge_path;
     $display("merge bench: LANES=%0d, %0d rows", LANES, count);
     foreach (slot_memory[i])
       slot_memory[i] = {$urandom, $urandom};
+`ifdef CANOPUS_WIDE_MEMORY
+    foreach (row_memory[m, a])
+      row_memory[m][a] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+`else
     foreach (row_memory[m, a])
       row_memory[m][a] = {$urandom, $urandom, $urandom, $urandom};
+`endif
     repeat (5) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -514,6 +549,14 @@ module tb_merge_path;
              stores, b_high_merges, a_high_merges, nan_merges, b_empty_merges, a_empty_merges);
     $display("merge bench: %0d rows normalized to zeros", zero_rows);
 
+`ifdef CANOPUS_WIDE_MEMORY
+    $display("merge bench: %0d write-backs, %0d deferred behind a read of their macro", write_backs, deferred_writes);
+    $display("FIGURE deferred_writes %0d", deferred_writes);
+    if (deferred_writes == 0) begin
+      errors++;
+      $display("FAIL no write-back met a read on its macro");
+    end
+`endif
     if (errors != 0)
       $fatal(1, "merge bench FAILED with %0d errors", errors);
     $display("merge bench PASSED");

@@ -55,8 +55,21 @@ module tb_vectors;
   always #5 clk = ~clk;
 
   // SRAM models
-  logic [127:0] row_memory[8][256];
   logic [63:0]  slot_memory[128];
+
+`ifdef CANOPUS_WIDE_MEMORY
+  // Wide macro j is row ports 2j and 2j + 1 and takes the controls of port 2j, as the top connects it.
+  logic [255:0] row_memory[4][256];
+
+  always @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (row_ce[2*j] && row_we[2*j])
+        row_memory[j][row_addr[2*j]] <= {row_wdata[2*j+1], row_wdata[2*j]};
+      {row_rdata[2*j+1], row_rdata[2*j]} <= (row_ce[2*j] && !row_we[2*j]) ? row_memory[j][row_addr[2*j]]
+                                                                           : {8{$urandom}};
+    end
+`else
+  logic [127:0] row_memory[8][256];
 
   always @(posedge clk) begin
     for (int m = 0; m < 8; m++) begin
@@ -64,6 +77,7 @@ module tb_vectors;
         row_memory[m][row_addr[m]] <= row_wdata[m];
       row_rdata[m] <= (row_ce[m] && !row_we[m]) ? row_memory[m][row_addr[m]] : {4{$urandom}};
     end
+`endif
     if (slot_ce && slot_we)
       slot_memory[slot_addr] <= slot_wdata;
     slot_rdata <= (slot_ce && !slot_we) ? slot_memory[slot_addr] : {2{$urandom}};
