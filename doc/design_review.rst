@@ -1026,7 +1026,8 @@ below were fixed in the plan before the RTL was written.
        selects of the gathered words, which are loaded through clock gates
        with no select.
      - minor
-     - The 12 macros were counted among the cells. The plan gives standard
-       cells alone and names the select of the deferred element, and the
+     - The 12 macros were counted among the cells, and the macros' LEF area
+       was taken off a total that synthesis counts with their Liberty area.
+       The plan gives standard cells alone (67 um\ :sup:`2` more), and the
        layout's own area is in the record of run 17.
      - synthesis and ``make MEMORY=wide utilization`` in run 17

@@ -759,12 +759,12 @@ The organization changes these registers at LANES = 4:
      -
      - +128
 
-Trial synthesis of the wide RTL, with the settings of the release, gave
-53,013 standard cells and 10,368 registers, 112 cells and 128 registers more
-than the compact part's netlist (52,901 cells), and 131 um\ :sup:`2` more of
-standard cells. The new registers take about 37 um\ :sup:`2` as synthesized
-and 47 um\ :sup:`2` once scan replaces them. The rest is the select of the
-deferred element and a different mapping of the write-back logic.
+Synthesis of the wide RTL, with the settings of the release, gave 53,013
+standard cells and 10,368 registers, 112 cells and 128 registers more than the
+compact part's netlist (52,901 cells), and 67 um\ :sup:`2` more of standard
+cells (6,959.7 against 6,893.0 um\ :sup:`2`). The new registers take about
+37 um\ :sup:`2` of it as synthesized and 47 um\ :sup:`2` once scan replaces
+them, and the select of the deferred element most of the rest.
 
 Memory test
 ~~~~~~~~~~~
@@ -858,7 +858,7 @@ The part keeps the compact die (262.4 x 158.76 um) and core
 (260.23 x 156.60 um, 40,751 um\ :sup:`2`). Its macros take
 2 x 702.2 + 234.1 + 361.2 + 4 x 2,793.0 = 13,171.7 um\ :sup:`2`, about 64 um\ :sup:`2`
 less than the compact part's 13,236 um\ :sup:`2`. The synthesized standard
-cells take 131 um\ :sup:`2` more, so the estimate from the compact part's
+cells take 67 um\ :sup:`2` more, so the estimate from the compact part's
 layout (run 16) is:
 
 .. list-table::
@@ -867,15 +867,15 @@ layout (run 16) is:
    * - Item
      - Figure
    * - Cells, clock tree and hold buffers of run 16, and the added cells
-     - 8,164.7 + 131 = 8,296 um\ :sup:`2`
+     - 8,164.7 + 67 = 8,232 um\ :sup:`2`
    * - Taps
      - 183 um\ :sup:`2`
    * - Macros
      - 13,171.7 um\ :sup:`2`
    * - Cells, taps and macros
-     - 21,651 um\ :sup:`2`
+     - 21,587 um\ :sup:`2`
    * - Utilization of the compact core
-     - 21,651 / 40,751 = 53.1%
+     - 21,587 / 40,751 = 53.0%
 
 The part is held to the band of 52 to 54% of the compact core by ``make
 utilization``, and its layout's own figure is in the record of run 17.

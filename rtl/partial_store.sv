@@ -145,6 +145,8 @@ module partial_store #(
   end
 
   // capture each half in the cycle after its read, alternating by word
+  // With one macro a lane the macro index is a constant bit, and taking it modulo MACROS keeps a start value
+  // of 1 from selecting a port past the lane's own.
   logic                  read_pending;
   logic [MACRO_BITS-1:0] pending_macro;
   logic                  pending_half;
@@ -170,7 +172,7 @@ module partial_store #(
   always_ff @(posedge capture_gclk) begin
     if (read_pending)
       for (int lane = 0; lane < LANES; lane++)
-        stored[lane][pending_half] <= row_rdata[2*(lane*MACROS + int'(pending_macro)) + int'(pending_half)];
+        stored[lane][pending_half] <= row_rdata[2*(lane*MACROS + int'(pending_macro) % MACROS) + int'(pending_half)];
   end
 
   // check that a deferred write meets no read and no new write, and that a write-back ends a wide word
