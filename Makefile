@@ -5,19 +5,41 @@ SHELL := /bin/bash
 
 # speed grade in MHz: the 900 MHz part by default, GRADE=1000 for the 1 GHz part
 # OUTLINE=compact builds the compact part, the 900 MHz logic in its own shorter outline.
+# MEMORY=wide builds the wide-memory part, the compact part with its partial rows in four 256x256 SRAMs.
 # Each part has its own build folder, sign-off configuration and sign-off reports.
+MEMORY ?= standard
+ifeq ($(MEMORY),wide)
+ifneq ($(filter-out compact,$(OUTLINE)),)
+$(error the wide-memory part has the compact outline, not OUTLINE=$(OUTLINE))
+endif
+ifneq ($(filter-out 900,$(GRADE)),)
+$(error the wide-memory part runs at 900 MHz, not GRADE=$(GRADE))
+endif
+OUTLINE := compact
+GRADE := 900
+else ifneq ($(MEMORY),standard)
+$(error MEMORY is standard or wide, not $(MEMORY))
+endif
 GRADE ?= 900
 OUTLINE ?= standard
 ifeq ($(OUTLINE),compact)
 ifneq ($(GRADE),900)
 $(error the compact part runs at 900 MHz, not GRADE=$(GRADE))
 endif
+ifeq ($(MEMORY),wide)
+GRADE_BUILD := build/wide
+SIGNOFF_NAME := canopus_ats_wide
+IMAGE_DIR := doc/images/wide
+SYNTH_DEFINES := CANOPUS_WIDE_MEMORY
+else
 GRADE_BUILD := build/compact
 SIGNOFF_NAME := canopus_ats_compact
 IMAGE_DIR := doc/images/compact
+endif
 # core of the compact outline, and the utilization band that sized it
 FROZEN_CORE := 260.23x156.60
 UTILIZATION_ARGS := --frozen-core $(FROZEN_CORE) --judge-lower
+# The wide-memory part has the compact part's die and grid, so it writes the compact part's file unchanged.
 BUMPS_FILE := signoff/canopus_ats_compact.bumps.toml
 BUMPS_PART := the compact part
 # The bump rows keep the standard die's distance from the north edge, which a chip keeps on one line for both parts.
@@ -183,12 +205,12 @@ clock-gate-case:
 
 # the floorplan check's spare items seen to fail on a bad spare list, and on a list a group short
 spares-bad-input: $(FLOW_PLACED)
-	! python3 scripts/check_floorplan.py $(FLOW_PLACED) --spares tests/cases/spares/logic_as_spares.txt \
+	! python3 scripts/check_floorplan.py $(FLOW_PLACED) --memory $(MEMORY) --spares tests/cases/spares/logic_as_spares.txt \
 		> $(GRADE_BUILD)/spares-bad.txt
 	grep "FAIL spare inputs: .*scan_out_gate_0/A" $(GRADE_BUILD)/spares-bad.txt
 	grep "FAIL spare clocks: .*spare_ring_first_0" $(GRADE_BUILD)/spares-bad.txt
 	awk '/^group / { groups++ } groups < 28 { print }' $(FLOW_BUILD)/spares.txt > $(GRADE_BUILD)/spares-short.txt
-	! python3 scripts/check_floorplan.py $(FLOW_PLACED) --spares $(GRADE_BUILD)/spares-short.txt \
+	! python3 scripts/check_floorplan.py $(FLOW_PLACED) --memory $(MEMORY) --spares $(GRADE_BUILD)/spares-short.txt \
 		> $(GRADE_BUILD)/spares-short-check.txt
 	grep "FAIL spare cells: .* in 27 groups (planned 454 in 28)" $(GRADE_BUILD)/spares-short-check.txt
 
@@ -200,7 +222,8 @@ spare-map: $(FINAL_DEF)
 		--output $(IMAGE_DIR)/spares.png --title "Spare cells, GRADE=$(GRADE)"
 
 # unit benches
-# The infrastructure bench runs on the real units and again on stubs of them.
+# The infrastructure bench runs on the real units and again on stubs of them. The infrastructure and merge benches
+# then run once more on the wide-memory RTL, in folders of their own.
 .PHONY: unit unit-bad-input
 
 UNIT_JOBS ?= 4
@@ -215,10 +238,19 @@ unit:
 		tests/unit/dispatch/run.sh
 	$(MAKE) --no-print-directory -C tests/unit/merge BUILD=$(abspath build)/unit_merge RTL=$(abspath rtl) \
 		CASES=$(abspath tests/cases) JOBS=$(UNIT_JOBS) COUNT=$(UNIT_FP_COUNT) ROWS=$(UNIT_MERGE_ROWS)
+	WIDE=1 BUILD=$(abspath build)/unit_infra_wide UNIT_RTL=$(abspath rtl) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) \
+		tests/unit/infra/run.sh
+	$(MAKE) --no-print-directory -C tests/unit/merge wide BUILD=$(abspath build)/unit_merge_wide RTL=$(abspath rtl) \
+		CASES=$(abspath tests/cases) JOBS=$(UNIT_JOBS) ROWS=$(UNIT_MERGE_ROWS)
 
 # the stub check on a stub without one of its unit's ports, the VERSION check on a copy of the RTL that reads
 # 0x0100, the dispatch bench on a copy that counts a pulse in the cycle of its own slot's transfer as an error,
-# and the STATUS read in a core reset on copies whose credit_error_q, item_error_q and row_error_q have no reset
+# and the STATUS read in a core reset on copies whose credit_error_q, item_error_q and row_error_q have no reset.
+# The wide-memory infrastructure bench runs on a copy whose BIST holds the test enables of the high halves low,
+# which masks their comparison, and on a copy whose wide macro 3 never reads idle and macro 1 always does. The
+# wide merge bench runs on copies of the store that lose the deferred write or take the merged element of its own
+# cycle for it instead of the buffered one. At LANES = 4 beat b of a merged row carries element b of each lane, so
+# the second copy must miss on beats 7, 15, 23 and 31 alone.
 unit-bad-input:
 	rm -rf build/unit_bad
 	mkdir -p build/unit_bad/stub
@@ -262,6 +294,43 @@ unit-bad-input:
 	grep "^FAIL status_clear_row " build/unit_bad/infra_row_reset.log
 	grep "STATUS read two core edges after core_rst_n fell reads 0020, expected 0000" \
 		build/unit_bad/infra_row_reset/run.status_clear_row.log
+	cp -r rtl build/unit_bad/rtl_wide_half
+	sed -i "s/bist_ce = {12{running}};/bist_ce = 12'h55F \& {12{running}};/" build/unit_bad/rtl_wide_half/mem_bist.sv
+	! cmp -s rtl/mem_bist.sv build/unit_bad/rtl_wide_half/mem_bist.sv
+	! WIDE=1 BUILD=$(abspath build/unit_bad/infra_wide_half) UNIT_RTL=$(abspath build/unit_bad/rtl_wide_half) \
+		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_wide_half.log
+	grep "^FAIL fault_rows " build/unit_bad/infra_wide_half.log
+	grep "BIST_FAIL 0550, expected 0ff0" build/unit_bad/infra_wide_half/run.fault_rows.log
+	grep "^FAIL fault_rows_high " build/unit_bad/infra_wide_half.log
+	grep "BIST_FAIL 0000, expected 0aa0" build/unit_bad/infra_wide_half/run.fault_rows_high.log
+	cp -r rtl build/unit_bad/rtl_wide_idle
+	sed -i '/sram_256x256 u_row_ram (/,/);/ s/\.idle_read(idle_read),/.idle_read(row == 1 || (idle_read \&\& row != 3)),/' \
+		build/unit_bad/rtl_wide_idle/canopus_ats.sv
+	! cmp -s rtl/canopus_ats.sv build/unit_bad/rtl_wide_idle/canopus_ats.sv
+	! WIDE=1 BUILD=$(abspath build/unit_bad/infra_wide_idle) UNIT_RTL=$(abspath build/unit_bad/rtl_wide_idle) \
+		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_wide_idle.log
+	grep "^FAIL idle_read " build/unit_bad/infra_wide_idle.log
+	grep "idle reads missing in 50 cycles" build/unit_bad/infra_wide_idle/run.idle_read.log
+	grep "accesses while idle reads are off in 50 cycles" build/unit_bad/infra_wide_idle/run.idle_read.log
+	cp -r rtl build/unit_bad/rtl_wide_lost
+	sed -i "s/assign defer     = row_write \&\& !write_now;/assign defer     = 1'b0;/" build/unit_bad/rtl_wide_lost/partial_store.sv
+	! cmp -s rtl/partial_store.sv build/unit_bad/rtl_wide_lost/partial_store.sv
+	! $(MAKE) --no-print-directory -C tests/unit/merge path4w BUILD=$(abspath build/unit_bad/merge_wide_lost) \
+		RTL=$(abspath build/unit_bad/rtl_wide_lost) JOBS=$(UNIT_JOBS) ROWS=$(UNIT_MERGE_ROWS) \
+		> build/unit_bad/merge_wide_lost.log 2>&1
+	grep "merge bench: [0-9]* write-backs, 0 deferred behind a read of their macro" build/unit_bad/merge_wide_lost.log
+	grep "^FAIL no write-back met a read on its macro" build/unit_bad/merge_wide_lost.log
+	grep -m 5 "^FAIL row [0-9]* beat [0-9]* element " build/unit_bad/merge_wide_lost.log
+	cp -r rtl build/unit_bad/rtl_wide_stale
+	sed -i 's/{deferred ? deferred_last\[lane\] : write_data\[lane\]\[255:224\],/{write_data[lane][255:224],/' \
+		build/unit_bad/rtl_wide_stale/partial_store.sv
+	! cmp -s rtl/partial_store.sv build/unit_bad/rtl_wide_stale/partial_store.sv
+	! $(MAKE) --no-print-directory -C tests/unit/merge path4w BUILD=$(abspath build/unit_bad/merge_wide_stale) \
+		RTL=$(abspath build/unit_bad/rtl_wide_stale) JOBS=$(UNIT_JOBS) ROWS=$(UNIT_MERGE_ROWS) \
+		> build/unit_bad/merge_wide_stale.log 2>&1
+	grep -m 5 "^FAIL row [0-9]* beat \(7\|15\|23\|31\) element " build/unit_bad/merge_wide_stale.log
+	! grep "^FAIL row " build/unit_bad/merge_wide_stale.log | grep -v " beat \(7\|15\|23\|31\) element "
+	grep "merge bench FAILED with [0-9]* errors" build/unit_bad/merge_wide_stale.log
 
 # continuous integration stages
 ci-function:

@@ -71,8 +71,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they carry 10% in place of 5%.
-set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_128x64 */fakeregfile_64x64}]
+# The SRAM macros have a typical view only, so they carry 10% in place of 5%. Their library cells are those of
+# the design's memory instances, so the derate covers exactly the SRAMs of each part.
+set sram_cells [get_lib_cells -of_objects [get_cells -hierarchical -filter "is_memory==1" *]]
+if {[llength $sram_cells] == 0} {
+    error "canopus_ats.sdc: no SRAM instance to derate"
+}
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 

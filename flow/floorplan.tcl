@@ -24,25 +24,35 @@ set core_area [list [expr {$die_lx + $core_margin}] [expr {$die_ly + $core_margi
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
-# find macros by master
+# find macros by their wrapper's instance
 # Instances sort by index, and a low half before its high half, because the low bits of each bus lie further west.
 set block [ord::get_db_block]
-proc macros_of {block master} {
+proc macros_of {block pattern} {
     set found {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $master} {
+        if {[[$inst getMaster] isBlock] && [regexp "^$pattern\$" [string map {\\ {}} [$inst getName]]]} {
             set key [string map {_low _0 _high _1} [$inst getName]]
             lappend found [list $key $inst]
         }
     }
     return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
 }
-set row_macros [macros_of $block fakeram_256x128]
-set queue_macros [macros_of $block fakeram_256x64]
-set tile_macros [macros_of $block fakeregfile_64x64]
-set slot_macros [macros_of $block fakeram7_128x64]
-if {[llength $row_macros] != 8 || [llength $queue_macros] != 2 || [llength $tile_macros] != 1 || [llength $slot_macros] != 1} {
-    error "floorplan: expected 8 partial-row, 2 work-queue, 1 tile-queue and 1 slot-state macro"
+set row_macros [macros_of $block {gen_row\[\d+\]\.u_row_ram\.u_macro}]
+set queue_macros [macros_of $block {u_queue_ram_(low|high)\.u_macro}]
+set tile_macros [macros_of $block {u_tile_ram\.u_macro}]
+set slot_macros [macros_of $block {u_slot_ram\.u_macro}]
+set macro_count 0
+foreach inst [$block getInsts] {
+    incr macro_count [[$inst getMaster] isBlock]
+}
+set counts [list [llength $row_macros] [llength $queue_macros] [llength $tile_macros] [llength $slot_macros]]
+if {$counts eq {8 2 1 1} && $macro_count == 12} {
+    set row_layout pairs
+} elseif {$counts eq {4 2 1 1} && $macro_count == 8} {
+    set row_layout wide
+} else {
+    error "floorplan: expected 8 or 4 partial-row, 2 work-queue, 1 tile-queue and 1 slot-state macro, found\
+        [join $counts {, }] of $macro_count macros"
 }
 proc master_size {inst} {
     set master [$inst getMaster]
@@ -68,27 +78,51 @@ set tile_y [expr {$base_y + $queue_height + 2 * $macro_halo}]
 place_macro -macro_name [[lindex $tile_macros 0] getName] -location [list $tile_x $tile_y] -orientation MY
 lappend channel_blockages [list [expr {$queue_low_x + $queue_width}] $base_y $queue_high_x [expr {$tile_y + $tile_height}]]
 
-# place partial-row pairs along the south edge
-# Pairs follow the lane order, and the spare width goes into equal gaps between them.
-set pair_width [expr {2 * $row_width + $pin_channel}]
+# place partial-row macros along the south edge
 set rows_lx [expr {$queue_high_x + $queue_width + 2 * $macro_halo}]
 set rows_ux [expr {$core_ux - $macro_halo}]
-set pair_gap [expr {($rows_ux - $rows_lx - 4 * $pair_width) / 3.0}]
-if {$pair_gap < 2 * $macro_halo} {
-    error "floorplan: the partial-row pairs do not fit the core ($pair_gap um between pairs)"
-}
-set pair_x {}
-for {set pair 0} {$pair < 4} {incr pair} {
-    set west_x [expr {$rows_lx + $pair * ($pair_width + $pair_gap)}]
-    set east_x [expr {$west_x + $row_width + $pin_channel}]
-    lappend pair_x $west_x
-    place_macro -macro_name [[lindex $row_macros [expr {2 * $pair}]] getName] -location [list $west_x $base_y] -orientation MY
-    place_macro -macro_name [[lindex $row_macros [expr {2 * $pair + 1}]] getName] -location [list $east_x $base_y] -orientation R0
-    lappend channel_blockages [list [expr {$west_x + $row_width}] $base_y $east_x [expr {$base_y + $row_height}]]
-}
+if {$row_layout eq "pairs"} {
+    # place pairs, mirrored to share a channel
+    # Pairs follow the lane order, and the spare width goes into equal gaps between them.
+    set pair_width [expr {2 * $row_width + $pin_channel}]
+    set pair_gap [expr {($rows_ux - $rows_lx - 4 * $pair_width) / 3.0}]
+    if {$pair_gap < 2 * $macro_halo} {
+        error "floorplan: the partial-row pairs do not fit the core ($pair_gap um between pairs)"
+    }
+    set pair_x {}
+    for {set pair 0} {$pair < 4} {incr pair} {
+        set west_x [expr {$rows_lx + $pair * ($pair_width + $pair_gap)}]
+        set east_x [expr {$west_x + $row_width + $pin_channel}]
+        lappend pair_x $west_x
+        place_macro -macro_name [[lindex $row_macros [expr {2 * $pair}]] getName] -location [list $west_x $base_y] -orientation MY
+        place_macro -macro_name [[lindex $row_macros [expr {2 * $pair + 1}]] getName] -location [list $east_x $base_y] -orientation R0
+        lappend channel_blockages [list [expr {$west_x + $row_width}] $base_y $east_x [expr {$base_y + $row_height}]]
+    }
 
-# place slot state between the two lane halves
-set slot_x [expr {[lindex $pair_x 2] - $pair_gap / 2.0 - $slot_width / 2.0}]
+    # place slot state between the two lane halves
+    set slot_x [expr {[lindex $pair_x 2] - $pair_gap / 2.0 - $slot_width / 2.0}]
+} else {
+    # place wide macros in lane order, each with a channel of its own on its west side
+    # A wide macro has 523 pins on its edge, as many as a pair of 256x128 macros, so it takes a whole channel.
+    set unit_width [expr {$pin_channel + $row_width}]
+    set unit_gap [expr {($rows_ux - $rows_lx - 4 * $unit_width) / 3.0}]
+    if {$unit_gap < 2 * $macro_halo} {
+        error "floorplan: the wide partial-row macros do not fit the core ($unit_gap um between them)"
+    }
+    set channel_x {}
+    for {set unit 0} {$unit < 4} {incr unit} {
+        set x [expr {$rows_lx + $unit * ($unit_width + $unit_gap)}]
+        lappend channel_x $x
+        place_macro -macro_name [[lindex $row_macros $unit] getName] -location [list [expr {$x + $pin_channel}] $base_y] \
+            -orientation R0
+        lappend channel_blockages [list $x $base_y [expr {$x + $pin_channel}] [expr {$base_y + $row_height}]]
+    }
+
+    # place slot state west of channel 2
+    # The gap between units 1 and 2 is narrower than the slot-state macro, so the macro stands over the pinless
+    # east part of wide macro 1 and keeps channel 2 free up to the lane band.
+    set slot_x [expr {[lindex $channel_x 2] - $macro_halo - $slot_width}]
+}
 set slot_y [expr {$base_y + $row_height + 2 * $macro_halo}]
 place_macro -macro_name [[lindex $slot_macros 0] getName] -location [list $slot_x $slot_y] -orientation R0
 lappend channel_blockages [list [expr {$slot_x - $pin_channel / 2.0}] $slot_y $slot_x [expr {$slot_y + $slot_height}]]

@@ -17,7 +17,6 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
 set lib_dir $platform_dir/lib/NLDM
 set lvt_libs [list \
     $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
@@ -31,8 +30,12 @@ set slvt_libs [list \
     $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz]
-set sram_libs [lmap master $sram_masters { string cat $lib_dir/$master.lib }]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHLx* DLLx* SDF* ICG* *_ASAP7_75t_SL}
+
+# SRAMs that the netlist instantiates
+source flow/macros.tcl
+set sram_masters [netlist_macros $netlist $platform_dir]
+set sram_libs [lmap master $sram_masters { string cat $lib_dir/$master.lib }]
 
 # floorplan
 # The compact part keeps the width, so the north pins stand where they are, and takes 22 rows off the height.

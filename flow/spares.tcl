@@ -28,6 +28,21 @@ foreach inst [$block getInsts] {
         [expr {[$box yMax] / double($dbu) + $spare_clearance}]]
 }
 
+# add the partial-row macros' pin channels
+# A channel of its own beside each wide macro is wider than the macros' keep-outs cover, and a group there would
+# stand among the SRAM pins where the hold buffers go. The other channels lie within the keep-outs already.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match {gen_row*} [$inst getName]]} continue
+    set macro [$inst getBBox]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        set touching [expr {abs([$box xMax] - [$macro xMin]) <= $dbu / 10 || abs([$box xMin] - [$macro xMax]) <= $dbu / 10}]
+        if {![$blockage isSoft] || !$touching || [$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} continue
+        lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+
 proc is_free {x y} {
     global macro_boxes core_lx core_ly core_ux core_uy spare_row_width
     if {$x < $core_lx + 1.0 || $y < $core_ly + 1.0 || $x + $spare_row_width > $core_ux - 1.0 || $y > $core_uy - 1.0} {

@@ -7,7 +7,16 @@ import os
 import re
 import sys
 
-MACROS = {"fakeram_256x128": 8, "fakeram_256x64": 2, "fakeregfile_64x64": 1, "fakeram7_128x64": 1}
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_reader import KIT_LEFS, macro_lefs  # noqa: E402
+
+# macros by the instance of their wrapper, and the number that the floorplan places
+ROLES = {
+    "partial-row": (r"gen_row\[\d+\]\.u_row_ram\.u_macro", 8),
+    "work-queue": (r"u_queue_ram_(low|high)\.u_macro", 2),
+    "tile-queue": (r"u_tile_ram\.u_macro", 1),
+    "slot-state": (r"u_slot_ram\.u_macro", 1),
+}
 MIRRORED = {"FN", "MY", "FS", "MX"}
 LAYER_ORDER = [f"M{index}" for index in range(1, 10)]
 TOLERANCE = 0.05
@@ -160,18 +169,30 @@ def check_utilization(design, macros, settings, report):
     return core
 
 
-def check_macros(design, macros, settings, core, report):
+def check_macros(design, macros, settings, core, memory, report):
     halo = float(settings["macro_halo"])
     channel = float(settings["pin_channel"])
     placed = collections.defaultdict(list)
+    masters = collections.Counter()
+    strays = []
     for name, component in design["components"].items():
-        if component["master"] in MACROS:
-            placed[component["master"]].append((name, component, box_of(component, macros)))
-    counts = {master: len(placed[master]) for master in MACROS}
-    report.result("macro count", counts == MACROS, str(counts))
-    if counts != MACROS:
+        if not macros[component["master"]]["class"].startswith("BLOCK"):
+            continue
+        masters[component["master"]] += 1
+        role = next((role for role, (pattern, _) in ROLES.items() if re.fullmatch(pattern, name)), None)
+        if role is None:
+            strays.append(name)
+        else:
+            placed[role].append((name, component, box_of(component, macros)))
+    counts = {role: len(placed[role]) for role in ROLES}
+    planned = {role: count for role, (_, count) in ROLES.items()}
+    if memory == "wide":
+        planned["partial-row"] = 4
+    report.result("macro count", counts == planned and not strays,
+                  f"{counts} (planned {planned}), masters {dict(sorted(masters.items()))}, without a role {strays[:5]}")
+    if counts != planned or strays:
         return []
-    everything = [entry for master in MACROS for entry in placed[master]]
+    everything = [entry for role in ROLES for entry in placed[role]]
 
     # pin edges face a channel
     # The SRAM pins are on the left edge in R0, so a mirrored macro has them on its right.
@@ -188,28 +209,43 @@ def check_macros(design, macros, settings, core, report):
             blocked.append(f"{name} ({'east' if pin_east else 'west'} side: {crowded or 'core edge'})")
     report.result("macro pin channels", not blocked, f"{len(everything)} macros, blocked {blocked}")
 
-    # partial-row pairs on the south edge
-    rows = sorted(placed["fakeram_256x128"], key=lambda entry: entry[2][0])
+    # partial-row pairs on the south edge, or wide macros each with a channel of its own
+    rows = sorted(placed["partial-row"], key=lambda entry: entry[2][0])
     south = core[1] + halo + 0.5
-    pairs_bad = []
-    for pair in range(4):
-        (west_name, west, west_box), (east_name, east, east_box) = rows[2 * pair], rows[2 * pair + 1]
-        gap = east_box[0] - west_box[2]
-        if west["orient"] not in MIRRORED or east["orient"] in MIRRORED or abs(gap - channel) > 0.5 \
-                or west_box[1] > south or east_box[1] > south:
-            pairs_bad.append(f"{west_name} {west['orient']} / {east_name} {east['orient']} gap {gap:.2f}")
-    report.result("partial-row pairs", not pairs_bad,
-                  f"4 mirrored pairs on the south edge with {channel} um channels, bad {pairs_bad}")
+    if memory == "wide":
+        units_bad = []
+        for unit, (name, component, box) in enumerate(rows):
+            if component["orient"] in MIRRORED or box[1] > south or not name.startswith(f"gen_row[{unit}]"):
+                units_bad.append(f"{name} {component['orient']} at x {box[0]:.2f}")
+        report.result("partial-row macros", not units_bad,
+                      f"4 wide macros on the south edge in lane order, pins west to a {channel} um channel each, "
+                      f"bad {units_bad}")
+    else:
+        pairs_bad = []
+        for pair in range(4):
+            (west_name, west, west_box), (east_name, east, east_box) = rows[2 * pair], rows[2 * pair + 1]
+            gap = east_box[0] - west_box[2]
+            if west["orient"] not in MIRRORED or east["orient"] in MIRRORED or abs(gap - channel) > 0.5 \
+                    or west_box[1] > south or east_box[1] > south:
+                pairs_bad.append(f"{west_name} {west['orient']} / {east_name} {east['orient']} gap {gap:.2f}")
+        report.result("partial-row pairs", not pairs_bad,
+                      f"4 mirrored pairs on the south edge with {channel} um channels, bad {pairs_bad}")
 
     # work and tile queues south-west, slot state between the lane halves
     west_limit = design["die"][0] + (design["die"][2] - design["die"][0]) / 3
-    queues = placed["fakeram_256x64"] + placed["fakeregfile_64x64"]
+    queues = placed["work-queue"] + placed["tile-queue"]
     far = [name for name, _, box in queues if box[2] > west_limit or box[1] > core[1] + (core[3] - core[1]) / 2]
     report.result("queue macros", not far, f"in the south-west third, outside it {far}")
-    _, _, slot_box = placed["fakeram7_128x64"][0]
+    _, _, slot_box = placed["slot-state"][0]
     centre = (slot_box[0] + slot_box[2]) / 2
-    between = rows[3][2][2] - (slot_box[2] - slot_box[0]) <= centre <= rows[4][2][0] + (slot_box[2] - slot_box[0])
-    report.result("slot-state macro", between, f"centre at x {centre:.2f} um, between partial-row pairs 1 and 2")
+    if memory == "wide":
+        channel_west = rows[2][2][0] - channel
+        between = rows[1][2][0] <= centre and slot_box[2] + halo <= channel_west + TOLERANCE
+        report.result("slot-state macro", between, f"centre at x {centre:.2f} um over wide macro 1, east edge and halo "
+                      f"at {slot_box[2] + halo:.2f} um, west of channel 2 at {channel_west:.2f} um")
+    else:
+        between = rows[3][2][2] - (slot_box[2] - slot_box[0]) <= centre <= rows[4][2][0] + (slot_box[2] - slot_box[0])
+        report.result("slot-state macro", between, f"centre at x {centre:.2f} um, between partial-row pairs 1 and 2")
 
     # soft blockages in the pin channels
     soft = [blockage["box"] for blockage in design["blockages"] if blockage["soft"]]
@@ -514,18 +550,19 @@ def main():
     parser.add_argument("--pin-order", default="flow/pin_order.txt")
     parser.add_argument("--chains", help="chain list of the scan stitch; left out before stitching")
     parser.add_argument("--spares", help="spare list of the spare stage; left out before spares are made")
-    parser.add_argument("--lef", action="append", help="LEF files; default the platform's")
+    parser.add_argument("--memory", choices=("standard", "wide"), default="standard",
+                        help="organization of the partial rows: eight 256x128 macros in pairs, or four 256x256")
+    parser.add_argument("--lef", action="append",
+                        help="LEF files; default the platform's, and the kit's own LEF of each macro of the DEF")
     args = parser.parse_args()
 
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-    lefs = args.lef or [os.path.join(platform, name) for name in (
-        "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-        *[f"{master}.lef" for master in MACROS])]
     try:
         settings = read_settings(args.settings)
-        macros = read_lefs(lefs)
         print(f"check_floorplan: reading {args.def_file}")
         design = read_def(args.def_file)
+        macros = read_lefs(args.lef or KIT_LEFS)
+        masters = {component["master"] for component in design["components"].values()}
+        macros.update(read_lefs(macro_lefs(masters, macros)))
         spares = read_spares(args.spares) if args.spares else None
     except (OSError, AttributeError, ValueError, IndexError) as error:
         print(f"check_floorplan: FAIL cannot read inputs: {error}")
@@ -533,7 +570,7 @@ def main():
 
     report = Report()
     core = check_utilization(design, macros, settings, report)
-    macro_boxes = check_macros(design, macros, settings, core, report)
+    macro_boxes = check_macros(design, macros, settings, core, args.memory, report)
     check_keepouts(design, macros, settings, macro_boxes, report)
     check_pins(design, settings, args.pin_order, report)
     check_layers(design, settings, report)

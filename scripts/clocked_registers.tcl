@@ -13,7 +13,6 @@ set sdc_file $::env(CLOCKED_SDC)
 set chains_file $::env(CLOCKED_CHAINS)
 set output $::env(CLOCKED_OUTPUT)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
 
 proc fail {message} {
     puts "clocked_registers: FAIL: $message"
@@ -31,6 +30,12 @@ if {$mode ni {func shift} || $corner ni {SS TT FF}} {
     fail "unknown mode $mode or corner $corner"
 }
 puts "clocked_registers: $mode mode at $corner, constraints [file tail $sdc_file]"
+
+# find the SRAMs that the netlist instantiates
+source flow/macros.tcl
+if {[catch {netlist_macros $netlist $::env(FLOW_HOME)/platforms/asap7} sram_masters]} {
+    fail $sram_masters
+}
 
 # read the libraries, the layout's netlist and its parasitics
 # The SRAMs have a typical view only, which every corner reads.

@@ -15,6 +15,9 @@ import matplotlib.pyplot as pyplot  # noqa: E402
 import numpy  # noqa: E402
 from matplotlib.patches import Rectangle  # noqa: E402
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_reader import KIT_LEFS, macro_lefs, read_lef_masters  # noqa: E402
+
 
 def fail(message):
     print(f"congestion_map: FAIL: {message}")
@@ -37,11 +40,11 @@ def read_directions(lef_path):
 
 
 def read_def(path, directions):
-    """Return the units, die, macros and tracks per database unit of each routing layer."""
+    """Return the units, die, components and tracks per database unit of each routing layer."""
     units = None
     die = None
     density = collections.defaultdict(float)
-    macros = []
+    components = []
     in_components = False
     with open(path) as handle:
         for line in handle:
@@ -59,14 +62,14 @@ def read_def(path, directions):
                 in_components = True
             elif line.startswith("END COMPONENTS"):
                 in_components = False
-            elif in_components and re.search(r"\bfake(ram|regfile)", line):
+            elif in_components and line.split()[:1] == ["-"]:
                 place = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
                 master = line.split()[2]
                 if place:
-                    macros.append((master, float(place.group(1)), float(place.group(2)), place.group(3)))
+                    components.append((master, float(place.group(1)), float(place.group(2)), place.group(3)))
     if units is None or die is None:
         fail(f"{path} has no UNITS or DIEAREA")
-    return units, die, dict(density), macros
+    return units, die, dict(density), components
 
 
 def read_adjustments(route_script):
@@ -120,7 +123,13 @@ def main():
     # read the layout and the guides
     print(f"congestion_map: reading {args.guides} and {args.def_file}")
     directions = read_directions(args.lef)
-    units, die, density, macros = read_def(args.def_file, directions)
+    units, die, density, components = read_def(args.def_file, directions)
+    masters = read_lef_masters(KIT_LEFS)
+    try:
+        masters.update(read_lef_masters(macro_lefs({master for master, _, _, _ in components}, masters)))
+    except ValueError as error:
+        fail(str(error))
+    macros = [component for component in components if masters[component[0]][0].startswith("BLOCK")]
     adjustments = read_adjustments(args.route_script)
     guides = read_guides(args.guides)
     layers = sorted(adjustments)
@@ -186,10 +195,8 @@ def main():
     figure, axes = pyplot.subplots(figsize=(8, 8 * height / width + 0.6))
     shown = axes.imshow(100 * binned, origin="lower", extent=(0, binned_columns * step, 0, binned_rows * step),
                         cmap="inferno", vmin=0, vmax=100)
-    sizes = {"fakeram_256x128": (16.72, 84.0), "fakeram_256x64": (16.72, 42.0),
-             "fakeregfile_64x64": (8.36, 28.0), "fakeram7_128x64": (16.72, 21.6)}
     for master, x, y, _ in macros:
-        macro_width, macro_height = sizes.get(master, (0, 0))
+        _, macro_width, macro_height = masters[master]
         axes.add_patch(Rectangle((x / units, y / units), macro_width, macro_height, fill=False, edgecolor="cyan",
                                  linewidth=0.8))
     axes.set_xlim(0, width)

@@ -1,6 +1,22 @@
 """LEF and DEF reading for the layout checks."""
 
+import os
 import re
+
+KIT_LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+KIT_LEFS = tuple(os.path.join(KIT_LEF_DIR, name) for name in (
+    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"))
+
+
+def macro_lefs(masters, known):
+    """Return the kit's own LEF of each master that the known LEF masters lack."""
+    paths = []
+    for master in sorted(set(masters) - set(known)):
+        path = os.path.join(KIT_LEF_DIR, f"{master}.lef")
+        if not os.path.isfile(path):
+            raise ValueError(f"master {master} is in no LEF read and has no LEF of its own in {KIT_LEF_DIR}")
+        paths.append(path)
+    return paths
 
 
 def read_lef_masters(paths):

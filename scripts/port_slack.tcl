@@ -15,7 +15,6 @@ set view_dir $::env(VIEW_DIR)
 set output $::env(VIEW_OUTPUT)
 set clock_rows [expr {[info exists ::env(VIEW_CLOCK_ROWS)] ? $::env(VIEW_CLOCK_ROWS) : {}}]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
 
 proc fail {message} {
     puts "port_slack: FAIL: $message"
@@ -43,6 +42,12 @@ set sdc_corner [expr {[info exists ::env(VIEW_SDC_CORNER)] ? $::env(VIEW_SDC_COR
 set model_name [expr {$mode eq "func" ? $top : "${top}_$mode"}]
 set model_sdc_name [expr {$mode eq "func" ? "${top}_model" : "${top}_model_$mode"}]
 puts "port_slack: $part view, $mode mode, corners [string toupper $corners]"
+
+# find the SRAMs that the view's netlist instantiates
+source flow/macros.tcl
+if {[catch {netlist_macros $view_dir/$top.v $::env(FLOW_HOME)/platforms/asap7} sram_masters]} {
+    fail $sram_masters
+}
 
 # Read the cell libraries of a corner. The SRAMs have a typical view only, which every corner reads.
 proc read_cells {corner} {

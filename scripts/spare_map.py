@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -13,12 +14,8 @@ matplotlib.use("Agg")
 import matplotlib.pyplot as pyplot
 from matplotlib.patches import Rectangle
 
-MACRO_SIZES = {
-    "fakeram_256x128": (16.72, 84.0),
-    "fakeram_256x64": (16.72, 42.0),
-    "fakeram7_128x64": (16.72, 21.6),
-    "fakeregfile_64x64": (8.36, 28.0),
-}
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_reader import KIT_LEFS, macro_lefs, read_lef_masters  # noqa: E402
 
 
 def read_components(path):
@@ -72,6 +69,16 @@ def main():
 
     die, components = read_components(args.def_file)
     groups, spares = read_spares(args.spares)
+
+    # size the macros from their LEFs
+    masters = read_lef_masters(KIT_LEFS)
+    try:
+        masters.update(read_lef_masters(macro_lefs({master for master, _, _ in components.values()}, masters)))
+    except ValueError as error:
+        print(f"spare_map: FAIL {error}")
+        return 1
+    macro_sizes = {name: (width, height) for name, (kind, width, height) in masters.items() if kind.startswith("BLOCK")}
+
     used = set()
     if args.used:
         used = {line.split()[0] for line in open(args.used) if line.strip() and not line.startswith("#")}
@@ -91,8 +98,8 @@ def main():
         axes.imshow(pyplot.imread(args.background), extent=(die[0], die[2], die[1], die[3]))
     else:
         for name, (master, x, y) in components.items():
-            if master in MACRO_SIZES:
-                width, height = MACRO_SIZES[master]
+            if master in macro_sizes:
+                width, height = macro_sizes[master]
                 axes.add_patch(Rectangle((x, y), width, height, color="0.8"))
 
     # draw spares by kind

@@ -7,7 +7,6 @@
 # TEST_TIMING_OUTPUT/MEASUREMENT_CORNER.txt.
 set top canopus_ats
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
 
 proc fail {message} {
     puts "test_timing: FAIL: $message"
@@ -48,6 +47,12 @@ file mkdir $output_dir
 set table_path [file join $output_dir [string tolower ${measurement}_$corner].txt]
 file delete $table_path
 puts "test_timing: $measurement at $corner, [file tail $netlist], constraints [file tail $sdc_file]"
+
+# find the SRAMs that the netlist instantiates
+source flow/macros.tcl
+if {[catch {netlist_macros $netlist $::env(FLOW_HOME)/platforms/asap7} sram_masters]} {
+    fail $sram_masters
+}
 
 # read the libraries, the netlist and its parasitics
 # The SRAMs have a typical view only, which every corner reads.
