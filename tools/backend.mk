@@ -13,7 +13,7 @@ FINAL_GDS := $(FINAL_DIR)/canopus_ats.gds
 FINAL_NETLIST := $(FINAL_DIR)/canopus_ats.v
 FINAL_SPEF := $(FINAL_DIR)/canopus_ats.spef
 VIEW_DIR := $(FLOW_BUILD)/views
-SRAM_LEFS := $(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(master).lef)
+SRAM_LEFS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
@@ -313,7 +313,8 @@ utilization-bad-input: $(FINAL_DEF)
 	! python3 scripts/check_utilization.py $(UTILIZATION_BAD)/short_core.def --lef $(CELL_LEFS) $(SRAM_LEFS) $(UTILIZATION_ARGS) \
 		--output $(UTILIZATION_BAD)/short_core.txt > $(UTILIZATION_BAD)/short_core.log
 	grep "FAIL: core .* is not the frozen" $(UTILIZATION_BAD)/short_core.log
-	awk '{ print } /^ *- [^ ]+ fake(ram|regfile)/ { $$2 = $$2 "_copy"; print }' \
+	awk -v masters="$(SRAM_MASTERS)" 'BEGIN { split(masters, names); for (i in names) sram[names[i]] = 1 } \
+		{ print } /^ *- / && ($$3 in sram) { $$2 = $$2 "_copy"; copies++; print } END { exit copies == 0 }' \
 		$(FINAL_DEF) > $(UTILIZATION_BAD)/twice.def
 	! python3 scripts/check_utilization.py $(UTILIZATION_BAD)/twice.def --lef $(CELL_LEFS) $(SRAM_LEFS) $(UTILIZATION_ARGS) \
 		--output $(UTILIZATION_BAD)/twice.txt > $(UTILIZATION_BAD)/twice.log
@@ -358,7 +359,7 @@ power-groups:
 # reading of the power-virus window: registers by unit and group, the registers clocked on every edge that hold
 # their value, the clock tree, logic by unit and buffers by origin, from a sign-off power run of this layout
 POWER_READING := $(BACKEND_BUILD)/power_reading
-POWER_LEFS := $(CELL_LEFS) $(SRAM_LEFS)
+POWER_LEFS = $(CELL_LEFS) $(SRAM_LEFS)
 
 define power_reading_run
 python3 scripts/power_reading.py --instances $(1) --activity $(2) --netlist $(POWER_DIR)/layout/final.v \
@@ -390,7 +391,8 @@ POWER_BAD := $(BACKEND_BUILD)/power-bad
 power-groups-bad-input:
 	rm -rf $(POWER_BAD)
 	mkdir -p $(POWER_BAD)
-	awk -F'\t' 'BEGIN { OFS = "\t" } !done && $$2 ~ /^fakeram/ { $$6 = 2 * $$6; done = 1 } { print }' \
+	awk -F'\t' -v masters="$(SRAM_MASTERS)" 'BEGIN { OFS = "\t"; split(masters, names, " "); for (i in names) sram[names[i]] = 1 } \
+		!done && ($$2 in sram) { $$6 = 2 * $$6; done = 1 } { print }' \
 		$(POWER_DIR)/power/instances.tsv > $(POWER_BAD)/doubled.tsv
 	! cmp -s $(POWER_DIR)/power/instances.tsv $(POWER_BAD)/doubled.tsv
 	! python3 scripts/power_groups.py --instances $(POWER_BAD)/doubled.tsv --report $(POWER_DIR)/report.json \

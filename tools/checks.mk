@@ -8,7 +8,7 @@ EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LVT_LIBS := $(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,SEQ_LVT_SS_nldm_220123.lib INVBUF_LVT_SS_nldm_220122.lib.gz \
 	SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz)
 EQUIV_SLVT_LIBS := $(subst _LVT_,_SLVT_,$(EQUIV_LVT_LIBS))
-EQUIV_SRAM_LIBS := $(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,$(EQUIV_LIB_DIR)/$(master).lib)
+EQUIV_SRAM_LIBS = $(foreach master,$(SRAM_MASTERS),$(EQUIV_LIB_DIR)/$(master).lib)
 
 # The checker refuses paths through a link, and build is one, so it runs in the resolved folder with its inputs in
 # a folder below. Recursive, so that the folder is resolved only once the flow has made it.
@@ -30,8 +30,9 @@ place-equiv: $(FLOW_PLACED) flow/write_netlist.tcl $(EQUIV_TEMPLATE)
 	test -f $(FLOW_BUILD)/synth/stages/hints.lec || { echo "place-equiv: no synthesis stages in $(FLOW_BUILD)/synth"; exit 1; }
 	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 
-	@echo "place-equiv: writing the reference without scan outputs"
-	@$(GATESYN) ref --top canopus_ats $(addprefix --lib ,$(EQUIV_LVT_LIBS) $(EQUIV_SRAM_LIBS)) --remove-port scan_out \
+	@echo "place-equiv: writing the reference without scan outputs, defines: $(or $(SYNTH_DEFINES),none)"
+	@$(GATESYN) ref --top canopus_ats $(addprefix --lib ,$(EQUIV_LVT_LIBS) $(EQUIV_SRAM_LIBS)) $(addprefix -D ,$(SYNTH_DEFINES)) \
+		--remove-port scan_out \
 		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(FLOW_RTL) > $(FLOW_LOGS)/equiv_ref.log 2>&1 \
 		|| { cat $(FLOW_LOGS)/equiv_ref.log; exit 1; }
 

@@ -15,7 +15,7 @@ export FLOW_HOME FLOW_BUILD
 
 FLOW_RTL := rtl/canopus_pkg.sv $(filter-out rtl/canopus_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC := constraints/canopus_ats.sdc
-FLOW_SETTINGS := flow/settings.tcl tools/timer.tcl tools/repair.tcl
+FLOW_SETTINGS := flow/settings.tcl flow/macros.tcl tools/timer.tcl tools/repair.tcl
 
 # settings of laypnr's own, which its sessions read through flow/settings.tcl
 # They go to laypnr's sessions alone, since OpenROAD and sta have no such commands.
@@ -31,7 +31,8 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_SIGNATURES := $(FLOW_BUILD)/signatures
 stage_signature = $(FLOW_SIGNATURES)/$(1).sig
 define write_signature
-	@mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo "GRADE=$(GRADE)$(if $(filter compact,$(OUTLINE)), OUTLINE=compact) $(SIGNATURE_SETTINGS)"; } > $@.new; \
+	@mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); \
+		echo "GRADE=$(GRADE)$(if $(filter compact,$(OUTLINE)), OUTLINE=compact)$(if $(filter wide,$(MEMORY)), MEMORY=wide) $(SIGNATURE_SETTINGS)"; } > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "signature: $(@F) changed"; fi
 endef
 
@@ -51,19 +52,25 @@ floorplan: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_PLACED)
 
 # synthesis
-# The trial settings default to the release's; tools/synth.tcl describes them.
+# The trial settings default to the release's; tools/synth.tcl describes them. SYNTH_DEFINES holds the
+# Verilog defines of the part.
 SYNTH_GOAL ?= balanced
 SYNTH_POWER ?= 0
 SYNTH_FRACTIONAL ?= 1
 SYNTH_PERIOD ?=
+SYNTH_DEFINES ?=
 SYNTH_SETTINGS = SYNTH_GOAL=$(SYNTH_GOAL) SYNTH_POWER=$(SYNTH_POWER) SYNTH_FRACTIONAL=$(SYNTH_FRACTIONAL) \
-	$(if $(SYNTH_PERIOD),SYNTH_PERIOD=$(SYNTH_PERIOD))
+	$(if $(SYNTH_PERIOD),SYNTH_PERIOD=$(SYNTH_PERIOD))$(if $(SYNTH_DEFINES), SYNTH_DEFINES="$(SYNTH_DEFINES)")
+
+# SRAM masters that the part's RTL instantiates, largest first, each with its LEF and Liberty in the kit
+SRAM_MASTERS = $(or $(shell python3 scripts/rtl_macros.py --top canopus_ats --platform $(FLOW_HOME)/platforms/asap7 \
+	$(addprefix --define ,$(SYNTH_DEFINES)) $(FLOW_RTL)),$(error no SRAM masters found in the RTL))
 
 $(call stage_signature,synth): SIGNATURE_SETTINGS = $(SYNTH_SETTINGS)
-$(call stage_signature,synth): tools/synth.tcl $(FLOW_SDC) $(FLOW_RTL) FORCE
+$(call stage_signature,synth): tools/synth.tcl scripts/rtl_macros.py $(FLOW_SDC) $(FLOW_RTL) FORCE
 	$(write_signature)
 
-ifeq ($(OUTLINE),compact)
+ifeq ($(OUTLINE)-$(MEMORY),compact-standard)
 # The compact part takes the 900 MHz part's netlist and synthesis stages, so both parts hold one netlist.
 STANDARD_SYNTH := build/flow/synth
 
@@ -73,8 +80,8 @@ $(FLOW_NETLIST): FORCE
 	rsync -a --delete $(STANDARD_SYNTH)/ $(FLOW_BUILD)/synth/
 else
 $(FLOW_NETLIST): $(call stage_signature,synth)
-	$(call flow_logged,synth,$(SYNTH_SETTINGS) SYNTH_THREADS=$(FLOW_THREADS) $(GATESYN) tools/synth.tcl $(FLOW_BUILD)/synth \
-		$(FLOW_SDC) $(FLOW_RTL))
+	$(call flow_logged,synth,$(SYNTH_SETTINGS) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_SRAMS="$(SRAM_MASTERS)" \
+		$(GATESYN) tools/synth.tcl $(FLOW_BUILD)/synth $(FLOW_SDC) $(FLOW_RTL))
 endif
 
 # pin order
@@ -132,7 +139,8 @@ $(FLOW_PLACED): $(call stage_signature,7_repair)
 
 # checks and picture of the placement
 place-check: $(FLOW_PLACED)
-	python3 scripts/check_floorplan.py $(FLOW_PLACED) --chains $(FLOW_BUILD)/scan_chains.txt --spares $(FLOW_BUILD)/spares.txt
+	python3 scripts/check_floorplan.py $(FLOW_PLACED) --chains $(FLOW_BUILD)/scan_chains.txt --spares $(FLOW_BUILD)/spares.txt \
+		--memory $(MEMORY)
 
 place-early: $(FLOW_PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED)

@@ -22,7 +22,11 @@ foreach name {
 } {
     read_liberty $lib_dir/asap7sc7p5t_$name
 }
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} {
+# SYNTH_SRAMS lists the SRAM masters that the part's RTL instantiates, largest first.
+if {![info exists ::env(SYNTH_SRAMS)] || [llength $::env(SYNTH_SRAMS)] == 0} {
+    error "synth: SYNTH_SRAMS names no SRAM master of the RTL"
+}
+foreach macro $::env(SYNTH_SRAMS) {
     read_liberty $lib_dir/$macro.lib
 }
 
@@ -53,7 +57,14 @@ set_register_policy keep
 set_keep_registers
 
 # read RTL
-read_rtl -top $top {*}$sources
+# SYNTH_DEFINES holds the Verilog defines that select a part's organization, such as CANOPUS_WIDE_MEMORY.
+set defines [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}]
+set rtl_options {}
+foreach define $defines {
+    lappend rtl_options -define $define
+}
+puts "synth: SRAMs $::env(SYNTH_SRAMS), defines [expr {[llength $defines] ? $defines : "none"}]"
+read_rtl -top $top {*}$rtl_options {*}$sources
 link_design $top
 
 # read constraints
