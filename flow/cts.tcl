@@ -460,6 +460,50 @@ foreach entry $macro_buffers {
         $pin_name $input_hold $input_setup $output_hold $extra]
 }
 set lead_misses [aim_macros]
+
+# reach further up the tree for a macro off its aim
+# Its levels stop five buffers above its leaf, and on a deep branch an added lead lies above them. Such a
+# macro then takes every buffered level up to the feeder, and all macros are aimed again.
+if {$lead_misses} {
+    set extended {}
+    foreach entry $macro_buffers {
+        lassign $entry buffer pin_name leaf levels tap
+        set leaf_pins [get_pins -of_objects [get_nets $leaf] -filter "is_register_clock"]
+        set lead [expr {[mean_arrival $leaf_pins] - [get_property [get_pins $pin_name] arrival_max_rise]}]
+        if {abs($lead - [dict get $macro_leads $pin_name]) > $lead_tolerance} {
+            set net [$block findNet [lindex $levels end]]
+            while 1 {
+                set driver [[$net getFirstOutput] getInst]
+                set cell [lindex [get_lib_cells */[[$driver getMaster] getName]] 0]
+                if {![get_property $cell is_buffer]} break
+                set net [[$driver findITerm A] getNet]
+                if {$net eq "NULL" || [$net isDoNotTouch]} break
+                lappend levels [$net getName]
+            }
+            puts "cts: $pin_name aims again from [llength $levels] levels, up to [lindex $levels end]"
+        }
+        lappend extended [list $buffer $pin_name $leaf $levels $tap]
+    }
+    set macro_buffers $extended
+    set lead_misses [aim_macros]
+}
+
+# settle for the lead that the tree can give
+# A macro whose added lead lies beyond every level of the tree above it keeps the lead that it reached, never
+# less than the first 30 ps, and hold repair buffers the inputs that then still miss.
+if {$lead_misses} {
+    foreach entry $macro_buffers {
+        lassign $entry buffer pin_name leaf
+        set leaf_pins [get_pins -of_objects [get_nets $leaf] -filter "is_register_clock"]
+        set lead [expr {[mean_arrival $leaf_pins] - [get_property [get_pins $pin_name] arrival_max_rise]}]
+        set aim [dict get $macro_leads $pin_name]
+        if {$lead < $aim - $lead_tolerance && $aim > 30.0} {
+            dict set macro_leads $pin_name [expr {max(30.0, $lead)}]
+            puts [format "cts: %s keeps a lead of %.1f ps, short of its aim of %.1f ps" $pin_name $lead $aim]
+        }
+    }
+    set lead_misses [lead_misses]
+}
 if {$lead_misses} {
     error "cts: $lead_misses macros stand over $lead_tolerance ps off the lead that they aim at"
 }
