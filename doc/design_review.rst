@@ -963,8 +963,9 @@ lane counts, gaps on ``pr_valid`` and stalls from ``mo_ready`` in a cycle
 model of the schedule over 30 random seeds at each lane count, a row that
 follows a row of the same slot, a core reset in mid-row, BIST with a stuck
 bit in either half, idle reads, the pin escape of one macro edge, and the
-area, register and power figures. The schedule held in every case. The faults
-below were fixed in the plan before the RTL was written.
+area, register and power figures. The schedule held in every case. WR-1 to
+WR-6 were fixed in the plan before the RTL was written. WR-7 and WR-8 showed on
+the first layouts, in the equivalence check and the clock-tree stage.
 
 .. list-table::
    :header-rows: 1
@@ -1028,6 +1029,32 @@ below were fixed in the plan before the RTL was written.
      - minor
      - The 12 macros were counted among the cells, and the macros' LEF area
        was taken off a total that synthesis counts with their Liberty area.
-       The plan gives standard cells alone (67 um\ :sup:`2` more), and the
-       layout's own area is in the record of run 17.
+       The plan gives standard cells alone, 10 um\ :sup:`2` more once the
+       capture select of WR-7 was fixed, and the layout's own area is in the
+       record of run 17.
      - synthesis and ``make MEMORY=wide utilization`` in run 17
+   * - WR-7
+     - At one macro a lane the store's captured macro index is a constant bit
+       with no reset. Read as a variable, a start value of 1 selected the
+       next lane's port, past the lane's own. The equivalence check ended
+       undecided on the wide netlist, synthesis kept a select across lanes
+       (57 um\ :sup:`2`), and global route found 104% under the read-data
+       pins of each wide macro.
+     - minor
+     - The index is taken modulo the macros of a lane, so it is a constant
+       and selects the lane's own port.
+     - ``make MEMORY=wide place-equiv`` proves the wide netlist; global route
+       of run 17
+   * - WR-8
+     - The registers that write a wide macro stand behind the gathered words'
+       clock gates and are clocked about 20 ps before the free leaves, so
+       every wide macro's inputs asked for 21 to 32 ps more lead. Wide macro 3
+       sits on a deep branch whose five levels could not give it, the stage
+       stopped, and with the lead that it reached the layout took 1,090 hold
+       buffers against the floor of 900.
+     - serious
+     - A macro off its aim takes every buffered level up to the feeder and
+       all are aimed again, and one still off keeps what it reached. The
+       released parts meet every aim on the first pass.
+     - run 17, 824 hold buffers; ``make base-check`` for the three released
+       parts

@@ -230,6 +230,48 @@ therefore hangs the bump rows from the north edge at the standard part's
 distance, and either part sees the same bumps where the standard part's north
 edge would lie.
 
+Wide-memory part
+~~~~~~~~~~~~~~~~
+
+The wide-memory part is a drop-in for the compact part, with its partial rows
+in four ``fakeram7_256x256`` macros instead of eight ``fakeram_256x128``, so
+the tile holds 8 SRAMs. It is built with ``MEMORY=wide`` (for example ``make
+handoff MEMORY=wide``, into ``build/wide/handoff``), and its package holds the
+same files under the same names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact part
+     - Wide-memory part
+   * - Partial-row macros
+     - 8 ``fakeram_256x128`` in mirrored pairs
+     - 4 ``fakeram7_256x256``, each with a pin channel of its own
+   * - ``BIST_FAIL`` bits 4 to 11
+     - partial-row macros 0 to 7
+     - halves of wide macros 0 to 3, bit 4 + 2j + h for half h of macro j
+       (:doc:`interface`, Memory test)
+   * - LEF abstract, GDS, DEF, netlist, SPEF, models, written constraints,
+       scan chains
+     - of its own layout
+     - of its own layout
+   * - SRAM power in the IR analysis
+     - the views' 2.55 mW a macro
+     - 5.0 mW a wide macro, the views' 2.55 mW and 2.45 mW added, as the
+       specification estimates
+   * - Scan cells, longest chain
+     - 10,244, 635 cells
+     - 10,371, 643 cells, so a load takes 643 shift cycles
+
+Everything else is the compact part's: the die, the pin order and the place
+of every pin, the register map and ``VERSION`` (0x0101), every port budget,
+the clocks and resets, the test protocol (16 core chains and one ring chain),
+and the bump array that the IR run assumes. A BIST run takes as long, and
+each bit of ``BIST_FAIL`` covers the same words of the store as in the other
+parts. The chains are stitched by placement, so take the scan DEF and chain
+table of the wide part's own package.
+
 Power
 -----
 

@@ -759,12 +759,13 @@ The organization changes these registers at LANES = 4:
      -
      - +128
 
-Synthesis of the wide RTL, with the settings of the release, gave 53,013
-standard cells and 10,368 registers, 112 cells and 128 registers more than the
-compact part's netlist (52,901 cells), and 67 um\ :sup:`2` more of standard
-cells (6,959.7 against 6,893.0 um\ :sup:`2`). The new registers take about
-37 um\ :sup:`2` of it as synthesized and 47 um\ :sup:`2` once scan replaces
-them, and the select of the deferred element most of the rest.
+Synthesis of the wide RTL, with the settings of the release, gave 52,990
+standard cells and 10,367 registers, 89 cells and 127 registers more than the
+compact part's netlist (52,901 cells), and 10 um\ :sup:`2` more of standard
+cells (6,903.1 against 6,893.0 um\ :sup:`2`). The new registers take about
+37 um\ :sup:`2` as synthesized and 47 um\ :sup:`2` once scan replaces them,
+and the write buffer's narrower data path gives most of that back. The
+captured macro's index is constant at one macro a lane and needs no register.
 
 Memory test
 ~~~~~~~~~~~
@@ -858,7 +859,7 @@ The part keeps the compact die (262.4 x 158.76 um) and core
 (260.23 x 156.60 um, 40,751 um\ :sup:`2`). Its macros take
 2 x 702.2 + 234.1 + 361.2 + 4 x 2,793.0 = 13,171.7 um\ :sup:`2`, about 64 um\ :sup:`2`
 less than the compact part's 13,236 um\ :sup:`2`. The synthesized standard
-cells take 67 um\ :sup:`2` more, so the estimate from the compact part's
+cells take 10 um\ :sup:`2` more, so the estimate from the compact part's
 layout (run 16) is:
 
 .. list-table::
@@ -867,15 +868,15 @@ layout (run 16) is:
    * - Item
      - Figure
    * - Cells, clock tree and hold buffers of run 16, and the added cells
-     - 8,164.7 + 67 = 8,232 um\ :sup:`2`
+     - 8,164.7 + 10 = 8,175 um\ :sup:`2`
    * - Taps
      - 183 um\ :sup:`2`
    * - Macros
      - 13,171.7 um\ :sup:`2`
    * - Cells, taps and macros
-     - 21,587 um\ :sup:`2`
+     - 21,530 um\ :sup:`2`
    * - Utilization of the compact core
-     - 21,587 / 40,751 = 53.0%
+     - 21,530 / 40,751 = 52.8%
 
 The part is held to the band of 52 to 54% of the compact core by ``make
 utilization``, and its layout's own figure is in the record of run 17.
@@ -1007,6 +1008,15 @@ the freeze put them in the standard outline, and none moved. The ring's group
 is placed at the middle of the ring's registers in each layout, as in both
 grades of 1.4, and lies at (10.57, 101.97) um in the compact part.
 
+The wide-memory part keeps the compact part's core and its 27 points. Four
+grid points fall in the channels of its macro row, at x = 160.43 um
+(y = 14.58, 41.58 and 68.58 um, channel 2) and at (52.43, 68.58) um
+(channel 0). The spare stage drops a point whose group would land in a
+partial-row macro's channel, so none of them takes a group, and none moved.
+Each of the four falls on a 256x128 macro in the other parts and is dropped
+there too, so the wide part has the same 454 cells in 28 groups at the same
+points. Its ring group lies at (9.42, 104.39) um.
+
 Every input of a spare is tied to its group's ``TIELOx1`` and not to a rail,
 so a metal edit can free it, and every output is left open. The spare
 flip-flops are connected to their clock's root before the tree is built, so
@@ -1055,8 +1065,16 @@ margin, scaled by the ratio of the macro's clock arrivals at SS and FF. The
 growth stops where the setup on the macro's inputs at SS would fall to the
 tree's target, or the hold on its outputs at FF to the ECO's margin. Before
 the leads grow, the SRAM inputs have 160 ps of setup or more to spare and
-their outputs 150 ps of hold, so hold decides every lead. The stage stops if
-any macro ends over 20 ps off its aim. The tap still loads its net a little,
+their outputs 150 ps of hold, so hold decides every lead. A macro that ends
+over 20 ps off its aim takes every buffered level up to the feeder, and all
+macros are aimed again. One still off keeps the lead that it reached, never
+less than the first 30 ps, and hold repair buffers the inputs that then miss.
+The stage stops only if a macro ends over 20 ps short of 30 ps. The released
+parts meet every aim on the first pass. In the wide-memory part the registers
+that write the wide macros stand behind the gathered words' clock gates, whose
+branches arrive about 20 ps before the free leaves, so every wide macro needs
+21 to 32 ps more lead, and wide macro 3, on a deep branch, reaches it only from
+above its five levels (run 17). The tap still loads its net a little,
 so that net's driver is sized again until the registers below it come back
 to the arrival that the tree builder gave them. The root's driver is the
 feeder's last buffer, which is kept as it is.
@@ -1075,7 +1093,8 @@ feeder's last buffer, which is kept as it is.
      - the project's clock script
    * - SRAM clock ahead of its leaf's registers
      - 30 ps plus the lead that its inputs' hold needs, within 20 ps of that
-       aim
+       aim where the tree can give it, and never under 30 ps by more than
+       20 ps
      - the clock-tree stage
    * - Port registers from the mean arrival
      - 5% of the period, 56 ps
