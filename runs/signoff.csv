@@ -89,3 +89,33 @@ canopus_ats_compact,standard_cell_power_mw,22.3186
 canopus_ats_compact,synth_cells,52901
 canopus_ats_compact,timed_endpoints,54818
 canopus_ats_compact,wire_length_um,429601
+canopus_ats_wide,bench_beat_latency,21
+canopus_ats_wide,bench_bist_cycles,2655
+canopus_ats_wide,bench_cycles,7393
+canopus_ats_wide,bench_decode_wait_cycles,93
+canopus_ats_wide,bench_issue_cycles,2
+canopus_ats_wide,bench_lanes,4
+canopus_ats_wide,bench_row_cycles,32
+canopus_ats_wide,bench_window_end_ns,7118
+canopus_ats_wide,bench_window_start_ns,4915
+canopus_ats_wide,cell_area_um2,8204.79
+canopus_ats_wide,clock_latency_under_plan_ns,0.0171084
+canopus_ats_wide,clock_skew_under_plan_ns,0.017433
+canopus_ats_wide,core_area_um2,40751.4
+canopus_ats_wide,die_area_um2,41658.6
+canopus_ats_wide,excepted_endpoints,20988
+canopus_ats_wide,exceptions,10
+canopus_ats_wide,grade_period_ns,0
+canopus_ats_wide,hold_over_floor_ns,0.0015
+canopus_ats_wide,hold_slack_ns,0.0075
+canopus_ats_wide,lane_cycles_per_row,128
+canopus_ats_wide,max_delays_ns,11.111
+canopus_ats_wide,period_ns,1.111
+canopus_ats_wide,port_skew_under_floor_ns,0.0437165
+canopus_ats_wide,power_mw,55.5747
+canopus_ats_wide,setup_over_floor_ns,0.045267
+canopus_ats_wide,setup_slack_ns,0.100867
+canopus_ats_wide,standard_cell_power_mw,22.5403
+canopus_ats_wide,synth_cells,52990
+canopus_ats_wide,timed_endpoints,55385
+canopus_ats_wide,wire_length_um,374016
