@@ -6,6 +6,7 @@ import json
 import math
 import os
 import sys
+import tomllib
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 GROUPS = ["SRAMs", "clock tree", "registers", "hold buffers", "combinational logic", "physical cells"]
@@ -182,10 +183,45 @@ def comparison_table(before, after):
     return lines
 
 
-def load(instances_path, report_path):
+def read_added_power(path):
+    """Return {master: mW} that the limits' [power] table adds to each instance of a macro."""
+    try:
+        with open(path, "rb") as stream:
+            limits = tomllib.load(stream)
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}") from None
+    except tomllib.TOMLDecodeError as error:
+        raise Failure(f"{path}: not TOML: {error}") from None
+    added = limits.get("power", {}).get("macro_mw", {})
+    if not isinstance(added, dict) or not all(isinstance(value, (int, float)) for value in added.values()):
+        raise Failure(f"{path}: power.macro_mw is not a table of numbers")
+    return {master: float(value) for master, value in added.items()}
+
+
+def add_power(rows, added):
+    """Return the rows with each listed macro's added power in its internal and total power."""
+    counts = {master: 0 for master in added}
+    result = []
+    for name, cell, internal, switching, leakage, total in rows:
+        if cell in added:
+            counts[cell] += 1
+            internal += added[cell] / 1000.0
+            total += added[cell] / 1000.0
+        result.append((name, cell, internal, switching, leakage, total))
+    missing = [master for master, count in counts.items() if count == 0]
+    if missing:
+        raise Failure(f"the limits add power to {', '.join(missing)}, which no instance has")
+    for master, count in counts.items():
+        print(f"power_groups: {added[master]:.3f} mW added to each of {count} {master}, as the limits' estimate")
+    return result
+
+
+def load(instances_path, report_path, added):
     print(f"power_groups: reading {instances_path}")
     rows = read_instances(instances_path)
     print(f"power_groups: {len(rows)} instances")
+    if added:
+        rows = add_power(rows, added)
     print(f"power_groups: reading {report_path}")
     power_mw, macro_mw = read_report(report_path)
     print(f"power_groups: report gives {power_mw:.3f} mW in all, {macro_mw:.3f} mW in SRAMs")
@@ -199,6 +235,7 @@ def main():
     parser.add_argument("--report", required=True, help="sign-off's report.json")
     parser.add_argument("--before-instances", help="per-instance power table of an earlier run")
     parser.add_argument("--before-report", help="report.json of an earlier run")
+    parser.add_argument("--limits", help="the part's limits file, whose [power] table adds power to macros")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -208,9 +245,10 @@ def main():
 
     # read and check both runs
     try:
-        sums, powered, failures = load(args.instances, args.report)
+        added = read_added_power(args.limits) if args.limits else {}
+        sums, powered, failures = load(args.instances, args.report, added)
         if args.before_report:
-            before, _, before_failures = load(args.before_instances, args.before_report)
+            before, _, before_failures = load(args.before_instances, args.before_report, added)
             failures = before_failures + failures
     except Failure as error:
         print(f"power_groups: FAIL: {error}")
