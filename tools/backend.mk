@@ -351,8 +351,12 @@ ir-map:
 POWER_DIR := $(SIGNOFF_OUT)
 POWER_BEFORE ?=
 
+# The limits' [power] table adds the specification's estimate to a macro whose views fall short of it.
+POWER_LIMITS := signoff/$(SIGNOFF_NAME).limits.toml
+
 power-groups:
 	python3 scripts/power_groups.py --instances $(POWER_DIR)/power/instances.tsv --report $(POWER_DIR)/report.json \
+		--limits $(POWER_LIMITS) \
 		$(if $(POWER_BEFORE),--before-instances $(POWER_BEFORE)/power/instances.tsv --before-report $(POWER_BEFORE)/report.json) \
 		--output $(BACKEND_BUILD)/power_groups.txt
 
@@ -385,7 +389,8 @@ power-reading-bad-input:
 	grep "^power_reading: FAIL: .*truncated" $(POWER_READING)/bad/instances.log
 
 # power groups seen to fail on bad input: one SRAM's power doubled, so the rows no longer add up to
-# the report's total, a table cut off in the middle of a row, and a row short of its last two fields
+# the report's total, a table cut off in the middle of a row, a row short of its last two fields, and limits
+# that add power to the work queue's macros, which sign-off did not
 POWER_BAD := $(BACKEND_BUILD)/power-bad
 
 power-groups-bad-input:
@@ -396,18 +401,23 @@ power-groups-bad-input:
 		$(POWER_DIR)/power/instances.tsv > $(POWER_BAD)/doubled.tsv
 	! cmp -s $(POWER_DIR)/power/instances.tsv $(POWER_BAD)/doubled.tsv
 	! python3 scripts/power_groups.py --instances $(POWER_BAD)/doubled.tsv --report $(POWER_DIR)/report.json \
-		--output $(POWER_BAD)/doubled.txt > $(POWER_BAD)/doubled.log 2>&1
+		--limits $(POWER_LIMITS) --output $(POWER_BAD)/doubled.txt > $(POWER_BAD)/doubled.log 2>&1
 	grep -q "FAIL: .*: instances add up to" $(POWER_BAD)/doubled.log
 	head -n 1000 $(POWER_DIR)/power/instances.tsv > $(POWER_BAD)/truncated.tsv
 	sed -n 1001p $(POWER_DIR)/power/instances.tsv | cut -f 1-3 | tr -d '\n' >> $(POWER_BAD)/truncated.tsv
 	! python3 scripts/power_groups.py --instances $(POWER_BAD)/truncated.tsv --report $(POWER_DIR)/report.json \
-		--output $(POWER_BAD)/truncated.txt > $(POWER_BAD)/truncated.log 2>&1
+		--limits $(POWER_LIMITS) --output $(POWER_BAD)/truncated.txt > $(POWER_BAD)/truncated.log 2>&1
 	grep -q "FAIL: .*truncated" $(POWER_BAD)/truncated.log
 	awk -F'\t' 'NR == 1001 { print $$1 "\t" $$2 "\t" $$3 "\t" $$4; next } { print }' \
 		$(POWER_DIR)/power/instances.tsv > $(POWER_BAD)/short-row.tsv
 	! python3 scripts/power_groups.py --instances $(POWER_BAD)/short-row.tsv --report $(POWER_DIR)/report.json \
-		--output $(POWER_BAD)/short-row.txt > $(POWER_BAD)/short-row.log 2>&1
+		--limits $(POWER_LIMITS) --output $(POWER_BAD)/short-row.txt > $(POWER_BAD)/short-row.log 2>&1
 	grep -q "FAIL: .*:1001: 4 fields" $(POWER_BAD)/short-row.log
+	awk '/^\[power\]/ { print; print "macro_mw.fakeram_256x64 = 1.0"; found = 1; next } { print } \
+		END { if (!found) { print "[power]"; print "macro_mw.fakeram_256x64 = 1.0" } }' $(POWER_LIMITS) > $(POWER_BAD)/limits.toml
+	! python3 scripts/power_groups.py --instances $(POWER_DIR)/power/instances.tsv --report $(POWER_DIR)/report.json \
+		--limits $(POWER_BAD)/limits.toml --output $(POWER_BAD)/added.txt > $(POWER_BAD)/added.log 2>&1
+	grep -q "FAIL: .*: instances add up to" $(POWER_BAD)/added.log
 	grep -h "power_groups: FAIL" $(POWER_BAD)/doubled.log $(POWER_BAD)/truncated.log $(POWER_BAD)/short-row.log
 
 # the router's timing of the final layout against sign-off's reports of the same layout
