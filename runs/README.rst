@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is in ps at the
 corner named, area is the standard-cell area with taps (macros add
-13,236 um2), and DRC counts the router's markers unless the row says
+13,236 um2, or 13,172 um2 in the wide-memory part), and DRC counts the router's markers unless the row says
 otherwise. The records below the table give the paths, the diagnosis and the
 fix.
 
@@ -211,6 +211,24 @@ fix.
      - 0
      - 0
      - 8,165
+   * - 17a wide-memory part, first layout
+     - the wide part, GDS and sign-off but the record; a capture select
+       across lanes, equivalence undecided
+     - +102.9 (sign-off)
+     - 0
+     - +8.05 (sign-off)
+     - 0 (104% at the read-data pins)
+     - 0
+     - 8,376
+   * - 17 release 1.6
+     - the wide part after the capture fix and the deeper clock leads, GDS
+       and SIGNOFF PASS; 824 hold buffers
+     - +100.9 (sign-off)
+     - 0
+     - +7.50 (sign-off)
+     - 0
+     - 0
+     - 8,205
 
 Releases
 --------
@@ -422,3 +440,4 @@ Records:
    14-views-and-test
    15-new-base
    16-compact-part
+   17-wide-memory-part
