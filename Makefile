@@ -334,7 +334,7 @@ unit-bad-input:
 
 # continuous integration stages
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)_ci
 
 ci-flow: place place-gate
 
