@@ -1296,3 +1296,9 @@ returned more credits than it had taken tiles went unseen. The change adds
 ``CREDIT_ERROR`` to ``STATUS`` and raises ``VERSION`` to 0x0101. Release
 1.3.1 built it from spare cells on the routed base of 1.3 (see Spare cells).
 From release 1.4 the change is in the RTL, and the layout is a new base.
+
+Release 1.6 adds the wide-memory organization of the partial-row store behind
+the define ``CANOPUS_WIDE_MEMORY``. The reason is a derivative part, and the
+plan was reviewed before the RTL changed (Wide-memory part, and the design
+review). Without the define the RTL synthesizes to the netlist of 1.4 to the
+byte, so the released parts keep their frozen RTL.

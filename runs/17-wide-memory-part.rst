@@ -264,6 +264,56 @@ The layout's DEF, recorded in ``eco/base.sha256`` as ``canopus_ats_wide``::
    :width: 420
    :alt: routed layout of the wide part
 
+Hand-off
+--------
+
+``make handoff MEMORY=wide`` built the wide part's package in
+``build/wide/handoff``. Its read-back found every file and all 17 chains, and
+its models read the netlist within -0.72 to +0.97 ps at every port and row in
+both modes and at every corner, +0.15 to +0.94 ps on the ``scan_en``
+cross-clock rows. The written constraints read +0.00. The package differs
+from the compact part's in its macros, the ``BIST_FAIL`` table, its abstract,
+every view made from its layout, and the power of its wide macros in the IR
+maps, and the integration notes (Wide-memory part) list what stays the same.
+
+CI ran on a fresh clone with an empty home and passed in 1,108 s, under the
+20 minutes that it aims at. The wide part's stages took 287 s of it:
+
+.. list-table:: CI by stage, seconds
+   :header-rows: 1
+
+   * - Stage
+     - 900 MHz
+     - Compact
+     - Wide-memory
+   * - lock, design, bench, coverage and mutants
+     - 132
+     - not run
+     - 153
+   * - unit benches and their bad inputs, all parts
+     - 405
+     -
+     -
+   * - synthesis and placement, with the placement gate
+     - 37
+     - 17
+     - 28
+   * - equivalence of the placed netlist
+     - 17
+     - 14
+     - 18
+   * - early sign-off
+     - 96
+     - 94
+     - 85
+   * - floorplan check
+     - 2
+     - 3
+     - 3
+
+The compact part's function checks are the 900 MHz part's, since both parts
+hold one netlist. The model tests took 4 s.
+
 Tool row
 --------
 
