@@ -24,6 +24,16 @@ deferred writes and requires some: 1,587 of 5,155 write-backs at ``LANES`` = 4
 and 3,317 of 10,256 at ``LANES`` = 2, over 2,000 rows with gaps, stalls, slot
 reuse and a reset, every row checked to the bit.
 
+On the wide RTL all twelve runs of the top-level testbench pass, and its
+``bist_fault`` run expects 0x0FF0 from a stuck bit in each half of every wide
+macro. The infrastructure unit bench shows each half alone (0x0550 and
+0x0AA0) and fails on a copy whose BIST compares only the low halves. Sign-off's
+mutants on the wide RTL passed both bars. Three survive, and no pin can show
+any of them: the applied idle-read bit and the header sum's enable, which
+survive in the other parts too, and the reset term of the seventh gathered
+word's clock gate, whose registers have no reset and are always written before
+a write-back reads them. Coverage passed.
+
 The plan was reviewed before the RTL changed (WR-1 to WR-6 in the design
 review). The schedule held in every case. The fixes moved the slot-state macro
 out of channel 2, dropped spare points in pin channels, and corrected the
