@@ -324,6 +324,36 @@ CI ran on a fresh clone with an empty home and passed in 1,108 s, under the
 The compact part's function checks are the 900 MHz part's, since both parts
 hold one netlist. The model tests took 4 s.
 
+Release runs
+------------
+
+These ran from clean checkouts of ``e6c59e4`` beside the lock, with the
+release's figures compared with ``runs/signoff.csv`` figure by figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make MEMORY=wide signoff SIGNOFF_ARGS=--release``
+     - SIGNOFF PASS on 29 checks, all 30 recorded figures equal; the
+       project's own checks passed
+   * - ``make MEMORY=wide handoff``
+     - passed, every model row equal to the record's (-0.72 to +0.97 ps)
+   * - ``make base-check`` for the 900 MHz, 1 GHz, compact and wide parts
+     - each DEF equal to ``eco/base.sha256``
+   * - ``signoff run --only timing`` of ``canopus_ats``,
+       ``canopus_ats_1000`` and ``canopus_ats_compact``
+     - 8 checks passed for each, the 7 recorded timing figures of each equal
+       to their records, after the constraints file changed
+
+From the release sign-off's summary::
+
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        12 of 12 items passed
+    SIGNOFF PASS canopus_ats_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Tool row
 --------
 

@@ -380,6 +380,22 @@ whose register map is that of 1.0, and 0x0101 from release 1.3.1.
        a core reset's first cycle
      - the extraction row; capture pulses one clock at a time; the 900 MHz
        part's power aim
+   * - 1.6
+     - ``e6c59e4``
+     - 0x0101
+     - run 17: ``signoff run --record`` of the wide-memory part; from clean
+       checkouts beside the lock, ``make signoff`` of the wide part with
+       ``SIGNOFF_ARGS=--release``, SIGNOFF PASS on 29 checks with its 30
+       figures equal to the record's, and its ``make handoff``, which passed
+       with the record's model figures; ``signoff run --only timing`` of the
+       three released parts, figures equal to their records; every DEF of
+       the four parts equal to ``eco/base.sha256``
+     - the wide-memory part (``MEMORY=wide``), the partial rows in four
+       256x256 SRAMs in the compact outline, beside the unchanged parts of
+       1.4 and 1.5; macros found by query in the constraints and scripts;
+       clock leads reached above five levels of the tree
+     - the extraction row; capture pulses one clock at a time; the 900 MHz
+       part's power aim
 
 Release 1.4 (run 15) carries the change of 1.3.1 in its RTL, so ``VERSION``
 reads 0x0101 and the register map is that of 1.3.1. Its pins, pin order,
