@@ -1029,6 +1029,21 @@ module canopus_ats_tb;
       port_high_times.push_back($realtime);
 
   // ---------------------------------------------------------------------------
+  // Scan outputs
+
+  // Look 100 ps after every change, so that the AND with test_mode in front of each port of a stitched netlist
+  // has settled when test_mode falls.
+  initial begin : scan_out_watch
+    wait (options_ready);
+    forever begin
+      #0.1;
+      if (test_mode !== 1'b1 && scan_out !== '0)
+        fail($sformatf("scan_out: %05x while test_mode is %b (scan_en %b)", scan_out, test_mode, scan_en));
+      @(scan_out or test_mode);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Configuration ring
 
   typedef enum int {RING_EXACT, RING_CAPTURE, RING_IGNORE} ring_check_t;
