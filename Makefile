@@ -234,6 +234,8 @@ unit:
 	BUILD=$(abspath build)/unit_infra UNIT_RTL=$(abspath rtl) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh
 	STUBS=1 BUILD=$(abspath build)/unit_infra_stubs UNIT_RTL=$(abspath rtl) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) \
 		tests/unit/infra/run.sh
+	SKEW=1 BUILD=$(abspath build)/unit_infra_skew UNIT_RTL=$(abspath rtl) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) \
+		tests/unit/infra/run.sh
 	BUILD=$(abspath build)/unit_dispatch UNIT_RTL=$(abspath rtl) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) \
 		tests/unit/dispatch/run.sh
 	$(MAKE) --no-print-directory -C tests/unit/merge BUILD=$(abspath build)/unit_merge RTL=$(abspath rtl) \
@@ -245,7 +247,9 @@ unit:
 
 # the stub check on a stub without one of its unit's ports, the VERSION check on a copy of the RTL that reads
 # 0x0100, the dispatch bench on a copy that counts a pulse in the cycle of its own slot's transfer as an error,
-# and the STATUS read in a core reset on copies whose credit_error_q, item_error_q and row_error_q have no reset.
+# and the STATUS reads in a core reset on copies whose units keep CREDIT_ERROR, ITEM_ERROR or ROW_ERROR through
+# it. The ring window runs on a copy that lets the data word of a dropped frame act, and the BIST race on a copy
+# whose work queue stays open in the cycle after a BIST request, so that an item taken then is lost.
 # The wide-memory infrastructure bench runs on a copy whose BIST holds the test enables of the high halves low,
 # which masks their comparison, and on a copy whose wide macro 3 never reads idle and macro 1 always does. The
 # wide merge bench runs on copies of the store that lose the deferred write or take the merged element of its own
@@ -271,29 +275,45 @@ unit-bad-input:
 		JOBS=$(UNIT_JOBS) tests/unit/dispatch/run.sh > build/unit_bad/dispatch.log
 	grep "^FAIL  credit_error " build/unit_bad/dispatch.log
 	cp -r rtl build/unit_bad/rtl_credit_reset
-	sed -i "s/credit_error_q <= 1'b0;/credit_error_q <= credit_error;/" build/unit_bad/rtl_credit_reset/cfg_ring.sv
-	! cmp -s rtl/cfg_ring.sv build/unit_bad/rtl_credit_reset/cfg_ring.sv
+	sed -i "s/credit_error <= 1'b0;/credit_error <= credit_error;/" build/unit_bad/rtl_credit_reset/tile_balancer.sv
+	! cmp -s rtl/tile_balancer.sv build/unit_bad/rtl_credit_reset/tile_balancer.sv
 	! BUILD=$(abspath build/unit_bad/infra_credit_reset) UNIT_RTL=$(abspath build/unit_bad/rtl_credit_reset) \
 		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_credit_reset.log
 	grep "^FAIL status_clear " build/unit_bad/infra_credit_reset.log
-	grep "STATUS read two core edges after core_rst_n fell reads 0040, expected 0000" \
+	grep "STATUS read at ring edge 5 after core_rst_n fell (45.95 ns) reads 0040, expected 0000" \
 		build/unit_bad/infra_credit_reset/run.status_clear.log
 	cp -r rtl build/unit_bad/rtl_item_reset
-	sed -i "s/item_error_q <= 1'b0;/item_error_q <= item_error;/" build/unit_bad/rtl_item_reset/cfg_ring.sv
-	! cmp -s rtl/cfg_ring.sv build/unit_bad/rtl_item_reset/cfg_ring.sv
+	sed -i "s/error_flag <= 1'b0;/error_flag <= error_flag;/" build/unit_bad/rtl_item_reset/work_queue.sv
+	! cmp -s rtl/work_queue.sv build/unit_bad/rtl_item_reset/work_queue.sv
 	! BUILD=$(abspath build/unit_bad/infra_item_reset) UNIT_RTL=$(abspath build/unit_bad/rtl_item_reset) \
 		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_item_reset.log
 	grep "^FAIL status_clear_item " build/unit_bad/infra_item_reset.log
-	grep "STATUS read two core edges after core_rst_n fell reads 0010, expected 0000" \
+	grep "STATUS read at ring edge 5 after core_rst_n fell (45.95 ns) reads 0010, expected 0000" \
 		build/unit_bad/infra_item_reset/run.status_clear_item.log
 	cp -r rtl build/unit_bad/rtl_row_reset
-	sed -i "s/row_error_q <= 1'b0;/row_error_q <= row_error;/" build/unit_bad/rtl_row_reset/cfg_ring.sv
-	! cmp -s rtl/cfg_ring.sv build/unit_bad/rtl_row_reset/cfg_ring.sv
+	sed -i "s/row_error <= 1'b0;/row_error <= row_error;/" build/unit_bad/rtl_row_reset/merge_path.sv
+	! cmp -s rtl/merge_path.sv build/unit_bad/rtl_row_reset/merge_path.sv
 	! BUILD=$(abspath build/unit_bad/infra_row_reset) UNIT_RTL=$(abspath build/unit_bad/rtl_row_reset) \
 		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_row_reset.log
 	grep "^FAIL status_clear_row " build/unit_bad/infra_row_reset.log
-	grep "STATUS read two core edges after core_rst_n fell reads 0020, expected 0000" \
+	grep "STATUS read at ring edge 5 after core_rst_n fell (45.95 ns) reads 0020, expected 0000" \
 		build/unit_bad/infra_row_reset/run.status_clear_row.log
+	cp -r rtl build/unit_bad/rtl_window
+	sed -i "s/command_open <= settle\[1\];/command_open <= 1'b1;/" build/unit_bad/rtl_window/cfg_ring.sv
+	! cmp -s rtl/cfg_ring.sv build/unit_bad/rtl_window/cfg_ring.sv
+	! BUILD=$(abspath build/unit_bad/infra_window) UNIT_RTL=$(abspath build/unit_bad/rtl_window) \
+		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_window.log
+	grep "^FAIL ring_window " build/unit_bad/infra_window.log
+	grep "read at edge 4, reset of 4 ring cycles .*: ring_out 0101 at edge 7, expected none" \
+		build/unit_bad/infra_window/run.ring_window.log
+	cp -r rtl build/unit_bad/rtl_bist_port
+	sed -i 's/ & ~bist_request;$$/;/' build/unit_bad/rtl_bist_port/work_queue.sv
+	! cmp -s rtl/work_queue.sv build/unit_bad/rtl_bist_port/work_queue.sv
+	! BUILD=$(abspath build/unit_bad/infra_bist_port) UNIT_RTL=$(abspath build/unit_bad/rtl_bist_port) \
+		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_bist_port.log
+	grep "^FAIL bist_item " build/unit_bad/infra_bist_port.log
+	grep "wi_ready and wi_long_ready 11 in the cycle after E" build/unit_bad/infra_bist_port/run.bist_item.log
+	grep "FIGURE bist_item_lost [1-9]" build/unit_bad/infra_bist_port/run.bist_item.log
 	cp -r rtl build/unit_bad/rtl_wide_half
 	sed -i "s/bist_ce = {12{running}};/bist_ce = 12'h55F \& {12{running}};/" build/unit_bad/rtl_wide_half/mem_bist.sv
 	! cmp -s rtl/mem_bist.sv build/unit_bad/rtl_wide_half/mem_bist.sv

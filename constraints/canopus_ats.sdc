@@ -152,16 +152,17 @@ set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # The ring reset's assertion has no hold check, since it is asynchronous to both clocks.
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# Every path from the ring clock to the core clock enters a synchronizer (apply and BIST toggles, ring reset) or is a
-# staged configuration word, held still until the synchronized apply strobe loads it. Each is bounded to one core period
-# without the tree's latency.
+# Every path from the ring clock to the core clock enters a synchronizer (apply and BIST toggles, the status answer,
+# ring reset) or is a staged configuration word, held still until the synchronized apply strobe loads it. Each is
+# bounded to one core period without the tree's latency.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Paths from the ring clock to the core clock are asynchronous crossings, so they have no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-# Every path from the core clock to the ring clock is a status or BIST-fail level into a synchronizer, held until the
-# next start or core reset. Each is bounded to one core period without the tree's latency.
+# Every path from the core clock to the ring clock is the status toggle into a synchronizer, or the status word that the
+# core holds still until the ring has answered the toggle. Each is bounded to one core period without the tree's
+# latency.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Paths from the core clock to the ring clock are asynchronous crossings, so they have no hold check.

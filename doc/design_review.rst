@@ -926,9 +926,9 @@ a probe or a reading of one.
        of a core reset, and a ``STATUS`` read sampled there shows it. The same
        held for ``item_error_q`` and ``row_error_q``.
      - minor
-     - None in the RTL, which clears the flags at the second edge. The
-       interface states the rule, and the infrastructure bench reads
-       ``STATUS`` in that cycle after setting each flag.
+     - From release 1.7 the flags have no copies in the ring and cross in the
+       status word (CR-3). The infrastructure bench reads ``STATUS`` after a
+       core reset with each flag set.
      - ``make unit`` (``status_clear``, ``status_clear_item``,
        ``status_clear_row``), each seen failing in ``make unit-bad-input``
    * - SR-65
@@ -1058,3 +1058,109 @@ the first layouts, in the equivalence check and the clock-tree stage.
        released parts meet every aim on the first pass.
      - run 17, 824 hold buffers; ``make base-check`` for the three released
        parts
+
+Ring window, BIST start and status crossing of 1.7
+--------------------------------------------------
+
+Three faults of the RTL of every part broke rules of :doc:`interface`. CR-1 to
+CR-3 give them with their fixes. The changed plan was then reviewed from the
+requirements and the plan alone, by working cases through both clocks at every
+phase: a ring or core reset at each point of a status exchange, two changes
+close together, ``ring_clk`` stopped and restarted, power-up, scan shift, the
+1 GHz grade, BIST frames during a core reset, after it and during a run, and
+frames across a ring reset. No read showed a mix of two states and no
+exchange stalled. CR-4 to CR-10 are what the review found, each fixed in the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CR-1
+     - After a ring reset the drop window masked words, not frames. A frame
+       whose command word came at the 4th ring edge after the rise lost its
+       command word alone, and its data word opened a new frame, so a data
+       word that decoded as a write, apply or BIST frame acted.
+     - serious
+     - The ring frames every word, in reset or not, and the window stops only
+       the execution and forwarding of a frame whose command word falls in
+       it.
+     - ``make unit`` (``ring_window``), ``+test=ring_reset``
+   * - CR-2
+     - A work item transferred at the core edge at which a BIST start reached
+       the memory test was not counted, because the queue's port register
+       shows a transfer one cycle late. The run's reset then cleared the item,
+       and no tile for it ever left.
+     - serious
+     - The start request closes the work-item port for one cycle, and the
+       memory test decides at the next edge, when the item is seen and
+       refuses the run.
+     - ``make unit`` (``bist_item``, 0 to 20 ns in 100 ps steps),
+       ``+test=bist``
+   * - CR-3
+     - Each bit of ``STATUS`` and ``BIST_FAIL`` crossed to the ring through
+       its own synchronizer, so a read could show done with the old pass, or
+       busy beside the old done, for a ring cycle.
+     - serious
+     - The core holds both registers as one word and sends it by a toggle
+       that the ring answers.
+     - ``make unit`` (``status_word``, with a synchronizer model that delays
+       each change by a random ring cycle)
+   * - CR-4
+     - A core reset and then a BIST frame, the order that the interface asks
+       for, leaves the cleared word on its way when the start arrives. Busy
+       then waits for the exchange, and a read 3 ring cycles after the
+       frame still shows the cleared word. The same holds for every figure
+       after an earlier change.
+     - serious
+     - :doc:`interface` gives 7 ring cycles for any event that follows a
+       change of the word by less than 5 ring cycles.
+     - worked case; the unit bench checks the figures without an earlier
+       change
+   * - CR-5
+     - The plan did not say that the core ignores the apply and BIST toggles
+       while ``ring_running`` is low, nor that their core side has no reset.
+       Read as written, a ring reset that clears a toggle applies the reset
+       values or starts a run, and a frame executed at the edge of a ring
+       reset acts without its response.
+     - serious
+     - The specification states both. The RTL had them already, so a frame
+       at a ring reset is lost whole.
+     - ``+test=ring_reset``, ``make unit`` (ring resets)
+   * - CR-6
+     - The drop window and the release move by one edge when the reset pin
+       rises within the setup time of a ring edge.
+     - minor
+     - :doc:`interface` counts cycles from the first edge that samples the
+       pin high.
+     - :doc:`interface`, Resets
+   * - CR-7
+     - A BIST frame that arrives during a run had no stated outcome.
+     - minor
+     - It is ignored, and ``STATUS`` does not change.
+     - :doc:`interface`, Memory test
+   * - CR-8
+     - The plan gave 2 or 3 ring edges for the ring to take the word and
+       about 5 ring cycles for an exchange. The structure gives the 3rd or
+       4th edge and at most 3.5 ring cycles.
+     - minor
+     - Figures corrected.
+     - :doc:`specification`, Clocks and modes
+   * - CR-9
+     - The plan did not say that framing has no reset. Framing reset with the
+       ring would pair a run of frames wrongly after a fast release.
+     - minor
+     - The Resets table lists the ring input register and framing as not
+       reset.
+     - ``make unit`` (``ring_window``)
+   * - CR-10
+     - After scan a core reset alone leaves the shifted status word in the
+       ring, because no exchange starts.
+     - minor
+     - :doc:`interface` asks for both resets together after a scan test.
+     - :doc:`interface`, Resets

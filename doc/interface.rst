@@ -160,7 +160,8 @@ is split with parts outside 2 to 4. A dropped item sets the sticky flag
 ``ITEM_ERROR`` in ``STATUS``.
 
 The queue holds 128 one-tile items and 128 long items. ``wi_ready`` is high when
-the queue can take a one-tile item in this cycle. ``wi_long_ready`` is a
+the queue can take a one-tile item in this cycle. ``wi_ready`` is low in the
+cycle after a BIST request reaches the core (see `Memory test`_). ``wi_long_ready`` is a
 registered flag with its own rule, because the batch manager cannot react
 within one cycle: the manager may present a long item in cycle c+1 only if
 ``wi_long_ready`` was high in cycle c. ``wi_long_ready`` high in cycle c
@@ -489,10 +490,18 @@ addresses return 0. The staged registers 0x00 to 0x03 read back their staged
 values. They act on the tile only after an apply frame, within 20 core cycles
 of the ring edge that samples the frame's data word. Send no write between an apply and its response.
 
-The error flags in ``STATUS`` are sticky and cross from the core clock. A read
-whose command word reaches the tile 2 or more ring cycles after the bad item's
-transfer on ``wi_`` or the stray pulse on ``td_credit`` shows ``ITEM_ERROR`` or
-``CREDIT_ERROR`` set. An earlier read may not.
+``STATUS`` and ``BIST_FAIL`` are held in the core as one word, which crosses
+to the ring whole. Every read of either register shows the word as it stood at
+one core edge, never a mix of an old and a new state. The ring takes a change
+of the word while the previous change is still on its way only after it, so
+each delay below in ring cycles grows to 7 when the word changed less than 5
+ring cycles before the event. The delays hold in ``func`` mode.
+
+The error flags are sticky. A read whose command word reaches the tile 4 or
+more ring cycles after the bad item's transfer on ``wi_``, the stray pulse on
+``td_credit`` or the header beat of the dropped row on ``pr_`` shows
+``ITEM_ERROR``, ``CREDIT_ERROR`` or ``ROW_ERROR`` set. An earlier read may
+not.
 
 Memory test
 -----------
@@ -501,15 +510,27 @@ A BIST frame runs March C- on all SRAMs at once (12, or 8 in the wide-memory
 part), at the core clock, in about 2,600 core cycles. While it runs the functional units are held in reset,
 so ``wi_ready``, ``wi_long_ready``, ``pr_ready``, ``td_valid`` and ``mo_valid``
 stay low, and they come out of it empty. ``STATUS`` shows busy, then done with
-pass or fail, and the bits stay until the next start or core reset.
+pass or fail, and the bits stay until the next start or core reset. A read
+whose command word reaches the tile 3 or more ring cycles after the ring edge
+that samples the BIST frame's data word shows busy or refused. A read whose
+command word reaches the tile 4 or more ring cycles after the readies rise at
+the end of the run shows done with pass or fail.
 
-A BIST frame is refused, and ``STATUS`` shows refused and not busy, if any work
-item has been transferred on ``wi_`` since the last core reset and before the
-start request reaches the core clock domain. Every BIST frame first clears
-done, pass and ``BIST_FAIL``, whether it is refused or not, and a refused frame
-clears no error flag. The tile then goes on as before. Start BIST only after a
-core reset, before traffic, because the array keeps its state across a BIST
-run and the tile would lose track of its credits and row framing.
+Counting from the ring edge after the one that samples the BIST frame's data
+word, the start request reaches the core at the 4th or 5th core edge.
+``wi_ready`` and ``wi_long_ready`` are low in the core cycle after that edge.
+At the next edge the frame is refused if any work item has been transferred on
+``wi_`` since the last core reset, up to and including the edge of the request.
+``STATUS`` then shows refused and not busy, and the readies return. Otherwise
+the run starts and the readies stay low until its end, so an item presented in
+that cycle waits for the end of the run. No item is lost either way. Every BIST
+frame clears done, pass and ``BIST_FAIL`` at the edge that sets busy or
+refused, and a refused frame clears no error flag. The tile then goes on as
+before. A BIST frame whose start reaches the core during a run is ignored, and
+``STATUS`` does not change. ``pr_``, ``td_`` and ``mo_`` carry nothing when a
+run starts, because no item has been transferred since the core reset. Start
+BIST only after a core reset, before traffic, because the array keeps its state
+across a BIST run and the tile would lose track of its credits and row framing.
 
 .. list-table::
    :header-rows: 1
@@ -574,13 +595,23 @@ stay low while it is low. ``ring_out_valid`` does likewise with
      - staged registers return to their reset values and a frame in progress is
        lost. The applied configuration and the core are unchanged. Frames whose
        command word arrives while ``ring_rst_n`` is low, or within 4 ring
-       cycles after it rises, are dropped
+       cycles after it rises, are dropped whole, data word included. The tile
+       frames every word on ``ring_in_``, in reset or not, so framing goes on
+       after them
    * - both resets low together
      - as both of the above, and the applied configuration returns to the reset
        values of the registers table
 
-A ``STATUS`` read whose command word is sampled more than 2 core cycles after
-``core_rst_n`` falls, while it is still low, reads every bit clear.
+A read of ``STATUS`` or ``BIST_FAIL`` whose command word is sampled 4 or more
+ring cycles after ``core_rst_n`` falls shows the cleared state or a later one.
+An earlier read may show the whole state from before the reset.
+
+Cycles after a reset pin rises are counted from the first edge of its clock
+that samples it high. A pin that rises within the setup time of an edge may be
+seen one edge later, which moves the release, the drop window and the first
+ready by one cycle. After a scan test, assert both resets together before
+functional use, because scan leaves every register in a shifted state, the
+applied configuration and the status word included.
 
 The core takes a transfer in the first cycle that its ready is high after
 reset. ``td_credit`` is not sampled while ``core_rst_n`` is low, in the 3 core

@@ -356,11 +356,44 @@ whatever its target, so the lower targets gave back little area.
 The ring and core domains exchange only these signals:
 
 * apply and BIST start cross from ring to core as toggles through ``sync_cell``,
+  each followed by one more core register whose change makes the pulse,
 * the staged configuration crosses as held data, taken by the core on the
   synchronized apply,
-* BIST done, pass, refused and busy, ``BIST_FAIL`` and the error flags cross
-  back as levels held until the next start or reset, because the 100 MHz ring
-  clock would miss a one-cycle core strobe.
+* ``STATUS`` and ``BIST_FAIL`` cross back as one 19-bit word, held in the
+  core and taken by the ring on a synchronized toggle, which the ring answers
+  with a toggle of its own.
+
+The BIST unit changes several bits of the word at one core edge (busy with
+done and pass at the end of a run, done, pass and ``BIST_FAIL`` with busy or
+refused at a start), and a core reset clears the error flags together. Bits
+that crossed through synchronizers of their own could each settle a ring cycle
+apart, and a read would then show a state that the core never held, such as
+done with the old pass. The core therefore sends the word only when the ring
+has answered the last toggle, and holds it still until the ring answers again.
+The ring takes the word at the 3rd ring edge after the core edge that sends
+it, or the 4th when the toggle meets the setup time of the first, and a whole
+exchange takes at most 3.5 ring cycles. While the ring is in reset both sides
+restart the exchange, the ring with an empty word and the core with a cleared
+copy, so the first frame that acts after a ring reset reads the core's present
+state.
+
+The core sees the ring's reset through a synchronizer of the ring's
+synchronized reset (``ring_running``). A ring reset clears the apply and BIST
+toggles, which the core would take for requests. ``ring_running`` falls one
+core edge before such a change reaches the pulse register, and the core
+ignores both toggles while it is low. The core's side of each toggle has no
+reset, so a core reset alone makes no false request.
+
+The memory test decides whether to run one core cycle after the start request
+reaches it. The request closes the work-item port for that cycle, so an item
+transferred at the request's own edge, which the queue's port register shows
+only a cycle later, is counted and refuses the run. Without the wait the run's
+reset would clear that item from the port register.
+
+The ring frames every word that arrives, in reset or not, and the drop window
+after a ring reset applies to frames: a frame whose command word falls in the
+window neither executes nor leaves, and its data word is still taken as a data
+word.
 
 Resets
 ------
@@ -390,9 +423,15 @@ gated flops.
    * - ``STATUS`` BIST bits, ``BIST_FAIL``
      - core
      - core reset
-   * - staged registers, ring framing
+   * - status word exchange
+     - both
+     - ring reset
+   * - staged registers, drop window
      - ring
      - ring reset
+   * - ring input register and framing
+     - ring
+     - none, an idle cycle restarts framing
    * - applied configuration
      - core
      - both resets low together

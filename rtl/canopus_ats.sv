@@ -166,6 +166,7 @@ module canopus_ats
     .rst_n(functional_rst_n),
     .port_rst_n(port_rst_n),
     .test_enable(test_enable),
+    .bist_request(bist_start),
     .reserved_slots(reserved_slots),
     .long_share(long_share),
     .slot_credits(slot_credits),

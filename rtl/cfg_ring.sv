@@ -30,11 +30,13 @@ module cfg_ring
   logic        in_valid;
   logic [15:0] in_data;
   logic [1:0]  settle;
-  logic        word_valid;
   logic        have_command;
   logic [15:0] command;
+  logic        command_open;
   logic        command_word;
   logic        frame_done;
+  logic        command_accepted;
+  logic        frame_accepted;
   logic [3:0]  incoming_operation;
   logic [3:0]  incoming_hops;
   logic [7:0]  address;
@@ -53,9 +55,9 @@ module cfg_ring
   logic [2:0]  slot_credits_staged;
   logic        apply_toggle;
   logic        bist_toggle;
-  logic [6:0]  status_core;
-  logic [6:0]  status_ring;
-  logic [11:0] fail_ring;
+  logic        status_load_synced;
+  logic        status_taken;
+  logic [18:0] status_ring;
 
   // core side
   logic        ring_running;
@@ -66,25 +68,20 @@ module cfg_ring
   logic        bist_synced;
   logic        bist_delayed;
   logic        bist_seen;
-  logic        item_error_q;
-  logic        row_error_q;
-  logic        credit_error_q;
+  logic [18:0] status_core;
+  logic [18:0] status_held;
+  logic        status_load;
+  logic        status_taken_synced;
 
   // land the ring inputs
+  // The valid flag has no reset, so framing follows every word through a ring reset and its drop window.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= ring_in_valid;
-    end
-  end
-
-  always_ff @(posedge ring_clk) begin
+    in_valid <= ring_in_valid;
     in_data <= ring_in_data;
   end
 
-  // Drop words for one more cycle after the synchronizer releases, so that
-  // every frame arriving within 3 ring cycles of the reset pin rising is lost.
+  // Open the ring two cycles after the synchronizer releases, so that every frame whose command word arrives
+  // within 4 ring cycles of the reset pin rising is dropped.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       settle <= 2'b00;
@@ -93,29 +90,30 @@ module cfg_ring
     end
   end
 
-  assign word_valid = in_valid && settle[1];
-
   // frame the command and data words
-  assign command_word = word_valid && !have_command;
-  assign frame_done = word_valid && have_command;
+  assign command_word = in_valid && !have_command;
+  assign frame_done = in_valid && have_command;
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      have_command <= 1'b0;
-      command <= 16'd0;
-    end else if (command_word) begin
-      have_command <= 1'b1;
+    have_command <= command_word;
+  end
+
+  // A frame acts only when its command word came in with the ring open, and its data word follows that verdict.
+  always_ff @(posedge ring_clk) begin
+    if (command_word) begin
       command <= in_data;
-    end else begin
-      have_command <= 1'b0;
+      command_open <= settle[1];
     end
   end
+
+  assign command_accepted = command_word && settle[1];
+  assign frame_accepted = frame_done && command_open;
 
   assign address = command[7:0];
   assign operation = command[11:8];
   assign hops = command[15:12];
   assign forward = (operation == OP_RESPONSE) || (hops != 4'd0);
-  assign execute = frame_done && !forward;
+  assign execute = frame_accepted && !forward;
 
   // The command word leaves before its data word arrives, so a lone word is
   // passed on as a lone word, which the next tile drops in turn.
@@ -139,8 +137,8 @@ module cfg_ring
       ADDR_RESERVED_SLOTS: read_value = {13'd0, reserved_slots_staged};
       ADDR_LONG_SHARE: read_value = {12'd0, long_share_staged};
       ADDR_SLOT_CREDITS: read_value = {13'd0, slot_credits_staged};
-      ADDR_STATUS: read_value = {9'd0, status_ring};
-      ADDR_BIST_FAIL: read_value = {4'd0, fail_ring};
+      ADDR_STATUS: read_value = {9'd0, status_ring[18:12]};
+      ADDR_BIST_FAIL: read_value = {4'd0, status_ring[11:0]};
       ADDR_VERSION: read_value = VERSION;
       default: read_value = 16'd0;
     endcase
@@ -200,10 +198,10 @@ module cfg_ring
     if (!ring_rst_n) begin
       out_valid <= 1'b0;
       ring_out_data <= 16'd0;
-    end else if (command_word) begin
+    end else if (command_accepted) begin
       out_valid <= 1'b1;
       ring_out_data <= out_command;
-    end else if (frame_done) begin
+    end else if (frame_accepted) begin
       out_valid <= 1'b1;
       ring_out_data <= forward ? in_data : response_data;
     end else begin
@@ -213,24 +211,43 @@ module cfg_ring
 
   assign ring_out_valid = out_valid & ring_port_rst_n & ring_rst_n;
 
-  // status into the ring domain
-  assign status_core = {credit_error_q, row_error_q, item_error_q, bist_busy, bist_refused, bist_pass, bist_done};
+  // Status and BIST fail bits change together at one core edge, so they cross as one word held in the core. A
+  // toggle tells the ring to take the word, and the ring's answering toggle allows the next change to be sent.
+  assign status_core = {credit_error, row_error, item_error, bist_busy, bist_refused, bist_pass, bist_done, bist_fail};
 
-  for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : gen_status_sync
-    sync_cell u_sync (
-      .clk(ring_clk),
-      .d(status_core[bit_index]),
-      .q(status_ring[bit_index])
-    );
+  // Restart the exchange while the ring is in reset, since the ring side clears its copy and its answer.
+  always_ff @(posedge core_clk) begin
+    if (!ring_running) begin
+      status_held <= 19'd0;
+      status_load <= 1'b0;
+    end else if ((status_load == status_taken_synced) && (status_core != status_held)) begin
+      status_held <= status_core;
+      status_load <= !status_load;
+    end
   end
 
-  for (genvar bit_index = 0; bit_index < 12; bit_index++) begin : gen_fail_sync
-    sync_cell u_sync (
-      .clk(ring_clk),
-      .d(bist_fail[bit_index]),
-      .q(fail_ring[bit_index])
-    );
+  sync_cell u_status_load_sync (
+    .clk(ring_clk),
+    .d(status_load),
+    .q(status_load_synced)
+  );
+
+  // take the held word
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      status_taken <= 1'b0;
+      status_ring <= 19'd0;
+    end else if (status_load_synced != status_taken) begin
+      status_taken <= status_load_synced;
+      status_ring <= status_held;
+    end
   end
+
+  sync_cell u_status_taken_sync (
+    .clk(core_clk),
+    .d(status_taken),
+    .q(status_taken_synced)
+  );
 
   // ring reset into the core domain
   sync_cell u_ring_running_sync (
@@ -277,19 +294,6 @@ module cfg_ring
       reserved_slots <= reserved_slots_staged;
       long_share <= long_share_staged;
       slot_credits <= slot_credits_staged;
-    end
-  end
-
-  // register the sticky error flags
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      item_error_q <= 1'b0;
-      row_error_q <= 1'b0;
-      credit_error_q <= 1'b0;
-    end else begin
-      item_error_q <= item_error;
-      row_error_q <= row_error;
-      credit_error_q <= credit_error;
     end
   end
 

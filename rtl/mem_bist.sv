@@ -21,6 +21,7 @@ module mem_bist (
 );
 
   logic        running;
+  logic        starting;
   logic [2:0]  element;
   logic [7:0]  address;
   logic        second_op;
@@ -66,6 +67,7 @@ module mem_bist (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
+      starting <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
       pass <= 1'b0;
@@ -75,7 +77,10 @@ module mem_bist (
       second_op <= 1'b0;
       drain <= 3'd0;
     end else if (!busy) begin
-      if (start) begin
+      // The verdict waits a cycle, in which the start request holds the item port closed, so that an item taken
+      // at the request's own edge is seen and refuses the run instead of being lost to the reset.
+      starting <= start;
+      if (starting) begin
         done <= 1'b0;
         pass <= 1'b0;
         refused <= refuse;
@@ -146,7 +151,7 @@ module mem_bist (
     if (!rst_n) begin
       mismatch_q <= 12'd0;
       fail <= 12'd0;
-    end else if (start && !busy) begin
+    end else if (starting && !busy) begin
       mismatch_q <= 12'd0;
       fail <= 12'd0;
     end else begin

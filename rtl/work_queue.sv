@@ -4,6 +4,7 @@ module work_queue (
   input  logic         rst_n,
   input  logic         port_rst_n,
   input  logic         test_enable,
+  input  logic         bist_request,
   input  logic         wi_valid,
   output logic         wi_ready,
   output logic         wi_long_ready,
@@ -259,15 +260,18 @@ module work_queue (
   end
 
   // Hold room for the unseen item of this cycle and one more, and for two more long items, because both
-  // ready flags are registered and the sender acts on them one cycle late.
+  // ready flags are registered and the sender acts on them one cycle late. A BIST request closes the port
+  // for one cycle, in which the memory test sees every item taken so far and decides whether to run.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_register <= 1'b1;
       long_ready_register <= 1'b1;
     end else begin
       ready_register <= (reserve_short_next <= RegionSize - 8'd1 - {7'd0, ready_register})
-                      & ({1'b0, skid_next} + {2'd0, ready_register} <= 3'd1);
-      long_ready_register <= reserve_long_next <= RegionSize - 8'd2 - {7'd0, ready_register};
+                      & ({1'b0, skid_next} + {2'd0, ready_register} <= 3'd1)
+                      & ~bist_request;
+      long_ready_register <= (reserve_long_next <= RegionSize - 8'd2 - {7'd0, ready_register})
+                           & ~bist_request;
     end
   end
 

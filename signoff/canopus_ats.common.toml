@@ -125,14 +125,18 @@ reason = "the ring reset pin is asserted asynchronously and released through its
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.apply_toggle", "u_ring.bist_toggle", "u_ring_reset.third_stage"]
-reason = "apply and BIST start cross from the ring as toggles held until the next request; the ring reset crosses as a level"
+from = ["u_ring.apply_toggle", "u_ring.bist_toggle", "u_ring.status_taken", "u_ring_reset.third_stage"]
+reason = "apply, BIST start and the answer to a status word cross from the ring as toggles held until the next one; the ring reset crosses as a level"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.busy", "u_bist.done", "u_bist.fail", "u_bist.pass", "u_bist.refused", "u_ring.item_error_q", "u_ring.row_error_q",
-    "u_ring.credit_error_q"]
-reason = "BIST and error status cross to the ring as levels held until the next BIST start or core reset"
+from = ["u_ring.status_load"]
+reason = "the core tells the ring to take its status word by a toggle, held until the ring has answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_held"]
+reason = "status and BIST fail bits are held in the core as one word, which the ring loads on the synchronized status toggle"
 
 [[crossing]]
 scheme = "qualified"

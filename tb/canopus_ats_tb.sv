@@ -168,6 +168,10 @@ module canopus_ats_tb;
   int unsigned items_accepted = 0;
   bit count_blocked_short = 1'b0;
   int unsigned short_while_blocked = 0;
+  int unsigned ready_low_cycles = 0;
+  int unsigned accept_low_cycles = 0;
+  int unsigned accept_cycle = 0;
+  realtime ready_rise_time = 0.0;
 
   tile_t short_tiles[$];
   tile_t long_tiles[$];
@@ -193,10 +197,14 @@ module canopus_ats_tb;
     tile_t tile;
 
     items_accepted++;
+    accept_cycle = cycle;
+    accept_low_cycles = ready_low_cycles;
     if (count_blocked_short && !item.is_long && !wi_long_ready && long_queue.size() > 0)
       short_while_blocked++;
     fields = unpack_item(item.data);
     if (item.bad) begin
+      if (!item_error_expected)
+        status_event($realtime, STATUS_CHANGE_CYCLES);
       item_error_expected = 1'b1;
       return;
     end
@@ -212,10 +220,15 @@ module canopus_ats_tb;
     end
   endfunction
 
+  always @(posedge wi_ready)
+    ready_rise_time = $realtime;
+
   always @(posedge core_clk) begin : batch_manager
     bit take_long;
     bit long_allowed;
 
+    if (!wi_ready)
+      ready_low_cycles++;
     if (wi_valid && wi_ready) begin
       if (trace)
         note($sformatf("wi_ sequence %0d rows %0d", presented_item.data[15:0], presented_item.data[47:32]));
@@ -484,6 +497,8 @@ module canopus_ats_tb;
             transfer_pulse_cycle = cycle;
             note($sformatf("credit pulse on slot %0d in the cycle of its only tile's transfer, ignored", k));
           end else begin
+            if (!credit_error_expected)
+              status_event($realtime, STATUS_CHANGE_CYCLES);
             credit_error_expected = 1'b1;
             stray_pulse_cycle = cycle;
             note($sformatf("credit pulse on slot %0d with no tile outstanding", k));
@@ -832,6 +847,8 @@ module canopus_ats_tb;
     if (store_sequence[slot] != sequence_number || store_position[slot] != position) begin
       row_kind = ROW_DROP;
       rows_dropped++;
+      if (!row_error_expected)
+        status_event($realtime, STATUS_CHANGE_CYCLES);
       row_error_expected = 1'b1;
       return;
     end
@@ -1046,7 +1063,7 @@ module canopus_ats_tb;
   // ---------------------------------------------------------------------------
   // Configuration ring
 
-  typedef enum int {RING_EXACT, RING_CAPTURE, RING_IGNORE} ring_check_t;
+  typedef enum int {RING_EXACT, RING_CAPTURE, RING_IGNORE, RING_ABSENT} ring_check_t;
 
   typedef struct packed {
     logic [15:0] command;
@@ -1054,6 +1071,7 @@ module canopus_ats_tb;
     logic [15:0] response_data;
     logic lone;
     logic back_to_back;
+    logic dropped;
     int check;
     int unsigned id;
     int unsigned not_before;
@@ -1071,6 +1089,9 @@ module canopus_ats_tb;
   logic [15:0] ring_captured[int unsigned];
   bit ring_done[int unsigned];
   int unsigned ring_ignore_until = 0;
+  int unsigned ring_command_cycle[int unsigned];
+  realtime ring_command_sampled[int unsigned];
+  realtime ring_last_sampled = 0.0;
 
   function automatic void ring_expect(input int unsigned at, input int kind, input logic [15:0] word,
                                       input int unsigned id, input bit last);
@@ -1088,7 +1109,11 @@ module canopus_ats_tb;
     hop = frame.command[15:12];
     operation = frame.command[11:8];
     kind = frame.check;
-    if (frame.lone) begin
+    if (frame.dropped) begin
+      ring_expect(at, RING_ABSENT, '0, frame.id, frame.lone);
+      if (!frame.lone)
+        ring_expect(at + 1, RING_ABSENT, '0, frame.id, 1'b1);
+    end else if (frame.lone) begin
       // A lone command word leaves before the tile knows it is alone.
       if (hop != 4'd0 && operation != OP_RESPONSE && kind != RING_IGNORE)
         ring_expect(at, RING_EXACT, frame.command - 16'h1000, frame.id, 1'b1);
@@ -1123,6 +1148,9 @@ module canopus_ats_tb;
           fail("ring_out: response data word missing");
         ring_captured[id] = ring_out_data;
       end
+      if (kind == RING_ABSENT && ring_out_valid !== 1'b0)
+        fail($sformatf("ring_out: word %04x where a frame dropped in the ring reset window would leave",
+                       ring_out_data));
       if (ring_expect_last[ring_cycle])
         ring_done[id] = 1'b1;
       ring_expect_kind.delete(ring_cycle);
@@ -1145,6 +1173,8 @@ module canopus_ats_tb;
       ring_queue.delete(0);
       ring_in_valid <= 1'b1;
       ring_in_data <= ring_current.command;
+      ring_command_cycle[ring_current.id] = ring_cycle;
+      ring_command_sampled[ring_current.id] = $realtime + RING_PERIOD_NS;
       ring_plan(ring_current, ring_cycle + 3);
       ring_second_word = !ring_current.lone;
       ring_drove_valid = 1'b1;
@@ -1162,8 +1192,17 @@ module canopus_ats_tb;
     while (!ring_done.exists(frame.id))
       @(posedge ring_clk);
     captured = ring_captured.exists(frame.id) ? ring_captured[frame.id] : 16'hxxxx;
-    ring_done.delete(frame.id);
+    ring_frame_finish(frame.id);
   endtask
+
+  // Take the sampling time of a finished frame's command word and forget the frame.
+  function automatic void ring_frame_finish(input int unsigned id);
+    ring_last_sampled = ring_command_sampled[id];
+    ring_done.delete(id);
+    ring_captured.delete(id);
+    ring_command_cycle.delete(id);
+    ring_command_sampled.delete(id);
+  endfunction
 
   function automatic frame_t make_frame(input int hop, input logic [3:0] operation, input logic [7:0] address,
                                         input logic [15:0] data, input logic [15:0] response, input int check);
@@ -1173,6 +1212,7 @@ module canopus_ats_tb;
     frame.response_data = response;
     frame.lone = 1'b0;
     frame.back_to_back = 1'b0;
+    frame.dropped = 1'b0;
     frame.check = check;
     frame.id = 0;
     frame.not_before = 0;
@@ -1241,9 +1281,46 @@ module canopus_ats_tb;
     ring_read(REG_STATUS, value);
   endtask
 
+  // STATUS and BIST_FAIL cross to the ring as one word. A change shows in a read whose command word is sampled
+  // a set number of ring cycles after its event, and 5 cycles later when it follows another change within
+  // 5 ring cycles. Events are taken at the ports, so that window is widened by 5 ns for the core's own delay.
+  realtime status_change_time = -1.0e6;
+  realtime status_due = 0.0;
+
+  function automatic void status_event(input realtime at, input int ring_cycles);
+    realtime due;
+    due = at + ring_cycles * RING_PERIOD_NS;
+    if (at - status_change_time < STATUS_QUEUE_CYCLES * RING_PERIOD_NS + 5.0)
+      due += STATUS_QUEUE_CYCLES * RING_PERIOD_NS;
+    if (due > status_due)
+      status_due = due;
+    status_change_time = at;
+  endfunction
+
+  // Return 1 ns after the ring edge from which the next frame's command word is driven at the following edge and
+  // sampled one edge later, no earlier than the given time. Queuing off the edge keeps the agent out of a race.
+  task automatic wait_ring_command(input realtime earliest);
+    do
+      @(posedge ring_clk);
+    while ($realtime + 2 * RING_PERIOD_NS < earliest - 0.001);
+    #1.0;
+  endtask
+
+  task automatic read_status_from(input realtime earliest, output logic [15:0] value);
+    wait_ring_command(earliest);
+    read_status(value);
+    if (ring_last_sampled < earliest - 0.001)
+      fail($sformatf("bench: STATUS read sampled at %t, before %t", ring_last_sampled, earliest));
+  endtask
+
+  task automatic wait_status_due();
+    wait_ring_command(status_due);
+  endtask
+
   // STATUS error flags against what the run sent
   task automatic check_status_errors();
     logic [15:0] value;
+    wait_status_due();
     read_status(value);
     if (value[STATUS_ITEM_ERROR] !== item_error_expected)
       fail($sformatf("STATUS ITEM_ERROR is %0d, expected %0d", value[STATUS_ITEM_ERROR], item_error_expected));
@@ -1259,6 +1336,7 @@ module canopus_ats_tb;
   // Resets
 
   task automatic bench_core_reset();
+    status_event($realtime, STATUS_CHANGE_CYCLES);
     short_queue.delete();
     long_queue.delete();
     short_tiles.delete();
@@ -1505,7 +1583,7 @@ module canopus_ats_tb;
     #(period_ns * 2.1);
     core_rst_n = 1'b1;
     reset_release_cycle = cycle + 1;
-    // The ring drops frames for 3 cycles after its reset.
+    // The ring drops frames for 4 ring cycles after its reset.
     repeat (6) @(posedge ring_clk);
     wait_cycles(4);
     note($sformatf("run %s, seed %0d, core period %.3f ns, %0d lanes", test_name, seed, period_ns, LANES));
@@ -1771,6 +1849,7 @@ module canopus_ats_tb;
       fail("mixed: the long region never filled");
     if (short_while_blocked < 10)
       fail("mixed: one-tile items did not keep entering while the long region was full");
+    wait_status_due();
     read_status(status);
     if (status[STATUS_ITEM_ERROR])
       fail("mixed: ITEM_ERROR set, a long item presented after wi_long_ready was dropped");
@@ -1851,6 +1930,7 @@ module canopus_ats_tb;
     traffic_stop = 1'b0;
     td_ready_percent = 0;
     wait_cycles(8);
+    wait_status_due();
     read_status(value);
     if (value !== 16'h0000)
       fail($sformatf("stalls: STATUS %04x after the core reset, expected 0000", value));
@@ -1866,6 +1946,7 @@ module canopus_ats_tb;
     if (transfer_pulse_cycle != last_transfer_cycle)
       fail($sformatf("bench: pulse on slot %0d not in the cycle of the transfer (cycle %0d)", slot,
                      last_transfer_cycle));
+    wait_status_due();
     read_status(value);
     note($sformatf("pulse on slot %0d in cycle %0d, the cycle of its only tile's transfer: STATUS %04x", slot,
                    transfer_pulse_cycle, value));
@@ -1890,6 +1971,7 @@ module canopus_ats_tb;
     if (stray_pulse_cycle != last_transfer_cycle)
       fail($sformatf("bench: pulse on slot %0d not in the cycle of the transfer to slot %0d (cycle %0d)", other, slot,
                      last_transfer_cycle));
+    wait_status_due();
     read_status(value);
     note($sformatf("pulse on idle slot %0d in cycle %0d, the cycle of a transfer to slot %0d: STATUS %04x", other,
                    stray_pulse_cycle, slot, value));
@@ -1960,6 +2042,7 @@ module canopus_ats_tb;
       split_traffic(24, 30, 0, 10, 6);
     join_none
     wait (rows_out > 12);
+    wait_status_due();
     read_status(value);
     if (!value[STATUS_ITEM_ERROR])
       fail("core_reset: ITEM_ERROR not set before the reset");
@@ -1987,6 +2070,7 @@ module canopus_ats_tb;
       note($sformatf("probe item taken in the first cycle of wi_ready, %0d cycles after the release",
                      cycle - release_cycle));
     wait_drained(5000, "core_reset probe");
+    wait_status_due();
     read_status(value);
     if (value[6:0] != 7'd0)
       fail($sformatf("core_reset: STATUS %04x after the core reset, expected flags clear", value));
@@ -2090,6 +2174,7 @@ module canopus_ats_tb;
       fail($sformatf("bench: wi_ready %0d and the pulse %0d in the third cycle after the release, expected both",
                      wi_ready, td_credit[SLOTS - 1]));
     wait_cycles(8);
+    wait_status_due();
     read_status(value);
     note($sformatf("pulse on slot %0d in the first cycle of wi_ready after the release: STATUS %04x", SLOTS - 1,
                    value));
@@ -2139,12 +2224,107 @@ module canopus_ats_tb;
   // ---------------------------------------------------------------------------
   // Run: ring reset
 
+  // Pulse ring_rst_n for low_cycles ring cycles and send the frames back to back, the first with its command
+  // word sampled at ring edge first_edge after the release. Frames whose command word is sampled at edges 1 to
+  // RING_RESET_WINDOW are expected to be dropped whole, and the others answered.
+  task automatic window_frames(input frame_t frames[$], input int first_edge, input int low_cycles,
+                               input real release_ns);
+    int unsigned release_cycle;
+    int unsigned ids[$];
+    int edge_index;
+    int sampled_edge;
+
+    // assert the reset just after a ring edge
+    @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = 1'b0;
+    staged = CONFIG_RESET;
+    release_cycle = ring_cycle + low_cycles;
+
+    // A word driven at the edge that reads ring_cycle c is sampled at the edge that reads c + 1.
+    foreach (frames[i]) begin
+      edge_index = first_edge + 2 * i;
+      frames[i].id = ring_id_next;
+      ring_id_next++;
+      frames[i].dropped = edge_index <= RING_RESET_WINDOW;
+      frames[i].back_to_back = i > 0;
+      frames[i].not_before = (i == 0) ? release_cycle + first_edge - 2 : 0;
+      if (!frames[i].dropped && frames[i].command[11:8] == OP_WRITE)
+        case (frames[i].command[7:0])
+          REG_CONTROL: staged.control = frames[i].data & register_mask(REG_CONTROL);
+          REG_RESERVED_SLOTS: staged.reserved_slots = frames[i].data & register_mask(REG_RESERVED_SLOTS);
+          REG_LONG_SHARE: staged.long_share = frames[i].data & register_mask(REG_LONG_SHARE);
+          REG_SLOT_CREDITS: staged.slot_credits = frames[i].data & register_mask(REG_SLOT_CREDITS);
+          default: ;
+        endcase
+      ids.push_back(frames[i].id);
+      ring_queue.push_back(frames[i]);
+    end
+
+    // release between ring edges
+    repeat (low_cycles) @(posedge ring_clk);
+    #(release_ns);
+    ring_rst_n = 1'b1;
+
+    // every frame answered or dropped, at the planned edges
+    foreach (ids[i]) begin
+      while (!ring_done.exists(ids[i]))
+        @(posedge ring_clk);
+      sampled_edge = int'(ring_command_cycle[ids[i]]) - int'(release_cycle) + 2;
+      if (sampled_edge != first_edge + 2 * i)
+        fail($sformatf("bench: command word of frame %0d sampled at ring edge %0d after the release, planned %0d",
+                       i, sampled_edge, first_edge + 2 * i));
+      ring_frame_finish(ids[i]);
+    end
+  endtask
+
+  // Read back the staged registers that the frames in the window may have written.
+  task automatic check_staged(input string what);
+    ring_expect_register(REG_CONTROL, staged.control, {"CONTROL ", what});
+    ring_expect_register(REG_RESERVED_SLOTS, staged.reserved_slots, {"RESERVED_SLOTS ", what});
+    ring_expect_register(REG_LONG_SHARE, staged.long_share, {"LONG_SHARE ", what});
+    ring_expect_register(REG_SLOT_CREDITS, staged.slot_credits, {"SLOT_CREDITS ", what});
+  endtask
+
+  task automatic reset_window_frames();
+    frame_t frames[$];
+    frame_t frame;
+
+    // A read of VERSION at edges 4 and 5 is dropped whole, and the read of RESERVED_SLOTS right behind it is
+    // answered. Its data word 0x0102 would write LONG_SHARE if it were taken as a command word.
+    frames.push_back(make_frame(0, OP_READ, REG_VERSION, 16'h0102, VERSION_VALUE, RING_EXACT));
+    frames.push_back(make_frame(0, OP_READ, REG_RESERVED_SLOTS, 16'h0000, 16'h0001, RING_EXACT));
+    window_frames(frames, 4, 5, 1.0);
+    repeat (8) @(posedge ring_clk);
+    ring_expect_register(REG_LONG_SHARE, 16'd4, "LONG_SHARE after a frame dropped at ring edge 4");
+    note("ring reset: frame at ring edges 4 and 5 dropped, frame at 6 and 7 answered");
+
+    // Writes back to back from each edge after the release. Each data word is itself a write command, to
+    // show a frame whose data word is taken for a command word.
+    for (int first = 1; first <= RING_RESET_WINDOW + 2; first++) begin
+      frames.delete();
+      frame = make_frame(0, OP_WRITE, REG_CONTROL, 16'h0103, 16'h0001, RING_EXACT);
+      frames.push_back(frame);
+      frame = make_frame(0, OP_WRITE, REG_RESERVED_SLOTS, 16'h0102, 16'h0002, RING_EXACT);
+      frames.push_back(frame);
+      frame = make_frame(0, OP_WRITE, REG_LONG_SHARE, 16'h0103, 16'h0003, RING_EXACT);
+      frames.push_back(frame);
+      frame = make_frame(0, OP_WRITE, REG_SLOT_CREDITS, 16'h0101, 16'h0001, RING_EXACT);
+      frames.push_back(frame);
+      window_frames(frames, first, 4 + first % 4, 0.7 + 1.3 * first);
+      check_staged($sformatf("after back-to-back writes from ring edge %0d", first));
+      note($sformatf("ring reset: back-to-back writes from ring edge %0d after the release, %0d dropped", first,
+                     (first <= RING_RESET_WINDOW) ? (RING_RESET_WINDOW - first) / 2 + 1 : 0));
+    end
+  endtask
+
   task automatic run_ring_reset();
     config_t setting;
     logic [15:0] unused;
     frame_t frame;
     int unsigned base;
 
+    reset_window_frames();
     ring_configure(0, 2, 2, 3);
     setting = applied;
     ring_write(REG_CONTROL, 16'd1);
@@ -2402,14 +2582,36 @@ module canopus_ats_tb;
     return 12'h000;
   endfunction
 
+  // Judge a STATUS read in a BIST run as a whole state, numbered in the order of the run: the value before, busy
+  // with the old error flags, busy, and the result. The run clears the error flags a cycle after it sets busy.
+  function automatic int bist_state(input logic [15:0] value, input logic [15:0] status_before,
+                                    input logic [15:0] result);
+    if (value === status_before)
+      return 0;
+    if (value === ((status_before & 16'h0070) | 16'h0008))
+      return 1;
+    if (value === 16'h0008)
+      return 2;
+    if (value === result)
+      return 3;
+    return -1;
+  endfunction
+
   task automatic run_bist(input bit expect_fail);
     logic [15:0] value;
+    logic [15:0] status_before;
+    logic [15:0] result;
     logic [15:0] unused;
     realtime first_busy;
     realtime last_busy_sent;
     realtime sent;
+    realtime busy_due;
+    realtime done_due;
+    realtime data_sampled;
     int unsigned start_cycle;
     bit seen_busy;
+    int state;
+    int stage;
     logic [11:0] expected_fail;
     int idle_slot;
 
@@ -2422,20 +2624,49 @@ module canopus_ats_tb;
     // a stray pulse before the run sets CREDIT_ERROR
     spurious_credit[2] = 1'b1;
     wait_cycles(10);
+    wait_status_due();
     read_status(value);
     if (value !== 16'h0040)
       fail($sformatf("bist: STATUS %04x after a pulse on an idle slot, expected 0040", value));
+    status_before = value;
+    result = expect_fail ? 16'h0001 : 16'h0003;
 
     // BIST after reset with no traffic
     port_watch = 1'b1;
     start_cycle = cycle;
     ring_send(make_frame(0, OP_BIST, 8'h00, 16'h0000, 16'h0000, RING_EXACT), unused);
+    data_sampled = ring_last_sampled + RING_PERIOD_NS;
+    status_event(data_sampled, STATUS_START_CYCLES);
+    busy_due = status_due;
+    done_due = 0.0;
     seen_busy = 1'b0;
-    value = '0;
-    while (!value[STATUS_BIST_DONE] && cycle - start_cycle < 20000) begin
+    stage = 0;
+    value = status_before;
+    while (!(value[STATUS_BIST_DONE] && !value[STATUS_BIST_BUSY]) && cycle - start_cycle < 20000) begin
       sent = $realtime;
       read_status(value);
-      if (value[STATUS_BIST_BUSY]) begin
+      state = bist_state(value, status_before, result);
+
+      // The readies rise once, at the end of the run.
+      if (done_due == 0.0 && ready_rise_time > data_sampled) begin
+        status_event(ready_rise_time, STATUS_CHANGE_CYCLES);
+        done_due = status_due;
+      end
+
+      if (state < 0)
+        fail($sformatf("bist: STATUS %04x is no state of the run (%04x, busy, %04x)", value, status_before, result));
+      else if (state < stage)
+        fail($sformatf("bist: STATUS %04x after a later state of the run", value));
+      else
+        stage = state;
+      if (state == 0 && ring_last_sampled >= busy_due)
+        fail($sformatf("bist: STATUS %04x in a read sampled %.1f ns after the BIST frame's data word, expected busy",
+                       value, ring_last_sampled - data_sampled));
+      if (state != 3 && done_due != 0.0 && ring_last_sampled >= done_due)
+        fail($sformatf("bist: STATUS %04x in a read sampled %.1f ns after the readies rose, expected %04x", value,
+                       ring_last_sampled - ready_rise_time, result));
+
+      if (state == 1 || state == 2) begin
         if (!seen_busy) begin
           first_busy = $realtime;
           spurious_credit[5] = 1'b1;
@@ -2450,17 +2681,13 @@ module canopus_ats_tb;
     note($sformatf("BIST done after %0d core cycles, STATUS %04x", cycle - start_cycle, value));
     $display("FIGURE bist_cycles %0d", cycle - start_cycle);
     if (!value[STATUS_BIST_DONE])
-      fail("bist: not done within 20000 cycles");
+      fail($sformatf("bist: not done within 20000 cycles, STATUS %04x", value));
+    else if (value !== result)
+      fail($sformatf("bist: STATUS %04x at the end of the run, expected %04x", value, result));
     if (!seen_busy)
       fail("bist: STATUS never showed busy");
-    if (value[STATUS_BIST_BUSY])
-      fail("bist: busy together with done");
-    if (value[STATUS_BIST_PASS] !== !expect_fail)
-      fail($sformatf("bist: pass bit %0d, expected %0d", value[STATUS_BIST_PASS], !expect_fail));
 
     // The run clears the flag, and drops the pulse sent while it was busy.
-    if (value[STATUS_CREDIT_ERROR])
-      fail("bist: CREDIT_ERROR still set after the run");
     credit_error_expected = 1'b0;
     ring_expect_register(REG_BIST_FAIL, {4'd0, expected_fail}, "BIST_FAIL");
 
@@ -2472,6 +2699,7 @@ module canopus_ats_tb;
       // a core reset clears the results
       pulse_core_reset(6, random_bad(), 0);
       wait_cycles(20);
+      wait_status_due();
       ring_expect_register(REG_STATUS, 16'd0, "STATUS after a core reset");
       ring_expect_register(REG_BIST_FAIL, 16'd0, "BIST_FAIL after a core reset");
       return;
@@ -2495,7 +2723,8 @@ module canopus_ats_tb;
         spurious_credit[idle_slot] = 1'b1;
         wait_cycles(4);
         ring_send(make_frame(0, OP_BIST, 8'h00, 16'h0000, 16'h0000, RING_EXACT), unused);
-        wait_cycles(100);
+        status_event(ring_last_sampled + RING_PERIOD_NS, STATUS_START_CYCLES);
+        wait_status_due();
         read_status(value);
         note($sformatf("BIST frame in mid-traffic after a pulse on idle slot %0d: STATUS %04x", idle_slot, value));
         if (value[3:0] != 4'b0100)
@@ -2506,6 +2735,118 @@ module canopus_ats_tb;
         ring_expect_register(REG_BIST_FAIL, 16'd0, "BIST_FAIL after a refused start");
       end
     join
+
+    // an item presented around the core edge at which the start request arrives
+    for (int edges = 8; edges <= 12; edges++)
+      bist_against_item(edges);
+  endtask
+
+  // After a core reset, send a BIST frame and present one item the given number of core edges after the ring
+  // edge that samples the frame's data word. The item is either taken before the run, which it then refuses,
+  // or after the run. Its tile leaves in both cases.
+  task automatic bist_against_item(input int edges);
+    item_fields_t fields;
+    frame_t frame;
+    logic [15:0] value;
+    logic [15:0] early;
+    logic [15:0] expected;
+    realtime data_sampled;
+    realtime early_sampled;
+    int unsigned data_ring_cycle;
+    int unsigned data_cycle;
+    int unsigned low_before;
+    int unsigned accepted_before;
+    int unsigned waited;
+    int transfer_edge;
+    bit ran;
+    string when;
+
+    pulse_core_reset(6, random_unsplit(1, 1'b1), 0);
+    wait_cycles(8);
+    wait_status_due();
+    read_status(value);
+    if (value !== 16'h0000)
+      fail($sformatf("bist: STATUS %04x after a core reset, expected 0000", value));
+
+    fields.sequence_number = new_sequence();
+    fields.query_start = 16'd200;
+    fields.chunk_length = 16'd1;
+    fields.kv_start = 16'd0;
+    fields.kv_length = 16'd64;
+    fields.partial_slot = 6'd0;
+    fields.split = 1'b0;
+    fields.parts = 3'd0;
+
+    // BIST frame, then the ring edge that samples its data word
+    frame = make_frame(0, OP_BIST, 8'h00, 16'h0000, 16'h0000, RING_EXACT);
+    frame.id = ring_id_next;
+    ring_id_next++;
+    frame.not_before = ring_cycle + 2;
+    data_ring_cycle = frame.not_before + 2;
+    ring_queue.push_back(frame);
+    do
+      @(posedge ring_clk);
+    while (ring_cycle < data_ring_cycle);
+    if (ring_in_valid !== 1'b1 || ring_in_data !== 16'h0000 || ring_command_cycle[frame.id] != frame.not_before)
+      fail("bench: BIST frame not on ring_in at the planned edges");
+    data_sampled = $realtime;
+    data_cycle = cycle;
+    status_event(data_sampled, STATUS_START_CYCLES);
+    low_before = ready_low_cycles;
+    accepted_before = items_accepted;
+
+    // present the item and read STATUS as soon as busy or refused must show
+    fork
+      begin
+        repeat (edges) @(posedge core_clk);
+        #(period_ns * 0.5);
+        send_item(make_item(fields, 1'b1));
+        waited = 0;
+        while (items_accepted == accepted_before && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+      end
+      begin
+        read_status_from(status_due, early);
+        early_sampled = ring_last_sampled;
+      end
+    join
+    while (!ring_done.exists(frame.id))
+      @(posedge ring_clk);
+    ring_frame_finish(frame.id);
+    if (items_accepted == accepted_before) begin
+      fail($sformatf("bist: item driven at core edge %0d after the BIST frame's data word never taken", edges + 1));
+      return;
+    end
+
+    // taken before the run or after it
+    ran = accept_low_cycles - low_before >= 2000;
+    transfer_edge = int'(accept_cycle - data_cycle) + 1;
+    expected = ran ? 16'h0008 : 16'h0004;
+    if (ran)
+      when = "after the run";
+    else
+      when = "before the run";
+    note($sformatf("BIST frame, item driven at core edge %0d after its data word and taken at edge %0d %s", edges + 1,
+                   transfer_edge, when));
+    note($sformatf("STATUS %04x in a read sampled %.1f ns after the BIST frame's data word", early,
+                   early_sampled - data_sampled));
+    if (early !== expected)
+      fail($sformatf("bist: item taken at core edge %0d after the BIST data word %s: STATUS %04x, expected %04x",
+                     transfer_edge, when, early, expected));
+
+    // result of the run or of the refusal
+    if (ran) begin
+      status_event(ready_rise_time, STATUS_CHANGE_CYCLES);
+      expected = 16'h0003;
+    end
+    wait_status_due();
+    read_status(value);
+    if (value !== expected)
+      fail($sformatf("bist: STATUS %04x after the item taken at core edge %0d, expected %04x", value, transfer_edge,
+                     expected));
+    wait_drained(500, $sformatf("bist, item taken at core edge %0d after the BIST frame's data word", transfer_edge));
   endtask
 
   // ---------------------------------------------------------------------------

@@ -37,6 +37,15 @@ package canopus_tb_pkg;
   localparam int STATUS_ROW_ERROR = 5;
   localparam int STATUS_CREDIT_ERROR = 6;
 
+  // STATUS crossing, in ring cycles from the event to the sampling of the read's command word
+  localparam int STATUS_START_CYCLES = 3;
+  localparam int STATUS_CHANGE_CYCLES = 4;
+  localparam int STATUS_QUEUE_CYCLES = 5;
+
+  // ring timing
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam int RING_RESET_WINDOW = 4;
+
   typedef struct packed {
     logic [15:0] control;
     logic [15:0] reserved_slots;

@@ -27,6 +27,17 @@ for name in canopus_pkg sync_cell reset_sync clock_gate sram_256x64 sram_64x64 s
     cfg_ring canopus_ats; do
   rtl="$rtl $rtl_dir/$name.sv"
 done
+
+# With SKEW=1 the bench takes a synchronizer model that delays each change by a random extra edge.
+bench_rtl=$rtl
+if [ "${SKEW:-0}" = 1 ]; then
+  bench_rtl=""
+  for file in $rtl; do
+    [ "$file" = "$rtl_dir/sync_cell.sv" ] && file="$here/sync_cell_skew.sv"
+    bench_rtl="$bench_rtl $file"
+  done
+  echo "synchronizers: $here/sync_cell_skew.sv"
+fi
 models=""
 for name in fakeram_256x64 $row_macro fakeram7_128x64 fakeregfile_64x64 ICGx2_ASAP7_75t_L; do
   models="$models $macros_dir/$name.v"
@@ -69,11 +80,24 @@ build_bench() {
     || { echo "FAIL build $top (see $build/$top.build.log)"; tail -20 "$build/$top.build.log"; exit 1; }
 }
 
-build_bench infra_tb $rtl $models $units "$here/infra_tb.sv"
-build_bench gate_tb "$rtl_dir/clock_gate.sv" "$rtl_dir/sync_cell.sv" "$rtl_dir/reset_sync.sv" "$macros_dir/ICGx2_ASAP7_75t_L.v" \
-  "$here/gate_tb.sv"
+build_bench infra_tb $bench_rtl $models $units "$here/infra_tb.sv"
+if [ "${SKEW:-0}" != 1 ]; then
+  build_bench gate_tb "$rtl_dir/clock_gate.sv" "$rtl_dir/sync_cell.sv" "$rtl_dir/reset_sync.sv" \
+    "$macros_dir/ICGx2_ASAP7_75t_L.v" "$here/gate_tb.sv"
+fi
 
 failures=0
+
+# finish with the tally
+finish() {
+  if [ $failures -eq 0 ]; then
+    echo "infra tests: all passed"
+  else
+    echo "infra tests: $failures failed"
+    exit 1
+  fi
+  exit 0
+}
 
 # run one configuration; expect is pass or fail
 run() {
@@ -99,6 +123,13 @@ run() {
   fi
 }
 
+# The other runs count exact synchronizer delays, so the build with the random model runs the STATUS crossing alone.
+if [ "${SKEW:-0}" = 1 ]; then
+  run status_word pass infra_tb +test=status_word
+  SEED=7 run status_word_seed7 pass infra_tb +test=status_word
+  finish
+fi
+
 run gate pass gate_tb
 run frames pass infra_tb +test=frames
 run apply pass infra_tb +test=apply
@@ -109,13 +140,15 @@ run bist pass infra_tb +test=bist
 run refused pass infra_tb +test=refused
 run credit_error pass infra_tb +test=credit_error
 run status_clear pass infra_tb +test=status_clear
+run ring_window pass infra_tb +test=ring_window
 
-# Run these two on the real units only, because the stubs hold ITEM_ERROR and ROW_ERROR at 0.
+# Run these on the real units only, because the stubs hold ITEM_ERROR and ROW_ERROR at 0 and give no tiles.
 if [ "${STUBS:-0}" = 1 ]; then
-  echo "stubs: status_clear_item and status_clear_row run on the real units only"
+  echo "stubs: status_clear_item, status_clear_row and bist_item run on the real units only"
 else
   run status_clear_item pass infra_tb +test=status_clear_item
   run status_clear_row pass infra_tb +test=status_clear_row
+  run bist_item pass infra_tb +test=bist_item
 fi
 
 run fault_queue pass infra_tb +test=bist +sram_fault=fakeram_256x64 +expect_fail=003
@@ -129,10 +162,4 @@ fi
 run fault_unexpected fail infra_tb +test=bist +sram_fault=$row_macro
 run break_idle fail infra_tb +test=break_idle
 SEED=7 run all_seed7 pass infra_tb +test=all
-
-if [ $failures -eq 0 ]; then
-  echo "infra tests: all passed"
-else
-  echo "infra tests: $failures failed"
-  exit 1
-fi
+finish

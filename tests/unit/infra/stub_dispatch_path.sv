@@ -4,6 +4,7 @@ module dispatch_path (
   input  logic         rst_n,
   input  logic         port_rst_n,
   input  logic         test_enable,
+  input  logic         bist_request,
   input  logic [2:0]   reserved_slots,
   input  logic [3:0]   long_share,
   input  logic [2:0]   slot_credits,
@@ -33,6 +34,7 @@ module dispatch_path (
 
   logic arrived_q;
   logic credit_error_q;
+  logic request_q;
 
   // The top refuses a memory test after a work item, so the stub reports each transfer a cycle late, as the
   // work queue does.
@@ -53,9 +55,18 @@ module dispatch_path (
     end
   end
 
-  // ready whenever the port is out of reset, as an empty queue is
-  assign wi_ready = port_rst_n;
-  assign wi_long_ready = port_rst_n;
+  // close the port for the cycle after a BIST request, as the queue does
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_q <= 1'b0;
+    end else begin
+      request_q <= bist_request;
+    end
+  end
+
+  // ready whenever the port is out of reset and open, as an empty queue is
+  assign wi_ready = port_rst_n & ~request_q;
+  assign wi_long_ready = port_rst_n & ~request_q;
   assign item_arrived = arrived_q;
   assign credit_error = credit_error_q;
 
