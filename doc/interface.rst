@@ -107,9 +107,8 @@ without a transfer, and data may change while valid is high and ready is low.
 Every input lands in a flip-flop before any logic, except ``td_ready`` and
 ``mo_ready``, which drive the load enable of a two-entry output buffer, and the
 clock, reset and test pins. Every output comes from a flip-flop through at most
-the reset gate described under `Resets`_. Each bit of ``scan_out`` is the
-last flip-flop of its chain, so it toggles in functional mode and carries no
-meaning there.
+the reset gate described under `Resets`_. Each bit of ``scan_out`` is low
+while ``test_mode`` is low.
 
 Work item
 ---------
@@ -160,8 +159,10 @@ is split with parts outside 2 to 4. A dropped item sets the sticky flag
 ``ITEM_ERROR`` in ``STATUS``.
 
 The queue holds 128 one-tile items and 128 long items. ``wi_ready`` is high when
-the queue can take a one-tile item in this cycle. ``wi_ready`` is low in the
-cycle after a BIST request reaches the core (see `Memory test`_). ``wi_long_ready`` is a
+the queue can take a one-tile item in this cycle. ``wi_ready`` can be low for
+single cycles while the queue has room, when the queue's SRAM port serves the
+splitter, and in the cycle after a BIST request reaches the core (see `Memory
+test`_). ``wi_long_ready`` is a
 registered flag with its own rule, because the batch manager cannot react
 within one cycle: the manager may present a long item in cycle c+1 only if
 ``wi_long_ready`` was high in cycle c. ``wi_long_ready`` high in cycle c
@@ -232,25 +233,26 @@ Every tile descriptor is 192 bits:
      - 0
 
 The causal limit of row r is the index of the last key that the row may see:
-``limit(r) = min(row position + r, KV start + KV length - 1)``. The descriptor
+``limit(r) = min(row position + r, KV start + KV length - 1)``. The sum
+``row position + r`` is not wrapped. The descriptor
 carries ``limit base = limit(0)`` and ``limit offset(r) = limit(r) - limit(0)``,
 which is at most 15. Offsets of rows beyond ``rows`` are 0. A row whose limit
 lies below ``KV start`` sees no key of the item; the array returns it as an
 empty partial.
 
 The array has 8 slots. Each slot takes tiles against credits and finishes them
-in order, returning one credit by a one-cycle pulse on ``td_credit[k]``. The
-tile counts a tile as outstanding on slot k from the cycle after its transfer
-on ``td_`` until the next credit pulse of slot k, and a slot with
-``SLOT_CREDITS`` outstanding tiles takes no more. A pulse on a slot with no
-outstanding tile is ignored and sets the sticky flag ``CREDIT_ERROR`` in
-``STATUS``, unless a tile is transferred to that slot in the same cycle (see
-`Where requests meet`_). Several slots may pulse in one cycle, and each is
-judged on its own.
+in order, returning one credit by a one-cycle pulse on ``td_credit[k]``. A
+tile counts against its slot's credits, load and long flag from its choice. A
+credit pulse of slot k ends the oldest tile transferred to slot k before the
+pulse's cycle. A slot with ``SLOT_CREDITS`` tiles counted against it takes no
+more. A pulse that finds no tile transferred to its slot before the pulse's
+cycle and not yet ended is ignored and sets the sticky flag ``CREDIT_ERROR``
+in ``STATUS``, unless a tile is transferred to that slot in the same cycle
+(see `Where requests meet`_). Several slots may pulse in one cycle, and each
+is judged on its own.
 
-Each slot also carries a load, the sum over its outstanding tiles of
-``rows * ceil(KV length / 64)``. A tile's load is added at its dispatch and
-removed with the credit that ends it. A core reset clears every slot's credits and
+Each slot also carries a load, the sum over the tiles that count against it of
+``rows * ceil(KV length / 64)``. A core reset clears every slot's credits and
 load and restarts the ``LONG_SHARE`` count.
 
 Choice of tile and slot:
@@ -380,7 +382,8 @@ Configuration ring
 The ring carries 16-bit words at 100 MHz through the 16 tiles of the
 accelerator in a chain. A frame is two words in consecutive valid cycles: a
 command word and a data word. A lone word followed by an idle cycle never
-acts, so framing starts again after every idle cycle.
+acts, so framing starts again after every idle cycle. Frames may follow each
+other with no idle cycle, and the words of such a run pair up in order.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +405,8 @@ whatever its hop count. Every word leaves on ``ring_out_`` exactly 2 ring
 cycles after it arrived. The command word leaves before the tile has seen
 whether a data word follows, so a lone command word is forwarded as a command
 word with its hop count changed, and the next tile does not act on it either.
+A lone command word with hop count 0 leaves as a response command word
+(operation 8, hop count 0, same address).
 
 .. list-table::
    :header-rows: 1
@@ -572,9 +577,13 @@ Resets
 
 Each reset is asserted asynchronously and released in its own clock domain
 after 3 cycles of that clock. The logic behind a port enters reset at the next
-clock edge, but its ready and valid outputs are gated by the reset pin itself. Both clocks must run while a reset is low,
-because every other flip-flop resets synchronously, and a reset must stay low
-for at least 4 cycles of its clock. For the applied configuration to clear, the
+clock edge, but its ready and valid outputs are gated by the reset pin itself.
+After ``core_rst_n`` rises, ``wi_ready`` and ``wi_long_ready`` can first be
+high after the 3rd core edge, and ``pr_ready`` after the 4th. Both clocks must
+run while a reset is low, because every other flip-flop resets synchronously,
+and a reset must stay low for at least 4 cycles of its clock. ``ring_clk`` may
+stop while ``ring_rst_n`` is high and no frame is on the ring. The core runs
+on with its applied configuration. For the applied configuration to clear, the
 two resets must be low together for at least 4 ring cycles. ``wi_ready``, ``wi_long_ready``, ``pr_ready``,
 ``td_valid`` and ``mo_valid`` fall in the same instant as ``core_rst_n`` and
 stay low while it is low. ``ring_out_valid`` does likewise with
@@ -590,10 +599,14 @@ stay low while it is low. ``ring_out_valid`` does likewise with
        ``BIST_FAIL`` are cleared (a BIST run clears the queues and the error
        flags ``ITEM_ERROR``, ``ROW_ERROR`` and ``CREDIT_ERROR`` in the same
        way). The applied configuration is kept. The array is reset with the
-       core, so no credit or row from before the reset counts after it
+       core, so no credit or row from before the reset counts after it. An
+       apply frame takes effect during a core reset. A BIST frame whose start
+       reaches the core while it is in reset is lost, and ``STATUS`` stays
+       clear
    * - ring reset alone
-     - staged registers return to their reset values and a frame in progress is
-       lost. The applied configuration and the core are unchanged. Frames whose
+     - staged registers return to their reset values. A ring reset before the
+       response of a frame has left ``ring_out_`` may lose that frame whole.
+       The applied configuration and the core are unchanged. Frames whose
        command word arrives while ``ring_rst_n`` is low, or within 4 ring
        cycles after it rises, are dropped whole, data word included. The tile
        frames every word on ``ring_in_``, in reset or not, so framing goes on
@@ -636,7 +649,7 @@ Where requests meet
    * - a credit pulse in the cycle of a transfer on ``td_`` to the same slot
      - the pulse ends the oldest tile transferred before that cycle. With no
        such tile it is ignored and is not an error, and the tile just
-       transferred stays outstanding
+       transferred keeps counting against the slot
    * - two parts of one split sequence
      - merged in arrival order, at least one row time apart
    * - a part for a slot that holds another sequence

@@ -275,12 +275,13 @@ outside the tile and do not shrink with its period.
 Setup uncertainty is 33 ps and hold uncertainty 8 ps in both modes. Setup is
 signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with
 5% OCV. The ``shift`` constraints hold ``test_mode`` high at its port and
-scan enable high at the SE pin of every scan flop, and leave ``scan_en`` free
-at its port. The gates' test enable, ``scan_en`` and ``test_mode`` together,
-must not be held high in timing, because the timer then passes no clock edge
-through the gate and every register behind it goes untimed. The scan shift
-simulation drives ``scan_en`` and ``test_mode`` high, which gives each pin the
-value that the constraints hold, and opens every gate.
+time ``scan_en`` as an input against both clocks, so every ``SE`` pin and
+clock gate test enable has setup and hold against the clock of its cell. The
+gates' test enable, ``scan_en`` and ``test_mode`` together, must not be held
+high in timing, because the timer then passes no clock edge through the gate
+and every register behind it goes untimed. The scan shift simulation drives
+``scan_en`` and ``test_mode`` high, which selects ``SI`` at every scan flop
+and opens every gate.
 
 The layout repairs timing towards margins above the floors that sign-off must
 read: setup at SS in ``func`` mode of 5% of the period, and +6.0 ps of hold at
