@@ -351,8 +351,9 @@ ir-map:
 POWER_DIR := $(SIGNOFF_OUT)
 POWER_BEFORE ?=
 
-# The limits' [power] table adds the specification's estimate to a macro whose views fall short of it.
-POWER_LIMITS := signoff/$(SIGNOFF_NAME).limits.toml
+# The limits' [power] table adds the specification's estimate to a macro whose views fall short of it. The
+# limits file is the one that the part's configuration includes, since the 1 GHz grade shares the 900 MHz part's.
+POWER_LIMITS := $(firstword $(shell grep -o 'signoff/[a-z0-9_]*\.limits\.toml' $(SIGNOFF_CONFIG)))
 
 power-groups:
 	python3 scripts/power_groups.py --instances $(POWER_DIR)/power/instances.tsv --report $(POWER_DIR)/report.json \
