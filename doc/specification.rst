@@ -1330,7 +1330,7 @@ RTL freeze is declared. ``LANES`` is 4, set from the first synthesis count
 (55,677 cells against 41,722 at ``LANES`` = 2), and the outline above is fixed.
 A later RTL change needs a reason from a report, a review or a failing test.
 
-The RTL has changed once since freeze, by the change order of release 1.3.1. A
+The first RTL change after freeze was the change order of release 1.3.1. A
 stray credit pulse used to be dropped without a trace, so an array that
 returned more credits than it had taken tiles went unseen. The change adds
 ``CREDIT_ERROR`` to ``STATUS`` and raises ``VERSION`` to 0x0101. Release
@@ -1340,5 +1340,12 @@ From release 1.4 the change is in the RTL, and the layout is a new base.
 Release 1.6 adds the wide-memory organization of the partial-row store behind
 the define ``CANOPUS_WIDE_MEMORY``. The reason is a derivative part, and the
 plan was reviewed before the RTL changed (Wide-memory part, and the design
-review). Without the define the RTL synthesizes to the netlist of 1.4 to the
-byte, so the released parts keep their frozen RTL.
+review). Without the define the RTL of 1.6 synthesized to the netlist of 1.4
+to the byte.
+
+Release 1.7 mends three faults of the RTL that broke rules of
+:doc:`interface`: frames cut in two by the ring-reset window, a work item
+lost at the edge of a BIST start, and ``STATUS`` bits that crossed to the ring
+one by one (CR-1 to CR-3 in the design review). The changed plan was
+reviewed before the layouts. Every part is laid out again from the mended
+RTL, with the floorplans, pins and scripts of 1.6.

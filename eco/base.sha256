@@ -1,8 +1,6 @@
 # sha256 of each part's base DEF, named by its sign-off configuration
-# canopus_ats and canopus_ats_1000 as release 1.4 built them (run 15)
-canopus_ats 7ac55d56d7a8a36a86ffc1b6a5dd0f40523dc94d42a0c065e5ebb4dd07914245
-canopus_ats_1000 05a71f5f3ff26b0addcad3d46ad6ca58c3c8bfe623d57b2a7828075111be4e5f
-# canopus_ats_compact as release 1.5 built it (run 16)
-canopus_ats_compact 380b8fa544437e2d49eb67d59fb8009a2de5797b43b06fc4adf8fb78e191bef4
-# canopus_ats_wide as release 1.6 built it (run 17)
-canopus_ats_wide ad14156a17d4dd08ef751d1fe921c9b22ea246efbfdfe944e83a2d6e43037abd
+# every part as release 1.7 built it (run 18); the DEFs of releases 1.4 to 1.6 rebuild at commit e6c59e4
+canopus_ats 3c554336f11c22b8664317aa66af7d9844938527e708e8bec9ffe8be2539b6ca
+canopus_ats_1000 82b3b52d51e761f939617076b93acde266a2bb56d947bdc5a06566cb983fd479
+canopus_ats_compact 62d1487314423d17e711c2b9860e85fc9e0ee71653f327bc9b10fabf781ba596
+canopus_ats_wide efe48004f8d8b6b234ce9165925577d02aab391ab7adc2331ea6efe73f081544
