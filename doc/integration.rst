@@ -95,7 +95,8 @@ pulsed ``td_credit`` with no tile outstanding, outside the cycle of a transfer
 to that slot. Set right after a core reset, it means that the array was not
 reset with the tile. It clears at a core reset or BIST run, as ``ITEM_ERROR``
 and ``ROW_ERROR`` do, and a read of ``STATUS`` shows it once the read's command
-word reaches the tile two ring cycles or more after the pulse. Parts of release
+word reaches the tile 4 ring cycles or more after the pulse (7 if the status
+word changed less than 5 ring cycles before it). Parts of release
 1.3 and earlier read 0 there. The rules are in :doc:`interface`, the
 interface page of parts that read ``VERSION`` 0x0101. Parts that read 0x0100
 are described by the interface page at the commit of release 1.3, and each
@@ -177,8 +178,8 @@ model constraints carry that grade's period, and the package's
 from the repository instead, set the Tcl or environment variable ``GRADE`` to
 1000 for the 1 GHz part, since they default to 900.
 
-The 1 GHz grade draws more power, 62.6 mW against 55.9 mW in the virus window,
-and its static drop is 1.02% on VDD and 1.27% on VSS at that power (run 15),
+The 1 GHz grade draws more power, 62.4 mW against 56.0 mW in the virus window,
+and its static drop is 1.02% on VDD and 1.27% on VSS at that power (run 18),
 within the same 2.4% per rail.
 
 Each reset is asserted asynchronously and released inside the tile. Keep each
@@ -260,9 +261,9 @@ same files under the same names.
      - the views' 2.55 mW a macro
      - 5.0 mW a wide macro, the views' 2.55 mW and 2.45 mW added, as the
        specification estimates
-   * - Scan cells, longest chain
-     - 10,244, 635 cells
-     - 10,371, 643 cells, so a load takes 643 shift cycles
+   * - Scan cells, longest chain (run 18)
+     - 10,266, 636 cells
+     - 10,393, 644 cells, so a load takes 644 shift cycles
 
 Everything else is the compact part's: the die, the pin order and the place
 of every pin, the register map and ``VERSION`` (0x0101), every port budget,
@@ -402,7 +403,7 @@ derates out of them. When you time the model you must therefore apply:
   clock's arrival at the reference register after the ``core_clk`` or
   ``ring_clk`` pin, early for hold and late for setup.
 
-.. list-table:: Reference arrival after the clock pin (ps), release 1.4 in run 15
+.. list-table:: Reference arrival after the clock pin (ps), release 1.7 in run 18
    :header-rows: 1
 
    * - Grade and corner
@@ -411,35 +412,35 @@ derates out of them. When you time the model you must therefore apply:
      - ``ring_clk`` early
      - ``ring_clk`` late
    * - 900 MHz, SS
-     - 265.9
-     - 311.7
-     - 71.8
-     - 84.3
+     - 251.6
+     - 295.7
+     - 74.7
+     - 88.2
    * - 900 MHz, TT
-     - 193.7
-     - 225.1
-     - 51.4
-     - 60.1
+     - 187.0
+     - 218.6
+     - 53.8
+     - 63.4
    * - 900 MHz, FF
-     - 154.0
-     - 178.3
-     - 40.0
-     - 46.6
+     - 149.8
+     - 174.3
+     - 42.2
+     - 49.5
    * - 1 GHz, SS
-     - 263.6
-     - 306.6
-     - 73.0
-     - 85.8
+     - 246.2
+     - 289.2
+     - 73.7
+     - 86.3
    * - 1 GHz, TT
-     - 194.4
-     - 225.5
-     - 52.4
-     - 61.5
+     - 180.8
+     - 211.2
+     - 52.8
+     - 61.6
    * - 1 GHz, FF
-     - 155.5
-     - 179.4
+     - 148.1
+     - 172.0
      - 41.0
-     - 47.8
+     - 47.5
 
 The ``shift`` constraints pick the same reference registers, so the
 ``shift`` model's constraints hold the same arrivals.
@@ -536,9 +537,9 @@ bound into each reset synchronizer counts from the clock pin. The model's
 check arc at ``core_rst_n`` and ``ring_rst_n`` already takes off the
 synchronizer's clock insertion, so from release 1.4 the model constraints
 bound each reset into its clock shorter by that insertion (their header
-gives it, 244.3 ps for ``core_clk`` at SS at 900 MHz). Restate those lines as
-they are. The model then reads the netlist's reset recovery within +1.31 ps
-at every corner (run 15). Releases up to 1.3.2 lacked them, and their models
+gives it, 236.0 ps for ``core_clk`` at SS at 900 MHz). Restate those lines as
+they are. The model then reads the netlist's reset recovery within +1.45 ps
+at every corner (run 18). Releases up to 1.3.2 lacked them, and their models
 read the recovery 234 ps too optimistically.
 
 ``scan_en`` meets the same hazard between the clocks. Its budget against
@@ -553,34 +554,34 @@ model keeps only its worst cell's arc, the amount is taken over every cell of
 the capture clock, as the least slack plus early insertion less the least
 slack. Their header gives it with the cells that set it:
 
-.. list-table:: Shortening of ``scan_en``'s bounds in the ``shift`` model constraints (ps)
+.. list-table:: Shortening of ``scan_en``'s bounds in the ``shift`` model constraints (ps), run 18
    :header-rows: 1
 
    * - Grade and corner
      - ``ring_clk`` into ``core_clk``
      - ``core_clk`` into ``ring_clk``
    * - 900 MHz, SS
-     - 139.0
-     - 53.1
+     - 125.6
+     - 54.2
    * - 900 MHz, TT
-     - 108.7
-     - 38.8
+     - 98.2
+     - 39.7
    * - 900 MHz, FF
-     - 89.8
-     - 31.0
+     - 83.9
+     - 31.5
    * - 1 GHz, SS
-     - 131.4
-     - 52.8
+     - 122.3
+     - 51.3
    * - 1 GHz, TT
-     - 102.2
-     - 38.5
+     - 94.6
+     - 37.4
    * - 1 GHz, FF
-     - 83.6
-     - 30.5
+     - 77.1
+     - 29.6
 
 Restate those two lines with your instance's ``scan_en`` pin in place of the
 port, for example ``-through [get_pins u_tile/scan_en]``. The model then reads
-both paths within +1.39 ps of the netlist. The model constraints of release
+both paths within +1.42 ps of the netlist. The model constraints of release
 1.4 lack them, and with those the model reads the paths up to 139.6 ps
 (``ring_clk`` into ``core_clk``) and 54.3 ps (the other way) too
 optimistically at SS.
@@ -651,7 +652,7 @@ fails where a ``shift`` model lacks a scan arc or has one at ``test_mode``.
 A port that a mode holds constant counts as one without a path,
 and a slack that can't be read fails the comparison.
 
-.. list-table:: Worst difference of the models from the source constraints (ps), run 15
+.. list-table:: Worst difference of the models from the source constraints (ps), run 18
    :header-rows: 1
 
    * - Grade and corner
@@ -660,47 +661,47 @@ and a slack that can't be read fails the comparison.
      - ``shift`` setup
      - ``shift`` hold
    * - 900 MHz, SS
-     - -0.63 to +1.15
-     - -0.64 to +0.29
-     - -0.67 to +1.15
-     - -0.64 to +0.29
+     - -0.61 to +1.25
+     - -0.60 to +0.26
+     - -0.61 to +1.25
+     - -0.60 to +0.26
    * - 900 MHz, TT
-     - -0.59 to +1.09
-     - -0.38 to +0.23
-     - -0.61 to +1.09
-     - -0.38 to +0.23
+     - -0.76 to +1.19
+     - -0.28 to +0.19
+     - -0.80 to +1.20
+     - -0.28 to +0.46
    * - 900 MHz, FF
-     - -0.33 to +1.15
-     - -0.33 to +0.19
-     - -0.56 to +1.15
-     - -0.33 to +0.33
+     - -0.60 to +1.28
+     - -0.29 to +0.22
+     - -0.66 to +1.28
+     - -0.29 to +0.33
    * - 1 GHz, SS
-     - -0.64 to +1.29
-     - -0.48 to +0.22
-     - -0.71 to +1.29
-     - -0.48 to +0.24
+     - -0.44 to +1.43
+     - -0.50 to +0.37
+     - -0.44 to +1.43
+     - -0.50 to +0.37
    * - 1 GHz, TT
-     - -0.61 to +1.22
-     - -0.51 to +0.18
-     - -0.69 to +1.22
-     - -0.51 to +0.30
+     - -0.62 to +1.35
+     - -0.39 to +0.21
+     - -0.70 to +1.35
+     - -0.39 to +0.33
    * - 1 GHz, FF
-     - -0.43 to +1.31
-     - -0.34 to +0.12
-     - -0.66 to +1.31
-     - -0.34 to +0.15
+     - -0.63 to +1.45
+     - -0.34 to +0.16
+     - -0.63 to +1.45
+     - -0.34 to +0.27
 
 The written constraints of both modes read exactly the source constraints'
-slack (0.00 ps) at every port and corner in run 15.
+slack (0.00 ps) at every port and corner in run 18.
 
 The rows include one for ``scan_en`` against each clock, one for each of its
 budgets into the other clock's cells (``scan_en@ring_clk>core_clk`` and
 ``scan_en@core_clk>ring_clk``, setup alone, since the crossings have no hold
 check), and one for each reset into its synchronizers. The two crossing rows
-read +0.04 to +0.54 ps and +1.16 to +1.39 ps from the netlist at every corner
-of both grades with the bounds above. In run 15 ``scan_en`` read -0.27 to +0.37 ps
-from the netlist, ``core_rst_n`` +0.22 to +0.29 ps and ``ring_rst_n`` +1.09 to
-+1.31 ps, the most optimistic row. The models read less slack than the
+read +0.19 to +0.56 ps and +1.20 to +1.42 ps from the netlist at every corner
+of both grades with the bounds above. In run 18 ``scan_en`` read -0.22 to +0.19 ps
+from the netlist, ``core_rst_n`` +0.23 to +0.42 ps and ``ring_rst_n`` +1.19 to
++1.45 ps, the most optimistic row. The models read less slack than the
 netlist at the ``mo_`` outputs in ``func`` and at ``scan_out`` in ``shift``
 setup. In run 10 the
 model read up to 4.85 ps less hold at ``mo_ready``, with the router's own
@@ -708,7 +709,7 @@ extraction in the views.
 
 It then loads the models and the netlist under the SS constraints as three
 corners of one session, and fails where a corner differs by more than
-0.05 ps from that corner alone under the same constraints. In run 15 every
+0.05 ps from that corner alone under the same constraints. In run 18 every
 port of both modes agreed exactly in both grades.
 
 ``make views-bad-inputs`` shows the comparison failing on a model written
@@ -729,7 +730,7 @@ paths from ``ring_clk`` into ``core_clk`` false, where that row has no slack.
 Scan chains and test
 --------------------
 
-The tile holds 17 scan chains of SDFH scan flops, 10,244 cells in all. Chains
+The tile holds 17 scan chains of SDFH scan flops, 10,266 cells in all. Chains
 0 to 15 shift on ``core_clk`` and chain 16 on ``ring_clk``, every cell on the
 rising edge. The 30 spare scan flops of release 1.3 are on the chains like any
 other register. Each cell passes its ``QN`` to the ``SI`` of the next, so a bit is
@@ -748,23 +749,23 @@ whenever ``test_mode`` is low.
      - Clock, edge
      - Length
      - From ``scan_in`` to ``scan_out``
-   * - 0, 2, 4, 8, 10, 12
-     - ``scan_in[k]``
-     - ``scan_out[k]``
-     - ``core_clk``, rising
-     - 634
-     - unchanged
-   * - 1, 3, 5, 6, 7, 9, 11, 13, 14, 15
-     - ``scan_in[k]``
-     - ``scan_out[k]``
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
      - ``core_clk``, rising
      - 635
      - inverted
+   * - 1 to 15
+     - ``scan_in[k]``
+     - ``scan_out[k]``
+     - ``core_clk``, rising
+     - 636
+     - unchanged
    * - 16
      - ``scan_in[16]``
      - ``scan_out[16]``
      - ``ring_clk``, rising
-     - 87
+     - 91
      - inverted
 
 The package describes the chains in two files, both written after the flow
@@ -813,7 +814,7 @@ Hold the following pins for as long as you shift. Every other input except
      - Why
    * - ``test_mode``
      - 1
-     - with ``scan_en``, opens all 30 clock gates, and lets each chain reach
+     - with ``scan_en``, opens all 33 clock gates, and lets each chain reach
        its ``scan_out``
    * - ``scan_en``
      - 1
@@ -827,9 +828,9 @@ Hold the following pins for as long as you shift. Every other input except
      - 10 ns clocks, in phase
      - ``core_clk`` shifts chains 0 to 15 and ``ring_clk`` shifts chain 16
 
-Pulse both clocks together for 635 cycles a load, the length of the longest
-chain, and lead the shorter chains with fill bits (1 for the 634-cell chain and
-547 for chain 16). No scan path crosses between the two clocks, so you can
+Pulse both clocks together for 636 cycles a load, the length of the longest
+chain, and lead the shorter chains with fill bits (1 for the 635-cell chain and
+545 for chain 16). No scan path crosses between the two clocks, so you can
 also pulse them apart. Change ``scan_in`` while the clocks are low and strobe
 ``scan_out`` before the next rising edge. The scan ports have a fifth of the
 shift period, 2 ns, outside the tile, counted from the same reference arrival
@@ -841,7 +842,7 @@ Timing a top in shift
 Hold ``test_mode`` at 1 at its port, and time ``scan_en`` as an input against
 both clocks, with 0 to 2 ns after the reference arrival of each, as the
 package's ``shift`` constraints do. Don't hold scan enable at the port or at
-the ``SE`` pins of the 10,244 scan cells. Held, it leaves the ``SE`` pins
+the ``SE`` pins of the 10,266 scan cells. Held, it leaves the ``SE`` pins
 untimed, and held at the port it also holds the test enable of every clock
 gate high. A timer passes no clock edge through a gate whose enable is held
 high, so every register behind a clock gate would go untimed, which was the
@@ -849,15 +850,15 @@ fault of release 1.0.1. Both clocks are 10 ns in the ``shift`` constraints.
 
 Scan enable reaches its pins through a tree of equal depth inside the tile,
 so the top sees one input pin with the ``shift`` model's setup and hold
-arcs. Inside the tile, ``scan_en`` takes 156.4 to 398.1 ps from the port to
-its pins at FF and 274.2 to 638.4 ps at SS at 900 MHz (run 15).
+arcs. Inside the tile, ``scan_en`` takes 146.1 to 444.4 ps from the port to
+its pins at FF and 262.3 to 679.0 ps at SS at 900 MHz (run 18).
 
 Registers off the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The netlist holds 10,274 registers: the 10,244 scan cells and 30 others. The
+The netlist holds 10,279 registers: the 10,266 scan cells and 13 others. The
 33 clock gates and the SRAM macros are not counted as registers. The
-description names each of the 30 with its reason, and its writer fails if a
+description names each of the 13 with its reason, and its writer fails if a
 register is neither on a chain nor explained.
 
 .. list-table::
@@ -866,14 +867,15 @@ register is neither on a chain nor explained.
    * - Registers
      - Count
      - Reason
-   * - first stages of the synchronizers into ``ring_clk`` (7 ``STATUS``
-       bits, ``CREDIT_ERROR`` among them, and 12 ``BIST_FAIL`` bits)
-     - 19
-     - may go metastable, so they stay off the chains; each second stage is
-       on chain 16
+   * - first stage of the synchronizer into ``ring_clk`` (the status toggle,
+       ``u_ring.u_status_load_sync``)
+     - 1
+     - may go metastable, so it stays off the chains; its second stage is on
+       chain 16
    * - first stages of the synchronizers into ``core_clk`` (ring reset,
-       apply toggle, BIST toggle)
-     - 3
+       apply toggle, BIST toggle, and the ring's status answer
+       ``u_ring.u_status_taken_sync``)
+     - 4
      - the same, with each second stage on chain 1
    * - first and second stages of the core and ring reset synchronizers
      - 4
@@ -882,9 +884,10 @@ register is neither on a chain nor explained.
        the internal reset in test mode
    * - spare first stages of release 1.3
      - 4
-     - unused, with ``D`` tied and ``QN`` open. From release 1.4
-       ``CREDIT_ERROR`` crosses through a synchronizer of the RTL, so the
-       spare that release 1.3.1 used for it is free again.
+     - unused, with ``D`` tied and ``QN`` open. From release 1.7
+       ``CREDIT_ERROR`` crosses into ``ring_clk`` with the other error flags
+       in the status word, so the spare that release 1.3.1 used for it stays
+       free.
 
 Capture and scan enable
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -894,11 +897,11 @@ program, and ``make test-timing`` measures both on the package's netlist with
 its SPEF, at SS and FF.
 
 Pulse one clock per capture cycle, ``core_clk`` or ``ring_clk``, never both
-at one edge. With both at one edge, 14 paths from ``ring_clk`` into
-``core_clk`` miss hold in both grades (run 15), by 105.4 to 109.0 ps at FF
-and 154.4 to 168.3 ps at SS at 900 MHz, and by 80.7 to 105.1 ps at FF and
-123.9 to 162.8 ps at SS at 1 GHz:
-the first stages of three synchronizers and 11 configuration registers.
+at one edge. With both at one edge, 15 paths from ``ring_clk`` into
+``core_clk`` miss hold in every part (run 18), by 90.7 to 103.7 ps at FF
+and 138.7 to 159.3 ps at SS at 900 MHz, and by 76.2 to 103.5 ps at FF and
+112.5 to 157.4 ps at SS at 1 GHz:
+the first stages of four synchronizers and 11 configuration registers.
 Shift is not affected, since no chain crosses between the clocks. Hold both
 resets high for at least two edges of each clock before the first capture,
 because the first two stages of each reset synchronizer are off the chains.
@@ -906,12 +909,13 @@ because the first two stages of each reset synchronizer are off the chains.
 Change ``scan_en`` as the other scan inputs, from the rising edge of the
 shift clocks until 2 ns after it. The ``shift`` constraints time it into every
 ``SE`` pin and clock gate test enable against the clock of its cell. In run
-15 the worst hold there is +117.13 ps at FF at 900 MHz and +115.03 ps at
-1 GHz, and the 88 ``SE`` pins of chain 16 have +182.99 and +200.20 ps
+18 the worst hold there is +112.27 ps at FF at 900 MHz and +119.69 ps at
+1 GHz, and the 91 ``SE`` pins of chain 16 have +209.85 and +184.59 ps
 against ``ring_clk``. Setup has over 7 ns to spare. With both clocks on one
-capture edge, ``scan_en`` as budgeted from ``ring_clk`` reaches ``SE`` pins of
-the core at FF under the 6.0 ps floor (31 pins and +3.15 ps at worst at
-900 MHz, 172 and +0.49 ps at 1 GHz). That is one more reason to pulse one
+capture edge, ``scan_en`` as budgeted from ``ring_clk`` reaches 5 ``SE`` pins
+of the core at FF under the 6.0 ps floor at 900 MHz (+4.60 ps at worst), and
+none at 1 GHz or in the wide-memory part. In the compact part it reaches 630
+at FF, down to -6.89 ps, and 431 at SS. That is one more reason to pulse one
 clock per capture cycle.
 
 How the description is checked
@@ -921,7 +925,7 @@ How the description is checked
 grade's or the change's build folder) and reads the scan DEF back over the
 layout. The shift test then simulates the final netlist from these two files
 alone. It drives the pins and clocks of the shift table, shifts 14 loads of
-635 cycles and a flush, and after each load compares the state of every
+636 cycles and a flush, and after each load compares the state of every
 listed cell with the bit that the description places there. Each cell takes
 its own number as a code, one bit a load, so two cells that the description
 swaps differ in at least one load. Every ``scan_out`` bit is compared as well.
@@ -931,15 +935,17 @@ swaps differ in at least one load. Every ``scan_out`` bit is compared as well.
 
    * - Input
      - Result
-   * - description of the release 1.4 layout at 900 MHz (run 15)
-     - read back, 17 chains and 10,244 cells; shift test passes with 143,416
-       cell states and 151,681 ``scan_out`` bits checked
+   * - description of the release 1.7 layout at 900 MHz (run 18)
+     - read back, 17 chains and 10,266 cells; shift test passes with 143,724
+       cell states and 151,914 ``scan_out`` bits checked
    * - scan DEF with a missing instance, and with a missing pin
      - read-back fails with ODB-0421
    * - description with two neighbouring cells of chain 3 swapped
      - shift test fails on both cells
    * - description with chain 5 a cell short in both files
      - shift test fails on 1,283 ``scan_out`` bits of chain 5
+
+The three bad inputs were last run on the release 1.4 layout (run 15).
 
 Spare cells
 -----------

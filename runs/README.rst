@@ -229,6 +229,16 @@ fix.
      - 0
      - 0
      - 8,205
+   * - 18 release 1.7
+     - all four parts again from the RTL with the ring window, BIST start
+       and ``STATUS`` word mended, GDS and SIGNOFF PASS for each
+     - +109.2 at 900 MHz, +85.4 at 1 GHz, +112.7 compact, +98.5 wide
+       (sign-off)
+     - 0
+     - +8.06, +8.05, +8.05, +7.97 (sign-off)
+     - 0
+     - 0
+     - 8,246, 8,399, 8,226, 8,201
 
 Releases
 --------
@@ -418,6 +428,11 @@ Release 1.4 removed the change order's files, so a clean checkout of a commit
 from 1.4 on builds the new base, and ``eco/base.sha256`` holds its DEFs.
 Releases 1.3.1 and 1.3.2 build from their own commits.
 
+Release 1.7 (run 18) mends three faults of the RTL, so every part is a new
+layout from the same floorplans, pins and scripts, and ``eco/base.sha256``
+holds the four new DEFs. The DEFs of 1.4, 1.5 and 1.6 rebuild from a clean
+checkout of ``e6c59e4``, whose ``make base-check`` holds their checksums.
+
 Commits after 1.3 add the change order's files beside the base's (``eco/``,
 ``flow/change_*.tcl``, ``tools/change.mk``, the change configurations and
 scripts) and change no file that the base builds from, so each grade's base
@@ -457,3 +472,4 @@ Records:
    15-new-base
    16-compact-part
    17-wide-memory-part
+   18-ring-bist-status
