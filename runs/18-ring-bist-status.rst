@@ -290,9 +290,15 @@ instead, and the record runs had built and signed off those layouts.
 CI
 --
 
-CI ran on a fresh clone of the record's commit with an empty home and passed
-in 2,051 s. That run shared the machine with a release sign-off and a
-hand-off, and its unit benches and their bad inputs took 406 and 595 s.
+CI ran on a fresh clone of the record's commit (``2c817e5``) with an empty
+home and passed in 2,051 s, on a machine shared with a release sign-off and a
+hand-off. On a fresh clone of the release commit (``4bbcfa8``), alone on the
+machine, it passed in 1,284 s, 84 s over the 20 minutes that it aims at. The
+unit benches and their bad inputs take 249 and 314 s of it, against 405 s
+together in 1.6, because of the new runs, the synchronizer model's build and
+the two new bad-input copies. The layout stages took 19 to 27 s, early
+sign-off 97 to 103 s and the function checks 153 s (135 s for the wide
+part).
 
 Not run, and open
 -----------------
@@ -305,6 +311,7 @@ Not run, and open
   otherwise rests on the review's worked cases.
 * The scan description's bad inputs and ``make views-bad-inputs`` were not
   run again on these layouts. Their records are those of runs 15, 14 and 16.
+* CI takes 1,284 s, over its aim of 20 minutes.
 * The extraction row, the 900 MHz part's power aim (now missed by the compact
   part as well), capture with one clock at a time, typical-only SRAM views and
   the two or three mutant survivors stay as in 1.6.

@@ -406,6 +406,22 @@ whose register map is that of 1.0, and 0x0101 from release 1.3.1.
        clock leads reached above five levels of the tree
      - the extraction row; capture pulses one clock at a time; the 900 MHz
        part's power aim
+   * - 1.7
+     - ``4bbcfa8``
+     - 0x0101
+     - run 18: ``make signoff SIGNOFF_ARGS=--record`` of each part; then
+       ``signoff run --release`` of each part on the recorded layouts,
+       SIGNOFF PASS on 29 checks with every recorded figure equal; ``make
+       handoff`` of each part, which passed; ``make final`` of each part from
+       a clean checkout beside the lock, every DEF equal to
+       ``eco/base.sha256``
+     - three faults of the RTL mended (the ring-reset window drops whole
+       frames, a work item at a BIST start refuses the run, ``STATUS`` and
+       ``BIST_FAIL`` cross as one word), every part laid out again;
+       ``scan_out`` checked low in functional mode; the interface and
+       specification corrected
+     - the extraction row; capture pulses one clock at a time; the 900 MHz
+       part's power aim, which the compact part now misses too
 
 Release 1.4 (run 15) carries the change of 1.3.1 in its RTL, so ``VERSION``
 reads 0x0101 and the register map is that of 1.3.1. Its pins, pin order,
