@@ -372,7 +372,7 @@ apart, and a read would then show a state that the core never held, such as
 done with the old pass. The core therefore sends the word only when the ring
 has answered the last toggle, and holds it still until the ring answers again.
 The ring takes the word at the 3rd ring edge after the core edge that sends
-it, or the 4th when the toggle meets the setup time of the first, and a whole
+it, or the 4th when the toggle misses the setup time of the first, and a whole
 exchange takes at most 3.5 ring cycles. While the ring is in reset both sides
 restart the exchange, the ring with an empty word and the core with a cleared
 copy, so the first frame that acts after a ring reset reads the core's present
