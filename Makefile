@@ -223,25 +223,42 @@ spare-map: $(FINAL_DEF)
 
 # unit benches
 # The infrastructure bench runs on the real units and again on stubs of them. The infrastructure and merge benches
-# then run once more on the wide-memory RTL, in folders of their own.
-.PHONY: unit unit-bad-input
+# then run once more on the wide-memory RTL, in folders of their own. Every run is a target that writes only its
+# folder, which lets make -j run them side by side. The longest come first, and the merge runs hand their builds
+# to the same job slots.
+UNIT_RUNS := unit-merge unit-merge-wide unit-infra unit-infra-wide unit-infra-skew unit-infra-stubs unit-dispatch
+.PHONY: unit unit-bad-input $(UNIT_RUNS)
 
 UNIT_JOBS ?= 4
 UNIT_FP_COUNT ?= 50000
 UNIT_MERGE_ROWS ?= 2000
 
-unit:
+unit: $(UNIT_RUNS)
+
+unit-infra:
 	BUILD=$(abspath build)/unit_infra UNIT_RTL=$(abspath rtl) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh
+
+unit-infra-stubs:
 	STUBS=1 BUILD=$(abspath build)/unit_infra_stubs UNIT_RTL=$(abspath rtl) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) \
 		tests/unit/infra/run.sh
+
+unit-infra-skew:
 	SKEW=1 BUILD=$(abspath build)/unit_infra_skew UNIT_RTL=$(abspath rtl) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) \
 		tests/unit/infra/run.sh
+
+unit-dispatch:
 	BUILD=$(abspath build)/unit_dispatch UNIT_RTL=$(abspath rtl) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) \
 		tests/unit/dispatch/run.sh
+
+unit-merge:
 	$(MAKE) --no-print-directory -C tests/unit/merge BUILD=$(abspath build)/unit_merge RTL=$(abspath rtl) \
 		CASES=$(abspath tests/cases) JOBS=$(UNIT_JOBS) COUNT=$(UNIT_FP_COUNT) ROWS=$(UNIT_MERGE_ROWS)
+
+unit-infra-wide:
 	WIDE=1 BUILD=$(abspath build)/unit_infra_wide UNIT_RTL=$(abspath rtl) UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) \
 		tests/unit/infra/run.sh
+
+unit-merge-wide:
 	$(MAKE) --no-print-directory -C tests/unit/merge wide BUILD=$(abspath build)/unit_merge_wide RTL=$(abspath rtl) \
 		CASES=$(abspath tests/cases) JOBS=$(UNIT_JOBS) ROWS=$(UNIT_MERGE_ROWS)
 
@@ -255,102 +272,158 @@ unit:
 # wide merge bench runs on copies of the store that lose the deferred write or take the merged element of its own
 # cycle for it instead of the buffered one. At LANES = 4 beat b of a merged row carries element b of each lane, so
 # the second copy must miss on beats 7, 15, 23 and 31 alone.
-unit-bad-input:
-	rm -rf build/unit_bad
-	mkdir -p build/unit_bad/stub
-	sed '/wi_long_ready/d' tests/unit/infra/stub_dispatch_path.sv > build/unit_bad/stub/stub_dispatch_path.sv
-	! python3 tests/unit/infra/check_stub_ports.py --rtl rtl --macros macros build/unit_bad/stub/stub_dispatch_path.sv \
-		> build/unit_bad/stub_ports.log
-	grep "FAIL dispatch_path: port wi_long_ready (output logic) missing from the stub" build/unit_bad/stub_ports.log
-	cp -r rtl build/unit_bad/rtl_version
-	sed -i "s/VERSION = 16'h0101;/VERSION = 16'h0100;/" build/unit_bad/rtl_version/canopus_pkg.sv
-	! cmp -s rtl/canopus_pkg.sv build/unit_bad/rtl_version/canopus_pkg.sv
-	! BUILD=$(abspath build/unit_bad/infra) UNIT_RTL=$(abspath build/unit_bad/rtl_version) UNIT_MACROS=$(abspath macros) \
-		JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra.log
-	grep "register 1f reads 0100, expected 0101" build/unit_bad/infra/run.frames.log
-	cp -r rtl build/unit_bad/rtl_pulse
-	sed -i 's/ & ~arrive;$$/;/' build/unit_bad/rtl_pulse/tile_balancer.sv
-	! cmp -s rtl/tile_balancer.sv build/unit_bad/rtl_pulse/tile_balancer.sv
-	! BUILD=$(abspath build/unit_bad/dispatch) UNIT_RTL=$(abspath build/unit_bad/rtl_pulse) UNIT_MACROS=$(abspath macros) \
-		JOBS=$(UNIT_JOBS) tests/unit/dispatch/run.sh > build/unit_bad/dispatch.log
-	grep "^FAIL  credit_error " build/unit_bad/dispatch.log
-	cp -r rtl build/unit_bad/rtl_credit_reset
-	sed -i "s/credit_error <= 1'b0;/credit_error <= credit_error;/" build/unit_bad/rtl_credit_reset/tile_balancer.sv
-	! cmp -s rtl/tile_balancer.sv build/unit_bad/rtl_credit_reset/tile_balancer.sv
-	! BUILD=$(abspath build/unit_bad/infra_credit_reset) UNIT_RTL=$(abspath build/unit_bad/rtl_credit_reset) \
-		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_credit_reset.log
-	grep "^FAIL status_clear " build/unit_bad/infra_credit_reset.log
+# Each copy is a target that clears and fills one folder under build/unit_bad and touches no other, which lets
+# make -j run the copies side by side. The longest builds are listed first.
+UNIT_BAD_COPIES := unit-bad-version unit-bad-credit-reset unit-bad-item-reset unit-bad-row-reset unit-bad-window \
+	unit-bad-bist-port unit-bad-wide-half unit-bad-wide-idle unit-bad-wide-lost unit-bad-wide-stale unit-bad-pulse \
+	unit-bad-stub
+.PHONY: $(UNIT_BAD_COPIES)
+
+unit-bad-input: $(UNIT_BAD_COPIES)
+
+# folder of each copy
+$(foreach copy,$(UNIT_BAD_COPIES),$(eval $(copy): BAD_COPY := build/unit_bad/$(subst -,_,$(copy:unit-bad-%=%))))
+
+unit-bad-stub:
+	rm -rf $(BAD_COPY)
+	mkdir -p $(BAD_COPY)
+	sed '/wi_long_ready/d' tests/unit/infra/stub_dispatch_path.sv > $(BAD_COPY)/stub_dispatch_path.sv
+	! python3 tests/unit/infra/check_stub_ports.py --rtl rtl --macros macros $(BAD_COPY)/stub_dispatch_path.sv \
+		> $(BAD_COPY)/stub_ports.log
+	grep "FAIL dispatch_path: port wi_long_ready (output logic) missing from the stub" $(BAD_COPY)/stub_ports.log
+
+unit-bad-version:
+	rm -rf $(BAD_COPY)
+	mkdir -p $(BAD_COPY)
+	cp -r rtl $(BAD_COPY)/rtl
+	sed -i "s/VERSION = 16'h0101;/VERSION = 16'h0100;/" $(BAD_COPY)/rtl/canopus_pkg.sv
+	! cmp -s rtl/canopus_pkg.sv $(BAD_COPY)/rtl/canopus_pkg.sv
+	! BUILD=$(abspath $(BAD_COPY)/infra) UNIT_RTL=$(abspath $(BAD_COPY)/rtl) UNIT_MACROS=$(abspath macros) \
+		JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > $(BAD_COPY)/infra.log
+	grep "register 1f reads 0100, expected 0101" $(BAD_COPY)/infra/run.frames.log
+
+unit-bad-pulse:
+	rm -rf $(BAD_COPY)
+	mkdir -p $(BAD_COPY)
+	cp -r rtl $(BAD_COPY)/rtl
+	sed -i 's/ & ~arrive;$$/;/' $(BAD_COPY)/rtl/tile_balancer.sv
+	! cmp -s rtl/tile_balancer.sv $(BAD_COPY)/rtl/tile_balancer.sv
+	! BUILD=$(abspath $(BAD_COPY)/dispatch) UNIT_RTL=$(abspath $(BAD_COPY)/rtl) UNIT_MACROS=$(abspath macros) \
+		JOBS=$(UNIT_JOBS) tests/unit/dispatch/run.sh > $(BAD_COPY)/dispatch.log
+	grep "^FAIL  credit_error " $(BAD_COPY)/dispatch.log
+
+unit-bad-credit-reset:
+	rm -rf $(BAD_COPY)
+	mkdir -p $(BAD_COPY)
+	cp -r rtl $(BAD_COPY)/rtl
+	sed -i "s/credit_error <= 1'b0;/credit_error <= credit_error;/" $(BAD_COPY)/rtl/tile_balancer.sv
+	! cmp -s rtl/tile_balancer.sv $(BAD_COPY)/rtl/tile_balancer.sv
+	! BUILD=$(abspath $(BAD_COPY)/infra) UNIT_RTL=$(abspath $(BAD_COPY)/rtl) \
+		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > $(BAD_COPY)/infra.log
+	grep "^FAIL status_clear " $(BAD_COPY)/infra.log
 	grep "STATUS read at ring edge 5 after core_rst_n fell (45.95 ns) reads 0040, expected 0000" \
-		build/unit_bad/infra_credit_reset/run.status_clear.log
-	cp -r rtl build/unit_bad/rtl_item_reset
-	sed -i "s/error_flag <= 1'b0;/error_flag <= error_flag;/" build/unit_bad/rtl_item_reset/work_queue.sv
-	! cmp -s rtl/work_queue.sv build/unit_bad/rtl_item_reset/work_queue.sv
-	! BUILD=$(abspath build/unit_bad/infra_item_reset) UNIT_RTL=$(abspath build/unit_bad/rtl_item_reset) \
-		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_item_reset.log
-	grep "^FAIL status_clear_item " build/unit_bad/infra_item_reset.log
+		$(BAD_COPY)/infra/run.status_clear.log
+
+unit-bad-item-reset:
+	rm -rf $(BAD_COPY)
+	mkdir -p $(BAD_COPY)
+	cp -r rtl $(BAD_COPY)/rtl
+	sed -i "s/error_flag <= 1'b0;/error_flag <= error_flag;/" $(BAD_COPY)/rtl/work_queue.sv
+	! cmp -s rtl/work_queue.sv $(BAD_COPY)/rtl/work_queue.sv
+	! BUILD=$(abspath $(BAD_COPY)/infra) UNIT_RTL=$(abspath $(BAD_COPY)/rtl) \
+		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > $(BAD_COPY)/infra.log
+	grep "^FAIL status_clear_item " $(BAD_COPY)/infra.log
 	grep "STATUS read at ring edge 5 after core_rst_n fell (45.95 ns) reads 0010, expected 0000" \
-		build/unit_bad/infra_item_reset/run.status_clear_item.log
-	cp -r rtl build/unit_bad/rtl_row_reset
-	sed -i "s/row_error <= 1'b0;/row_error <= row_error;/" build/unit_bad/rtl_row_reset/merge_path.sv
-	! cmp -s rtl/merge_path.sv build/unit_bad/rtl_row_reset/merge_path.sv
-	! BUILD=$(abspath build/unit_bad/infra_row_reset) UNIT_RTL=$(abspath build/unit_bad/rtl_row_reset) \
-		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_row_reset.log
-	grep "^FAIL status_clear_row " build/unit_bad/infra_row_reset.log
+		$(BAD_COPY)/infra/run.status_clear_item.log
+
+unit-bad-row-reset:
+	rm -rf $(BAD_COPY)
+	mkdir -p $(BAD_COPY)
+	cp -r rtl $(BAD_COPY)/rtl
+	sed -i "s/row_error <= 1'b0;/row_error <= row_error;/" $(BAD_COPY)/rtl/merge_path.sv
+	! cmp -s rtl/merge_path.sv $(BAD_COPY)/rtl/merge_path.sv
+	! BUILD=$(abspath $(BAD_COPY)/infra) UNIT_RTL=$(abspath $(BAD_COPY)/rtl) \
+		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > $(BAD_COPY)/infra.log
+	grep "^FAIL status_clear_row " $(BAD_COPY)/infra.log
 	grep "STATUS read at ring edge 5 after core_rst_n fell (45.95 ns) reads 0020, expected 0000" \
-		build/unit_bad/infra_row_reset/run.status_clear_row.log
-	cp -r rtl build/unit_bad/rtl_window
-	sed -i "s/command_open <= settle\[1\];/command_open <= 1'b1;/" build/unit_bad/rtl_window/cfg_ring.sv
-	! cmp -s rtl/cfg_ring.sv build/unit_bad/rtl_window/cfg_ring.sv
-	! BUILD=$(abspath build/unit_bad/infra_window) UNIT_RTL=$(abspath build/unit_bad/rtl_window) \
-		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_window.log
-	grep "^FAIL ring_window " build/unit_bad/infra_window.log
+		$(BAD_COPY)/infra/run.status_clear_row.log
+
+unit-bad-window:
+	rm -rf $(BAD_COPY)
+	mkdir -p $(BAD_COPY)
+	cp -r rtl $(BAD_COPY)/rtl
+	sed -i "s/command_open <= settle\[1\];/command_open <= 1'b1;/" $(BAD_COPY)/rtl/cfg_ring.sv
+	! cmp -s rtl/cfg_ring.sv $(BAD_COPY)/rtl/cfg_ring.sv
+	! BUILD=$(abspath $(BAD_COPY)/infra) UNIT_RTL=$(abspath $(BAD_COPY)/rtl) \
+		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > $(BAD_COPY)/infra.log
+	grep "^FAIL ring_window " $(BAD_COPY)/infra.log
 	grep "read at edge 4, reset of 4 ring cycles .*: ring_out 0101 at edge 7, expected none" \
-		build/unit_bad/infra_window/run.ring_window.log
-	cp -r rtl build/unit_bad/rtl_bist_port
-	sed -i 's/ & ~bist_request;$$/;/' build/unit_bad/rtl_bist_port/work_queue.sv
-	! cmp -s rtl/work_queue.sv build/unit_bad/rtl_bist_port/work_queue.sv
-	! BUILD=$(abspath build/unit_bad/infra_bist_port) UNIT_RTL=$(abspath build/unit_bad/rtl_bist_port) \
-		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_bist_port.log
-	grep "^FAIL bist_item " build/unit_bad/infra_bist_port.log
-	grep "wi_ready and wi_long_ready 11 in the cycle after E" build/unit_bad/infra_bist_port/run.bist_item.log
-	grep "FIGURE bist_item_lost [1-9]" build/unit_bad/infra_bist_port/run.bist_item.log
-	cp -r rtl build/unit_bad/rtl_wide_half
-	sed -i "s/bist_ce = {12{running}};/bist_ce = 12'h55F \& {12{running}};/" build/unit_bad/rtl_wide_half/mem_bist.sv
-	! cmp -s rtl/mem_bist.sv build/unit_bad/rtl_wide_half/mem_bist.sv
-	! WIDE=1 BUILD=$(abspath build/unit_bad/infra_wide_half) UNIT_RTL=$(abspath build/unit_bad/rtl_wide_half) \
-		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_wide_half.log
-	grep "^FAIL fault_rows " build/unit_bad/infra_wide_half.log
-	grep "BIST_FAIL 0550, expected 0ff0" build/unit_bad/infra_wide_half/run.fault_rows.log
-	grep "^FAIL fault_rows_high " build/unit_bad/infra_wide_half.log
-	grep "BIST_FAIL 0000, expected 0aa0" build/unit_bad/infra_wide_half/run.fault_rows_high.log
-	cp -r rtl build/unit_bad/rtl_wide_idle
+		$(BAD_COPY)/infra/run.ring_window.log
+
+unit-bad-bist-port:
+	rm -rf $(BAD_COPY)
+	mkdir -p $(BAD_COPY)
+	cp -r rtl $(BAD_COPY)/rtl
+	sed -i 's/ & ~bist_request;$$/;/' $(BAD_COPY)/rtl/work_queue.sv
+	! cmp -s rtl/work_queue.sv $(BAD_COPY)/rtl/work_queue.sv
+	! BUILD=$(abspath $(BAD_COPY)/infra) UNIT_RTL=$(abspath $(BAD_COPY)/rtl) \
+		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > $(BAD_COPY)/infra.log
+	grep "^FAIL bist_item " $(BAD_COPY)/infra.log
+	grep "wi_ready and wi_long_ready 11 in the cycle after E" $(BAD_COPY)/infra/run.bist_item.log
+	grep "FIGURE bist_item_lost [1-9]" $(BAD_COPY)/infra/run.bist_item.log
+
+unit-bad-wide-half:
+	rm -rf $(BAD_COPY)
+	mkdir -p $(BAD_COPY)
+	cp -r rtl $(BAD_COPY)/rtl
+	sed -i "s/bist_ce = {12{running}};/bist_ce = 12'h55F \& {12{running}};/" $(BAD_COPY)/rtl/mem_bist.sv
+	! cmp -s rtl/mem_bist.sv $(BAD_COPY)/rtl/mem_bist.sv
+	! WIDE=1 BUILD=$(abspath $(BAD_COPY)/infra) UNIT_RTL=$(abspath $(BAD_COPY)/rtl) \
+		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > $(BAD_COPY)/infra.log
+	grep "^FAIL fault_rows " $(BAD_COPY)/infra.log
+	grep "BIST_FAIL 0550, expected 0ff0" $(BAD_COPY)/infra/run.fault_rows.log
+	grep "^FAIL fault_rows_high " $(BAD_COPY)/infra.log
+	grep "BIST_FAIL 0000, expected 0aa0" $(BAD_COPY)/infra/run.fault_rows_high.log
+
+unit-bad-wide-idle:
+	rm -rf $(BAD_COPY)
+	mkdir -p $(BAD_COPY)
+	cp -r rtl $(BAD_COPY)/rtl
 	sed -i '/sram_256x256 u_row_ram (/,/);/ s/\.idle_read(idle_read),/.idle_read(row == 1 || (idle_read \&\& row != 3)),/' \
-		build/unit_bad/rtl_wide_idle/canopus_ats.sv
-	! cmp -s rtl/canopus_ats.sv build/unit_bad/rtl_wide_idle/canopus_ats.sv
-	! WIDE=1 BUILD=$(abspath build/unit_bad/infra_wide_idle) UNIT_RTL=$(abspath build/unit_bad/rtl_wide_idle) \
-		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > build/unit_bad/infra_wide_idle.log
-	grep "^FAIL idle_read " build/unit_bad/infra_wide_idle.log
-	grep "idle reads missing in 50 cycles" build/unit_bad/infra_wide_idle/run.idle_read.log
-	grep "accesses while idle reads are off in 50 cycles" build/unit_bad/infra_wide_idle/run.idle_read.log
-	cp -r rtl build/unit_bad/rtl_wide_lost
-	sed -i "s/assign defer     = row_write \&\& !write_now;/assign defer     = 1'b0;/" build/unit_bad/rtl_wide_lost/partial_store.sv
-	! cmp -s rtl/partial_store.sv build/unit_bad/rtl_wide_lost/partial_store.sv
-	! $(MAKE) --no-print-directory -C tests/unit/merge path4w BUILD=$(abspath build/unit_bad/merge_wide_lost) \
-		RTL=$(abspath build/unit_bad/rtl_wide_lost) JOBS=$(UNIT_JOBS) ROWS=$(UNIT_MERGE_ROWS) \
-		> build/unit_bad/merge_wide_lost.log 2>&1
-	grep "merge bench: [0-9]* write-backs, 0 deferred behind a read of their macro" build/unit_bad/merge_wide_lost.log
-	grep "^FAIL no write-back met a read on its macro" build/unit_bad/merge_wide_lost.log
-	grep -m 5 "^FAIL row [0-9]* beat [0-9]* element " build/unit_bad/merge_wide_lost.log
-	cp -r rtl build/unit_bad/rtl_wide_stale
+		$(BAD_COPY)/rtl/canopus_ats.sv
+	! cmp -s rtl/canopus_ats.sv $(BAD_COPY)/rtl/canopus_ats.sv
+	! WIDE=1 BUILD=$(abspath $(BAD_COPY)/infra) UNIT_RTL=$(abspath $(BAD_COPY)/rtl) \
+		UNIT_MACROS=$(abspath macros) JOBS=$(UNIT_JOBS) tests/unit/infra/run.sh > $(BAD_COPY)/infra.log
+	grep "^FAIL idle_read " $(BAD_COPY)/infra.log
+	grep "idle reads missing in 50 cycles" $(BAD_COPY)/infra/run.idle_read.log
+	grep "accesses while idle reads are off in 50 cycles" $(BAD_COPY)/infra/run.idle_read.log
+
+unit-bad-wide-lost:
+	rm -rf $(BAD_COPY)
+	mkdir -p $(BAD_COPY)
+	cp -r rtl $(BAD_COPY)/rtl
+	sed -i "s/assign defer     = row_write \&\& !write_now;/assign defer     = 1'b0;/" $(BAD_COPY)/rtl/partial_store.sv
+	! cmp -s rtl/partial_store.sv $(BAD_COPY)/rtl/partial_store.sv
+	! $(MAKE) --no-print-directory -C tests/unit/merge path4w BUILD=$(abspath $(BAD_COPY)/merge) \
+		RTL=$(abspath $(BAD_COPY)/rtl) JOBS=$(UNIT_JOBS) ROWS=$(UNIT_MERGE_ROWS) \
+		> $(BAD_COPY)/merge.log 2>&1
+	grep "merge bench: [0-9]* write-backs, 0 deferred behind a read of their macro" $(BAD_COPY)/merge.log
+	grep "^FAIL no write-back met a read on its macro" $(BAD_COPY)/merge.log
+	grep -m 5 "^FAIL row [0-9]* beat [0-9]* element " $(BAD_COPY)/merge.log
+
+unit-bad-wide-stale:
+	rm -rf $(BAD_COPY)
+	mkdir -p $(BAD_COPY)
+	cp -r rtl $(BAD_COPY)/rtl
 	sed -i 's/{deferred ? deferred_last\[lane\] : write_data\[lane\]\[255:224\],/{write_data[lane][255:224],/' \
-		build/unit_bad/rtl_wide_stale/partial_store.sv
-	! cmp -s rtl/partial_store.sv build/unit_bad/rtl_wide_stale/partial_store.sv
-	! $(MAKE) --no-print-directory -C tests/unit/merge path4w BUILD=$(abspath build/unit_bad/merge_wide_stale) \
-		RTL=$(abspath build/unit_bad/rtl_wide_stale) JOBS=$(UNIT_JOBS) ROWS=$(UNIT_MERGE_ROWS) \
-		> build/unit_bad/merge_wide_stale.log 2>&1
-	grep -m 5 "^FAIL row [0-9]* beat \(7\|15\|23\|31\) element " build/unit_bad/merge_wide_stale.log
-	! grep "^FAIL row " build/unit_bad/merge_wide_stale.log | grep -v " beat \(7\|15\|23\|31\) element "
-	grep "merge bench FAILED with [0-9]* errors" build/unit_bad/merge_wide_stale.log
+		$(BAD_COPY)/rtl/partial_store.sv
+	! cmp -s rtl/partial_store.sv $(BAD_COPY)/rtl/partial_store.sv
+	! $(MAKE) --no-print-directory -C tests/unit/merge path4w BUILD=$(abspath $(BAD_COPY)/merge) \
+		RTL=$(abspath $(BAD_COPY)/rtl) JOBS=$(UNIT_JOBS) ROWS=$(UNIT_MERGE_ROWS) \
+		> $(BAD_COPY)/merge.log 2>&1
+	grep -m 5 "^FAIL row [0-9]* beat \(7\|15\|23\|31\) element " $(BAD_COPY)/merge.log
+	! grep "^FAIL row " $(BAD_COPY)/merge.log | grep -v " beat \(7\|15\|23\|31\) element "
+	grep "merge bench FAILED with [0-9]* errors" $(BAD_COPY)/merge.log
 
 # continuous integration stages
 ci-function:
