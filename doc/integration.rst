@@ -814,7 +814,7 @@ Hold the following pins for as long as you shift. Every other input except
      - Why
    * - ``test_mode``
      - 1
-     - with ``scan_en``, opens all 33 clock gates, and lets each chain reach
+     - with ``scan_en``, opens all 37 clock gates, and lets each chain reach
        its ``scan_out``
    * - ``scan_en``
      - 1
@@ -857,7 +857,7 @@ Registers off the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The netlist holds 10,279 registers: the 10,266 scan cells and 13 others. The
-33 clock gates and the SRAM macros are not counted as registers. The
+37 clock gates and the SRAM macros are not counted as registers. The
 description names each of the 13 with its reason, and its writer fails if a
 register is neither on a chain nor explained.
 

@@ -480,6 +480,13 @@ their own. They load only while a partial row is written back, and in the
 power-virus window of release 1.3 their 384 flops were clocked on every edge
 and held their value, for 0.43 mW.
 
+Groups that load once or twice a row have gates of their own too: the merge
+path's context of each row in flight (behind the header's gate), its outcome
+registers and its table of occupied slots, and the partial store's two
+slot-state words. The core's copy of the status word loads only when the
+status changes, so its 20 flops also have a gate, although the group is
+narrower than 32 bits. There are 37 clock gates in all.
+
 Scan enable reaches 10,244 ``SE`` pins and, through an AND with
 ``test_mode``, the test enable of the clock gates. It is distributed as a
 tree of equal depth, built after placement: a leaf buffer (``BUFx4``) over

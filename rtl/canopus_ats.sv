@@ -116,6 +116,7 @@ module canopus_ats
     .ring_port_rst_n(ring_rst_n),
     .core_clk(core_clk),
     .core_rst_n(core_sync_rst_n),
+    .test_enable(test_enable),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),

@@ -7,6 +7,7 @@ module cfg_ring
   input  logic        ring_port_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        test_enable,
   input  logic        ring_in_valid,
   input  logic [15:0] ring_in_data,
   output logic        ring_out_valid,
@@ -72,6 +73,8 @@ module cfg_ring
   logic [18:0] status_held;
   logic        status_load;
   logic        status_taken_synced;
+  logic        status_change;
+  logic        status_gclk;
 
   // land the ring inputs
   // The valid flag has no reset, so framing follows every word through a ring reset and its drop window.
@@ -215,12 +218,22 @@ module cfg_ring
   // toggle tells the ring to take the word, and the ring's answering toggle allows the next change to be sent.
   assign status_core = {credit_error, row_error, item_error, bist_busy, bist_refused, bist_pass, bist_done, bist_fail};
 
+  assign status_change = (status_load == status_taken_synced) && (status_core != status_held);
+
+  clock_gate u_status_gate (
+    .clk         (core_clk),
+    .enable      (!ring_running || status_change),
+    .test_enable (test_enable),
+    .rst_n       (core_rst_n),
+    .gclk        (status_gclk)
+  );
+
   // Restart the exchange while the ring is in reset, since the ring side clears its copy and its answer.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge status_gclk) begin
     if (!ring_running) begin
       status_held <= 19'd0;
       status_load <= 1'b0;
-    end else if ((status_load == status_taken_synced) && (status_core != status_held)) begin
+    end else if (status_change) begin
       status_held <= status_core;
       status_load <= !status_load;
     end

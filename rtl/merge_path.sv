@@ -230,7 +230,7 @@ module merge_path #(
   logic [1:0]       context_pass;
   logic [1:0]       context_high_is_a;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge header_gclk) begin
     if (take_header) begin
       context_tag[!row]  <= {head_data[79:64], head_data[95:80]};
       context_slot[!row] <= head_data[101:96];
@@ -276,7 +276,18 @@ module merge_path #(
 
   assign decide = advance && header_stage[3];
 
-  always_ff @(posedge clk) begin
+  // gate the outcome registers, which load once a row
+  logic decide_gclk;
+
+  clock_gate u_decide_gate (
+    .clk         (clk),
+    .enable      (decide),
+    .test_enable (test_enable),
+    .rst_n       (rst_n),
+    .gclk        (decide_gclk)
+  );
+
+  always_ff @(posedge decide_gclk) begin
     if (decide) begin
       context_read[header_row]       <= is_merge;
       context_write_back[header_row] <= is_store || (is_merge && !is_final);
@@ -286,7 +297,7 @@ module merge_path #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decide_gclk) begin
     if (!rst_n) begin
       row_merge      <= 1'b0;
       row_store      <= 1'b0;
@@ -302,7 +313,7 @@ module merge_path #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decide_gclk) begin
     if (decide) begin
       if (is_store)
         row_info <= {3'd1, header_parts, header_position, header_sequence};
@@ -316,7 +327,17 @@ module merge_path #(
 
   assign settle = advance && header_stage[4];
 
-  always_ff @(posedge clk) begin
+  logic settle_gclk;
+
+  clock_gate u_settle_gate (
+    .clk         (clk),
+    .enable      (settle),
+    .test_enable (test_enable),
+    .rst_n       (rst_n),
+    .gclk        (settle_gclk)
+  );
+
+  always_ff @(posedge settle_gclk) begin
     if (!rst_n) begin
       occupied  <= '0;
       row_error <= 1'b0;

@@ -53,7 +53,17 @@ module partial_store #(
     state_info <= state_addr[0];
   end
 
-  always_ff @(posedge clk) begin
+  logic state_gclk;
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_pending),
+    .test_enable (test_enable),
+    .rst_n       (rst_n),
+    .gclk        (state_gclk)
+  );
+
+  always_ff @(posedge state_gclk) begin
     if (state_pending && !state_info)
       sums_word <= slot_rdata;
     if (state_pending && state_info)
