@@ -178,8 +178,8 @@ model constraints carry that grade's period, and the package's
 from the repository instead, set the Tcl or environment variable ``GRADE`` to
 1000 for the 1 GHz part, since they default to 900.
 
-The 1 GHz grade draws more power, 62.4 mW against 56.0 mW in the virus window,
-and its static drop is 1.02% on VDD and 1.27% on VSS at that power (run 18),
+The 1 GHz grade draws more power, 62.0 mW against 55.4 mW in the virus window,
+and its static drop is 1.02% on VDD and 1.27% on VSS at that power (run 19),
 within the same 2.4% per rail.
 
 Each reset is asserted asynchronously and released inside the tile. Keep each
@@ -261,7 +261,7 @@ same files under the same names.
      - the views' 2.55 mW a macro
      - 5.0 mW a wide macro, the views' 2.55 mW and 2.45 mW added, as the
        specification estimates
-   * - Scan cells, longest chain (run 18)
+   * - Scan cells, longest chain (run 19)
      - 10,266, 636 cells
      - 10,393, 644 cells, so a load takes 644 shift cycles
 
@@ -403,7 +403,7 @@ derates out of them. When you time the model you must therefore apply:
   clock's arrival at the reference register after the ``core_clk`` or
   ``ring_clk`` pin, early for hold and late for setup.
 
-.. list-table:: Reference arrival after the clock pin (ps), release 1.7 in run 18
+.. list-table:: Reference arrival after the clock pin (ps), release 1.8 in run 19
    :header-rows: 1
 
    * - Grade and corner
@@ -412,35 +412,35 @@ derates out of them. When you time the model you must therefore apply:
      - ``ring_clk`` early
      - ``ring_clk`` late
    * - 900 MHz, SS
-     - 251.6
-     - 295.7
-     - 74.7
-     - 88.2
+     - 266.5
+     - 310.7
+     - 73.1
+     - 85.5
    * - 900 MHz, TT
-     - 187.0
-     - 218.6
-     - 53.8
-     - 63.4
+     - 198.6
+     - 230.6
+     - 52.4
+     - 61.1
    * - 900 MHz, FF
-     - 149.8
-     - 174.3
-     - 42.2
-     - 49.5
+     - 160.3
+     - 185.6
+     - 40.8
+     - 47.3
    * - 1 GHz, SS
-     - 246.2
-     - 289.2
-     - 73.7
-     - 86.3
+     - 263.3
+     - 306.5
+     - 74.7
+     - 87.4
    * - 1 GHz, TT
-     - 180.8
-     - 211.2
-     - 52.8
-     - 61.6
+     - 190.0
+     - 220.8
+     - 53.6
+     - 62.6
    * - 1 GHz, FF
-     - 148.1
-     - 172.0
-     - 41.0
-     - 47.5
+     - 150.7
+     - 174.0
+     - 41.9
+     - 48.7
 
 The ``shift`` constraints pick the same reference registers, so the
 ``shift`` model's constraints hold the same arrivals.
@@ -537,9 +537,9 @@ bound into each reset synchronizer counts from the clock pin. The model's
 check arc at ``core_rst_n`` and ``ring_rst_n`` already takes off the
 synchronizer's clock insertion, so from release 1.4 the model constraints
 bound each reset into its clock shorter by that insertion (their header
-gives it, 236.0 ps for ``core_clk`` at SS at 900 MHz). Restate those lines as
-they are. The model then reads the netlist's reset recovery within +1.45 ps
-at every corner (run 18). Releases up to 1.3.2 lacked them, and their models
+gives it, 255.1 ps for ``core_clk`` at SS at 900 MHz). Restate those lines as
+they are. The model then reads the netlist's reset recovery within +1.46 ps
+at every corner (run 19). Releases up to 1.3.2 lacked them, and their models
 read the recovery 234 ps too optimistically.
 
 ``scan_en`` meets the same hazard between the clocks. Its budget against
@@ -554,35 +554,35 @@ model keeps only its worst cell's arc, the amount is taken over every cell of
 the capture clock, as the least slack plus early insertion less the least
 slack. Their header gives it with the cells that set it:
 
-.. list-table:: Shortening of ``scan_en``'s bounds in the ``shift`` model constraints (ps), run 18
+.. list-table:: Shortening of ``scan_en``'s bounds in the ``shift`` model constraints (ps), run 19
    :header-rows: 1
 
    * - Grade and corner
      - ``ring_clk`` into ``core_clk``
      - ``core_clk`` into ``ring_clk``
    * - 900 MHz, SS
-     - 125.6
-     - 54.2
-   * - 900 MHz, TT
-     - 98.2
-     - 39.7
-   * - 900 MHz, FF
-     - 83.9
-     - 31.5
-   * - 1 GHz, SS
-     - 122.3
+     - 130.0
      - 51.3
+   * - 900 MHz, TT
+     - 98.8
+     - 37.1
+   * - 900 MHz, FF
+     - 82.2
+     - 29.2
+   * - 1 GHz, SS
+     - 120.2
+     - 52.6
    * - 1 GHz, TT
-     - 94.6
-     - 37.4
+     - 92.1
+     - 38.1
    * - 1 GHz, FF
-     - 77.1
-     - 29.6
+     - 74.6
+     - 30.1
 
 Restate those two lines with your instance's ``scan_en`` pin in place of the
 port, for example ``-through [get_pins u_tile/scan_en]``. The model then reads
-both paths within +1.42 ps of the netlist. The model constraints of release
-1.4 lack them, and with those the model reads the paths up to 139.6 ps
+both paths within -0.16 to +1.51 ps of the netlist. The model constraints of
+release 1.4 lack them, and with those the model reads the paths up to 139.6 ps
 (``ring_clk`` into ``core_clk``) and 54.3 ps (the other way) too
 optimistically at SS.
 
@@ -652,7 +652,7 @@ fails where a ``shift`` model lacks a scan arc or has one at ``test_mode``.
 A port that a mode holds constant counts as one without a path,
 and a slack that can't be read fails the comparison.
 
-.. list-table:: Worst difference of the models from the source constraints (ps), run 18
+.. list-table:: Worst difference of the models from the source constraints (ps), run 19
    :header-rows: 1
 
    * - Grade and corner
@@ -661,55 +661,55 @@ and a slack that can't be read fails the comparison.
      - ``shift`` setup
      - ``shift`` hold
    * - 900 MHz, SS
-     - -0.61 to +1.25
-     - -0.60 to +0.26
-     - -0.61 to +1.25
-     - -0.60 to +0.26
+     - -0.56 to +1.20
+     - -0.51 to +0.22
+     - -0.59 to +1.20
+     - -0.51 to +0.67
    * - 900 MHz, TT
-     - -0.76 to +1.19
-     - -0.28 to +0.19
-     - -0.80 to +1.20
-     - -0.28 to +0.46
+     - -0.69 to +1.15
+     - -0.33 to +0.14
+     - -0.69 to +1.16
+     - -0.33 to +0.36
    * - 900 MHz, FF
-     - -0.60 to +1.28
-     - -0.29 to +0.22
-     - -0.66 to +1.28
-     - -0.29 to +0.33
+     - -0.66 to +1.22
+     - -0.29 to +0.15
+     - -0.66 to +1.27
+     - -0.29 to +0.24
    * - 1 GHz, SS
-     - -0.44 to +1.43
-     - -0.50 to +0.37
-     - -0.44 to +1.43
-     - -0.50 to +0.37
+     - -0.52 to +1.43
+     - -0.49 to +0.32
+     - -0.52 to +1.43
+     - -0.49 to +0.49
    * - 1 GHz, TT
-     - -0.62 to +1.35
-     - -0.39 to +0.21
-     - -0.70 to +1.35
-     - -0.39 to +0.33
+     - -0.58 to +1.36
+     - -0.42 to +0.18
+     - -0.74 to +1.38
+     - -0.42 to +0.25
    * - 1 GHz, FF
-     - -0.63 to +1.45
-     - -0.34 to +0.16
-     - -0.63 to +1.45
-     - -0.34 to +0.27
+     - -0.47 to +1.46
+     - -0.30 to +0.14
+     - -0.63 to +1.51
+     - -0.30 to +0.27
 
 The written constraints of both modes read exactly the source constraints'
-slack (0.00 ps) at every port and corner in run 18.
+slack (0.00 ps) at every port and corner in run 19.
 
 The rows include one for ``scan_en`` against each clock, one for each of its
 budgets into the other clock's cells (``scan_en@ring_clk>core_clk`` and
 ``scan_en@core_clk>ring_clk``, setup alone, since the crossings have no hold
 check), and one for each reset into its synchronizers. The two crossing rows
-read +0.19 to +0.56 ps and +1.20 to +1.42 ps from the netlist at every corner
-of both grades with the bounds above. In run 18 ``scan_en`` read -0.22 to +0.19 ps
-from the netlist, ``core_rst_n`` +0.23 to +0.42 ps and ``ring_rst_n`` +1.19 to
-+1.45 ps, the most optimistic row. The models read less slack than the
-netlist at the ``mo_`` outputs in ``func`` and at ``scan_out`` in ``shift``
-setup. In run 10 the
-model read up to 4.85 ps less hold at ``mo_ready``, with the router's own
-extraction in the views.
+read -0.16 to +0.68 ps and +0.94 to +1.51 ps from the netlist at every corner
+of both grades with the bounds above, and the second is the most optimistic
+row. In run 19 ``scan_en`` read -0.34 to +0.45 ps from the netlist,
+``core_rst_n`` +0.21 to +0.32 ps and ``ring_rst_n`` +1.15 to +1.46 ps. The
+models read less slack than the netlist at the ``mo_`` outputs in ``func``
+and at ``scan_out`` in ``shift`` setup. In run 10 the model read up to
+4.85 ps less hold at ``mo_ready``, with the router's own extraction in the
+views.
 
 It then loads the models and the netlist under the SS constraints as three
 corners of one session, and fails where a corner differs by more than
-0.05 ps from that corner alone under the same constraints. In run 18 every
+0.05 ps from that corner alone under the same constraints. In run 19 every
 port of both modes agreed exactly in both grades.
 
 ``make views-bad-inputs`` shows the comparison failing on a model written
@@ -850,8 +850,8 @@ fault of release 1.0.1. Both clocks are 10 ns in the ``shift`` constraints.
 
 Scan enable reaches its pins through a tree of equal depth inside the tile,
 so the top sees one input pin with the ``shift`` model's setup and hold
-arcs. Inside the tile, ``scan_en`` takes 146.1 to 444.4 ps from the port to
-its pins at FF and 262.3 to 679.0 ps at SS at 900 MHz (run 18).
+arcs. Inside the tile, ``scan_en`` takes 141.5 to 454.8 ps from the port to
+its pins at FF and 255.0 to 726.7 ps at SS at 900 MHz (run 19).
 
 Registers off the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -898,9 +898,9 @@ its SPEF, at SS and FF.
 
 Pulse one clock per capture cycle, ``core_clk`` or ``ring_clk``, never both
 at one edge. With both at one edge, 15 paths from ``ring_clk`` into
-``core_clk`` miss hold in every part (run 18), by 90.7 to 103.7 ps at FF
-and 138.7 to 159.3 ps at SS at 900 MHz, and by 76.2 to 103.5 ps at FF and
-112.5 to 157.4 ps at SS at 1 GHz:
+``core_clk`` miss hold in every part (run 19), by 103.6 to 118.8 ps at FF
+and 160.5 to 181.6 ps at SS at 900 MHz, and by 95.4 to 111.5 ps at FF and
+139.5 to 164.9 ps at SS at 1 GHz:
 the first stages of four synchronizers and 11 configuration registers.
 Shift is not affected, since no chain crosses between the clocks. Hold both
 resets high for at least two edges of each clock before the first capture,
@@ -909,14 +909,14 @@ because the first two stages of each reset synchronizer are off the chains.
 Change ``scan_en`` as the other scan inputs, from the rising edge of the
 shift clocks until 2 ns after it. The ``shift`` constraints time it into every
 ``SE`` pin and clock gate test enable against the clock of its cell. In run
-18 the worst hold there is +112.27 ps at FF at 900 MHz and +119.69 ps at
-1 GHz, and the 91 ``SE`` pins of chain 16 have +209.85 and +184.59 ps
+19 the worst hold there is +106.32 ps at FF at 900 MHz and +122.48 ps at
+1 GHz, and the 91 ``SE`` pins of chain 16 have +199.84 and +180.84 ps
 against ``ring_clk``. Setup has over 7 ns to spare. With both clocks on one
-capture edge, ``scan_en`` as budgeted from ``ring_clk`` reaches 5 ``SE`` pins
-of the core at FF under the 6.0 ps floor at 900 MHz (+4.60 ps at worst), and
-none at 1 GHz or in the wide-memory part. In the compact part it reaches 630
-at FF, down to -6.89 ps, and 431 at SS. That is one more reason to pulse one
-clock per capture cycle.
+capture edge, ``scan_en`` as budgeted from ``ring_clk`` reaches 638 ``SE``
+pins of the core at FF under the 6.0 ps floor at 900 MHz, down to -13.14 ps,
+and 185 at SS. It reaches none at 1 GHz or in the wide-memory part, and in the
+compact part 448 at FF, down to -3.29 ps, and 16 at SS. That is one more
+reason to pulse one clock per capture cycle.
 
 How the description is checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -935,7 +935,7 @@ swaps differ in at least one load. Every ``scan_out`` bit is compared as well.
 
    * - Input
      - Result
-   * - description of the release 1.7 layout at 900 MHz (run 18)
+   * - description of the release 1.8 layout at 900 MHz (run 19)
      - read back, 17 chains and 10,266 cells; shift test passes with 143,724
        cell states and 151,914 ``scan_out`` bits checked
    * - scan DEF with a missing instance, and with a missing pin

@@ -239,6 +239,16 @@ fix.
      - 0
      - 0
      - 8,246, 8,399, 8,226, 8,201
+   * - 19 release 1.8
+     - all four parts again from the RTL with clock gates on five register
+       groups, GDS and SIGNOFF PASS for each
+     - +115.1 at 900 MHz, +100.2 at 1 GHz, +115.5 compact, +108.4 wide
+       (sign-off)
+     - 0
+     - +8.08, +8.06, +8.08, +8.09 (sign-off)
+     - 0
+     - 0
+     - 8,251, 8,418, 8,228, 8,254
 
 Releases
 --------
@@ -449,6 +459,11 @@ layout from the same floorplans, pins and scripts, and ``eco/base.sha256``
 holds the four new DEFs. The DEFs of 1.4, 1.5 and 1.6 rebuild from a clean
 checkout of ``e6c59e4``, whose ``make base-check`` holds their checksums.
 
+Release 1.8 (run 19) gates five register groups in the RTL, so every part is
+again a new layout from the same floorplans, pins and scripts, and
+``eco/base.sha256`` holds the four new DEFs. The DEFs of 1.7 rebuild from a
+clean checkout of ``4bbcfa8``.
+
 Commits after 1.3 add the change order's files beside the base's (``eco/``,
 ``flow/change_*.tcl``, ``tools/change.mk``, the change configurations and
 scripts) and change no file that the base builds from, so each grade's base
@@ -489,3 +504,4 @@ Records:
    16-compact-part
    17-wide-memory-part
    18-ring-bist-status
+   19-gated-groups
