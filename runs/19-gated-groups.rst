@@ -329,7 +329,10 @@ The unit benches and their bad-input copies now run as one make with 14 job
 slots and one compile job a build. Every bench run, seed, count, bad copy and
 expected message is as before. Beside four layout runs on this machine, with
 8 slots, both targets passed in 160 s, against 563 s for the two in sequence
-in run 18. CI_RESULT
+in run 18. On a fresh clone of the release commit
+(``0a62580``) with an empty home, alone on the machine, CI passed in 930 s,
+against 1,284 s at 1.7 and 1,108 s at 1.6. The unit stage took 159 s, the
+function checks 163 s, early sign-off 108 s and the layout stages 21 to 32 s.
 
 Not run, and open
 -----------------
@@ -345,6 +348,10 @@ Not run, and open
 * No test shows a clock gate, since the gated registers load as before. The
   gates rest on the equivalence of each netlist to the RTL, the mutant draw
   and the shift test through every chain.
-* The wide-memory part's hold buffers miss the aim of 900. The extraction
-  row, capture with one clock at a time, typical-only SRAM views and the two
-  or three mutant survivors stay as in 1.7.
+* The wide-memory part's hold buffers miss the aim of 900. Capture with one
+  clock at a time, typical-only SRAM views and the two or three mutant
+  survivors stay as in 1.7.
+* The extraction row was tried again on this run's 900 MHz layout. ``make
+  wide-wires-case`` works out ``clk_feeder5949`` by hand at 302.4 ohm as
+  drawn and 903.9 ohm at the least width, and sign-off's extraction gives
+  913.5 ohm as drawn, so the row stays open as a fault of the command.

@@ -432,6 +432,22 @@ whose register map is that of 1.0, and 0x0101 from release 1.3.1.
        specification corrected
      - the extraction row; capture pulses one clock at a time; the 900 MHz
        part's power aim, which the compact part now misses too
+   * - 1.8
+     - ``0a62580``
+     - 0x0101
+     - run 19: ``make signoff SIGNOFF_ARGS=--record`` of each part; then
+       ``signoff run --release`` of each part on the recorded layouts,
+       SIGNOFF PASS on 29 checks with every recorded figure equal; ``make
+       handoff`` of each part, which passed; ``make final`` of each part from
+       a clean checkout beside the lock, every DEF equal to
+       ``eco/base.sha256``
+     - clock gates on the merge path's once-a-row groups, the partial
+       store's slot-state words and the core's status word, every part laid
+       out again; the power aim met in the 900 MHz, compact and wide-memory
+       parts; the unit benches side by
+       side in CI
+     - the extraction row; capture pulses one clock at a time; the
+       wide-memory part's hold buffers over the aim
 
 Release 1.4 (run 15) carries the change of 1.3.1 in its RTL, so ``VERSION``
 reads 0x0101 and the register map is that of 1.3.1. Its pins, pin order,
