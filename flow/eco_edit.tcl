@@ -13,9 +13,9 @@ proc begin_edit {} {
     return $before
 }
 
-# Legalize new and resized cells, fill the rows, and route the nets of every cell that changed.
-# Cells that kept their master are locked, so routed neighbours stay where they are.
-proc finish_edit {stage before} {
+# Legalize new and resized cells, fill the rows, and route the nets of every cell that changed, and any other
+# nets named. Cells that kept their master are locked, so routed neighbours stay where they are.
+proc finish_edit {stage before {nets {}}} {
     global block report_dir
     set locked {}
     set touched {}
@@ -44,6 +44,14 @@ proc finish_edit {stage before} {
 
     # take up the wires of touched cells
     set rerouted [dict create]
+    foreach name $nets {
+        set net [$block findNet $name]
+        dict set rerouted $name 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
     foreach inst $touched {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
