@@ -1126,6 +1126,20 @@ so that net's driver is sized again until the registers below it come back
 to the arrival that the tree builder gave them. The root's driver is the
 feeder's last buffer, which is kept as it is.
 
+The routed layout's ECO measures each SRAM's input hold at FF again on the
+extracted wires, before it repairs hold. Routed wires shorten a short
+write-data path and its gated launch branch by a few ps more than the SRAM's
+own clock. A wide macro's write data come from the gathered words through a
+single gate, so hundreds of its inputs can fall under the 8 ps margin at
+once. An SRAM whose inputs miss the margin there takes the least lead that
+meets it, from the size of its clock buffer or from a tap up to two levels
+nearer the root. Its input setup at SS must keep the ECO's setup target and
+its output hold the 8 ps margin. Hold repair then buffers only the inputs
+that still miss. In release 1.9 (run 20) this moves the four wide macros and
+the tile queue's write clock in the wide-memory part, two partial-row macros
+in the compact part and one in the 1 GHz grade. The SRAMs of the 900 MHz
+part meet the margin, and its layout is that of 1.8.
+
 .. list-table::
    :header-rows: 1
 
@@ -1141,8 +1155,9 @@ feeder's last buffer, which is kept as it is.
    * - SRAM clock ahead of its leaf's registers
      - 30 ps plus the lead that its inputs' hold needs, within 20 ps of that
        aim where the tree can give it, and never under 30 ps by more than
-       20 ps
-     - the clock-tree stage
+       20 ps; on the routed wires, the least lead at which its inputs meet
+       the 8 ps hold margin
+     - the clock-tree stage and the ECO
    * - Port registers from the mean arrival
      - 5% of the period, 56 ps
      - sign-off
