@@ -179,7 +179,7 @@ from the repository instead, set the Tcl or environment variable ``GRADE`` to
 1000 for the 1 GHz part, since they default to 900.
 
 The 1 GHz grade draws more power, 62.0 mW against 55.4 mW in the virus window,
-and its static drop is 1.02% on VDD and 1.27% on VSS at that power (run 19),
+and its static drop is 1.02% on VDD and 1.27% on VSS at that power (run 20),
 within the same 2.4% per rail.
 
 Each reset is asserted asynchronously and released inside the tile. Keep each
@@ -261,7 +261,7 @@ same files under the same names.
      - the views' 2.55 mW a macro
      - 5.0 mW a wide macro, the views' 2.55 mW and 2.45 mW added, as the
        specification estimates
-   * - Scan cells, longest chain (run 19)
+   * - Scan cells, longest chain (run 20)
      - 10,266, 636 cells
      - 10,393, 644 cells, so a load takes 644 shift cycles
 
@@ -403,7 +403,7 @@ derates out of them. When you time the model you must therefore apply:
   clock's arrival at the reference register after the ``core_clk`` or
   ``ring_clk`` pin, early for hold and late for setup.
 
-.. list-table:: Reference arrival after the clock pin (ps), release 1.8 in run 19
+.. list-table:: Reference arrival after the clock pin (ps), release 1.9, 900 MHz from run 19 and 1 GHz from run 20
    :header-rows: 1
 
    * - Grade and corner
@@ -539,7 +539,7 @@ synchronizer's clock insertion, so from release 1.4 the model constraints
 bound each reset into its clock shorter by that insertion (their header
 gives it, 255.1 ps for ``core_clk`` at SS at 900 MHz). Restate those lines as
 they are. The model then reads the netlist's reset recovery within +1.46 ps
-at every corner (run 19). Releases up to 1.3.2 lacked them, and their models
+at every corner (runs 19 and 20). Releases up to 1.3.2 lacked them, and their models
 read the recovery 234 ps too optimistically.
 
 ``scan_en`` meets the same hazard between the clocks. Its budget against
@@ -554,7 +554,7 @@ model keeps only its worst cell's arc, the amount is taken over every cell of
 the capture clock, as the least slack plus early insertion less the least
 slack. Their header gives it with the cells that set it:
 
-.. list-table:: Shortening of ``scan_en``'s bounds in the ``shift`` model constraints (ps), run 19
+.. list-table:: Shortening of ``scan_en``'s bounds in the ``shift`` model constraints (ps), runs 19 and 20
    :header-rows: 1
 
    * - Grade and corner
@@ -652,7 +652,7 @@ fails where a ``shift`` model lacks a scan arc or has one at ``test_mode``.
 A port that a mode holds constant counts as one without a path,
 and a slack that can't be read fails the comparison.
 
-.. list-table:: Worst difference of the models from the source constraints (ps), run 19
+.. list-table:: Worst difference of the models from the source constraints (ps), 900 MHz from run 19 and 1 GHz from run 20
    :header-rows: 1
 
    * - Grade and corner
@@ -683,16 +683,16 @@ and a slack that can't be read fails the comparison.
    * - 1 GHz, TT
      - -0.58 to +1.36
      - -0.42 to +0.18
-     - -0.74 to +1.38
+     - -0.73 to +1.38
      - -0.42 to +0.25
    * - 1 GHz, FF
-     - -0.47 to +1.46
-     - -0.30 to +0.14
-     - -0.63 to +1.51
+     - -0.46 to +1.46
+     - -0.30 to +0.15
+     - -0.62 to +1.51
      - -0.30 to +0.27
 
 The written constraints of both modes read exactly the source constraints'
-slack (0.00 ps) at every port and corner in run 19.
+slack (0.00 ps) at every port and corner in runs 19 and 20.
 
 The rows include one for ``scan_en`` against each clock, one for each of its
 budgets into the other clock's cells (``scan_en@ring_clk>core_clk`` and
@@ -700,7 +700,7 @@ budgets into the other clock's cells (``scan_en@ring_clk>core_clk`` and
 check), and one for each reset into its synchronizers. The two crossing rows
 read -0.16 to +0.68 ps and +0.94 to +1.51 ps from the netlist at every corner
 of both grades with the bounds above, and the second is the most optimistic
-row. In run 19 ``scan_en`` read -0.34 to +0.45 ps from the netlist,
+row. In runs 19 and 20 ``scan_en`` read -0.34 to +0.45 ps from the netlist,
 ``core_rst_n`` +0.21 to +0.32 ps and ``ring_rst_n`` +1.15 to +1.46 ps. The
 models read less slack than the netlist at the ``mo_`` outputs in ``func``
 and at ``scan_out`` in ``shift`` setup. In run 10 the model read up to
@@ -709,7 +709,7 @@ views.
 
 It then loads the models and the netlist under the SS constraints as three
 corners of one session, and fails where a corner differs by more than
-0.05 ps from that corner alone under the same constraints. In run 19 every
+0.05 ps from that corner alone under the same constraints. In runs 19 and 20 every
 port of both modes agreed exactly in both grades.
 
 ``make views-bad-inputs`` shows the comparison failing on a model written
@@ -898,7 +898,7 @@ its SPEF, at SS and FF.
 
 Pulse one clock per capture cycle, ``core_clk`` or ``ring_clk``, never both
 at one edge. With both at one edge, 15 paths from ``ring_clk`` into
-``core_clk`` miss hold in every part (run 19), by 103.6 to 118.8 ps at FF
+``core_clk`` miss hold in every part (runs 19 and 20), by 103.6 to 118.8 ps at FF
 and 160.5 to 181.6 ps at SS at 900 MHz, and by 95.4 to 111.5 ps at FF and
 139.5 to 164.9 ps at SS at 1 GHz:
 the first stages of four synchronizers and 11 configuration registers.
@@ -908,8 +908,8 @@ because the first two stages of each reset synchronizer are off the chains.
 
 Change ``scan_en`` as the other scan inputs, from the rising edge of the
 shift clocks until 2 ns after it. The ``shift`` constraints time it into every
-``SE`` pin and clock gate test enable against the clock of its cell. In run
-19 the worst hold there is +106.32 ps at FF at 900 MHz and +122.48 ps at
+``SE`` pin and clock gate test enable against the clock of its cell. In runs
+19 and 20 the worst hold there is +106.32 ps at FF at 900 MHz and +122.48 ps at
 1 GHz, and the 91 ``SE`` pins of chain 16 have +199.84 and +180.84 ps
 against ``ring_clk``. Setup has over 7 ns to spare. With both clocks on one
 capture edge, ``scan_en`` as budgeted from ``ring_clk`` reaches 638 ``SE``
@@ -935,7 +935,7 @@ swaps differ in at least one load. Every ``scan_out`` bit is compared as well.
 
    * - Input
      - Result
-   * - description of the release 1.8 layout at 900 MHz (run 19)
+   * - description of the release 1.9 layout at 900 MHz (run 19)
      - read back, 17 chains and 10,266 cells; shift test passes with 143,724
        cell states and 151,914 ``scan_out`` bits checked
    * - scan DEF with a missing instance, and with a missing pin

@@ -249,6 +249,16 @@ fix.
      - 0
      - 0
      - 8,251, 8,418, 8,228, 8,254
+   * - 20 release 1.9
+     - the 1 GHz, compact and wide-memory parts again from the ECO, which
+       leads SRAMs whose inputs miss hold on the routed wires; GDS and
+       SIGNOFF PASS for each; 596 hold buffers in the wide-memory part
+     - +100.2 at 1 GHz, +115.5 compact, +108.4 wide (sign-off)
+     - 0
+     - +8.06, +8.08, +8.14 (sign-off)
+     - 0
+     - 0
+     - 8,417, 8,228, 8,228
 
 Releases
 --------
@@ -480,6 +490,11 @@ again a new layout from the same floorplans, pins and scripts, and
 ``eco/base.sha256`` holds the four new DEFs. The DEFs of 1.7 rebuild from a
 clean checkout of ``4bbcfa8``.
 
+Release 1.9 (run 20) leads SRAMs again in the ECO, so the 1 GHz, compact and
+wide-memory parts are new layouts from the ECO on, and the 900 MHz part keeps
+the layout of 1.8. ``eco/base.sha256`` holds the four DEFs, and those of 1.8
+rebuild from a clean checkout of ``0a62580``.
+
 Commits after 1.3 add the change order's files beside the base's (``eco/``,
 ``flow/change_*.tcl``, ``tools/change.mk``, the change configurations and
 scripts) and change no file that the base builds from, so each grade's base
@@ -521,3 +536,4 @@ Records:
    17-wide-memory-part
    18-ring-bist-status
    19-gated-groups
+   20-routed-leads
