@@ -217,6 +217,12 @@ From the wide-memory part's release run::
     PASS  record       32 of 32 items passed
     SIGNOFF PASS canopus_ats_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+CI
+--
+
+On a fresh clone of the release commit (``6fc435d``) with an empty home,
+alone on the machine, CI passed in 647 s.
+
 Not run, and open
 -----------------
 

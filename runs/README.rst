@@ -458,6 +458,20 @@ whose register map is that of 1.0, and 0x0101 from release 1.3.1.
        side in CI
      - the extraction row; capture pulses one clock at a time; the
        wide-memory part's hold buffers over the aim
+   * - 1.9
+     - ``6fc435d``
+     - 0x0101
+     - run 20: ``make signoff SIGNOFF_ARGS=--record`` of the 1 GHz, compact
+       and wide-memory parts; then ``signoff run --release`` of each on the
+       recorded layout, SIGNOFF PASS on 29 checks with every recorded figure
+       equal; ``make handoff`` of each, which passed; ``make final`` of all
+       four parts from a clean checkout beside the lock, every DEF equal to
+       ``eco/base.sha256``; the 900 MHz part's layout and records are those
+       of run 19
+     - the ECO sets each SRAM's clock lead again on the routed wires where
+       its inputs miss hold, so the wide-memory part takes 596 hold buffers
+       in place of 1,034; three parts laid out again from the ECO
+     - the extraction row; capture pulses one clock at a time
 
 Release 1.4 (run 15) carries the change of 1.3.1 in its RTL, so ``VERSION``
 reads 0x0101 and the register map is that of 1.3.1. Its pins, pin order,
