@@ -227,8 +227,10 @@ Not run, and open
 -----------------
 
 * The 900 MHz part was not signed off again, since its DEF is that of run 19.
-* The other open items of 1.8 stand: the extraction row, capture with one
-  clock at a time, typical-only SRAM views, the two or three mutant
+* ``make wide-wires-case`` ran again on the 900 MHz layout and gave the
+  figures of run 19 (``clk_feeder5949`` 302.4 ohm by hand as drawn, 913.5 ohm
+  extracted), so the extraction row stays open as a fault of the command.
+* The other open items of 1.8 stand: capture with one clock at a time, typical-only SRAM views, the two or three mutant
   survivors, ``status_word`` without a bad-input copy of the current RTL and
   the longer ``STATUS`` delay checked only at 9 ring cycles.
 * The timing session that counted the inputs and buffers above is not part
